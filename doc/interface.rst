@@ -1,0 +1,392 @@
+Interface specification
+=======================
+
+Headsail-MRE replicates each posted chunk descriptor to every destination queue
+pair (QP) of the chunk's multicast group, keeps every copy reliable with ACK,
+SACK and timers, and returns one completion per chunk once every destination
+has acknowledged it or has failed. This note gives what is seen at the ports
+and registers, with enough detail to verify the block from it.
+
+Clocks and handshakes
+---------------------
+
+Every port except APB is synchronous to ``pkt_clk`` (937.5 MHz, later 975
+MHz). APB is synchronous to ``apb_pclk`` (100 MHz), which is asynchronous to
+``pkt_clk``.
+
+A valid/ready port transfers one word at each rising edge of ``pkt_clk`` at
+which both ``*_valid`` and ``*_ready`` are high. A source must hold
+``*_valid`` and its data stable until the transfer. A sink may raise or drop
+``*_ready`` at any time, and may wait for ``*_valid`` before raising it.
+Every output of the block comes straight from a flip-flop.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``pkt_clk``, ``pkt_rst_n``
+     - in
+     - 1
+     - packet clock, active-low packet reset (asynchronous assertion)
+   * - ``apb_pclk``, ``apb_presetn``
+     - in
+     - 1
+     - APB clock, active-low APB reset (asynchronous assertion)
+   * - ``post_valid``, ``post_ready``, ``post_desc``
+     - in, out, in
+     - 1, 1, 128
+     - chunk post from the host
+   * - ``cmpl_valid``, ``cmpl_ready``, ``cmpl_data``
+     - out, in, out
+     - 1, 1, 64
+     - chunk completion to the host
+   * - ``iss_valid``, ``iss_ready``, ``iss_desc``
+     - out, in, out
+     - 1, 1, 128
+     - replica descriptors to the transmit scheduler
+   * - ``ack_valid``, ``ack_ready``, ``ack_data``
+     - in, out, in
+     - 1, 1, 64
+     - ack messages from the receive pipeline
+   * - ``apb_psel`` ... ``apb_pslverr``
+     - 
+     - 
+     - APB3 slave, 12-bit address, 32-bit data
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 24, 24
+     - scan shift enable and 24 chains; ``scan_en`` is 0 in functional mode
+
+Post descriptor
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - ``tx_word``
+     - copied unchanged into bits 63:0 of every replica of the chunk
+   * - 115:64
+     - ``cookie``
+     - returned unchanged in the completion
+   * - 119:116
+     - reserved
+     - ignored
+   * - 127:120
+     - ``group``
+     - multicast group, 0 to 255
+
+Completion
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 51:0
+     - ``cookie``
+     - the post's cookie
+   * - 59:52
+     - ``group``
+     - the post's group
+   * - 63:60
+     - ``failed``
+     - bit s is set when at least one member in slice s (destinations
+       64s to 64s+63) was failed or failed before acknowledging the chunk
+
+Replica descriptor
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:0
+     - ``tx_word``
+     - the chunk's ``tx_word``
+   * - 87:64
+     - ``qp``
+     - the destination's remote QP number
+   * - 88
+     - ``retx``
+     - 1 for a retransmission
+   * - 112:89
+     - ``psn``
+     - packet sequence number of this replica
+   * - 120:113
+     - ``dest``
+     - global destination index, 0 to 255
+   * - 127:121
+     - ``slot``
+     - engine slot of the chunk, for debug
+
+Ack message
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 5:0
+     - reserved
+     - ignored
+   * - 13:6
+     - ``credit``
+     - receive buffers granted beyond ``cum_psn``
+   * - 29:14
+     - ``sack``
+     - bit i set: PSN ``cum_psn + 1 + i`` has been received
+   * - 53:30
+     - ``cum_psn``
+     - the next PSN that the receiver expects; every PSN below it has arrived
+   * - 61:54
+     - ``dest``
+     - global destination index
+   * - 63:62
+     - ``type``
+     - 0 ACK, 1 SACK, 2 credit only, 3 malformed
+
+Replication
+-----------
+
+A destination is configured with its remote QP, its first PSN, an initial
+credit and an enable bit. A group is a bitmap of 256 destinations.
+
+When a post is accepted, the engine takes a free slot (128 slots, so at most
+128 chunks are in flight) and appends the chunk to the window ring of every
+member of the group that is enabled and not failed. Each ring holds 16 entries.
+A destination's entries are sent in ring order, and each first send carries
+the next PSN of that destination, so the PSNs of one destination are
+consecutive and increase by one per chunk, modulo 2^24. Replicas of different
+destinations may leave in any order.
+
+A destination may have a first send issued only while its PSN is below the
+credit limit, which is ``cum_psn + credit`` of the latest ack that raised it
+(or the configured first PSN plus the initial credit). At most 16 entries of
+one destination are in its ring, sent or not.
+
+The completion of a chunk is posted once every member counted at expansion has
+acknowledged it or has been failed. A chunk whose group has no enabled,
+non-failed member completes at once, with ``failed`` set for every slice that
+skipped a failed member. Completions may leave in any order.
+
+Acks
+----
+
+PSN arithmetic is modulo 2^24. For an ack of destination d, the advance is
+``cum_psn - head`` where ``head`` is d's oldest unacknowledged PSN, and
+``sent`` is d's next unsent PSN.
+
+* An ACK or SACK with an advance from 1 to ``sent - head`` acknowledges every
+  entry below ``cum_psn``. Those chunks count the member as done.
+* A SACK with an advance from 0 to ``sent - head`` also processes its bitmap.
+  Each PSN below the highest SACKed one that is neither acknowledged nor
+  SACKed is a hole. Only holes that this SACK newly exposes (above the highest
+  PSN SACKed before) are marked for retransmission, so one loss is
+  retransmitted once however many SACKs report it.
+* Any other advance (a stale or beyond-window ack), and every credit-only
+  message, changes no entry.
+* Every well-formed message offers the limit ``cum_psn + credit``. It is taken
+  only if it lies after the limit held (by the modular rule, within 2^23 of
+  it), so an old ack that arrives late never raises or withdraws credit.
+  The limit is capped at ``head + 16``.
+* A message of type 3, or one for a destination that is not configured in
+  hardware (local index at or above the slice's size), is dropped.
+
+A retransmission carries the same PSN and QP as the first send with ``retx``
+set. Retransmissions of a destination go before its first sends, and need no
+credit. The bench measures the time from the edge that accepts a SACK to the
+edge that accepts its retransmitted replica, with ``iss_ready`` high and no
+other traffic: 10 cycles, and at most 12.
+
+Timeouts and failure
+--------------------
+
+Each destination has a retransmit timer. The register ``TIMEOUT`` gives its
+length in sweeps of 512 cycles. A destination times out when no replica has
+been issued to it and no ack has advanced it for between ``TIMEOUT`` and
+``TIMEOUT + 1`` sweeps. A timeout is ignored when the destination has nothing
+outstanding and no unsent entry waiting without credit, and also while any
+replica of it is still queued inside the engine or a retransmission of it is
+already marked. Otherwise a timeout marks every outstanding entry that is not
+SACKed for retransmission (when any is outstanding) and counts one retry.
+The retry count is cleared when an ack advances ``head`` or raises the credit
+limit.
+
+When the retry count reaches ``RETRY_LIMIT``, the destination is failed. All
+entries in its ring, sent or not, are retired with the failure flag. Posts
+that were already expanding and had counted the destination still append and
+retire it with the failure flag. Later posts skip it, and their completions
+report the failure. A destination leaves the failed state only when it is
+configured again. Receivers must repeat credit updates, because a lost
+credit-only message is recovered only by the next one or by a timeout.
+
+A replica waiting behind a stalled issue port is not counted as sent for
+timeouts, so a long stall of ``iss_ready`` fails no destination.
+
+Throughput
+----------
+
+The TX store is single-ported and every post writes it once, so the issue rate
+is bounded by G/(G+1) replicas per cycle for a mean of G replicas per post. The
+workload uses groups of at least 32 members on average, spread over all slices,
+and the engine then issues at least 95% of cycles while ``iss_ready`` is high.
+One slice alone sustains about 0.75 replicas per cycle, because its walker
+shares the window banks with issue reads. ``ack_ready`` falls while a slice's
+ack backlog is full. A destination whose ring is full stops its slice's
+expansion, and so new posts, until it drains or fails.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. A read of a write-only field
+returns 0. An access to an address not listed ends with ``apb_pslverr`` and
+has no effect. Every access takes wait states while it crosses to the packet
+domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D524501
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - bit 0 ``enable``: posts are accepted only while it is 1 (reset 0)
+   * - 0x008
+     - ``TIMEOUT``
+     - RW
+     - bits 15:0, timer length in sweeps of 512 cycles (reset 64)
+   * - 0x00C
+     - ``RETRY_LIMIT``
+     - RW
+     - bits 3:0, retries before a destination fails (reset 4); 0 acts as 1
+   * - 0x010
+     - ``GRP_SEL``
+     - RW
+     - bits 7:0 group, bits 9:8 slice
+   * - 0x014
+     - ``GRP_LO``
+     - RW
+     - members 31:0 of that slice's row
+   * - 0x018
+     - ``GRP_HI``
+     - WO
+     - members 63:32; the write stores ``{GRP_HI, GRP_LO}`` as the row
+   * - 0x020
+     - ``DST_SEL``
+     - RW
+     - bits 7:0 global destination
+   * - 0x024
+     - ``DST_QP``
+     - RW
+     - bits 23:0 remote QP
+   * - 0x028
+     - ``DST_PSN``
+     - RW
+     - bits 23:0 first PSN
+   * - 0x02C
+     - ``DST_CTRL``
+     - WO
+     - bit 0 enable, bits 15:8 initial credit; the write configures the
+       destination from ``DST_QP``, ``DST_PSN`` and these fields
+   * - 0x040
+     - ``POSTS``
+     - RO
+     - posts accepted, modulo 2^32
+   * - 0x044
+     - ``REPLICAS``
+     - RO
+     - replicas accepted at the issue port
+   * - 0x048
+     - ``RETRANSMITS``
+     - RO
+     - of those, retransmissions
+   * - 0x04C
+     - ``COMPLETIONS``
+     - RO
+     - completions accepted
+   * - 0x050
+     - ``FAILED_CMPL``
+     - RO
+     - completions with any ``failed`` bit set
+
+Configuring a destination sets its QP, first PSN, credit limit (first PSN
+plus initial credit) and enable bit, and clears its failed state and retry
+count. It must be done while the destination's ring is empty, which holds
+after reset and once every chunk that included it has completed. A disabled
+destination is skipped by later posts, and entries already in its ring are
+still sent and acknowledged.
+
+A group row write and an expansion can meet on the group RAM. The expansion
+goes first and the write waits for a free cycle. Every post accepted after the
+APB write has ended uses the new row. A post accepted before it may use either.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two acks for one destination in successive cycles
+     - Taken in arrival order. The second is judged against the state that
+       the first left.
+   * - An ack and a pick of the same destination in one cycle
+     - Both take effect. A retransmission whose entry the ack has just
+       acknowledged is dropped, and an ack that exposes a hole marks it for
+       a later pick.
+   * - An ack and a timeout for one destination in one cycle
+     - The ack is processed first. The timeout waits and is then judged
+       against the new state.
+   * - A post's TX store write and a replica's TX store read
+     - The read goes first. The post waits for an idle cycle.
+   * - A configuration write and an announce or traffic
+     - Traffic goes first. The write waits for a free cycle.
+   * - Completion store write and completion read
+     - The write goes first.
+
+Resets
+------
+
+``pkt_rst_n`` and ``apb_presetn`` may be asserted at any time, alone or
+together, and are released synchronously inside the block.
+
+A packet-domain reset clears every chunk, slot, destination and timer, the
+control registers (``CTRL``, ``TIMEOUT``, ``RETRY_LIMIT``, the select and data
+registers) and the counters. Destinations are then unconfigured, and group
+rows in RAM are kept but are valid only once software writes them again.
+While the packet domain is in reset and for a few cycles after its release,
+``post_ready``, ``ack_ready``, ``iss_valid`` and ``cmpl_valid`` are low. An
+APB access during a packet-domain reset ends at once with ``apb_pslverr`` and
+has no effect. An access pending when the packet reset asserts also ends with
+``apb_pslverr`` and has no effect. The first access after the release is
+served normally.
+
+An APB-domain reset ends any access in progress on the APB side and leaves
+traffic running on the last configuration. An access pending in the packet
+domain when the APB reset asserts is completed there or discarded, and its
+effect is not reported. The first access after the release is served
+normally. ``apb_pready`` is low while ``apb_presetn`` is asserted.

@@ -1,0 +1,173 @@
+Headsail-MRE plan
+=================
+
+Headsail-MRE is the multicast replication engine of one port of a 2x800G
+scale-out NIC. It is built in ASAP7 for a 937.5 MHz packet clock and is then
+moved to 975 MHz by timing ECO on the routed databases. The behaviour at the
+top ports and registers is given in the interface specification. This note
+fixes the levels, the partition interfaces, the pipelines, the memories, the
+floorplan and the timing budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAM macros
+   * - top
+     - ``mre_top``
+     - 1
+     - 10,000
+     - none
+   * - chunk partition
+     - ``mre_chunk``
+     - ``u_chunk``
+     - 20,000
+     - 2 x fakeram7_128x64 (TX store, completion store), 1 x fakeram7_256x32
+       (timers)
+   * - slice partition
+     - ``mre_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 20,000 each
+     - 1 x fakeram_256x64 (group bitmaps), 2 x fakeregfile_64x64 (PSN and
+       SACK context), 4 x fakeram7_256x32 (window banks)
+
+The slice size follows ``DESTS_PER_SLICE`` in ``mre_pkg`` (64 planned, 48 to
+64 accepted). The top instantiates the partitions without parameter
+overrides, and each slice learns its index from the static input
+``slice_id``. A destination's global index is ``{slice_id, local}``.
+
+Clocks, resets and modes
+------------------------
+
+``pkt_clk`` runs every level. ``apb_pclk`` runs only the top's APB bridge and
+is asynchronous to ``pkt_clk``. Each level synchronizes ``pkt_rst_n`` itself,
+and the top synchronizes ``apb_presetn`` and, on the APB side, ``pkt_rst_n``.
+The synchronizer asserts asynchronously, releases after two edges, and is
+followed by two flip-flops without reset, so that both edges of every
+synchronous reset are timed. Every other flip-flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. Reset synchronizer flops
+are not scanned.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
+and ``scan_en`` is 1. Each partition has four scan chains and the top four of
+its own, 24 in all, on ``scan_in[23:0]`` and ``scan_out[23:0]`` (chunk 3:0,
+slices 7:4 to 19:16, top 23:20). Clock gates are ICG cells behind
+``mre_clock_gate``, with the test enable on ``scan_en``. Every SRAM clock runs
+through one, enabled by the access, because the kit's SRAM Liberty charges
+its clock energy on every edge.
+
+Partition interfaces
+--------------------
+
+Every partition port is registered inside the partition, except ``txr_``,
+whose address goes straight to the TX store's pins and whose data comes
+straight from them. No ready signal crosses the die. Each queue that a
+partition port fills returns a one-cycle credit pulse per entry freed, and
+the sender holds a counter that starts at the queue's depth after reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - From, to
+     - Signals
+     - Rule
+   * - ``post_``, ``cmpl_``
+     - top, chunk
+     - as at the top
+     - valid/ready, both sides registered
+   * - ``ack_``
+     - top pins, chunk
+     - as at the top
+     - the chunk's input register is the first flop
+   * - ``ann_``
+     - chunk, top, slices
+     - ``ann_valid``, ``ann_slot``, ``ann_group``; ``ann_credit`` back
+     - a pulse to all four slices, sent only while all four counters are
+       above zero (``ANN_CREDITS`` = 4)
+   * - ``dack_``
+     - chunk, top, one slice
+     - ``dack_valid``, ``dack_dest``, ``dack_type``, ``dack_psn``,
+       ``dack_sack``, ``dack_credit``; ``dack_free`` back
+     - steered by ``dest[7:6]``, which the slice does not receive
+       (``DACK_CREDITS`` = 4)
+   * - ``tmo_``
+     - chunk, top, one slice
+     - ``tmo_valid``, ``tmo_dest``
+     - no flow control, the slice keeps a pending flag per destination
+   * - ``rep_``, ``rcr_``
+     - slice, top
+     - ``rep_valid``, ``rep_desc``; ``rcr_valid`` back
+     - ``rcr_valid`` pulses once the replica's TX store read has been made
+       (``REP_CREDITS`` = 4)
+   * - ``txr_``
+     - top, chunk
+     - ``txr_valid``, ``txr_slot``, ``txr_dest``; ``txr_data`` back
+     - the TX store samples the address at the edge that ends the cycle in
+       which ``txr_valid`` is high, and ``txr_data`` is valid in the next
+       cycle
+   * - ``ret_``
+     - slice, top, chunk
+     - ``ret_valid``, ``ret_slot``, ``ret_failed``
+     - exactly one retire per announced slot and slice; no flow control
+   * - ``prg_``
+     - slice, top, chunk
+     - ``prg_valid``, ``prg_dest``
+     - an ack that advanced a destination or raised its credit limit
+   * - ``cfg_``
+     - top, chunk and slices
+     - ``cfg_timeout``, ``cfg_retry_limit`` (static); ``cfg_wr_valid``,
+       ``cfg_wr_sel``, ``cfg_wr_addr``, ``cfg_wr_data`` (a pulse);
+       ``cfg_wr_done`` back
+     - one write at a time, answered by a ``cfg_wr_done`` pulse from the
+       addressed slice once the write has been made
+
+A configuration write addresses one slice: a group row by
+``cfg_wr_addr[9:8]`` (slice) and ``cfg_wr_addr[7:0]`` (group), a destination
+by ``cfg_wr_addr[7:0]`` (global index). A destination write carries the QP in
+``cfg_wr_data[23:0]``, the first PSN in 47:24, the initial credit in 55:48 and
+the enable bit in 56.
+
+SACK retransmit latency
+-----------------------
+
+Counted from the edge that accepts the ack to the edge that accepts the
+retransmitted replica, with ``iss_ready`` high and no other traffic. A
+synchronous RAM samples its address at one edge and its data is registered at
+the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - ack captured in the chunk partition's input register
+   * - 1
+     - decoded ack registered at the chunk partition's output
+   * - 2
+     - slice ack input register
+   * - 3
+     - SACK context samples its address
+   * - 4
+     - hole search registered, retransmit-pending and first-hole set
+   * - 5
+     - pick registered
+   * - 6
+     - window bank and PSN context sample their addresses
+   * - 7
+     - slice output register
+   * - 8
+     - flow-through merge, TX store samples its address
+   * - 9
+     - issue output register
+   * - 10
+     - replica accepted
+
+Two cycles are left for spine registers that placement may call for.
