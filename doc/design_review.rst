@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second review added six cases (R1 to R6)
+later. Every finding below was accepted and the plan or the specification was
+changed. The last column names the testbench run (``+test=NAME``) or the flow
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A two-entry issue skid driven only by ``iss_ready`` sustains two
+       replicas in three cycles, or drops one when ``iss_ready`` is low on two
+       edges in a row.
+     - serious
+     - Three-entry issue queue. The merge reads only while a registered free
+       count, less the read in flight, is above zero.
+     - ``workload``, ``backpressure``
+   * - DR-2
+     - Re-arming the single-port timer RAM on every replica and ack starves
+       the scan, so a lost last replica is never recovered.
+     - serious
+     - Activity flags in flip-flops. The scan alone owns the timer RAM, one
+       entry every two cycles.
+     - ``loss``
+   * - DR-3
+     - Two full rings acknowledged back to back: expansion overwrites entries
+       that the walk has not read, so one completion is lost and another
+       comes early.
+     - serious
+     - ``walked`` pointer, and ring space counted from it.
+     - ``hazards``, pipeline model
+   * - DR-4
+     - A retransmission held in the merge FIFO reads the TX store after its
+       slot has been reused and carries the new chunk's descriptor.
+     - serious
+     - A slice holds the retire of a slot while a replica of it is between
+       pick and TX store read. The credit returns after the read.
+     - ``backpressure``, message model
+   * - DR-5
+     - A cumulative ack moves ``head`` between a retransmit pick and the PSN
+       formation, so the offset wraps and the replica carries a future PSN.
+     - serious
+     - The PSN is formed only for an entry still in ``[head, sent)``, else the
+       replica is dropped.
+     - ``hazards``, pipeline model
+   * - DR-6
+     - A delayed ack behind the base reads as a large advance and walks
+       unsent entries.
+     - serious
+     - Only an advance from 0 to ``sent - head`` is accepted.
+     - ``acks``
+   * - DR-7
+     - A failed or disabled member keeps receiving entries that are never
+       sent, its ring fills and every post stops.
+     - serious
+     - Expansion skips failed and disabled members. A slot with no member
+       retires at once and reports a skipped failed member.
+     - ``loss``, ``config``
+   * - DR-8
+     - Credit returned as increments leaks with every lost replica or ack,
+       until a healthy receiver is failed.
+     - serious
+     - Absolute credit relative to the cumulative PSN.
+     - ``loss``
+   * - DR-9
+     - An APB request pending across a packet reset is served after it,
+       while the APB side has already reported an error.
+     - serious
+     - The packet side waits for the request to fall after reset. The APB
+       side synchronizes the packet reset and ends the access with
+       ``apb_pslverr``.
+     - ``pkt_reset``
+   * - DR-10
+     - With a RAM's address at one edge and its data at the next, the SACK
+       retransmit took 12 cycles with no room for a spine register.
+     - serious
+     - Ack straight into the chunk's input register, flow-through merge
+       driving the TX store address. 10 cycles, 2 spare.
+     - ``retx``, placed timing of the merge path
+   * - DR-11
+     - Per-packet SACKs retransmit one loss about nine times, and two units
+       write the first-hole index.
+     - serious
+     - Only newly exposed holes are marked. Retries count on timeouts only.
+       The ack pipeline wins on the first-hole index and takes the lower one.
+     - ``hazards``, pipeline model
+   * - DR-12
+     - A destination with one unsent entry and spare credit is granted twice,
+       and the second grant sends a stale slot.
+     - serious
+     - Look-ahead flag for at least two pending entries.
+     - ``hazards``, pipeline model
+   * - DR-13
+     - The SRAM Liberty charges 1.345 pJ on every clock edge, so SRAM power
+       reaches about 149 mW and the top's IR share fails.
+     - serious
+     - SRAM clocks gated by their enables. Feed points spread over each bump.
+       IR drop split 2.5% top and 0.5% per partition.
+     - first power and IR runs at each level
+   * - DR-14
+     - Post writes take TX store cycles, so issue is bounded by G/(G+1).
+     - minor
+     - Posts fill idle cycles. The bound and the workload's group size are
+       stated.
+     - ``workload``
+   * - DR-15
+     - An announce ahead of its store write issues the old descriptor, and a
+       slot freed before its completion read is overwritten while
+       ``cmpl_ready`` is low.
+     - serious
+     - Announce after both writes. Free after the completion read.
+     - ``backpressure``
+   * - DR-16
+     - One walker per slice reaches about 0.75 entries per cycle when one
+       slice carries the port.
+     - minor
+     - The bound is stated. ``ack_ready`` falls while the walk backlog is
+       full.
+     - ``single_slice``
+   * - DR-17
+     - Missing ports: announce credit, a decoded ack and a timeout in one
+       cycle, progress events, the retire failure flag.
+     - serious
+     - ``ann_credit``, ``prg_`` events, a pending timeout flag per
+       destination, ``ret_failed``.
+     - ``hazards``
+   * - DR-18
+     - The kit's SRAM models OR each write into the old word, and the
+       register file model does not match its LEF.
+     - minor
+     - Own behavioural model for every macro.
+     - gate-level simulation at each level
+   * - DR-19
+     - Four window banks along the far edge cannot face their pins toward
+       the logic.
+     - minor
+     - Two banks on each side edge, group RAM and register files upright on
+       the far edge.
+     - floorplan check
+   * - DR-20
+     - A core sized at 52% of synthesized area measures 58% to 63% once
+       scan, hold buffers and the tree are in.
+     - minor
+     - Cores sized from 1.2 times the synthesized area.
+     - utilization check on the routed layout
+   * - R1
+     - A SACK that does not advance the cumulative PSN, which is the usual
+       SACK, was discarded, so its hole waited for a timeout.
+     - serious
+     - A SACK with an advance from 0 to ``sent - head`` is processed. At 0 it
+       moves no pointer and starts no walk.
+     - ``retx``, ``acks``
+   * - R2
+     - A failed destination's unsent entries, and an expansion waiting on its
+       full ring, were never retired, so slots leaked.
+     - serious
+     - On failure the ring is walked up to ``tail``. A member counted at the
+       bitmap read that fails later is still appended and retired with the
+       failure flag.
+     - ``loss``
+   * - R3
+     - After a lost credit update a destination with nothing outstanding and
+       no credit could never time out, so posts stopped for good.
+     - serious
+     - Timeouts count retries while the ring holds unsent entries without
+       credit. Receivers repeat credit updates.
+     - ``loss``
+   * - R4
+     - An old ack delivered late raised or withdrew credit.
+     - serious
+     - The limit ``cum_psn + credit`` is taken only if it is later than the
+       limit held.
+     - ``acks``
+   * - R5
+     - The asynchronous assertion of a reset reached synchronous-reset flops
+       untimed, so an APB reset during a write could store a torn value.
+     - serious
+     - Two flip-flops without reset after each synchronizer make assertion
+       synchronous and timed.
+     - ``apb_reset``
+   * - R6
+     - A long ``iss_ready`` stall let timers expire on replicas that had not
+       left, so healthy destinations failed.
+     - serious
+     - A timeout is ignored while a replica of the destination waits for its
+       TX store read or a retransmission of it is marked.
+     - ``stall``
