@@ -183,7 +183,8 @@ one destination are in its ring, sent or not.
 The completion of a chunk is posted once every member counted at expansion has
 acknowledged it or has been failed. A chunk whose group has no enabled,
 non-failed member completes at once, with ``failed`` set for every slice that
-skipped a failed member. Completions may leave in any order.
+skipped a failed member. Completions may leave in any order. The lowest free slot is allocated, and of
+several finished slots the lowest completes first.
 
 Acks
 ----
@@ -218,9 +219,11 @@ Timeouts and failure
 --------------------
 
 Each destination has a retransmit timer. The register ``TIMEOUT`` gives its
-length in sweeps of 512 cycles. A destination times out when no replica has
-been issued to it and no ack has advanced it for between ``TIMEOUT`` and
-``TIMEOUT + 1`` sweeps. A timeout is ignored when the destination has nothing
+length in sweeps of 512 cycles (0 acts as 1). A destination times out between
+512T and 512(T+1)+1 cycles after the last replica issued to it or the last ack
+that advanced it or raised its credit, and again every T sweeps while it stays
+idle. No timeout fires in the first 512 cycles after a packet reset, while the
+timer RAM is cleared. A timeout is ignored when the destination has nothing
 outstanding and no unsent entry waiting without credit, and also while any
 replica of it is still queued inside the engine or a retransmission of it is
 already marked. Otherwise a timeout marks every outstanding entry that is not
@@ -247,17 +250,21 @@ is bounded by G/(G+1) replicas per cycle for a mean of G replicas per post. The
 workload uses groups of at least 32 members on average, spread over all slices,
 and the engine then issues at least 95% of cycles while ``iss_ready`` is high.
 One slice alone sustains about 0.75 replicas per cycle, because its walker
-shares the window banks with issue reads. ``ack_ready`` falls while a slice's
-ack backlog is full. A destination whose ring is full stops its slice's
+shares the window banks with issue reads. ``ack_ready`` falls while the ack
+backlog of the slice that the next ack addresses is full, and acks for the
+other slices then wait behind it. A destination whose ring is full stops its slice's
 expansion, and so new posts, until it drains or fails.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. A read of a write-only field
-returns 0. An access to an address not listed ends with ``apb_pslverr`` and
-has no effect. Every access takes wait states while it crosses to the packet
-domain.
+Registers are 32 bits wide at word addresses. A read of a write-only register
+returns 0, and a write to a read-only register is ignored without an error.
+An access to an address not listed, or not aligned to a word, ends with
+``apb_pslverr`` and has no effect. Every access takes wait states while it
+crosses to the packet domain. Counters count transfers at the ports and show
+them two cycles later. Clearing ``CTRL.enable`` stops new posts at the port,
+and up to two posts already inside the top still complete.
 
 .. list-table::
    :header-rows: 1
@@ -378,12 +385,18 @@ A packet-domain reset clears every chunk, slot, destination and timer, the
 control registers (``CTRL``, ``TIMEOUT``, ``RETRY_LIMIT``, the select and data
 registers) and the counters. Destinations are then unconfigured, and group
 rows in RAM are kept but are valid only once software writes them again.
-While the packet domain is in reset and for a few cycles after its release,
-``post_ready``, ``ack_ready``, ``iss_valid`` and ``cmpl_valid`` are low. An
-APB access during a packet-domain reset ends at once with ``apb_pslverr`` and
-has no effect. An access pending when the packet reset asserts also ends with
-``apb_pslverr`` and has no effect. The first access after the release is
-served normally.
+
+The reset reaches the logic through a synchronizer, so ``post_ready``,
+``ack_ready``, ``iss_valid`` and ``cmpl_valid`` fall at the third edge of
+``pkt_clk`` after ``pkt_rst_n`` asserts, and a transfer accepted at the two
+edges before is discarded by the reset. ``post_ready`` and ``ack_ready`` rise
+about five edges after the release.
+
+An APB access that starts while the packet domain is in reset ends with
+``apb_pslverr`` and has no effect, unless the reset is released within six
+``apb_pclk`` cycles, in which case the access is served normally. An access
+pending when the packet reset asserts also ends with ``apb_pslverr`` and has
+no effect. The first access after the release is served normally.
 
 An APB-domain reset ends any access in progress on the APB side and leaves
 traffic running on the last configuration. An access pending in the packet
