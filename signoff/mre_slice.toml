@@ -1,0 +1,38 @@
+include = "signoff/mre_slice.limits.toml"
+design = "designs/mre_slice.json"
+
+[files]
+synth = "build/mre_slice/synth/mre_slice.v"
+def = "build/mre_slice/place.def"
+gds = "build/mre_slice/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_slice.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_slice.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"

@@ -1,0 +1,54 @@
+include = "signoff/mre_top.limits.toml"
+design = "designs/mre_top.json"
+
+[files]
+synth = "build/mre_top/synth/mre_top.v"
+def = "build/mre_top/place.def"
+gds = "build/mre_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mre_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mre_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "mre_chunk"
+lef = "build/mre_chunk/views/mre_chunk.lef"
+gds = "build/mre_chunk/final.gds"
+lib = { slow = "build/mre_chunk/views/mre_chunk_slow.lib", fast = "build/mre_chunk/views/mre_chunk_fast.lib" }
+
+[[macro]]
+name = "mre_slice"
+lef = "build/mre_slice/views/mre_slice.lef"
+gds = "build/mre_slice/final.gds"
+lib = { slow = "build/mre_slice/views/mre_slice_slow.lib", fast = "build/mre_slice/views/mre_slice_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"
