@@ -35,8 +35,19 @@
     "instance": "dut.u_slice0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=sack_latency",
+      "+test=packet_reset",
+      "+test=apb_reset",
+      "+test=backpressure",
+      "+test=loss_recovery",
+      "+test=registers",
+      "+test=ack_rules",
+      "+test=hazards",
+      "+test=issue_stall",
+      "+test=single_slice"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/mre_ref_model.sv",

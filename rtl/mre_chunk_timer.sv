@@ -37,6 +37,8 @@ module mre_chunk_timer
   logic                     scan_write;
   logic                     scan_fill;
   logic                     active_seen;
+  logic                     active_late;
+  logic                     event_here;
   logic [ENTRY_W-1:0]       entry_read;
   logic [ENTRY_W-1:0]       entry_write;
   logic [CFG_TIMEOUT_W-1:0] idle_sweeps;
@@ -117,12 +119,19 @@ module mre_chunk_timer
     .rdata   (entry_read)
   );
 
+  // LATE ACTIVITY
+  // A replica read or progress event that lands between the flag sample and the write-back still re-arms the entry.
+  // Without it a timeout could leave just after a first send and be counted against it.
+  assign event_here  = (issue_valid & (issue_dest == scan_index))
+                     | (progress_valid[scan_index[DEST_W-1:LDEST_W]] & (progress_dest[scan_index[DEST_W-1:LDEST_W]] == scan_index[LDEST_W-1:0]));
+  assign active_late = active_seen | active[scan_index] | event_here;
+
   // ENTRY UPDATE
   // Bits 15:0 count the sweeps without activity, bits 31:16 are written as zero.
   assign idle_sweeps  = entry_read[CFG_TIMEOUT_W-1:0];
   assign unused_entry = ^entry_read[ENTRY_W-1:CFG_TIMEOUT_W];
-  assign expired      = ~scan_fill & ~active_seen & present & (idle_sweeps >= timeout_limit);
-  assign entry_write  = (scan_fill | active_seen | expired) ? '0 : ENTRY_W'(idle_sweeps + 1'b1);
+  assign expired      = ~scan_fill & ~active_late & present & (idle_sweeps >= timeout_limit);
+  assign entry_write  = (scan_fill | active_late | expired) ? '0 : ENTRY_W'(idle_sweeps + 1'b1);
 
   if (DESTS_PER_SLICE < (1 << LDEST_W)) begin : g_partial_slice
     assign present = scan_index[LDEST_W-1:0] < LDEST_W'(DESTS_PER_SLICE);

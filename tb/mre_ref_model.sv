@@ -1,0 +1,660 @@
+// Reference model of the replication engine, used as the scoreboard of every port transfer.
+package mre_ref_model;
+
+  import mre_pkg::DESTS_PER_SLICE;
+
+  // PSN ARITHMETIC
+  localparam int unsigned PSN_MASK = 32'h00FF_FFFF;
+  localparam int unsigned PSN_HALF = 32'h0080_0000;
+  localparam int unsigned RING     = 16;
+  localparam int          SWEEP    = 512;
+
+  function automatic int unsigned psn_add(input int unsigned a, input int unsigned b);
+    return (a + b) & PSN_MASK;
+  endfunction
+
+  function automatic int unsigned psn_sub(input int unsigned a, input int unsigned b);
+    return (a - b) & PSN_MASK;
+  endfunction
+
+  function automatic bit psn_after(input int unsigned a, input int unsigned b);
+    int unsigned distance;
+    distance = psn_sub(a, b);
+    return distance != 0 && distance < PSN_HALF;
+  endfunction
+
+  // TOLERANCES IN CYCLES
+  // The engine sees an ack some cycles after the port accepts it, so a retransmission formed before
+  // that point may still leave. Cycles with iss_ready low are added on top.
+  localparam longint ACK_LAG        = 40;
+  localparam longint TIMEOUT_EARLY  = 32;
+  localparam longint TIMEOUT_LATE   = 160;
+  localparam longint COMPLETE_LATE  = 400;
+  localparam longint PRIORITY_LAG   = 64;
+
+  // A healthy receiver never lets its destination fail. A failing one acknowledges nothing more, so
+  // its destination must fail.
+  typedef enum int {KIND_HEALTHY, KIND_FAILING} receiver_kind_e;
+
+  class chunk_record;
+    int         id;
+    bit [63:0]  tx_word;
+    bit [51:0]  cookie;
+    bit [7:0]   group;
+    longint     post_time;
+    bit [255:0] must;                 // counted members
+    bit [255:0] may;                  // members that may or may not be counted
+    bit [255:0] sent;
+    bit [255:0] acked;
+    longint     last_ack;
+    longint     hold_at_last_ack;
+    int         slot;
+    bit         completed;
+    bit         discarded;
+    bit         late_reported;
+    bit [3:0]   failed;
+
+    function new(int index);
+      id = index;
+      slot = -1;
+      must = '0;
+      may = '0;
+      sent = '0;
+      acked = '0;
+      completed = 0;
+      discarded = 0;
+      late_reported = 0;
+      failed = '0;
+    endfunction
+  endclass
+
+  class destination_state;
+    int             index;
+    bit             configured;
+    bit             enabled;
+    receiver_kind_e kind;
+    int unsigned    qp;
+    int unsigned    head;
+    int unsigned    sent;
+    int unsigned    limit;            // later-limit rule, before the ring cap
+    bit             waiting [int];    // chunks expanded to it and not yet sent
+    int             chunk_at [int unsigned];
+    longint         acked_at [int unsigned];
+    longint         acked_stall [int unsigned];
+    longint         sacked_at [int unsigned];
+    bit             marked [int unsigned];
+    longint         marked_at [int unsigned];
+    longint         marked_ready [int unsigned];
+    bit             latency_sample [int unsigned];
+    bit             sack_valid;
+    int unsigned    sack_high;
+    longint         last_activity;
+    longint         last_progress;
+    longint         progress_stall;
+    longint         last_round;
+    longint         last_first_send;
+    longint         previous_round;
+    bit             deadline_reported;
+    int             timeout_rounds;
+    int             first_sends;
+    int             retransmits;
+
+    function new(int number);
+      index = number;
+      clear(0);
+      configured = 0;
+      enabled = 0;
+      kind = KIND_HEALTHY;
+      qp = 0;
+    endfunction
+
+    function void clear(int unsigned first_psn);
+      head = first_psn;
+      sent = first_psn;
+      limit = first_psn;
+      waiting.delete();
+      chunk_at.delete();
+      acked_at.delete();
+      acked_stall.delete();
+      sacked_at.delete();
+      marked.delete();
+      marked_at.delete();
+      marked_ready.delete();
+      latency_sample.delete();
+      sack_valid = 0;
+      sack_high = 0;
+      last_activity = 0;
+      last_progress = 0;
+      progress_stall = 0;
+      last_round = -1;
+      last_first_send = 0;
+      previous_round = -1;
+      deadline_reported = 0;
+      timeout_rounds = 0;
+      first_sends = 0;
+      retransmits = 0;
+    endfunction
+
+    function int unsigned credit_bound();
+      int unsigned cap;
+      cap = psn_add(head, RING);
+      return psn_after(limit, cap) ? cap : limit;
+    endfunction
+
+    function bit outstanding(int unsigned psn);
+      return psn_sub(psn, head) < psn_sub(sent, head);
+    endfunction
+  endclass
+
+  class reference_model;
+    destination_state destination [256];
+    chunk_record      chunk [$];
+    int               chunk_of_tx [bit [63:0]];
+    int               chunk_of_cookie [bit [51:0]];
+    bit               open [int];
+    bit [255:0]       row [256];
+    bit [255:0]       row_changing [256];
+    int unsigned      timeout_sweeps;
+    int unsigned      retry_limit;
+    longint           now;
+    longint           stall_cycles;   // cycles with iss_ready low
+    longint           hold_cycles;    // cycles with cmpl_ready low
+    int               errors;
+    string            first_error;
+    bit               check_deadlines;
+    bit               measure_latency;
+    int               worst_latency;
+    int               latency_samples;
+    longint           first_failure [int];  // group -> first completion with a failed bit
+    int               traced;               // destination whose transfers are printed, -1 for none
+
+    // PORT COUNTS SINCE THE LAST PACKET RESET
+    int unsigned      posts;
+    int unsigned      replicas;
+    int unsigned      retransmits;
+    int unsigned      completions;
+    int unsigned      failed_completions;
+
+    function new();
+      foreach (destination[d]) destination[d] = new(d);
+      foreach (row[g]) begin
+        row[g] = '0;
+        row_changing[g] = '0;
+      end
+      timeout_sweeps = 64;
+      retry_limit = 4;
+      now = 0;
+      stall_cycles = 0;
+      hold_cycles = 0;
+      errors = 0;
+      first_error = "";
+      check_deadlines = 1;
+      measure_latency = 0;
+      traced = -1;
+      worst_latency = 0;
+      latency_samples = 0;
+      clear_counts();
+    endfunction
+
+    function void clear_counts();
+      posts = 0;
+      replicas = 0;
+      retransmits = 0;
+      completions = 0;
+      failed_completions = 0;
+    endfunction
+
+    function void error(string text);
+      if (errors == 0) first_error = $sformatf("cycle %0d: %s", now, text);
+      errors++;
+      if (errors <= 40) $display("BENCH ERROR cycle %0d: %s", now, text);
+      if (errors == 40) $display("BENCH ERROR further errors are counted only");
+    endfunction
+
+    // CONFIGURATION
+    function void configure(int d, int unsigned qp, int unsigned first_psn, int credit, bit enable,
+                            receiver_kind_e kind);
+      destination_state s;
+      s = destination[d];
+      if (s.configured && (s.head != s.sent || s.waiting.size() != 0) && s.kind == KIND_HEALTHY)
+        error($sformatf("bench configures destination %0d while its ring holds entries", d));
+      s.clear(first_psn & PSN_MASK);
+      s.limit = psn_add(first_psn, credit);
+      s.configured = 1;
+      s.enabled = enable;
+      s.kind = kind;
+      s.qp = qp & PSN_MASK;
+      s.last_activity = now;
+      s.last_progress = now;
+      s.progress_stall = stall_cycles;
+    endfunction
+
+    function void set_kind(int d, receiver_kind_e kind);
+      destination[d].kind = kind;
+    endfunction
+
+    // A row write is open from the start of its APB access until its end. Posts that are still
+    // waiting for expansion meanwhile may take either row.
+    function void row_begin(int group, int slice, bit [63:0] bits);
+      bit [255:0] changed;
+      changed = '0;
+      changed[slice * 64 +: 64] = row[group][slice * 64 +: 64] ^ bits;
+      row_changing[group] |= changed;
+      foreach (open[id]) begin
+        chunk_record c;
+        c = chunk[id];
+        if (c.group != group[7:0]) continue;
+        for (int d = slice * 64; d < slice * 64 + 64; d++) begin
+          if (!changed[d] || c.sent[d]) continue;
+          if (c.must[d]) begin
+            c.must[d] = 0;
+            c.may[d] = 1;
+          end else if (!c.may[d] && destination[d].configured && destination[d].enabled) begin
+            c.may[d] = 1;
+            destination[d].waiting[id] = 1;
+          end
+        end
+      end
+    endfunction
+
+    function void row_end(int group, int slice, bit [63:0] bits);
+      row[group][slice * 64 +: 64] = bits;
+      row_changing[group][slice * 64 +: 64] = '0;
+    endfunction
+
+    // POST
+    function void post(bit [127:0] descriptor);
+      chunk_record      c;
+      destination_state s;
+      bit               member;
+      c = new(chunk.size());
+      c.tx_word = descriptor[63:0];
+      c.cookie = descriptor[115:64];
+      c.group = descriptor[127:120];
+      c.post_time = now;
+      c.last_ack = now;
+      c.hold_at_last_ack = hold_cycles;
+      if (chunk_of_tx.exists(c.tx_word) || chunk_of_cookie.exists(c.cookie))
+        error("bench posted a tx_word or cookie twice");
+      for (int d = 0; d < 256; d++) begin
+        s = destination[d];
+        member = row[c.group][d] | row_changing[c.group][d];
+        if (!member || !s.configured || !s.enabled) continue;
+        if (row_changing[c.group][d] || s.kind != KIND_HEALTHY) c.may[d] = 1;
+        else c.must[d] = 1;
+        s.waiting[c.id] = 1;
+      end
+      chunk_of_tx[c.tx_word] = c.id;
+      chunk_of_cookie[c.cookie] = c.id;
+      open[c.id] = 1;
+      chunk.push_back(c);
+      posts++;
+    endfunction
+
+    // REPLICA
+    function void replica(bit [127:0] descriptor);
+      bit [63:0]        tx;
+      int unsigned      qp;
+      bit               again;
+      int unsigned      psn;
+      int               d;
+      int               slot;
+      destination_state s;
+      chunk_record      c;
+      tx = descriptor[63:0];
+      qp = descriptor[87:64];
+      again = descriptor[88];
+      psn = descriptor[112:89];
+      d = descriptor[120:113];
+      slot = descriptor[127:121];
+      s = destination[d];
+      replicas++;
+      if (again) retransmits++;
+      if (d == traced)
+        $display("trace cycle %0d: replica destination %0d PSN %06h retx %0d slot %0d", now, d, psn, again, slot);
+      if (!s.configured) begin
+        error($sformatf("replica to destination %0d, which is not configured", d));
+        return;
+      end
+      if (qp != s.qp) error($sformatf("replica to destination %0d carries QP %06h, expected %06h", d, qp, s.qp));
+      if (!chunk_of_tx.exists(tx)) begin
+        error($sformatf("replica to destination %0d PSN %06h carries tx_word %016h of no posted chunk", d, psn, tx));
+        return;
+      end
+      c = chunk[chunk_of_tx[tx]];
+      if (c.discarded) error($sformatf("replica of chunk %0d, which the packet reset dropped", c.id));
+      if (c.slot < 0) c.slot = slot;
+      else if (c.slot != slot)
+        error($sformatf("replica of chunk %0d carries slot %0d, earlier replicas slot %0d", c.id, slot, c.slot));
+      if (again) retransmission(s, c, psn);
+      else first_send(s, c, psn);
+      s.last_activity = now;
+      s.last_progress = now;
+      s.progress_stall = stall_cycles;
+      s.deadline_reported = 0;
+    endfunction
+
+    function void first_send(destination_state s, chunk_record c, int unsigned psn);
+      int unsigned bound;
+      int          d;
+      d = s.index;
+      if (!s.waiting.exists(c.id)) begin
+        if (c.sent[d]) error($sformatf("chunk %0d sent a second time to destination %0d (PSN %06h)", c.id, d, psn));
+        else error($sformatf("chunk %0d sent to destination %0d, which is no member", c.id, d));
+        return;
+      end
+      if (c.completed) error($sformatf("first send of chunk %0d to destination %0d after its completion", c.id, d));
+      if (psn != s.sent) error($sformatf("destination %0d first send PSN %06h, expected %06h", d, psn, s.sent));
+      bound = s.credit_bound();
+      if (!psn_after(bound, s.sent))
+        error($sformatf("destination %0d first send PSN %06h beyond the credit limit %06h (head %06h)",
+                        d, s.sent, bound, s.head));
+      foreach (s.marked[q]) begin
+        if (now - stall_cycles - s.marked_ready[q] > PRIORITY_LAG)
+          error($sformatf("destination %0d first send while its retransmission of PSN %06h waits for %0d cycles",
+                          d, q, now - stall_cycles - s.marked_ready[q]));
+      end
+      s.waiting.delete(c.id);
+      c.sent[d] = 1;
+      s.chunk_at[s.sent] = c.id;
+      s.sent = psn_add(s.sent, 1);
+      s.first_sends++;
+      s.last_first_send = now;
+    endfunction
+
+    function void retransmission(destination_state s, chunk_record c, int unsigned psn);
+      int          d;
+      longint      lag;
+      int unsigned q;
+      d = s.index;
+      s.retransmits++;
+      if (!s.chunk_at.exists(psn) || (!s.outstanding(psn) && !s.acked_at.exists(psn))) begin
+        error($sformatf("destination %0d retransmission of PSN %06h, which was never sent", d, psn));
+        return;
+      end
+      if (s.chunk_at[psn] != c.id)
+        error($sformatf("destination %0d retransmission of PSN %06h carries chunk %0d, the first send carried %0d",
+                        d, psn, c.id, s.chunk_at[psn]));
+      if (!s.outstanding(psn)) begin
+        lag = now - s.acked_at[psn] - (stall_cycles - s.acked_stall[psn]);
+        if (lag > ACK_LAG)
+          error($sformatf("destination %0d retransmission of PSN %06h, acknowledged %0d cycles earlier",
+                          d, psn, now - s.acked_at[psn]));
+        s.marked.delete(psn);
+        return;
+      end
+      if (s.marked.exists(psn)) begin
+        if (measure_latency && s.latency_sample.exists(psn)) begin
+          lag = now - s.marked_at[psn];
+          latency_samples++;
+          if (lag > worst_latency) worst_latency = int'(lag);
+          $display("retransmit latency: destination %0d PSN %06h, %0d cycles", d, psn, lag);
+        end
+        s.marked.delete(psn);
+        s.latency_sample.delete(psn);
+        return;
+      end
+      if (now - s.last_activity >= longint'(timeout_sweeps) * SWEEP - TIMEOUT_EARLY) begin
+        s.timeout_rounds++;
+        s.previous_round = s.last_round;
+        s.last_round = now;
+        q = s.head;
+        while (q != s.sent) begin
+          if (q != psn && (!s.sacked_at.exists(q) || now - s.sacked_at[q] <= ACK_LAG)) begin
+            s.marked[q] = 1;
+            s.marked_ready[q] = now - stall_cycles;
+            s.latency_sample.delete(q);
+          end
+          q = psn_add(q, 1);
+        end
+        return;
+      end
+      error($sformatf("destination %0d retransmission of PSN %06h without a SACK hole or a timeout (%0d cycles since its last activity)",
+                      d, psn, now - s.last_activity));
+    endfunction
+
+    // ACK
+    function void ack(bit [63:0] message);
+      bit [1:0]         kind;
+      int               d;
+      int unsigned      cum;
+      bit [15:0]        sack;
+      int unsigned      credit;
+      int unsigned      advance;
+      int unsigned      window;
+      int unsigned      offer;
+      destination_state s;
+      kind = message[63:62];
+      d = message[61:54];
+      cum = message[53:30];
+      sack = message[29:14];
+      credit = message[13:6];
+      if (kind == 2'd3) return;
+      if ((d % 64) >= DESTS_PER_SLICE) return;
+      s = destination[d];
+      if (d == traced)
+        $display("trace cycle %0d: ack destination %0d type %0d cum %06h sack %04h credit %0d", now, d, kind, cum, sack, credit);
+      if (!s.configured) return;
+      advance = psn_sub(cum, s.head);
+      window = psn_sub(s.sent, s.head);
+      if (kind != 2'd2 && advance >= 1 && advance <= window) acknowledge(s, cum);
+      if (kind == 2'd1 && advance <= window) holes(s, cum, sack);
+      offer = psn_add(cum, credit);
+      if (psn_after(offer, s.limit)) begin
+        s.limit = offer;
+        s.last_progress = now;
+        s.progress_stall = stall_cycles;
+        s.deadline_reported = 0;
+      end
+    endfunction
+
+    function void acknowledge(destination_state s, int unsigned cum);
+      int unsigned q;
+      int unsigned old;
+      chunk_record c;
+      q = s.head;
+      while (q != cum) begin
+        if (s.chunk_at.exists(q)) begin
+          c = chunk[s.chunk_at[q]];
+          c.acked[s.index] = 1;
+          c.last_ack = now;
+          c.hold_at_last_ack = hold_cycles;
+        end
+        s.acked_at[q] = now;
+        s.acked_stall[q] = stall_cycles;
+        s.marked.delete(q);
+        s.latency_sample.delete(q);
+        old = psn_sub(q, 256);
+        s.acked_at.delete(old);
+        s.acked_stall.delete(old);
+        s.chunk_at.delete(old);
+        s.sacked_at.delete(old);
+        q = psn_add(q, 1);
+      end
+      s.head = cum;
+      s.last_activity = now;
+      s.last_progress = now;
+      s.progress_stall = stall_cycles;
+      s.deadline_reported = 0;
+    endfunction
+
+    // Only holes above the highest PSN SACKed before are marked, so a loss reported by many SACKs
+    // is expected once.
+    function void holes(destination_state s, int unsigned cum, bit [15:0] sack);
+      int          top;
+      int unsigned high;
+      int unsigned previous;
+      int unsigned q;
+      bit [15:0]   received;
+      top = -1;
+      for (int i = 0; i < 16; i++) if (sack[i]) top = i;
+      if (top < 0) return;
+      high = psn_add(cum, top + 1);
+      if (s.sack_valid && !psn_after(s.head, s.sack_high)) previous = s.sack_high;
+      else previous = psn_sub(s.head, 1);
+      if (psn_after(high, previous)) begin
+        q = psn_add(previous, 1);
+        while (q != high) begin
+          received = (q == cum) ? 16'h0 : sack >> (psn_sub(q, cum) - 1);
+          if (s.outstanding(q) && !received[0] && !s.sacked_at.exists(q) && !s.marked.exists(q)) begin
+            s.marked[q] = 1;
+            s.marked_at[q] = now;
+            s.marked_ready[q] = now - stall_cycles;
+            s.latency_sample[q] = 1;
+          end
+          q = psn_add(q, 1);
+        end
+        s.sack_high = high;
+        s.sack_valid = 1;
+      end
+      for (int i = 0; i < 16; i++) if (sack[i]) s.sacked_at[psn_add(cum, i + 1)] = now;
+    endfunction
+
+    // COMPLETION
+    function void completion(bit [63:0] data);
+      bit [51:0]   cookie;
+      bit [7:0]    group;
+      bit [3:0]    failed;
+      chunk_record c;
+      bit          one;
+      bit          zero;
+      cookie = data[51:0];
+      group = data[59:52];
+      failed = data[63:60];
+      completions++;
+      if (failed != 0) failed_completions++;
+      if (!chunk_of_cookie.exists(cookie)) begin
+        error($sformatf("completion with cookie %013h of no posted chunk", cookie));
+        return;
+      end
+      c = chunk[chunk_of_cookie[cookie]];
+      if (c.discarded) begin
+        error($sformatf("completion of chunk %0d, which the packet reset dropped", c.id));
+        return;
+      end
+      if (c.completed) begin
+        error($sformatf("second completion of chunk %0d", c.id));
+        return;
+      end
+      if (group != c.group) error($sformatf("completion of chunk %0d carries group %0d, posted to %0d", c.id, group, c.group));
+      c.completed = 1;
+      c.failed = failed;
+      if (traced >= 0 && (c.must[traced] || c.may[traced]))
+        $display("trace cycle %0d: completion of chunk %0d, failed %b", now, c.id, failed);
+      open.delete(c.id);
+      if (failed != 0 && !first_failure.exists(c.group)) first_failure[c.group] = now;
+      for (int slice = 0; slice < 4; slice++) begin
+        one = 0;
+        zero = 1;
+        for (int d = slice * 64; d < slice * 64 + 64; d++) begin
+          if (!(c.must[d] | c.may[d])) continue;
+          destination[d].waiting.delete(c.id);
+          if (c.acked[d]) continue;
+          if (destination[d].kind == KIND_FAILING) begin
+            one = 1;
+            zero = 0;
+          end else if (c.must[d] || c.sent[d]) begin
+            error($sformatf("chunk %0d completed before destination %0d acknowledged it", c.id, d));
+          end
+        end
+        if (one && !failed[slice])
+          error($sformatf("chunk %0d completed without the failure bit of slice %0d, whose failed member never acknowledged it",
+                          c.id, slice));
+        if (zero && failed[slice])
+          error($sformatf("chunk %0d completed with the failure bit of slice %0d, whose members are all healthy", c.id, slice));
+      end
+    endfunction
+
+    // PACKET RESET
+    function void packet_reset();
+      foreach (open[id]) chunk[id].discarded = 1;
+      open.delete();
+      foreach (destination[d]) begin
+        destination[d].clear(0);
+        destination[d].configured = 0;
+        destination[d].enabled = 0;
+      end
+      foreach (row[g]) begin
+        row_changing[g] = row[g];
+        row[g] = '0;
+      end
+      timeout_sweeps = 64;
+      retry_limit = 4;
+      clear_counts();
+    endfunction
+
+    // PERIODIC CHECKS
+    function void check_progress();
+      destination_state s;
+      chunk_record      c;
+      longint           elapsed;
+      longint           allowed;
+      if (!check_deadlines) return;
+      allowed = longint'(timeout_sweeps + 1) * SWEEP + TIMEOUT_LATE;
+      foreach (destination[d]) begin
+        s = destination[d];
+        if (!s.configured || s.kind != KIND_HEALTHY || s.head == s.sent || s.deadline_reported) continue;
+        elapsed = now - s.last_progress - (stall_cycles - s.progress_stall);
+        if (elapsed > allowed) begin
+          error($sformatf("destination %0d has PSN %06h outstanding with no retransmission or ack for %0d cycles",
+                          d, s.head, elapsed));
+          s.deadline_reported = 1;
+        end
+      end
+      foreach (open[id]) begin
+        c = chunk[id];
+        if (c.late_reported || c.may != 0 || c.must == 0 || (c.must & ~c.acked) != 0) continue;
+        elapsed = now - c.last_ack - (hold_cycles - c.hold_at_last_ack);
+        if (elapsed > COMPLETE_LATE) begin
+          error($sformatf("chunk %0d was acknowledged by every member %0d cycles ago and has not completed", id, elapsed));
+          c.late_reported = 1;
+        end
+      end
+    endfunction
+
+    function int open_chunks();
+      return open.size();
+    endfunction
+
+    function void check_drained();
+      destination_state s;
+      foreach (open[id])
+        error($sformatf("chunk %0d (group %0d) never completed: members %0d, acknowledged %0d",
+                        id, chunk[id].group, $countones(chunk[id].must | chunk[id].may), $countones(chunk[id].acked)));
+      foreach (destination[d]) begin
+        s = destination[d];
+        if (!s.configured || s.kind != KIND_HEALTHY) continue;
+        if (s.head != s.sent)
+          error($sformatf("destination %0d ends with PSNs %06h to %06h unacknowledged", d, s.head, psn_sub(s.sent, 1)));
+        if (s.waiting.size() != 0)
+          error($sformatf("destination %0d ends with %0d chunks never sent", d, s.waiting.size()));
+      end
+    endfunction
+
+    // A failing destination retries until the limit, and may fail on the timeout that reaches it.
+    function void check_retry_rounds(int d);
+      int unsigned limit;
+      destination_state s;
+      s = destination[d];
+      limit = (retry_limit == 0) ? 1 : retry_limit;
+      if (s.first_sends == 0) return;
+      if (s.timeout_rounds + 1 < int'(limit) || s.timeout_rounds > int'(limit))
+        error($sformatf("destination %0d had %0d timeout rounds before it failed, with a retry limit of %0d",
+                        d, s.timeout_rounds, limit));
+    endfunction
+
+    function void report();
+      int first_sends;
+      int resends;
+      first_sends = 0;
+      resends = 0;
+      foreach (destination[d]) begin
+        first_sends += destination[d].first_sends;
+        resends += destination[d].retransmits;
+      end
+      $display("model: %0d chunks, %0d first sends, %0d retransmissions, %0d errors",
+               chunk.size(), first_sends, resends, errors);
+    endfunction
+  endclass
+
+endpackage

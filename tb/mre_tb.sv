@@ -1,0 +1,1844 @@
+// Self-checking top-level testbench of the replication engine.
+`timescale 1ns/1ps
+module mre_tb;
+
+  import mre_pkg::DESTS_PER_SLICE;
+  import mre_ref_model::*;
+  import mre_network::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_TIMEOUT     = 12'h008;
+  localparam logic [11:0] REG_RETRY_LIMIT = 12'h00C;
+  localparam logic [11:0] REG_GRP_SEL     = 12'h010;
+  localparam logic [11:0] REG_GRP_LO      = 12'h014;
+  localparam logic [11:0] REG_GRP_HI      = 12'h018;
+  localparam logic [11:0] REG_DST_SEL     = 12'h020;
+  localparam logic [11:0] REG_DST_QP      = 12'h024;
+  localparam logic [11:0] REG_DST_PSN     = 12'h028;
+  localparam logic [11:0] REG_DST_CTRL    = 12'h02C;
+  localparam logic [11:0] REG_POSTS       = 12'h040;
+  localparam logic [11:0] REG_REPLICAS    = 12'h044;
+  localparam logic [11:0] REG_RETRANSMITS = 12'h048;
+  localparam logic [11:0] REG_COMPLETIONS = 12'h04C;
+  localparam logic [11:0] REG_FAILED_CMPL = 12'h050;
+  localparam logic [31:0] ID_VALUE        = 32'h4D52_4501;
+
+  localparam int APB_WAIT_LIMIT = 3000;     // group writes wait for free cycles under full traffic
+  localparam int RESET_SETTLE   = 3;        // edges before a reset reaches the port flops
+  localparam int EMPTY_GROUP    = 255;
+
+  // CLOCKS
+  real  period_ns = 1.0667;
+  logic pkt_clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic pkt_rst_n = 1'b0;
+  logic apb_presetn = 1'b0;
+
+  // Both phases are whole picoseconds, so every simulator makes the same clock, and the period
+  // stays within half a picosecond of the one asked for.
+  initial begin
+    int period_ps;
+    int low_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    low_ps = period_ps / 2;
+    forever begin
+      #(real'(low_ps) / 1000.0) pkt_clk = 1'b1;
+      #(real'(period_ps - low_ps) / 1000.0) pkt_clk = 1'b0;
+    end
+  end
+
+  // The APB clock starts at an offset that no multiple of the packet period meets.
+  initial begin
+    #3.71;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  // DUT
+  logic         post_valid = 1'b0;
+  logic         post_ready;
+  logic [127:0] post_desc = '0;
+  logic         cmpl_valid;
+  logic         cmpl_ready = 1'b0;
+  logic [63:0]  cmpl_data;
+  logic         iss_valid;
+  logic         iss_ready = 1'b0;
+  logic [127:0] iss_desc;
+  logic         ack_valid = 1'b0;
+  logic         ack_ready;
+  logic [63:0]  ack_data = '0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [23:0]  scan_out;
+
+  mre_top dut (
+    .pkt_clk     (pkt_clk),
+    .pkt_rst_n   (pkt_rst_n),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .post_valid  (post_valid),
+    .post_ready  (post_ready),
+    .post_desc   (post_desc),
+    .cmpl_valid  (cmpl_valid),
+    .cmpl_ready  (cmpl_ready),
+    .cmpl_data   (cmpl_data),
+    .iss_valid   (iss_valid),
+    .iss_ready   (iss_ready),
+    .iss_desc    (iss_desc),
+    .ack_valid   (ack_valid),
+    .ack_ready   (ack_ready),
+    .ack_data    (ack_data),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .scan_in     (24'h0),
+    .scan_out    (scan_out)
+  );
+
+  // BENCH STATE
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_BURSTS} ready_mode_e;
+
+  reference_model model;
+  ack_network     network;
+  random_source   random;
+  receiver        rx [256];
+
+  string          test_name = "workload";
+  longint         cycle = 0;
+  longint         watchdog_limit = 100000;
+  int             reset_edges = 0;
+  int             apb_reset_edges = 0;
+  bit             checking = 1'b0;
+  int             post_permission = 0;     // 0 posts refused, 1 accepted, 2 CTRL write in flight
+  ready_mode_e    issue_mode = READY_HIGH;
+  ready_mode_e    completion_mode = READY_HIGH;
+  int             issue_permille = 1000;
+  int             completion_permille = 1000;
+  int             issue_run = 0;
+  int             completion_run = 0;
+  bit             issue_level = 1'b1;
+  bit             completion_level = 1'b1;
+  bit [127:0]     post_queue [$];
+  int             post_gap_permille = 0;
+  bit             owed [int];
+  bit             repeating [int];
+  int             active [$];
+  bit [255:0]     group_rows [256];
+  bit [63:0]      row_shadow [256][4];
+  bit             row_valid [256][4];
+  int unsigned    psn_shadow = 0;
+  bit             psn_shadow_valid = 1'b0;
+  longint         post_serial = 0;
+  longint         members_posted = 0;
+  bit             feeding = 1'b0;
+  int             feed_groups [$];
+  int             feed_depth = 6;
+  int             timed_running = 0;
+  longint         reset_cycle = 0;
+
+  // PACKET EDGE
+  // Transfers are sampled at the edge and the inputs for the next cycle are driven with nonblocking
+  // assignments, so the engine and the bench see the same edge.
+  always @(posedge pkt_clk) begin : packet_edge
+    bit post_taken;
+    bit ack_taken;
+    bit issue_taken;
+    bit completion_taken;
+    cycle = cycle + 1;
+    if (model != null) begin
+      model.now = cycle;
+      if (!iss_ready) model.stall_cycles++;
+      if (!cmpl_ready) model.hold_cycles++;
+      reset_edges = pkt_rst_n ? 0 : reset_edges + 1;
+      post_taken = post_valid && post_ready;
+      ack_taken = ack_valid && ack_ready;
+      issue_taken = iss_valid && iss_ready;
+      completion_taken = cmpl_valid && cmpl_ready;
+      if (reset_edges == 1) packet_reset_seen();
+      if (reset_edges > RESET_SETTLE) begin
+        if (checking && (post_ready !== 1'b0 || ack_ready !== 1'b0 || iss_valid !== 1'b0 || cmpl_valid !== 1'b0))
+          model.error($sformatf("packet domain in reset: post_ready %b ack_ready %b iss_valid %b cmpl_valid %b",
+                                post_ready, ack_ready, iss_valid, cmpl_valid));
+        post_taken = 0;
+        ack_taken = 0;
+      end else if (reset_edges != 0) begin
+        if (post_taken || ack_taken || issue_taken || completion_taken)
+          $display("note: cycle %0d, transfer (post %b ack %b issue %b completion %b) at edge %0d after the packet reset assertion is dropped with the reset",
+                   cycle, post_taken, ack_taken, issue_taken, completion_taken, reset_edges);
+      end else if (checking) begin
+        if ($isunknown({post_ready, ack_ready, iss_valid, cmpl_valid}))
+          model.error($sformatf("unknown control output: post_ready %b ack_ready %b iss_valid %b cmpl_valid %b",
+                                post_ready, ack_ready, iss_valid, cmpl_valid));
+        if (post_taken) accept_post();
+        if (issue_taken) accept_replica();
+        if (completion_taken) accept_completion();
+        if (ack_taken) model.ack(ack_data);
+        serve_receivers();
+        if (cycle % 32 == 0) model.check_progress();
+      end
+      drive_post(post_taken);
+      drive_ack(ack_taken);
+      drive_ready();
+    end
+  end
+
+  always @(posedge apb_pclk) begin : apb_edge
+    apb_reset_edges = apb_presetn ? 0 : apb_reset_edges + 1;
+    if (checking && apb_reset_edges > RESET_SETTLE && apb_pready !== 1'b0)
+      model.error("apb_pready is not low while apb_presetn is asserted");
+  end
+
+  always @(negedge pkt_clk) begin : feeder
+    if (feeding && feed_groups.size() != 0 && post_queue.size() < feed_depth)
+      post_queue.push_back(new_post(feed_groups[random.range(0, feed_groups.size() - 1)]));
+  end
+
+  initial begin : watchdog
+    forever begin
+      repeat (1000) @(negedge pkt_clk);
+      if (cycle > watchdog_limit) begin
+        $display("BENCH FAIL watchdog: test %s still running at cycle %0d, %0d chunks open, %0d posts queued",
+                 test_name, cycle, model.open_chunks(), post_queue.size());
+        $fatal(1, "watchdog");
+      end
+    end
+  end
+
+  // TRANSFERS
+  function automatic void accept_post();
+    if (post_permission == 0) model.error("post accepted while CTRL.enable is 0");
+    members_posted += $countones(group_rows[post_desc[127:120]]);
+    model.post(post_desc);
+  endfunction
+
+  function automatic void accept_replica();
+    int          dest;
+    int unsigned psn;
+    bit          again;
+    bit          lose;
+    if ($isunknown(iss_desc)) begin
+      model.error($sformatf("replica with unknown bits: %h", iss_desc));
+      return;
+    end
+    model.replica(iss_desc);
+    dest = iss_desc[120:113];
+    psn = iss_desc[112:89];
+    again = iss_desc[88];
+    lose = !again && rx[dest].loses(psn, random);
+    if (rx[dest].take(psn, again, lose, cycle)) send_ack(dest);
+    else if (rx[dest].ack_owed) owed[dest] = 1;
+  endfunction
+
+  function automatic void accept_completion();
+    if ($isunknown(cmpl_data)) begin
+      model.error($sformatf("completion with unknown bits: %h", cmpl_data));
+      return;
+    end
+    model.completion(cmpl_data);
+  endfunction
+
+  // An ack that answers a retransmission is never lost, so a healthy destination always makes
+  // progress after a timeout.
+  function automatic void send_ack(int dest);
+    bit [63:0] message;
+    bit        protect;
+    message = rx[dest].message(random);
+    protect = rx[dest].answers_retransmission;
+    rx[dest].acked();
+    if (!protect && rx[dest].ack_drop_permille != 0 && random.chance(rx[dest].ack_drop_permille)) begin
+      rx[dest].acks_lost++;
+      return;
+    end
+    network.send(message, cycle + random.range(rx[dest].delay_low, rx[dest].delay_high));
+  endfunction
+
+  function automatic void serve_receivers();
+    int due [$];
+    foreach (owed[d]) if (rx[d].ack_due <= cycle) due.push_back(d);
+    foreach (due[i]) begin
+      owed.delete(due[i]);
+      if (rx[due[i]].ack_owed) send_ack(due[i]);
+    end
+    foreach (repeating[d]) begin
+      if (rx[d].repeat_period != 0 && rx[d].repeat_due <= cycle) begin
+        network.send(rx[d].credit_message(random), cycle + rx[d].delay_low);
+        rx[d].repeat_due += rx[d].repeat_period;
+      end
+    end
+  endfunction
+
+  function automatic void packet_reset_seen();
+    model.packet_reset();
+    network.clear();
+    owed.delete();
+    repeating.delete();
+    foreach (rx[d]) rx[d].restart(0);
+    post_permission = 0;
+    psn_shadow_valid = 0;
+    foreach (row_valid[g, s]) row_valid[g][s] = 0;
+    $display("packet reset seen at cycle %0d", cycle);
+  endfunction
+
+  // DRIVERS
+  task automatic drive_post(input bit taken);
+    if (post_valid && !taken) begin
+    end else if (post_queue.size() != 0 && !(post_gap_permille != 0 && random.chance(post_gap_permille))) begin
+      post_valid <= 1'b1;
+      post_desc <= post_queue.pop_front();
+    end else begin
+      post_valid <= 1'b0;
+    end
+  endtask
+
+  task automatic drive_ack(input bit taken);
+    if (ack_valid && !taken) begin
+    end else if (network.ready(cycle)) begin
+      ack_valid <= 1'b1;
+      ack_data <= network.take();
+    end else begin
+      ack_valid <= 1'b0;
+    end
+  endtask
+
+  function automatic bit ready_level(ready_mode_e mode, int permille, ref int run, ref bit level);
+    case (mode)
+      READY_HIGH:   return 1'b1;
+      READY_LOW:    return 1'b0;
+      READY_RANDOM: return random.chance(permille);
+      default: begin
+        if (run == 0) begin
+          run = random.range(1, 6);
+          level = random.chance(permille);
+        end
+        run--;
+        return level;
+      end
+    endcase
+  endfunction
+
+  task automatic drive_ready();
+    iss_ready <= ready_level(issue_mode, issue_permille, issue_run, issue_level);
+    cmpl_ready <= ready_level(completion_mode, completion_permille, completion_run, completion_level);
+  endtask
+
+  // APB
+  // One process owns the bus, so the access sequence is compiled once. It drives at the falling
+  // edge of apb_pclk and samples at the rising edge.
+  bit          apb_request_write = 1'b0;
+  logic [11:0] apb_request_address = '0;
+  logic [31:0] apb_request_data = '0;
+  int          apb_requests = 0;
+  int          apb_answers = 0;
+  logic [31:0] apb_answer_data = '0;
+  bit          apb_answer_error = 1'b0;
+  int          apb_answer_waits = 0;
+  bit          apb_answer_aborted = 1'b0;
+  int          apb_accesses = 0;
+  int          apb_fewest_waits = 1000000;
+  int          apb_most_waits = 0;
+
+  initial begin : apb_master
+    forever begin
+      wait (apb_requests != apb_answers);
+      apb_answer_data = '0;
+      apb_answer_error = 0;
+      apb_answer_waits = 0;
+      apb_answer_aborted = 0;
+      @(negedge apb_pclk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = apb_request_write;
+      apb_paddr = apb_request_address;
+      apb_pwdata = apb_request_data;
+      @(posedge apb_pclk);
+      if (!apb_presetn) apb_answer_aborted = 1;
+      @(negedge apb_pclk);
+      if (!apb_answer_aborted) apb_penable = 1'b1;
+      while (!apb_answer_aborted) begin
+        @(posedge apb_pclk);
+        if (!apb_presetn) begin
+          apb_answer_aborted = 1;
+        end else if (apb_pready === 1'b1) begin
+          break;
+        end else begin
+          apb_answer_waits++;
+          if (apb_answer_waits > APB_WAIT_LIMIT) begin
+            model.error($sformatf("APB access to %03h not answered after %0d wait states", apb_request_address,
+                                  apb_answer_waits));
+            apb_answer_aborted = 1;
+          end
+        end
+      end
+      if (!apb_answer_aborted) begin
+        apb_answer_data = apb_prdata;
+        apb_answer_error = apb_pslverr;
+        if (!apb_answer_error) begin
+          apb_accesses++;
+          if (apb_answer_waits < apb_fewest_waits) apb_fewest_waits = apb_answer_waits;
+          if (apb_answer_waits > apb_most_waits) apb_most_waits = apb_answer_waits;
+        end
+        if (!apb_request_write && !apb_answer_error && $isunknown(apb_answer_data))
+          model.error($sformatf("APB read of %03h returned unknown bits %h", apb_request_address, apb_answer_data));
+      end
+      @(negedge apb_pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_answers++;
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit slave_error, output int waits,
+                              output bit aborted);
+    apb_request_write = write;
+    apb_request_address = address;
+    apb_request_data = data;
+    apb_requests++;
+    wait (apb_answers == apb_requests);
+    read_data = apb_answer_data;
+    slave_error = apb_answer_error;
+    waits = apb_answer_waits;
+    aborted = apb_answer_aborted;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          slave_error;
+    bit          aborted;
+    int          waits;
+    apb_transfer(1, address, data, unused, slave_error, waits, aborted);
+    if (slave_error || aborted) model.error($sformatf("APB write of %08h to %03h ended with an error", data, address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit slave_error;
+    bit aborted;
+    int waits;
+    apb_transfer(0, address, 32'h0, data, slave_error, waits, aborted);
+    if (slave_error || aborted) model.error($sformatf("APB read of %03h ended with an error", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                            input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask))
+      model.error($sformatf("register %s reads %08h, expected %08h (mask %08h)", name, data, expected, mask));
+  endtask
+
+  // CONFIGURATION
+  task automatic setup_registers(input int timeout, input int retry_limit);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_write(REG_TIMEOUT, timeout);
+    model.timeout_sweeps = timeout;
+    reg_write(REG_RETRY_LIMIT, retry_limit);
+    model.retry_limit = retry_limit;
+  endtask
+
+  task automatic set_enable(input bit enable);
+    post_permission = 2;
+    reg_write(REG_CTRL, {31'h0, enable});
+    post_permission = enable;
+  endtask
+
+  function automatic int unsigned qp_of(int d);
+    return {d[7:0], d[7:0] ^ 8'hA5, 8'h3C};
+  endfunction
+
+  function automatic int destination_of(int slice, int i);
+    return slice * 64 + (i * 37 + slice * 11) % DESTS_PER_SLICE;
+  endfunction
+
+  task automatic configure_destination(input int d, input int unsigned first_psn, input int credit, input bit enable,
+                                       input receiver_kind_e kind);
+    reg_write(REG_DST_SEL, d);
+    reg_write(REG_DST_QP, qp_of(d));
+    if (!psn_shadow_valid || psn_shadow != first_psn) begin
+      reg_write(REG_DST_PSN, first_psn);
+      psn_shadow = first_psn;
+      psn_shadow_valid = 1;
+    end
+    reg_write(REG_DST_CTRL, (credit << 8) | enable);
+    model.configure(d, qp_of(d), first_psn, credit, enable, kind);
+    rx[d].restart(first_psn);
+  endtask
+
+  // Every fourth destination starts a few PSNs short of the wrap, so modular compares are exercised.
+  task automatic configure_destinations(input int per_slice, input int credit);
+    int unsigned wrap_psn;
+    int unsigned plain_psn;
+    int          d;
+    wrap_psn = 24'hFFFFF4 + random.range(0, 6);
+    plain_psn = random.next() & PSN_MASK;
+    active.delete();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < per_slice; i++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          if ((i % 4 == 0) != (pass == 0)) continue;
+          d = destination_of(slice, i);
+          configure_destination(d, pass == 0 ? wrap_psn : plain_psn, credit, 1, KIND_HEALTHY);
+          active.push_back(d);
+        end
+      end
+    end
+  endtask
+
+  task automatic write_group(input int group, input bit [255:0] members);
+    bit [63:0] part;
+    for (int slice = 0; slice < 4; slice++) begin
+      part = members[slice * 64 +: 64];
+      if (row_valid[group][slice] && row_shadow[group][slice] == part) continue;
+      reg_write(REG_GRP_SEL, (slice << 8) | group);
+      reg_write(REG_GRP_LO, part[31:0]);
+      model.row_begin(group, slice, part);
+      reg_write(REG_GRP_HI, part[63:32]);
+      model.row_end(group, slice, part);
+      row_shadow[group][slice] = part;
+      row_valid[group][slice] = 1;
+    end
+    group_rows[group] = members;
+  endtask
+
+  function automatic bit [255:0] random_members(int permille, int minimum);
+    bit [255:0] members;
+    int         count;
+    int         pick;
+    members = '0;
+    count = 0;
+    foreach (active[i]) begin
+      if (random.chance(permille)) begin
+        members[active[i]] = 1'b1;
+        count++;
+      end
+    end
+    while (count < minimum && count < active.size()) begin
+      pick = active[random.range(0, active.size() - 1)];
+      if (!members[pick]) begin
+        members[pick] = 1'b1;
+        count++;
+      end
+    end
+    return members;
+  endfunction
+
+  function automatic bit [255:0] single_member(int d);
+    bit [255:0] members;
+    members = '0;
+    members[d] = 1'b1;
+    return members;
+  endfunction
+
+  task automatic set_receivers(input int ack_every, input int ack_delay, input int delay_low, input int delay_high,
+                               input int drop_permille, input int ack_drop_permille);
+    foreach (rx[d]) begin
+      rx[d].manual = 0;
+      rx[d].silent = 0;
+      rx[d].sack_each = 0;
+      rx[d].credit = 16;
+      rx[d].ack_every = ack_every;
+      rx[d].ack_delay = ack_delay;
+      rx[d].delay_low = delay_low;
+      rx[d].delay_high = delay_high;
+      rx[d].drop_permille = drop_permille;
+      rx[d].ack_drop_permille = ack_drop_permille;
+    end
+  endtask
+
+  task automatic set_manual(input int d);
+    rx[d].manual = 1;
+    rx[d].drop_permille = 0;
+    rx[d].ack_drop_permille = 0;
+  endtask
+
+  // POSTS
+  function automatic bit [127:0] new_post(int group);
+    bit [127:0] descriptor;
+    bit [31:0]  upper;
+    bit [31:0]  cookie;
+    bit [31:0]  noise;
+    post_serial++;
+    upper = random.next();
+    cookie = random.next();
+    noise = random.next();
+    descriptor[63:0] = {upper, post_serial[31:0]};
+    descriptor[115:64] = {cookie[19:0], post_serial[31:0]};
+    descriptor[119:116] = noise[3:0];
+    descriptor[127:120] = group[7:0];
+    return descriptor;
+  endfunction
+
+  task automatic post_to(input int group, input int count);
+    repeat (count) post_queue.push_back(new_post(group));
+  endtask
+
+  // WAITING
+  task automatic cycles(input int count);
+    repeat (count) @(negedge pkt_clk);
+  endtask
+
+  function automatic bit traffic_idle();
+    return model.open_chunks() == 0 && post_queue.size() == 0 && !post_valid && network.size() == 0 && !ack_valid &&
+           owed.size() == 0 && iss_valid !== 1'b1 && cmpl_valid !== 1'b1;
+  endfunction
+
+  task automatic wait_idle(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!traffic_idle() && waited < limit) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (!traffic_idle())
+      model.error($sformatf("%s: not idle after %0d cycles (%0d chunks open, %0d posts queued, %0d acks queued, iss_valid %b, cmpl_valid %b)",
+                            what, limit, model.open_chunks(), post_queue.size(), network.size(), iss_valid, cmpl_valid));
+  endtask
+
+  task automatic wait_sent(input int d, input int unsigned psn, input int limit);
+    int waited;
+    waited = 0;
+    while (model.destination[d].sent != psn && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.destination[d].sent != psn)
+      model.error($sformatf("destination %0d: first sends reached PSN %06h, expected %06h within %0d cycles",
+                            d, model.destination[d].sent, psn, limit));
+  endtask
+
+  task automatic wait_retransmits(input int d, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (model.destination[d].retransmits < count && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.destination[d].retransmits < count)
+      model.error($sformatf("destination %0d: %0d retransmissions seen, expected %0d within %0d cycles",
+                            d, model.destination[d].retransmits, count, limit));
+  endtask
+
+  task automatic drain(input int limit);
+    feeding = 0;
+    issue_mode = READY_HIGH;
+    completion_mode = READY_HIGH;
+    post_gap_permille = 0;
+    repeating.delete();
+    wait_idle(limit, "drain");
+    cycles(64);
+    if (iss_valid === 1'b1 || cmpl_valid === 1'b1) model.error("output valid after the engine drained");
+    model.check_drained();
+  endtask
+
+  task automatic check_counters();
+    reg_expect(REG_POSTS, 32'hFFFF_FFFF, model.posts, "POSTS");
+    reg_expect(REG_REPLICAS, 32'hFFFF_FFFF, model.replicas, "REPLICAS");
+    reg_expect(REG_RETRANSMITS, 32'hFFFF_FFFF, model.retransmits, "RETRANSMITS");
+    reg_expect(REG_COMPLETIONS, 32'hFFFF_FFFF, model.completions, "COMPLETIONS");
+    reg_expect(REG_FAILED_CMPL, 32'hFFFF_FFFF, model.failed_completions, "FAILED_CMPL");
+  endtask
+
+  task automatic send_now(input bit [63:0] message);
+    network.send(message, cycle);
+  endtask
+
+  // RESETS
+  task automatic reset_both();
+    pkt_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    cycles(16);
+    apb_presetn = 1'b1;
+    cycles(5);
+    pkt_rst_n = 1'b1;
+    cycles(16);
+    checking = 1'b1;
+  endtask
+
+  task automatic assert_packet_reset();
+    @(negedge pkt_clk);
+    #(period_ns * real'(random.range(5, 45)) / 100.0);
+    pkt_rst_n = 1'b0;
+  endtask
+
+  task automatic release_packet_reset();
+    @(negedge pkt_clk);
+    #(period_ns * real'(random.range(5, 45)) / 100.0);
+    pkt_rst_n = 1'b1;
+  endtask
+
+  // WORKLOAD
+  // Groups of about 38 members over 128 destinations in all four slices, with iss_ready high.
+  task automatic test_workload();
+    longint      start_cycle;
+    int unsigned start_replicas;
+    int unsigned start_posts;
+    longint      start_members;
+    real         utilization;
+    real         mean_group;
+    watchdog_limit = 140000;
+    setup_registers(8, 4);
+    configure_destinations(32, 16);
+    set_receivers(4, 48, 16, 48, 0, 0);
+    for (int g = 0; g < 8; g++) begin
+      write_group(g, random_members(300, 34));
+      feed_groups.push_back(g);
+    end
+    set_enable(1);
+    feed_depth = 8;
+    feeding = 1;
+    cycles(3000);
+    start_cycle = cycle;
+    start_replicas = model.replicas;
+    start_posts = model.posts;
+    start_members = members_posted;
+    cycles(20000);
+    utilization = 100.0 * real'(model.replicas - start_replicas) / real'(cycle - start_cycle);
+    mean_group = real'(members_posted - start_members) / real'(model.posts - start_posts);
+    drain(20000);
+    check_counters();
+    $display("workload: %0d posts in the window, mean group %0.1f members, bound %0.2f%%",
+             model.posts - start_posts, mean_group, 100.0 * mean_group / (mean_group + 1.0));
+    $display("FIGURE issue_utilization_pct %0.2f", utilization);
+    if (mean_group < 32.0) model.error($sformatf("workload groups average %0.1f members, fewer than 32", mean_group));
+    if (utilization < 95.0)
+      model.error($sformatf("issue utilization %0.2f%% is below the specification's 95%%", utilization));
+  endtask
+
+  // SACK RETRANSMIT LATENCY
+  // One hole per SACK, with the engine otherwise idle and iss_ready high.
+  task automatic test_sack_latency();
+    int          dests [$];
+    int          d;
+    int unsigned head;
+    int          losses [3];
+    int          count;
+    watchdog_limit = 60000;
+    setup_registers(64, 4);
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int k = 0; k < 2; k++) begin
+        d = slice * 64 + (slice * 5 + k * 17) % DESTS_PER_SLICE;
+        dests.push_back(d);
+        configure_destination(d, 24'hFFFFFD - slice * 2, 16, 1, KIND_HEALTHY);
+        set_manual(d);
+        write_group(10 + dests.size() - 1, single_member(d));
+      end
+    end
+    set_enable(1);
+    losses = '{0, 1, 3};
+    count = 0;
+    model.measure_latency = 1;
+    foreach (dests[i]) begin
+      d = dests[i];
+      foreach (losses[j]) begin
+        head = model.destination[d].sent;
+        rx[d].drop_psn.push_back(psn_add(head, losses[j]));
+        post_to(10 + i, 5);
+        wait_sent(d, psn_add(head, 5), 400);
+        cycles(16);
+        send_now(rx[d].message(random));
+        wait_retransmits(d, model.destination[d].retransmits + 1, 200);
+        count++;
+        cycles(8);
+        send_now(rx[d].message(random));
+        wait_idle(400, "SACK retransmission");
+      end
+    end
+    model.measure_latency = 0;
+    drain(2000);
+    check_counters();
+    $display("FIGURE retx_latency_cycles %0d", model.worst_latency);
+    if (model.latency_samples != count)
+      model.error($sformatf("%0d SACK holes measured, %0d expected", model.latency_samples, count));
+    if (model.worst_latency > 12)
+      model.error($sformatf("SACK retransmit latency %0d cycles exceeds 12", model.worst_latency));
+  endtask
+
+  // PACKET RESET
+  task automatic traffic_setup(input int per_slice, input int groups, input int permille, input int minimum);
+    configure_destinations(per_slice, 16);
+    set_receivers(3, 32, 8, 40, 0, 0);
+    feed_groups.delete();
+    for (int g = 0; g < groups; g++) begin
+      write_group(g, random_members(permille, minimum));
+      feed_groups.push_back(g);
+    end
+  endtask
+
+  task automatic test_packet_reset();
+    logic [31:0] data;
+    bit          slave_error;
+    bit          aborted;
+    int          waits;
+    watchdog_limit = 60000;
+    setup_registers(8, 4);
+    traffic_setup(8, 4, 350, 8);
+    set_enable(1);
+    feeding = 1;
+    cycles(2500);
+
+    // reset while an APB write waits for the packet domain
+    fork
+      apb_transfer(1, REG_TIMEOUT, 32'h1234, data, slave_error, waits, aborted);
+      begin
+        @(posedge apb_penable);
+        #(1.0 + real'(random.range(0, 4000)) / 1000.0);
+        feeding = 0;
+        pkt_rst_n = 1'b0;
+        reset_cycle = cycle;
+      end
+    join
+    if (!slave_error || aborted)
+      model.error("APB write pending when the packet reset asserted did not end with apb_pslverr");
+    for (int i = 0; i < 2; i++) begin
+      cycles(20 + 130 * i);
+      apb_transfer(0, REG_ID, 32'h0, data, slave_error, waits, aborted);
+      $display("APB read during the packet reset, %0d cycles in: apb_pslverr %b after %0d wait states",
+               cycle - reset_cycle, slave_error, waits);
+      if (!slave_error || waits > 3)
+        model.error($sformatf("APB read during the packet reset: apb_pslverr %b after %0d wait states", slave_error, waits));
+    end
+    cycles(20);
+
+    // a post, an ack and an APB access wait for the first cycle after the release
+    if (post_queue.size() == 0) post_to(feed_groups[0], 2);
+    network.send(ack_message(2'd0, destination_of(1, 2), 24'h000123, 16'h0, 200), 0);
+    release_packet_reset();
+    apb_transfer(0, REG_TIMEOUT, 32'h0, data, slave_error, waits, aborted);
+    if (slave_error || aborted || data[15:0] !== 16'd64)
+      model.error($sformatf("first APB access after the packet reset: apb_pslverr %b, TIMEOUT %0d (64 expected)",
+                            slave_error, data[15:0]));
+    cycles(100);
+    if (model.posts != 0) model.error("post accepted after the packet reset before CTRL.enable was written");
+    setup_registers(8, 4);
+    traffic_setup(8, 4, 350, 8);
+    set_enable(1);
+    feeding = 1;
+    cycles(2000);
+
+    // reset in mid-traffic with iss_ready toggling and no APB access
+    issue_mode = READY_RANDOM;
+    issue_permille = 600;
+    cycles(500);
+    feeding = 0;
+    assert_packet_reset();
+    cycles(25);
+    release_packet_reset();
+    apb_transfer(1, REG_TIMEOUT, 32'd9, data, slave_error, waits, aborted);
+    if (slave_error || aborted) model.error("first APB write after the packet reset ended with an error");
+    model.timeout_sweeps = 9;
+    reg_expect(REG_TIMEOUT, 32'h0000_FFFF, 32'd9, "TIMEOUT");
+    issue_mode = READY_HIGH;
+    reg_write(REG_RETRY_LIMIT, 4);
+    traffic_setup(8, 4, 350, 8);
+    set_enable(1);
+    feeding = 1;
+    cycles(1500);
+    drain(10000);
+    check_counters();
+  endtask
+
+  // APB RESET
+  task automatic test_apb_reset();
+    logic [11:0] address;
+    logic [31:0] mask;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit          slave_error;
+    bit          aborted;
+    int          waits;
+    int unsigned replicas_before;
+    bit [255:0]  old_row;
+    bit [255:0]  new_row;
+    int          slice_members [$];
+    int          last_chunk;
+    bit [63:0]   got;
+    string       outcome;
+    watchdog_limit = 60000;
+    setup_registers(8, 4);
+    traffic_setup(8, 4, 350, 8);
+    set_enable(1);
+    feeding = 1;
+    cycles(1000);
+
+    // The reset lands from 2 ns ahead of the setup edge to about 42 ns after it, which walks it
+    // through the setup phase, the wait states and the end of the access.
+    for (int round = 0; round < 8; round++) begin
+      case (round % 4)
+        0: begin address = REG_TIMEOUT;     mask = 32'h0000_FFFF; end
+        1: begin address = REG_RETRY_LIMIT; mask = 32'h0000_000F; end
+        2: begin address = REG_DST_QP;      mask = 32'h00FF_FFFF; end
+        default: begin address = REG_GRP_LO; mask = 32'hFFFF_FFFF; end
+      endcase
+      reg_read(address, old_value);
+      old_value &= mask;
+      case (round % 4)
+        0: new_value = (old_value == 8) ? 12 : 8;
+        1: new_value = (old_value == 4) ? 6 : 4;
+        default: new_value = random.next() & mask;
+      endcase
+      replicas_before = model.replicas;
+      fork
+        apb_transfer(1, address, new_value, data, slave_error, waits, aborted);
+        begin
+          @(posedge apb_psel);
+          #(3.0 + 6.3 * round);
+          apb_presetn = 1'b0;
+        end
+      join
+      @(negedge apb_pclk);
+      apb_paddr = random.next();
+      apb_pwdata = random.next();
+      repeat (3) @(posedge apb_pclk);
+      #(real'(random.range(500, 9000)) / 1000.0);
+      apb_presetn = 1'b1;
+      reg_read(address, value);
+      value &= mask;
+      outcome = (value == new_value) ? "the new" : "the old";
+      $display("APB reset in round %0d: register %03h holds %s value %h", round, address, outcome, value);
+      if (value != old_value && value != new_value)
+        model.error($sformatf("APB reset during a write left register %03h at %h, neither the old %h nor the new %h",
+                              address, value, old_value, new_value));
+      if (address == REG_TIMEOUT) model.timeout_sweeps = value;
+      if (address == REG_RETRY_LIMIT) model.retry_limit = value;
+      if (model.replicas == replicas_before) model.error("no replica left the engine during the APB reset");
+      cycles(300);
+    end
+
+    // a row write cut by the APB reset stores the old row or the new one, never a mix
+    foreach (active[i]) if (active[i] / 64 == 1) slice_members.push_back(active[i]);
+    old_row = '0;
+    new_row = '0;
+    old_row[slice_members[0]] = 1'b1;
+    old_row[slice_members[1]] = 1'b1;
+    new_row[slice_members[2]] = 1'b1;
+    new_row[slice_members[3]] = 1'b1;
+    write_group(30, old_row);
+    reg_write(REG_GRP_SEL, (1 << 8) | 30);
+    reg_write(REG_GRP_LO, new_row[95:64]);
+    model.row_begin(30, 1, new_row[127:64]);
+    fork
+      apb_transfer(1, REG_GRP_HI, new_row[127:96], data, slave_error, waits, aborted);
+      begin
+        @(posedge apb_penable);
+        #(real'(random.range(500, 9000)) / 1000.0);
+        apb_presetn = 1'b0;
+      end
+    join
+    repeat (3) @(posedge apb_pclk);
+    apb_presetn = 1'b1;
+    feeding = 0;
+    wait_idle(10000, "traffic old_value the row check");
+    post_to(30, 1);
+    wait_idle(2000, "post to the row written during the APB reset");
+    last_chunk = model.chunk.size() - 1;
+    got = model.chunk[last_chunk].sent[127:64];
+    outcome = (got == new_row[127:64]) ? "the new members" : "the old members";
+    $display("APB reset during a row write: the row holds %s", outcome);
+    if (got != old_row[127:64] && got != new_row[127:64])
+      model.error($sformatf("row written during the APB reset expands to %h, neither the old %h nor the new %h",
+                            got, old_row[127:64], new_row[127:64]));
+    model.row_end(30, 1, got);
+    row_shadow[30][1] = got;
+    drain(10000);
+    check_counters();
+  endtask
+
+  // BACKPRESSURE
+  // A retransmission waits in its slice's replica queue behind a full issue queue while its chunk is
+  // acknowledged late, and new posts then cycle through the free slots. It must still carry its own
+  // chunk's tx_word. The filler traffic comes from other slices, so the retransmission finds room
+  // in its own queue.
+  task automatic queued_retransmission(input int d, input int group, input int filler);
+    int unsigned head;
+    int          resent;
+    head = model.destination[d].sent;
+    resent = model.destination[d].retransmits;
+    rx[d].drop_psn.push_back(head);
+    post_to(group, 2);
+    wait_sent(d, psn_add(head, 2), 400);
+    cycles(10);
+    issue_mode = READY_LOW;
+    post_to(filler, 2);
+    cycles(40);
+    send_now(rx[d].message(random));
+    cycles(40);
+    void'(rx[d].take(head, 1'b0, 1'b0, cycle));
+    send_now(rx[d].message(random));
+    cycles(40);
+    post_to(EMPTY_GROUP, 48);
+    cycles(300);
+    issue_mode = READY_HIGH;
+    wait_idle(3000, "retransmission queued behind the stalled issue port");
+    if (model.destination[d].retransmits != resent + 1)
+      model.error($sformatf("destination %0d: the retransmission queued behind the stalled issue port was not issued, so the case was not reached", d));
+  endtask
+
+  task automatic test_backpressure();
+    int          queued [$];
+    bit [255:0]  filler;
+    int unsigned posts_before;
+    watchdog_limit = 80000;
+    setup_registers(8, 4);
+    traffic_setup(16, 6, 300, 16);
+    foreach (rx[d]) begin
+      rx[d].ack_every = 1 + d % 4;
+      rx[d].delay_low = 4;
+      rx[d].delay_high = 80;
+    end
+    write_group(EMPTY_GROUP, '0);
+    set_enable(1);
+    feeding = 1;
+
+    // random ready on both output ports
+    issue_mode = READY_RANDOM;
+    issue_permille = 500;
+    completion_mode = READY_RANDOM;
+    completion_permille = 600;
+    cycles(4000);
+    issue_mode = READY_BURSTS;
+    issue_permille = 450;
+    completion_mode = READY_BURSTS;
+    cycles(4000);
+
+    // completions held back while posts continue
+    issue_mode = READY_HIGH;
+    completion_mode = READY_LOW;
+    cycles(2000);
+    posts_before = model.posts;
+    cycles(1000);
+    $display("backpressure: %0d posts accepted in the last 1000 cycles with cmpl_ready low", model.posts - posts_before);
+    completion_mode = READY_HIGH;
+    cycles(1000);
+    drain(20000);
+
+    // retransmission queued behind a stalled issue port
+    for (int k = 0; k < 4; k++) begin
+      queued.push_back(destination_of(k, 20));
+      configure_destination(queued[k], 24'hFFFFFE, 16, 1, KIND_HEALTHY);
+      set_manual(queued[k]);
+      write_group(40 + k, single_member(queued[k]));
+      filler = '0;
+      filler[destination_of((k + 1) % 4, 1)] = 1'b1;
+      filler[destination_of((k + 2) % 4, 2)] = 1'b1;
+      write_group(44 + k, filler);
+    end
+    foreach (queued[k]) queued_retransmission(queued[k], 40 + k, 44 + k);
+    drain(4000);
+    check_counters();
+  endtask
+
+  // LOSS AND FAILURE
+  task automatic measure_capacity(output int accepted);
+    int unsigned posts_before;
+    completion_mode = READY_LOW;
+    posts_before = model.posts;
+    post_to(EMPTY_GROUP, 200);
+    cycles(1500);
+    accepted = model.posts - posts_before;
+    completion_mode = READY_HIGH;
+    wait_idle(4000, "capacity measurement");
+    $display("capacity: %0d posts accepted while completions are held back", accepted);
+  endtask
+
+  task automatic tail_losses(input int d, input int group, input int bursts);
+    int unsigned head;
+    longint      sent_at;
+    longint      allowed;
+    int          waited;
+    allowed = longint'(model.timeout_sweeps + 1) * SWEEP + 200;
+    repeat (bursts) begin
+      head = model.destination[d].sent;
+      rx[d].drop_psn.push_back(psn_add(head, 2));
+      post_to(group, 3);
+      wait_sent(d, psn_add(head, 3), 10000);
+      sent_at = model.destination[d].last_first_send;
+      waited = 0;
+      while (rx[d].expected != psn_add(head, 3) && waited < 4 * allowed) begin
+        cycles(8);
+        waited += 8;
+      end
+      $display("tail loss at destination %0d recovered after %0d cycles", d, cycle - sent_at);
+      if (cycle - sent_at > allowed)
+        model.error($sformatf("tail loss at destination %0d took %0d cycles to recover, more than %0d", d,
+                              cycle - sent_at, allowed));
+      cycles(300);
+    end
+  endtask
+
+  // Both receivers stop granting buffers and their credit update is lost. One repeats it and must
+  // recover, the other stays quiet and must fail once its retries run out.
+  task automatic credit_update_loss(input int kept, input int lost);
+    int unsigned kept_head;
+    int unsigned lost_head;
+    longint      quiet_since;
+    longint      limit;
+    int          waited;
+    kept_head = model.destination[kept].sent;
+    lost_head = model.destination[lost].sent;
+    post_to(21, 4);
+    post_to(22, 4);
+    waited = 0;
+    while ((model.destination[kept].head != psn_add(kept_head, 4) || model.destination[lost].head != psn_add(lost_head, 4))
+           && waited < 3000) begin
+      cycles(8);
+      waited += 8;
+    end
+    rx[kept].credit = 0;
+    rx[lost].credit = 0;
+    model.set_kind(lost, KIND_FAILING);
+    post_to(21, 24);
+    post_to(22, 24);
+    waited = 0;
+    while ((model.destination[kept].head != psn_add(kept_head, 20) || model.destination[lost].head != psn_add(lost_head, 20))
+           && waited < 3000) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (model.destination[kept].head != psn_add(kept_head, 20) || model.destination[lost].head != psn_add(lost_head, 20))
+      model.error($sformatf("credit-limited destinations acknowledged up to %06h and %06h, expected %06h and %06h",
+                            model.destination[kept].head, model.destination[lost].head,
+                            psn_add(kept_head, 20), psn_add(lost_head, 20)));
+    cycles(100);
+    quiet_since = model.destination[lost].last_progress;
+    rx[kept].credit = 16;
+    rx[kept].repeat_period = 500;
+    rx[kept].repeat_due = cycle + 500;
+    repeating[kept] = 1;
+    $display("credit update lost at cycle %0d for destinations %0d and %0d", cycle, kept, lost);
+    waited = 0;
+    limit = longint'(model.retry_limit + 2) * (model.timeout_sweeps + 1) * SWEEP;
+    while (!model.first_failure.exists(22) && waited < limit) begin
+      cycles(16);
+      waited += 16;
+    end
+    if (!model.first_failure.exists(22)) begin
+      model.error($sformatf("destination %0d without credit did not fail within %0d cycles", lost, limit));
+    end else begin
+      $display("destination %0d failed %0d cycles after its last progress", lost, model.first_failure[22] - quiet_since);
+      if (model.first_failure[22] - quiet_since < longint'(model.retry_limit) * model.timeout_sweeps * SWEEP - TIMEOUT_EARLY)
+        model.error($sformatf("destination %0d failed %0d cycles after its last progress, before %0d timeouts",
+                              lost, model.first_failure[22] - quiet_since, model.retry_limit));
+    end
+    waited = 0;
+    while (model.destination[kept].waiting.size() != 0 && waited < 8000) begin
+      cycles(16);
+      waited += 16;
+    end
+    rx[kept].repeat_period = 0;
+    repeating.delete(kept);
+    wait_idle(4000, "credit update loss");
+  endtask
+
+  task automatic test_loss_recovery();
+    int         silent_a;
+    int         silent_b;
+    int         disabled;
+    int         tail;
+    int         kept;
+    int         lost;
+    int         capacity_before;
+    int         capacity_after;
+    bit [255:0] members;
+    watchdog_limit = 120000;
+    setup_registers(1, 3);
+    configure_destinations(10, 16);
+    set_receivers(3, 32, 8, 40, 30, 50);
+    silent_a = destination_of(0, 10);
+    silent_b = destination_of(2, 10);
+    disabled = destination_of(1, 10);
+    tail = destination_of(3, 10);
+    kept = destination_of(1, 11);
+    lost = destination_of(3, 11);
+    configure_destination(silent_a, 24'h000100, 16, 1, KIND_FAILING);
+    configure_destination(silent_b, 24'h000100, 4, 1, KIND_FAILING);
+    configure_destination(disabled, 24'h000100, 16, 0, KIND_HEALTHY);
+    configure_destination(tail, 24'h000100, 16, 1, KIND_HEALTHY);
+    configure_destination(kept, 24'hFFFFF0, 16, 1, KIND_HEALTHY);
+    configure_destination(lost, 24'hFFFFF0, 16, 1, KIND_HEALTHY);
+    rx[silent_a].silent = 1;
+    rx[silent_b].silent = 1;
+    foreach (rx[d]) if (d == tail || d == kept || d == lost) begin
+      rx[d].drop_permille = 0;
+      rx[d].ack_drop_permille = 0;
+    end
+    write_group(EMPTY_GROUP, '0);
+    write_group(20, single_member(tail));
+    write_group(21, single_member(kept));
+    write_group(22, single_member(lost));
+    write_group(23, single_member(silent_a));
+    set_enable(1);
+    measure_capacity(capacity_before);
+    if (capacity_before < 128) model.error($sformatf("only %0d posts accepted with 128 slots free", capacity_before));
+
+    // credit update and tail losses with the engine otherwise idle
+    credit_update_loss(kept, lost);
+    tail_losses(tail, 20, 2);
+
+    // random losses, two silent destinations and tail losses under full traffic
+    feed_groups.delete();
+    for (int g = 0; g < 4; g++) begin
+      members = random_members(350, 10);
+      members[disabled] = 1'b1;
+      if (g < 2) members[silent_a] = 1'b1;
+      if (g == 2) members[silent_b] = 1'b1;
+      write_group(g, members);
+      feed_groups.push_back(g);
+    end
+    feeding = 1;
+    cycles(6000);
+    tail_losses(tail, 20, 2);
+    cycles(1000);
+    drain(30000);
+    model.check_retry_rounds(silent_a);
+    model.check_retry_rounds(silent_b);
+
+    // posts to a failed destination complete at once with its failure bit
+    post_to(23, 3);
+    wait_idle(2000, "posts to a failed destination");
+
+    // configuring it again clears the failure
+    configure_destination(silent_a, 24'h00FFFE, 16, 1, KIND_HEALTHY);
+    rx[silent_a].silent = 0;
+    rx[silent_a].drop_permille = 0;
+    rx[silent_a].ack_drop_permille = 0;
+    post_to(23, 3);
+    wait_idle(2000, "posts to a destination configured again");
+
+    measure_capacity(capacity_after);
+    if (capacity_after != capacity_before)
+      model.error($sformatf("%0d posts accepted with all slots free after the failures, %0d before",
+                            capacity_after, capacity_before));
+    drain(4000);
+    check_counters();
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    logic [11:0] unmapped [10];
+    logic [31:0] data;
+    bit          slave_error;
+    bit          aborted;
+    int          waits;
+    bit [255:0]  row_a;
+    bit [255:0]  row_b;
+    int          failing;
+    watchdog_limit = 80000;
+
+    // reset values
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_expect(REG_CTRL, 32'h0000_0001, 32'h0, "CTRL");
+    reg_expect(REG_TIMEOUT, 32'h0000_FFFF, 32'd64, "TIMEOUT");
+    reg_expect(REG_RETRY_LIMIT, 32'h0000_000F, 32'd4, "RETRY_LIMIT");
+    reg_expect(REG_GRP_SEL, 32'h0000_03FF, 32'h0, "GRP_SEL");
+    reg_expect(REG_GRP_LO, 32'hFFFF_FFFF, 32'h0, "GRP_LO");
+    reg_expect(REG_GRP_HI, 32'hFFFF_FFFF, 32'h0, "GRP_HI");
+    reg_expect(REG_DST_SEL, 32'h0000_00FF, 32'h0, "DST_SEL");
+    reg_expect(REG_DST_QP, 32'h00FF_FFFF, 32'h0, "DST_QP");
+    reg_expect(REG_DST_PSN, 32'h00FF_FFFF, 32'h0, "DST_PSN");
+    reg_expect(REG_DST_CTRL, 32'hFFFF_FFFF, 32'h0, "DST_CTRL");
+    check_counters();
+
+    // every field written and read back
+    reg_write(REG_TIMEOUT, 32'hFFFF_FFFF);
+    reg_expect(REG_TIMEOUT, 32'h0000_FFFF, 32'h0000_FFFF, "TIMEOUT");
+    reg_write(REG_TIMEOUT, 32'h1234_A5C3);
+    reg_expect(REG_TIMEOUT, 32'h0000_FFFF, 32'h0000_A5C3, "TIMEOUT");
+    reg_write(REG_RETRY_LIMIT, 32'hFFFF_FFFA);
+    reg_expect(REG_RETRY_LIMIT, 32'h0000_000F, 32'hA, "RETRY_LIMIT");
+    reg_write(REG_GRP_SEL, 32'hFFFF_FFFF);
+    reg_expect(REG_GRP_SEL, 32'h0000_03FF, 32'h3FF, "GRP_SEL");
+    reg_write(REG_GRP_SEL, 32'h0000_02A5);
+    reg_expect(REG_GRP_SEL, 32'h0000_03FF, 32'h2A5, "GRP_SEL");
+    reg_write(REG_GRP_LO, 32'hDEAD_BEEF);
+    reg_expect(REG_GRP_LO, 32'hFFFF_FFFF, 32'hDEAD_BEEF, "GRP_LO");
+    reg_write(REG_DST_SEL, 32'hFFFF_FF5A);
+    reg_expect(REG_DST_SEL, 32'h0000_00FF, 32'h5A, "DST_SEL");
+    reg_write(REG_DST_QP, 32'hFFAB_CDEF);
+    reg_expect(REG_DST_QP, 32'h00FF_FFFF, 32'hAB_CDEF, "DST_QP");
+    reg_write(REG_DST_PSN, 32'hFF12_3456);
+    reg_expect(REG_DST_PSN, 32'h00FF_FFFF, 32'h12_3456, "DST_PSN");
+    reg_write(REG_CTRL, 32'hFFFF_FFFE);
+    reg_expect(REG_CTRL, 32'h0000_0001, 32'h0, "CTRL");
+    reg_expect(REG_GRP_HI, 32'hFFFF_FFFF, 32'h0, "GRP_HI");
+    reg_expect(REG_DST_CTRL, 32'hFFFF_FFFF, 32'h0, "DST_CTRL");
+
+    // unmapped addresses end with an error and change nothing
+    unmapped = '{12'h001, 12'h002, 12'h01C, 12'h030, 12'h03C, 12'h054, 12'h058, 12'h100, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_transfer(0, unmapped[i], 32'h0, data, slave_error, waits, aborted);
+      if (!slave_error) model.error($sformatf("read of unmapped address %03h ended without apb_pslverr", unmapped[i]));
+      apb_transfer(1, unmapped[i], 32'hFFFF_FFFF, data, slave_error, waits, aborted);
+      if (!slave_error) model.error($sformatf("write to unmapped address %03h ended without apb_pslverr", unmapped[i]));
+    end
+    reg_expect(REG_TIMEOUT, 32'h0000_FFFF, 32'h0000_A5C3, "TIMEOUT");
+    reg_expect(REG_RETRY_LIMIT, 32'h0000_000F, 32'hA, "RETRY_LIMIT");
+    reg_expect(REG_GRP_SEL, 32'h0000_03FF, 32'h2A5, "GRP_SEL");
+    reg_expect(REG_GRP_LO, 32'hFFFF_FFFF, 32'hDEAD_BEEF, "GRP_LO");
+    reg_expect(REG_DST_SEL, 32'h0000_00FF, 32'h5A, "DST_SEL");
+    reg_expect(REG_DST_QP, 32'h00FF_FFFF, 32'hAB_CDEF, "DST_QP");
+    reg_expect(REG_DST_PSN, 32'h00FF_FFFF, 32'h12_3456, "DST_PSN");
+    reg_expect(REG_CTRL, 32'h0000_0001, 32'h0, "CTRL");
+    check_counters();
+
+    // posts wait while CTRL.enable is 0
+    setup_registers(8, 4);
+    configure_destinations(6, 16);
+    set_receivers(3, 32, 8, 40, 0, 0);
+    configure_destination(destination_of(2, 7), 24'h000010, 16, 0, KIND_HEALTHY);
+    row_a = random_members(400, 8);
+    row_a[destination_of(2, 7)] = 1'b1;
+    write_group(5, row_a);
+    write_group(6, random_members(400, 8));
+    post_to(5, 2);
+    cycles(300);
+    if (model.posts != 0) model.error("post accepted while CTRL.enable is 0");
+    set_enable(1);
+    cycles(200);
+    if (model.posts != 2) model.error($sformatf("%0d of 2 posts accepted after CTRL.enable was set", model.posts));
+
+    // group rows rewritten under traffic
+    feed_groups = '{5, 6};
+    feeding = 1;
+    cycles(1500);
+    row_b = row_a ^ random_members(300, 4);
+    write_group(5, row_b);
+    cycles(1500);
+    write_group(5, row_a);
+    cycles(800);
+    drain(8000);
+
+    // posts stop again when CTRL.enable is cleared
+    set_enable(0);
+    post_to(6, 1);
+    cycles(300);
+    set_enable(1);
+    wait_idle(2000, "post after CTRL.enable was set again");
+
+    // RETRY_LIMIT 0 acts as 1
+    reg_write(REG_TIMEOUT, 1);
+    model.timeout_sweeps = 1;
+    reg_write(REG_RETRY_LIMIT, 0);
+    model.retry_limit = 0;
+    failing = destination_of(3, 9);
+    configure_destination(failing, 24'h0000FF, 16, 1, KIND_FAILING);
+    rx[failing].silent = 1;
+    write_group(7, single_member(failing));
+    post_to(7, 2);
+    wait_idle(6000, "failure with RETRY_LIMIT 0");
+    model.check_retry_rounds(failing);
+    drain(2000);
+    check_counters();
+  endtask
+
+  // ACK RULES
+  task automatic manual_ack(input bit [1:0] kind, input int d, input int unsigned cum, input bit [15:0] sack,
+                            input int credit, input int delay);
+    network.send(ack_message(kind, d, cum, sack, credit), cycle + delay);
+  endtask
+
+  task automatic test_ack_rules();
+    int          a;
+    int          b;
+    int          c;
+    int          u;
+    int          reordered [$];
+    int unsigned head;
+    int unsigned first;
+    bit [255:0]  members;
+    watchdog_limit = 60000;
+    setup_registers(64, 4);
+    set_receivers(1, 8, 0, 150, 0, 0);
+    a = destination_of(0, 0);
+    b = destination_of(1, 0);
+    c = destination_of(2, 0);
+    u = destination_of(3, 5);
+    configure_destination(a, 24'hFFFFF8, 16, 1, KIND_HEALTHY);
+    configure_destination(b, 24'h001000, 2, 1, KIND_HEALTHY);
+    configure_destination(c, 24'h001000, 16, 1, KIND_HEALTHY);
+    set_manual(a);
+    set_manual(b);
+    set_manual(c);
+    set_manual(u);
+    write_group(1, single_member(a));
+    write_group(2, single_member(b));
+    write_group(3, single_member(c));
+    write_group(4, single_member(u));
+    members = '0;
+    for (int i = 1; i < 5; i++) begin
+      reordered.push_back(destination_of(3, i));
+      configure_destination(reordered[i - 1], 24'hFFFFFA, 3, 1, KIND_HEALTHY);
+      rx[reordered[i - 1]].credit = 3;
+      members[reordered[i - 1]] = 1'b1;
+    end
+    write_group(5, members);
+    set_enable(1);
+
+    // a malformed message changes nothing
+    head = model.destination[a].sent;
+    post_to(1, 4);
+    wait_sent(a, psn_add(head, 4), 300);
+    manual_ack(2'd3, a, psn_add(head, 4), 16'h000F, 200, 0);
+    cycles(200);
+    if (model.open_chunks() != 4) model.error("malformed ack acknowledged chunks");
+    send_now(rx[a].message(random));
+    wait_idle(400, "ack after a malformed message");
+
+    // stale and beyond-window acks change no entry
+    head = model.destination[a].sent;
+    post_to(1, 6);
+    wait_sent(a, psn_add(head, 6), 300);
+    manual_ack(2'd0, a, psn_add(head, 3), 16'h0, 16, 0);
+    cycles(40);
+    manual_ack(2'd0, a, psn_add(head, 1), 16'h0, 0, 0);
+    manual_ack(2'd0, a, psn_sub(head, 24'h7FFFF0), 16'h0, 0, 1);
+    manual_ack(2'd0, a, psn_add(head, 6 + 17), 16'h0, 0, 2);
+    manual_ack(2'd0, a, psn_add(head, 24'h800005), 16'h0, 0, 3);
+    manual_ack(2'd1, a, psn_add(head, 20), 16'h00FF, 0, 4);
+    manual_ack(2'd1, a, psn_sub(head, 5), 16'hFFFF, 0, 5);
+    cycles(200);
+    if (model.open_chunks() != 3) model.error("stale or beyond-window ack changed the number of open chunks");
+    send_now(rx[a].message(random));
+    wait_idle(400, "ack after stale and beyond-window messages");
+
+    // a duplicate ack and two acks delivered in reverse order
+    head = model.destination[a].sent;
+    post_to(1, 4);
+    wait_sent(a, psn_add(head, 4), 300);
+    manual_ack(2'd0, a, psn_add(head, 2), 16'h0, 16, 0);
+    manual_ack(2'd0, a, psn_add(head, 2), 16'h0, 16, 0);
+    cycles(60);
+    manual_ack(2'd0, a, psn_add(head, 4), 16'h0, 16, 0);
+    manual_ack(2'd0, a, psn_add(head, 3), 16'h0, 16, 1);
+    wait_idle(400, "duplicate and reordered acks");
+
+    // an old ack delivered late neither withdraws nor raises credit
+    first = model.destination[b].sent;
+    post_to(2, 10);
+    wait_sent(b, psn_add(first, 2), 300);
+    cycles(100);
+    manual_ack(2'd0, b, psn_add(first, 2), 16'h0, 5, 0);
+    manual_ack(2'd0, b, first, 16'h0, 6, 1);
+    cycles(150);
+    if (model.destination[b].sent != psn_add(first, 7))
+      model.error($sformatf("destination %0d sent up to PSN %06h, the granted limit allows %06h", b,
+                            model.destination[b].sent, psn_add(first, 7)));
+    manual_ack(2'd0, b, psn_add(first, 7), 16'h0, 16, 0);
+    cycles(100);
+    manual_ack(2'd0, b, psn_add(first, 10), 16'h0, 16, 0);
+    wait_idle(600, "late ack");
+
+    // a SACK with advance 0 and its hole, then two holes reported twice
+    model.measure_latency = 1;
+    head = model.destination[c].sent;
+    rx[c].drop_psn.push_back(head);
+    post_to(3, 4);
+    wait_sent(c, psn_add(head, 4), 300);
+    cycles(16);
+    send_now(rx[c].message(random));
+    wait_retransmits(c, 1, 100);
+    model.measure_latency = 0;
+    if (model.worst_latency > 12)
+      model.error($sformatf("SACK with advance 0 retransmitted after %0d cycles", model.worst_latency));
+    cycles(16);
+    send_now(rx[c].message(random));
+    wait_idle(400, "SACK with advance 0");
+    head = model.destination[c].sent;
+    rx[c].drop_psn.push_back(psn_add(head, 1));
+    rx[c].drop_psn.push_back(psn_add(head, 3));
+    post_to(3, 8);
+    wait_sent(c, psn_add(head, 8), 300);
+    cycles(16);
+    manual_ack(2'd1, c, psn_add(head, 1), 16'b0000_0000_0011_1101, 16, 0);
+    wait_retransmits(c, 3, 100);
+    cycles(60);
+    manual_ack(2'd1, c, psn_add(head, 1), 16'b0000_0000_0011_1101, 16, 0);
+    manual_ack(2'd1, c, psn_add(head, 1), 16'b0000_0000_0001_1101, 16, 1);
+    cycles(100);
+    if (model.destination[c].retransmits != 3)
+      model.error($sformatf("destination %0d: %0d retransmissions for three holes", c, model.destination[c].retransmits));
+    send_now(rx[c].message(random));
+    wait_idle(400, "two holes");
+
+    // a stray ack before configuration leaves the configured credit in force
+    manual_ack(2'd0, u, 24'h123456, 16'h0, 200, 0);
+    cycles(30);
+    configure_destination(u, 24'h123400, 1, 1, KIND_HEALTHY);
+    post_to(4, 3);
+    cycles(200);
+    if (model.destination[u].sent != psn_add(24'h123400, 1))
+      model.error($sformatf("destination %0d: %0d first sends with an initial credit of 1",
+                            u, psn_sub(model.destination[u].sent, 24'h123400)));
+    manual_ack(2'd0, u, 24'h123401, 16'h0, 16, 0);
+    cycles(100);
+    send_now(rx[u].message(random));
+    wait_idle(400, "stray ack");
+
+    // acks of four tight-credit receivers overtake each other
+    feed_groups = '{5};
+    feed_depth = 2;
+    post_gap_permille = 900;
+    feeding = 1;
+    cycles(4000);
+    drain(6000);
+    check_counters();
+  endtask
+
+  // HAZARDS
+  task automatic test_hazards();
+    int          single [$];
+    int          f;
+    int          ring [$];
+    int          k;
+    int          timed [$];
+    int unsigned heads [$];
+    int unsigned head;
+    bit [63:0]   sack;
+    bit [63:0]   ack;
+    bit [255:0]  members;
+    int          group;
+    int          resent;
+    string       outcome;
+    watchdog_limit = 110000;
+    setup_registers(64, 4);
+    set_receivers(4, 48, 8, 32, 0, 0);
+
+    // destinations with one entry pending and spare credit
+    for (int s = 0; s < 4; s++) begin
+      single.push_back(destination_of(s, 7));
+      configure_destination(single[s], 24'hFFFFFE, 16, 1, KIND_HEALTHY);
+      write_group(90 + s, single_member(single[s]));
+    end
+    single.push_back(destination_of(0, 8));
+    configure_destination(single[4], 24'h000200, 1, 1, KIND_HEALTHY);
+    rx[single[4]].credit = 1;
+    rx[single[4]].ack_every = 1;
+    write_group(94, single_member(single[4]));
+    set_enable(1);
+    repeat (150) begin
+      post_to(90 + random.range(0, 4), 1);
+      cycles(random.range(0, 8));
+    end
+    wait_idle(3000, "single-entry destinations");
+
+    // a cumulative ack lands 1 to 14 cycles after the SACK that exposed a hole
+    f = destination_of(1, 3);
+    configure_destination(f, 24'hFFFFF0, 16, 1, KIND_HEALTHY);
+    set_manual(f);
+    write_group(70, single_member(f));
+    for (int offset = 1; offset <= 14; offset++) begin
+      resent = model.destination[f].retransmits;
+      head = model.destination[f].sent;
+      rx[f].drop_psn.push_back(psn_add(head, 1));
+      post_to(70, 4);
+      wait_sent(f, psn_add(head, 4), 300);
+      cycles(16);
+      sack = rx[f].message(random);
+      void'(rx[f].take(psn_add(head, 1), 1'b0, 1'b0, cycle));
+      ack = rx[f].message(random);
+      network.send(sack, cycle);
+      network.send(ack, cycle + offset);
+      wait_idle(600, $sformatf("SACK then cumulative ack %0d cycles apart", offset));
+      outcome = (model.destination[f].retransmits != resent) ? "issued" : "dropped";
+      $display("cumulative ack %0d cycles after the SACK: retransmission %s", offset, outcome);
+    end
+
+    // two full rings acknowledged in successive cycles while an announce waits
+    ring = '{2 * 64 + 8, 2 * 64 + 9, 2 * 64 + 12, 2 * 64 + 16, 0 * 64 + 30};
+    foreach (ring[i]) begin
+      configure_destination(ring[i], 24'hFFFFF8, 16, 1, KIND_HEALTHY);
+      set_manual(ring[i]);
+    end
+    members = '0;
+    members[ring[0]] = 1'b1;
+    members[ring[1]] = 1'b1;
+    write_group(80, members);
+    members = '0;
+    members[ring[2]] = 1'b1;
+    members[ring[3]] = 1'b1;
+    write_group(81, members);
+    members = '0;
+    foreach (ring[i]) members[ring[i]] = 1'b1;
+    write_group(82, members);
+    for (group = 80; group <= 82; group++) begin
+      heads.delete();
+      foreach (ring[i]) heads.push_back(model.destination[ring[i]].sent);
+      post_to(group, 16);
+      foreach (ring[i]) if (group_rows[group][ring[i]]) wait_sent(ring[i], psn_add(heads[i], 16), 1000);
+      post_to(group, 2);
+      cycles(40);
+      foreach (ring[i]) if (group_rows[group][ring[i]]) network.send(rx[ring[i]].message(random), cycle);
+      foreach (ring[i]) if (group_rows[group][ring[i]]) wait_sent(ring[i], psn_add(heads[i], 18), 1000);
+      cycles(20);
+      foreach (ring[i]) if (group_rows[group][ring[i]]) network.send(rx[ring[i]].message(random), cycle);
+      wait_idle(1000, $sformatf("full rings of group %0d", group));
+    end
+
+    // one loss reported by a SACK after every later packet is retransmitted once
+    k = destination_of(3, 6);
+    configure_destination(k, 24'hFFFFFC, 16, 1, KIND_HEALTHY);
+    rx[k].sack_each = 1;
+    write_group(71, single_member(k));
+    head = model.destination[k].sent;
+    rx[k].drop_psn.push_back(psn_add(head, 2));
+    post_to(71, 12);
+    wait_idle(3000, "loss reported by many SACKs");
+    if (model.destination[k].retransmits != 1)
+      model.error($sformatf("one loss reported by many SACKs gave %0d retransmissions", model.destination[k].retransmits));
+
+    // an ack and a timeout for one destination in one cycle
+    reg_write(REG_TIMEOUT, 1);
+    model.timeout_sweeps = 1;
+    for (int i = 0; i < 12; i++) begin
+      timed.push_back(destination_of(i % 4, 12 + i / 4));
+      configure_destination(timed[i], 24'h000400, 16, 1, KIND_HEALTHY);
+      set_manual(timed[i]);
+      rx[timed[i]].silent = 1;
+      write_group(100 + i, single_member(timed[i]));
+    end
+    for (int i = 0; i < 12; i++) post_to(100 + i, 2);
+    timed_running = 12;
+    for (int i = 0; i < 12; i++) begin
+      fork
+        automatic int index = i;
+        ack_at_timeout(timed[index], 100 + index, index * 2 - 4);
+      join_none
+    end
+    while (timed_running != 0) cycles(16);
+    drain(6000);
+    check_counters();
+  endtask
+
+  // The scan visits a destination at a fixed phase, so the third timeout comes one period after the
+  // second. The ack is placed around that edge.
+  task automatic ack_at_timeout(input int d, input int group, input int early);
+    longint period;
+    longint due;
+    int     waited;
+    waited = 0;
+    while (model.destination[d].timeout_rounds < 2 && waited < 8000) begin
+      cycles(8);
+      waited += 8;
+    end
+    if (model.destination[d].timeout_rounds < 2) begin
+      model.error($sformatf("destination %0d: no second timeout round", d));
+      timed_running--;
+      return;
+    end
+    period = model.destination[d].last_round - model.destination[d].previous_round;
+    due = model.destination[d].last_round + period - early - 1;
+    manual_ack(2'd0, d, psn_add(24'h000400, 2), 16'h0, 16, int'(due - cycle));
+    while (cycle < due + 600) cycles(16);
+    $display("destination %0d: ack %0d cycles ahead of the third timeout, %0d timeout rounds", d, early,
+             model.destination[d].timeout_rounds);
+    rx[d].silent = 0;
+    rx[d].manual = 0;
+    rx[d].restart(psn_add(24'h000400, 2));
+    post_to(group, 2);
+    timed_running--;
+  endtask
+
+  // LONG ISSUE STALL
+  // Three stalls of different lengths release the queued replicas at different phases of the timer
+  // scan.
+  task automatic test_issue_stall();
+    longint stall;
+    watchdog_limit = 60000;
+    setup_registers(1, 2);
+    traffic_setup(8, 4, 300, 8);
+    set_enable(1);
+    feeding = 1;
+    cycles(2000);
+    for (int round = 0; round < 3; round++) begin
+      stall = 2 * longint'(model.retry_limit) * (model.timeout_sweeps + 1) * SWEEP + round * 173;
+      $display("iss_ready held low for %0d cycles from cycle %0d", stall, cycle);
+      issue_mode = READY_LOW;
+      cycles(int'(stall));
+      issue_mode = READY_HIGH;
+      cycles(1500);
+    end
+    drain(10000);
+    check_counters();
+  endtask
+
+  // ONE SLICE
+  task automatic test_single_slice();
+    longint      start_cycle;
+    int unsigned start_replicas;
+    real         utilization;
+    watchdog_limit = 50000;
+    setup_registers(8, 4);
+    active.delete();
+    for (int i = 0; i < 24; i++) begin
+      configure_destination(destination_of(2, i), 24'hFFFFF9, 16, 1, KIND_HEALTHY);
+      active.push_back(destination_of(2, i));
+    end
+    set_receivers(4, 48, 16, 48, 0, 0);
+    feed_groups.delete();
+    for (int g = 0; g < 2; g++) begin
+      write_group(g, random_members(800, 20));
+      feed_groups.push_back(g);
+    end
+    set_enable(1);
+    feed_depth = 8;
+    feeding = 1;
+    cycles(2000);
+    start_cycle = cycle;
+    start_replicas = model.replicas;
+    cycles(8000);
+    utilization = 100.0 * real'(model.replicas - start_replicas) / real'(cycle - start_cycle);
+    drain(10000);
+    check_counters();
+    $display("FIGURE single_slice_utilization_pct %0.2f", utilization);
+    if (utilization < 70.0)
+      model.error($sformatf("one slice issued %0.2f%% of cycles, about 75%% expected", utilization));
+  endtask
+
+  // MAIN
+  // Each test runs in a process of its own, which keeps the compiled processes small.
+  bit bench_ready = 1'b0;
+
+  initial begin : main
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(64'(seed) * 64'd1_000_003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
+    model = new();
+    void'($value$plusargs("trace=%d", model.traced));
+    network = new();
+    foreach (rx[d]) rx[d] = new(d);
+    foreach (group_rows[g]) group_rows[g] = '0;
+    foreach (row_valid[g, s]) row_valid[g][s] = 0;
+    $display("test %s, seed %0d, packet clock period %0.4f ns, %0d destinations per slice",
+             test_name, seed, period_ns, DESTS_PER_SLICE);
+    reset_both();
+    bench_ready = 1'b1;
+    case (test_name)
+      "workload", "sack_latency", "packet_reset", "apb_reset", "backpressure", "loss_recovery", "registers",
+      "ack_rules", "hazards", "issue_stall", "single_slice": begin
+      end
+      default: begin
+        model.error($sformatf("unknown test %s", test_name));
+        conclude();
+      end
+    endcase
+  end
+
+  task automatic conclude();
+    model.report();
+    if (apb_accesses != 0)
+      $display("APB: %0d accesses, %0d to %0d wait states", apb_accesses, apb_fewest_waits, apb_most_waits);
+    $display("test %s ended at cycle %0d", test_name, cycle);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s, the first at %s", model.errors, test_name, model.first_error);
+      $fatal(1, "testbench errors");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "sack_latency") begin
+      test_sack_latency();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "packet_reset") begin
+      test_packet_reset();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "apb_reset") begin
+      test_apb_reset();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "loss_recovery") begin
+      test_loss_recovery();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "registers") begin
+      test_registers();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "ack_rules") begin
+      test_ack_rules();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "hazards") begin
+      test_hazards();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "issue_stall") begin
+      test_issue_stall();
+      conclude();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "single_slice") begin
+      test_single_slice();
+      conclude();
+    end
+  end
+
+endmodule
