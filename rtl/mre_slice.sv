@@ -38,7 +38,6 @@ module mre_slice
   output logic [LDEST_W-1:0]       prg_dest,
 
   // CONFIGURATION
-  input  logic [CFG_TIMEOUT_W-1:0] cfg_timeout,
   input  logic [CFG_RETRY_W-1:0]   cfg_retry_limit,
   input  logic                     cfg_wr_valid,
   input  logic [1:0]               cfg_wr_sel,
@@ -75,6 +74,11 @@ module mre_slice
   // SCAN
   // Chains are stitched by the flow.
   assign scan_out = '0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0] unused_scan_in;
+  assign unused_scan_in = scan_in;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // CONFIGURATION REGISTER
   // One write is held until the addressed unit has made it, then answered by cfg_wr_done.
@@ -149,7 +153,9 @@ module mre_slice
   logic                    issue_hole_write;
   logic [LDEST_W-1:0]      issue_hole_dest;
   logic [3:0]              issue_hole_position;
-  logic [3:0]              issue_hole_offset;
+  logic [15:0]             issue_hole_candidates;
+  logic                    issue_hole_current;
+  logic [3:0]              issue_hole_held;
   logic [REP_CREDITS+1:0]  flight_valid;
   logic [REP_CREDITS+1:0][LDEST_W-1:0] flight_dest;
   logic [REP_CREDITS-1:0]  tracked_valid;
@@ -166,14 +172,19 @@ module mre_slice
   logic [LDEST_W-1:0]      psn_waddr;
   logic [63:0]             psn_wdata;
   logic [63:0]             psn_wmask;
+  logic                    psn_write_next;
+  logic [LDEST_W-1:0]      psn_waddr_next;
+  logic                    psn_base_next;
   logic                    mark_valid;
-  logic [LDEST_W-1:0]      mark_dest;
+  logic [63:0]             mark_select;
+  logic [63:0]             update_select;
+  logic [63:0]             configure_select;
+  logic [63:0]             hole_select;
   logic                    update_valid;
   logic [LDEST_W-1:0]      update_dest;
   logic [RPTR_W-1:0]       update_head;
   logic [RPTR_W-1:0]       update_limit;
   logic                    update_fail;
-  logic                    configure_valid;
   logic [RPTR_W-1:0]       configure_pointer;
   logic [RPTR_W-1:0]       configure_limit;
   logic                    configure_enable;
@@ -225,16 +236,16 @@ module mre_slice
         .append_tail         (append_tail[d%4]),
         .walk_step           (step_valid && step_dest == LDEST_W'(d)),
         .walk_pointer        (step_pointer),
-        .retx_mark           (mark_valid && mark_dest == LDEST_W'(d)),
-        .update              (update_valid && update_dest == LDEST_W'(d)),
+        .retx_mark           (mark_valid & mark_select[d]),
+        .update              (update_select[d]),
         .update_head         (update_head),
         .update_limit        (update_limit),
         .update_fail         (update_fail),
-        .configure           (configure_valid && update_dest == LDEST_W'(d)),
+        .configure           (configure_select[d]),
         .configure_pointer   (configure_pointer),
         .configure_limit     (configure_limit),
         .configure_enable    (configure_enable),
-        .ack_hole_write      (ack_hole_write && ack_hole_dest == LDEST_W'(d)),
+        .ack_hole_write      (hole_select[d]),
         .ack_hole_position   (ack_hole_position),
         .issue_hole_write    (issue_hole_write && issue_hole_dest == LDEST_W'(d)),
         .issue_hole_position (issue_hole_position),
@@ -253,6 +264,11 @@ module mre_slice
         .retx_request        (retx_request_all[d])
       );
     end else begin : g_absent
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic unused_controls;
+      assign unused_controls = grant_first[d] | grant_retx[d] | mark_select[d] | update_select[d] | configure_select[d] | hole_select[d];
+      /* verilator lint_on UNUSEDSIGNAL */
+
       assign walked_all[d] = '0;
       assign head_all[d] = '0;
       assign sent_all[d] = '0;
@@ -316,6 +332,9 @@ module mre_slice
     .psn_wdata      (psn_wdata[39:0]),
     .psn_base_write (psn_wmask[0]),
     .psn_marks_mask (psn_wmask[39:24]),
+    .psn_write_next (psn_write_next),
+    .psn_waddr_next (psn_waddr_next),
+    .psn_base_next  (psn_base_next),
     .rep_valid      (rep_valid),
     .rep_desc       (rep_desc),
     .rcr_valid      (rcr_valid),
@@ -328,7 +347,9 @@ module mre_slice
     .hole_write     (issue_hole_write),
     .hole_dest      (issue_hole_dest),
     .hole_position  (issue_hole_position),
-    .hole_offset    (issue_hole_offset),
+    .hole_candidates (issue_hole_candidates),
+    .hole_current   (issue_hole_current),
+    .hole_held      (issue_hole_held),
     .flight_valid   (flight_valid),
     .flight_dest    (flight_dest),
     .tracked_valid  (tracked_valid),
@@ -372,7 +393,9 @@ module mre_slice
     .issue_hole_write    (issue_hole_write),
     .issue_hole_dest     (issue_hole_dest),
     .issue_hole_position (issue_hole_position),
-    .issue_hole_offset   (issue_hole_offset),
+    .issue_hole_candidates (issue_hole_candidates),
+    .issue_hole_current  (issue_hole_current),
+    .issue_hole_held     (issue_hole_held),
     .flight_valid        (flight_valid),
     .flight_dest         (flight_dest),
     .sack_read           (sack_read),
@@ -385,14 +408,19 @@ module mre_slice
     .psn_waddr           (psn_waddr),
     .psn_wdata           (psn_wdata),
     .psn_wmask           (psn_wmask),
+    .psn_write_next      (psn_write_next),
+    .psn_waddr_next      (psn_waddr_next),
+    .psn_base_next       (psn_base_next),
     .mark_valid          (mark_valid),
-    .mark_dest           (mark_dest),
+    .mark_select         (mark_select),
     .update_valid        (update_valid),
     .update_dest         (update_dest),
+    .update_select       (update_select),
+    .configure_select    (configure_select),
+    .hole_select         (hole_select),
     .update_head         (update_head),
     .update_limit        (update_limit),
     .update_fail         (update_fail),
-    .configure_valid     (configure_valid),
     .configure_pointer   (configure_pointer),
     .configure_limit     (configure_limit),
     .configure_enable    (configure_enable),
@@ -523,7 +551,9 @@ module mre_slice
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic        issue_here;
     logic        walk_here;
-    logic [31:0] bank_rdata;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] bank_rdata;                // the slot fills the low bits
+    /* verilator lint_on UNUSEDSIGNAL */
 
     assign issue_here = window_read && window_bank == 2'(b);
     assign walk_here = walk_read && walk_bank == 2'(b);

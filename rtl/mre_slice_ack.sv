@@ -47,7 +47,9 @@ module mre_slice_ack
   input  logic                           issue_hole_write,
   input  logic [LDEST_W-1:0]             issue_hole_dest,
   input  logic [3:0]                     issue_hole_position,
-  input  logic [3:0]                     issue_hole_offset,
+  input  logic [15:0]                    issue_hole_candidates,   // by ring position
+  input  logic                           issue_hole_current,      // the held index is kept
+  input  logic [3:0]                     issue_hole_held,
   input  logic [REP_CREDITS+1:0]         flight_valid,
   input  logic [REP_CREDITS+1:0][LDEST_W-1:0] flight_dest,
 
@@ -64,16 +66,21 @@ module mre_slice_ack
   output logic [LDEST_W-1:0]             psn_waddr,
   output logic [63:0]                    psn_wdata,
   output logic [63:0]                    psn_wmask,
+  output logic                           psn_write_next,
+  output logic [LDEST_W-1:0]             psn_waddr_next,
+  output logic                           psn_base_next,
 
   // DESTINATION UPDATES
   output logic                           mark_valid,
-  output logic [LDEST_W-1:0]             mark_dest,
+  output logic [63:0]                    mark_select,
   output logic                           update_valid,
   output logic [LDEST_W-1:0]             update_dest,
+  output logic [63:0]                    update_select,
+  output logic [63:0]                    configure_select,
+  output logic [63:0]                    hole_select,
   output logic [RPTR_W-1:0]              update_head,
   output logic [RPTR_W-1:0]              update_limit,
   output logic                           update_fail,
-  output logic                           configure_valid,
   output logic [RPTR_W-1:0]              configure_pointer,
   output logic [RPTR_W-1:0]              configure_limit,
   output logic                           configure_enable,
@@ -160,15 +167,46 @@ module mre_slice_ack
     return result;
   endfunction
 
-  function automatic logic [5:0] encode64(input logic [63:0] onehot);
-    logic [5:0] index;
+  // Index of the lowest set bit, by a tree of two-way choices.
+  function automatic logic [5:0] lowest64(input logic [63:0] bits);
+    logic [63:0]      any;
+    logic [63:0][5:0] index;
+    any = bits;
     index = '0;
-    for (int i = 0; i < 64; i++) begin
-      if (onehot[i]) begin
-        index = index | 6'(i);
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        index[i] = any[2*i] ? index[2*i] : (index[2*i+1] | 6'(1 << level));
+        any[i] = any[2*i] | any[2*i+1];
       end
     end
-    return index;
+    return index[0];
+  endfunction
+
+  // Ring positions from start up to but not including finish, none when they are equal.
+  function automatic logic [15:0] ring_range(input logic [3:0] start, input logic [3:0] finish);
+    logic [15:0] result;
+    for (int p = 0; p < 16; p++) begin
+      result[p] = (start <= finish) ? (4'(p) >= start && 4'(p) < finish) : (4'(p) >= start || 4'(p) < finish);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [3:0] select_position(input logic [63:0] select, input logic [63:0][3:0] positions);
+    logic [3:0] result;
+    result = '0;
+    for (int d = 0; d < 64; d++) begin
+      result = result | (positions[d] & {4{select[d]}});
+    end
+    return result;
+  endfunction
+
+  function automatic logic [RPTR_W-1:0] select_pointer(input logic [63:0] select, input logic [63:0][RPTR_W-1:0] pointers);
+    logic [RPTR_W-1:0] result;
+    result = '0;
+    for (int d = 0; d < 64; d++) begin
+      result = result | (pointers[d] & {RPTR_W{select[d]}});
+    end
+    return result;
   endfunction
 
   // INPUT REGISTER AND QUEUE
@@ -196,9 +234,17 @@ module mre_slice_ack
   logic [SACK_W-1:0]                     next_sack;
   logic [CREDIT_W-1:0]                   next_credit;
   logic                                  next_usable;
+  logic [PSN_W-1:0]                      queue_offered;
+  logic [PSN_W-1:0]                      input_offered;
+  logic [PSN_W-1:0]                      next_offered;
+  logic [PSN_W-5:0]                      next_psn_high_less;
   logic                                  queue_push;
 
   assign queue_ready = queue_count != '0;
+  assign queue_offered = queue_psn[queue_read] + {16'b0, queue_credit[queue_read]};
+  assign input_offered = input_psn + {16'b0, input_credit};
+  assign next_offered = queue_ready ? queue_offered : input_offered;
+  assign next_psn_high_less = queue_ready ? (queue_psn[queue_read][23:4] - 20'd1) : (input_psn[23:4] - 20'd1);
   assign next_ready = queue_ready | input_valid;
   assign next_dest = queue_ready ? queue_dest[queue_read] : input_dest;
   assign next_type = queue_ready ? queue_type[queue_read] : input_type;
@@ -212,12 +258,12 @@ module mre_slice_ack
   logic [LDEST_W-1:0] timeout_seen_dest;
   logic [63:0]        timeout_flags;
   logic               timeout_any;
-  logic [63:0]        timeout_first;
   logic [LDEST_W-1:0] timeout_dest;
+  logic [63:0]        timeout_first;
 
   assign timeout_any = |timeout_flags;
+  assign timeout_dest = lowest64(timeout_flags);
   assign timeout_first = timeout_flags & ~below64(timeout_flags);
-  assign timeout_dest = encode64(timeout_first);
 
   // ADMISSION
   // Acks go first, then timeouts, then a configuration write. The cycle after a configuration is left empty,
@@ -225,7 +271,9 @@ module mre_slice_ack
   logic               lookup_valid;
   logic [2:0]         lookup_op;
   logic [LDEST_W-1:0] lookup_dest;
+  logic [63:0]        lookup_select;
   logic [PSN_W-1:0]   lookup_psn;
+  logic [3:0]         lookup_position;       // copy of the low PSN bits for the ring rotations
   logic [SACK_W-1:0]  lookup_sack;
   logic [CREDIT_W-1:0] lookup_credit;
   logic [PSN_W-1:0]   lookup_offered;          // psn + credit
@@ -236,6 +284,7 @@ module mre_slice_ack
   logic               take_timeout;
   logic               take_config;
   logic [LDEST_W-1:0] select_dest;
+  logic [63:0]        select_onehot;
 
   assign admit_blocked = lookup_valid & (lookup_op == OP_CONFIG);
   assign take_ack = next_ready & ~admit_blocked;
@@ -244,45 +293,34 @@ module mre_slice_ack
   assign queue_push = input_valid & (queue_ready | ~take_ack);
   assign select_dest = take_ack ? next_dest : (take_timeout ? timeout_dest : config_dest);
 
+  assign select_onehot = take_ack ? (64'd1 << next_dest) : (take_timeout ? timeout_first : (64'd1 << config_dest));
   assign sack_read = take_ack | take_timeout | take_config;
   assign sack_raddr = select_dest;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
-      input_dest <= '0;
-      input_type <= '0;
-      input_psn <= '0;
-      input_sack <= '0;
-      input_credit <= '0;
     end else begin
       input_valid <= dack_valid;
-      input_dest <= dack_dest;
-      input_type <= dack_type;
-      input_psn <= dack_psn;
-      input_sack <= dack_sack;
-      input_credit <= dack_credit;
     end
   end
 
   always_ff @(posedge clk) begin
+    input_dest <= dack_dest;
+    input_type <= dack_type;
+    input_psn <= dack_psn;
+    input_sack <= dack_sack;
+    input_credit <= dack_credit;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_dest <= '0;
-      queue_type <= '0;
-      queue_psn <= '0;
-      queue_sack <= '0;
-      queue_credit <= '0;
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
       dack_free <= 1'b0;
     end else begin
       if (queue_push) begin
-        queue_dest[queue_write] <= input_dest;
-        queue_type[queue_write] <= input_type;
-        queue_psn[queue_write] <= input_psn;
-        queue_sack[queue_write] <= input_sack;
-        queue_credit[queue_write] <= input_credit;
         queue_write <= queue_write + 1'b1;
       end
       if (take_ack && queue_ready) begin
@@ -290,6 +328,16 @@ module mre_slice_ack
       end
       queue_count <= queue_count + (QUEUE_W+1)'(queue_push) - (QUEUE_W+1)'(take_ack & queue_ready);
       dack_free <= take_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_dest[queue_write] <= input_dest;
+      queue_type[queue_write] <= input_type;
+      queue_psn[queue_write] <= input_psn;
+      queue_sack[queue_write] <= input_sack;
+      queue_credit[queue_write] <= input_credit;
     end
   end
 
@@ -310,27 +358,29 @@ module mre_slice_ack
       lookup_valid <= 1'b0;
       lookup_op <= OP_ACK;
       lookup_dest <= '0;
-      lookup_psn <= '0;
-      lookup_sack <= '0;
-      lookup_credit <= '0;
-      lookup_offered <= '0;
-      lookup_psn_high_less <= '0;
       config_started <= 1'b0;
     end else begin
       lookup_valid <= (take_ack & next_usable) | take_timeout | take_config;
       lookup_op <= take_ack ? {1'b0, next_type} : (take_timeout ? OP_TIMEOUT : OP_CONFIG);
       lookup_dest <= select_dest;
-      lookup_psn <= next_psn;
-      lookup_sack <= next_sack;
-      lookup_credit <= next_credit;
-      lookup_offered <= next_psn + {16'b0, next_credit};
-      lookup_psn_high_less <= next_psn[23:4] - 20'd1;
       config_started <= (config_started | take_config) & ~config_done;
     end
   end
 
+  // The destination is also held one-hot, so the state of all 64 is read by an AND-OR tree without a decoder.
+  always_ff @(posedge clk) begin
+    lookup_select <= select_onehot;
+    lookup_psn <= next_psn;
+    lookup_position <= next_psn[3:0];
+    lookup_sack <= next_sack;
+    lookup_credit <= next_credit;
+    lookup_offered <= next_offered;
+    lookup_psn_high_less <= next_psn_high_less;
+  end
+
   // RESULT STAGE REGISTERS
   logic               result_valid;
+  logic [63:0]        result_select;
   logic               result_config;
   logic [LDEST_W-1:0] result_dest;
   logic               result_fail;
@@ -360,12 +410,12 @@ module mre_slice_ack
   logic [RPTR_W-1:0]  room;
 
   assign forward = result_valid & ~result_config & (result_dest == lookup_dest);
-  assign head_now = forward ? result_head : head_all[lookup_dest];
-  assign limit_now = forward ? result_limit : limit_all[lookup_dest];
-  assign failed_now = failed_all[lookup_dest] | (forward & result_fail);
-  assign sent_now = sent_all[lookup_dest];
-  assign tail_now = tail_all[lookup_dest];
-  assign live = configured_all[lookup_dest] & ~failed_now;
+  assign head_now = forward ? result_head : select_pointer(lookup_select, head_all);
+  assign limit_now = forward ? result_limit : select_pointer(lookup_select, limit_all);
+  assign failed_now = |(lookup_select & failed_all) | (forward & result_fail);
+  assign sent_now = select_pointer(lookup_select, sent_all);
+  assign tail_now = select_pointer(lookup_select, tail_all);
+  assign live = |(lookup_select & configured_all) & ~failed_now;
   assign inflight = sent_now - head_now;
   assign room = limit_now - head_now;
 
@@ -373,7 +423,9 @@ module mre_slice_ack
   logic               recent_valid;
   logic [LDEST_W-1:0] recent_dest;
   logic [63:0]        recent_word;
-  logic [63:0]        word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0]        word;                    // bits above the retry count are spare
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [PSN_W-1:0]   base;
   logic [15:0]        sacked;
   logic [4:0]         sack_length;
@@ -399,7 +451,8 @@ module mre_slice_ack
   // and the base only has to match in its upper bits.
   logic [3:0]         advance_low;
   logic               borrow;
-  logic [PSN_W-5:0]   psn_high_adjusted;
+  logic               base_match_high;
+  logic               base_match_less;
   logic               base_match;
   logic               base_match_full;
   logic               partial_advance;
@@ -415,9 +468,10 @@ module mre_slice_ack
 
   assign advance_low = lookup_psn[3:0] - head_now[3:0];
   assign borrow = lookup_psn[3:0] < head_now[3:0];
-  assign psn_high_adjusted = borrow ? lookup_psn_high_less : lookup_psn[23:4];
-  assign base_match = psn_high_adjusted == base[23:4];
-  assign base_match_full = (lookup_psn_high_less == base[23:4]) & (advance_low == 4'd0);
+  assign base_match_high = lookup_psn[23:4] == base[23:4];
+  assign base_match_less = lookup_psn_high_less == base[23:4];
+  assign base_match = borrow ? base_match_less : base_match_high;
+  assign base_match_full = base_match_less & (advance_low == 4'd0);
   assign partial_advance = base_match & ({1'b0, advance_low} <= inflight);
   assign full_advance = base_match_full & (inflight == 5'd16);
   assign in_window = partial_advance | full_advance;
@@ -495,9 +549,9 @@ module mre_slice_ack
   assign kept_length = kept_difference[5] ? 5'd0 : kept_difference[4:0];
   assign length_new = (sack_ok && sack_top > kept_length) ? sack_top : kept_length;
 
-  assign outstanding_ring = full_advance ? 16'd0 : rotate_left16(thermometer16(outstanding_early), lookup_psn[3:0]);
+  assign outstanding_ring = full_advance ? 16'd0 : rotate_left16(thermometer16(outstanding_early), lookup_position);
   assign sacked_kept = move ? (sacked & outstanding_ring) : sacked;
-  assign sacked_new = sack_ok ? (sacked_kept | rotate_left16(sack_bits, lookup_psn[3:0])) : sacked_kept;
+  assign sacked_new = sack_ok ? (sacked_kept | rotate_left16(sack_bits, lookup_position)) : sacked_kept;
   assign acked_ring = move ? rotate_left16(thermometer16(advance), head_now[3:0]) : 16'd0;
 
   // LOOKUP: TIMEOUT
@@ -522,7 +576,7 @@ module mre_slice_ack
   end
 
   assign unsent_blocked = (sent_now != tail_now) & (sent_now == limit_now);
-  assign timeout_counts = (lookup_op == OP_TIMEOUT) & live & ~in_flight & ~retx_pending_all[lookup_dest] & ~hole_valid_all[lookup_dest] & ((inflight != 5'd0) | unsent_blocked);
+  assign timeout_counts = (lookup_op == OP_TIMEOUT) & live & ~in_flight & ~|(lookup_select & (retx_pending_all | hole_valid_all)) & ((inflight != 5'd0) | unsent_blocked);
   assign retry_plus = (retry == 4'd15) ? retry : retry + 4'd1;
   assign retry_limit_used = (retry_limit == '0) ? 4'd1 : retry_limit;
   assign timeout_fail = timeout_counts & (retry_plus >= retry_limit_used);
@@ -533,7 +587,7 @@ module mre_slice_ack
 
   // Marked at this edge so that the arbiter sees the retransmission in the next cycle; the index follows one edge later.
   assign mark_valid = lookup_valid & (holes != 16'd0);
-  assign mark_dest = lookup_dest;
+  assign mark_select = lookup_select;
 
   // CONFIGURATION FIELDS
   logic [PSN_W-1:0]   config_psn;
@@ -550,39 +604,46 @@ module mre_slice_ack
       result_config <= 1'b0;
       result_dest <= '0;
       result_fail <= 1'b0;
-      result_head <= '0;
-      result_limit <= '0;
       result_move <= 1'b0;
       result_progress <= 1'b0;
       result_holes <= '0;
-      result_acked <= '0;
-      result_sacked <= '0;
-      result_outstanding <= '0;
-      result_advance <= '0;
-      result_base <= '0;
       result_sack_write <= 1'b0;
-      result_word <= '0;
     end else begin
       result_valid <= lookup_valid;
       result_config <= lookup_op == OP_CONFIG;
       result_dest <= lookup_dest;
       result_fail <= timeout_fail;
-      result_head <= new_head;
-      result_limit <= new_limit;
       result_move <= move;
       result_progress <= progress;
       result_holes <= holes;
-      result_acked <= acked_ring;
-      result_sacked <= sacked_new;
-      result_outstanding <= outstanding;
-      result_advance <= applied;
-      result_base <= lookup_psn;
       result_sack_write <= live | (lookup_op == OP_CONFIG);
-      if (lookup_op == OP_CONFIG) begin
-        result_word <= {40'd0, config_psn};
-      end else begin
-        result_word <= {15'd0, retry_new, length_new, sacked_new, move ? lookup_psn : base};
-      end
+    end
+  end
+
+  // Per-destination enables are registered one-hot, so that no single flop drives all 64 destinations.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_select <= '0;
+      configure_select <= '0;
+    end else begin
+      update_select <= lookup_valid && lookup_op != OP_CONFIG ? lookup_select : 64'd0;
+      configure_select <= lookup_valid && lookup_op == OP_CONFIG ? lookup_select : 64'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_select <= lookup_select;
+    result_head <= new_head;
+    result_limit <= new_limit;
+    result_acked <= acked_ring;
+    result_sacked <= sacked_new;
+    result_outstanding <= outstanding;
+    result_advance <= applied;
+    result_base <= lookup_psn;
+    if (lookup_op == OP_CONFIG) begin
+      result_word <= {40'd0, config_psn};
+    end else begin
+      result_word <= {15'd0, retry_new, length_new, sacked_new, move ? lookup_psn : base};
     end
   end
 
@@ -593,7 +654,6 @@ module mre_slice_ack
   assign update_limit = result_limit;
   assign update_fail = result_fail;
 
-  assign configure_valid = result_valid & result_config;
   assign configure_pointer = {1'b0, config_psn[3:0]};
   assign configure_limit = configure_pointer + config_room;
   assign configure_enable = config_data[CFG_DEST_ENABLE_BIT];
@@ -606,16 +666,18 @@ module mre_slice_ack
     if (!rst_n) begin
       recent_valid <= 1'b0;
       recent_dest <= '0;
-      recent_word <= '0;
       prg_valid <= 1'b0;
       prg_dest <= '0;
     end else begin
       recent_valid <= sack_write;
       recent_dest <= result_dest;
-      recent_word <= result_word;
       prg_valid <= result_valid & result_progress;
       prg_dest <= result_dest;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_word <= result_word;
   end
 
   // RESULT: FIRST HOLE
@@ -634,16 +696,27 @@ module mre_slice_ack
 
   assign hole_any = result_holes != 16'd0;
   assign hole_first = encode16(result_holes & ~below16(result_holes));
-  assign current_position = first_hole_all[result_dest];
+  assign current_position = select_position(result_select, first_hole_all);
   assign current_offset = current_position - result_head[3:0];
-  assign current_ok = hole_valid_all[result_dest] & ({1'b0, current_offset} < result_outstanding);
+  assign current_ok = |(result_select & hole_valid_all) & ({1'b0, current_offset} < result_outstanding);
   assign new_from_old = {1'b0, hole_first} + result_advance;
   assign current_from_old = {1'b0, current_offset} + result_advance;
   assign best_from_old = (current_ok && current_from_old < new_from_old) ? current_from_old : new_from_old;
   assign best_position = (current_ok && current_from_old < new_from_old) ? current_position : (result_head[3:0] + hole_first);
-  assign issue_wins = issue_hole_write & (issue_hole_dest == result_dest) & ({1'b0, issue_hole_offset} < best_from_old);
+
+  // The issue side's choice is compared by ring position against those below the best offset, so its own
+  // encoder is not in the path.
+  logic [3:0]         old_head;
+  logic [15:0]        before_best;
+  logic               issue_before;
+
+  assign old_head = result_head[3:0] - result_advance[3:0];
+  assign before_best = best_from_old[4] ? 16'hFFFF : ring_range(old_head, old_head + best_from_old[3:0]);
+  assign issue_before = issue_hole_current ? before_best[issue_hole_held] : ((issue_hole_candidates & before_best) != 16'd0);
+  assign issue_wins = issue_hole_write & (issue_hole_dest == result_dest) & issue_before;
 
   assign hole_write = result_valid & hole_any;
+  assign hole_select = hole_any ? update_select : 64'd0;
   assign hole_dest = result_dest;
   assign hole_position = issue_wins ? issue_hole_position : best_position;
 
@@ -652,64 +725,66 @@ module mre_slice_ack
   // Live marks start at the held index or just above a retransmission still between pick and search.
   logic               pick_busy;
   logic               fetch_busy;
+  logic [3:0]         busy_position;
   logic [3:0]         busy_offset;
-  logic [4:0]         busy_limit;
-  logic [4:0]         keep_from;
+  logic [15:0]        keep_outstanding;
+  logic [15:0]        keep_current;
+  logic [15:0]        keep_busy;
   logic [15:0]        holes_ring;
   logic [15:0]        mask_bits;
 
   assign pick_busy = pick_valid & pick_retx & (pick_dest == result_dest);
   assign fetch_busy = fetch_valid & fetch_retx & (fetch_dest == result_dest);
-  assign busy_offset = (fetch_busy ? fetch_position : current_position) - result_head[3:0];
-  assign busy_limit = ({1'b0, busy_offset} < result_outstanding) ? ({1'b0, busy_offset} + 5'd1) : 5'd0;
-
-  always_comb begin
-    keep_from = result_outstanding;
-    if (current_ok && {1'b0, current_offset} < keep_from) begin
-      keep_from = {1'b0, current_offset};
-    end
-    if ((pick_busy || fetch_busy) && busy_limit < keep_from) begin
-      keep_from = busy_limit;
-    end
-  end
+  // The kept marks are the outstanding ones below the smallest of these offsets, formed directly as ring positions.
+  assign busy_position = fetch_busy ? fetch_position : current_position;
+  assign busy_offset = busy_position - result_head[3:0];
+  assign keep_outstanding = result_outstanding[4] ? 16'hFFFF : ring_range(result_head[3:0], result_head[3:0] + result_outstanding[3:0]);
+  assign keep_current = current_ok ? ring_range(result_head[3:0], current_position) : 16'hFFFF;
+  assign keep_busy = ~(pick_busy | fetch_busy) ? 16'hFFFF : (({1'b0, busy_offset} < result_outstanding) ? ~ring_range(busy_position + 4'd1, result_head[3:0]) : 16'd0);
 
   assign holes_ring = rotate_left16(result_holes, result_head[3:0]);
-  assign mask_bits = result_acked | rotate_left16(thermometer16(keep_from), result_head[3:0]) | holes_ring | result_sacked;
+  assign mask_bits = result_acked | (keep_outstanding & keep_current & keep_busy) | holes_ring | result_sacked;
 
   // STORE STAGE
   // The QP is written only by a configuration, and comes from the held configuration word.
+  // The regfile's bit mask is driven by one flop per bit, because its pins are a heavy load for a single flop.
   logic               store_valid;
   logic               store_config;
-  logic               store_base;
   logic [LDEST_W-1:0] store_dest;
   logic [15:0]        store_marks;
   logic [15:0]        store_marks_mask;
+  logic [QP_W-1:0]    store_qp_mask;
+  logic [PSN_W-1:0]   store_base_mask;
   logic [PSN_W-1:0]   store_psn;
+
+  assign psn_write_next = result_valid & (result_config | result_move | hole_any);
+  assign psn_waddr_next = result_dest;
+  assign psn_base_next = result_config | result_move;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_valid <= 1'b0;
       store_config <= 1'b0;
-      store_base <= 1'b0;
       store_dest <= '0;
-      store_marks <= '0;
-      store_marks_mask <= '0;
-      store_psn <= '0;
     end else begin
-      store_valid <= result_valid & (result_config | result_move | hole_any);
+      store_valid <= psn_write_next;
       store_config <= result_config;
-      store_base <= result_config | result_move;
       store_dest <= result_dest;
-      store_marks <= result_config ? 16'd0 : holes_ring;
-      store_marks_mask <= result_config ? 16'hFFFF : mask_bits;
-      store_psn <= result_config ? config_psn : result_base;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    store_marks <= result_config ? 16'd0 : holes_ring;
+    store_marks_mask <= result_config ? 16'hFFFF : mask_bits;
+    store_qp_mask <= {QP_W{result_config}};
+    store_base_mask <= {PSN_W{psn_base_next}};
+    store_psn <= result_config ? config_psn : result_base;
   end
 
   assign psn_write = store_valid;
   assign psn_waddr = store_dest;
   assign psn_wdata = {config_qp, store_marks, store_psn};
-  assign psn_wmask = {{QP_W{store_config}}, store_marks_mask, {PSN_W{store_base}}};
+  assign psn_wmask = {store_qp_mask, store_marks_mask, store_base_mask};
   assign config_done = store_valid & store_config;
 
 endmodule

@@ -119,23 +119,24 @@ module mre_slice_expand
   assign start_read = (queue_count != '0) & ~reading & ~loading & ~mask_active & ~load_blocked;
 
   always_ff @(posedge clk) begin
+    input_slot <= ann_slot;
+    input_group <= ann_group;
+    if (input_valid) begin
+      queue_slot[queue_write] <= input_slot;
+      queue_group[queue_write] <= input_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
-      input_slot <= '0;
-      input_group <= '0;
-      queue_slot <= '0;
-      queue_group <= '0;
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
       ann_credit <= 1'b0;
     end else begin
       input_valid <= ann_valid;
-      input_slot <= ann_slot;
-      input_group <= ann_group;
       if (input_valid) begin
-        queue_slot[queue_write] <= input_slot;
-        queue_group[queue_write] <= input_group;
         queue_write <= queue_write + 1'b1;
       end
       if (start_read) begin
@@ -155,13 +156,14 @@ module mre_slice_expand
 
   // BITMAP READ
   // Membership is fixed here: a member that fails later is still appended and retired with the failure flag.
-  // The members are counted from the mask register in its first cycle, before any append has cleared a bit.
+  // Bits of destinations that the slice does not implement read as not enabled.
   logic [63:0] members;
+  logic [6:0]  member_count;
 
   assign members = group_rdata & enabled_all & ~failed_all;
   assign load_valid = loading;
   assign load_slot = read_slot;
-  assign load_count = count64(mask);
+  assign load_count = member_count;
   assign load_failed = skipped_failed;
 
   // APPENDS
@@ -195,35 +197,38 @@ module mre_slice_expand
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         append_valid[b] <= 1'b0;
-        append_index[b] <= '0;
-        append_tail[b] <= '0;
       end else begin
         append_valid[b] <= append_write[b];
-        append_index[b] <= encode16(choice);
-        append_tail[b] <= tail_position + 1'b1;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      append_index[b] <= encode16(choice);
+      append_tail[b] <= tail_position + 1'b1;
     end
   end
 
   assign append_slot = read_slot;
 
   always_ff @(posedge clk) begin
+    if (reading) begin
+      skipped_failed <= |(group_rdata & failed_all);
+      member_count <= count64(members);
+    end
+    if (start_read) begin
+      read_slot <= queue_slot[queue_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       reading <= 1'b0;
       loading <= 1'b0;
-      skipped_failed <= 1'b0;
-      read_slot <= '0;
       mask <= '0;
       mask_active <= 1'b0;
     end else begin
       reading <= start_read;
       loading <= reading;
-      if (reading) begin
-        skipped_failed <= |(group_rdata & failed_all);
-      end
-      if (start_read) begin
-        read_slot <= queue_slot[queue_read];
-      end
       if (reading) begin
         mask <= members;
         mask_active <= members != 64'd0;

@@ -42,6 +42,9 @@ module mre_slice_issue
   input  logic [39:0]                    psn_wdata,          // marks and base
   input  logic                           psn_base_write,
   input  logic [15:0]                    psn_marks_mask,
+  input  logic                           psn_write_next,     // the write after this one
+  input  logic [LDEST_W-1:0]             psn_waddr_next,
+  input  logic                           psn_base_next,
 
   // REPLICA
   output logic                           rep_valid,
@@ -60,7 +63,9 @@ module mre_slice_issue
   output logic                           hole_write,
   output logic [LDEST_W-1:0]             hole_dest,
   output logic [3:0]                     hole_position,
-  output logic [3:0]                     hole_offset,        // from the head in this cycle
+  output logic [15:0]                    hole_candidates,    // by ring position
+  output logic                           hole_current,       // the held index is kept
+  output logic [3:0]                     hole_held,
 
   // REPLICAS IN FLIGHT
   output logic [REP_CREDITS+1:0]         flight_valid,
@@ -71,36 +76,31 @@ module mre_slice_issue
 
   localparam int TRACK_W = $clog2(REP_CREDITS);
 
-  function automatic logic [15:0] rotate_right16(input logic [15:0] bits, input logic [3:0] amount);
-    return (bits >> amount) | (bits << (5'd16 - {1'b0, amount}));
-  endfunction
-
-  function automatic logic [15:0] below16(input logic [15:0] bits);
-    logic [15:0] result;
-    result = bits << 1;
-    result = result | (result << 1);
-    result = result | (result << 2);
-    result = result | (result << 4);
-    result = result | (result << 8);
-    return result;
-  endfunction
-
-  function automatic logic [3:0] encode16(input logic [15:0] onehot);
-    logic [3:0] index;
+  // Index of the lowest set bit, by a tree of two-way choices.
+  function automatic logic [3:0] lowest16(input logic [15:0] bits);
+    logic [15:0]      any;
+    logic [15:0][3:0] index;
+    any = bits;
     index = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (onehot[i]) begin
-        index = index | 4'(i);
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < (8 >> level); i++) begin
+        index[i] = any[2*i] ? index[2*i] : (index[2*i+1] | 4'(1 << level));
+        any[i] = any[2*i] | any[2*i+1];
       end
     end
-    return index;
+    return index[0];
   endfunction
 
-  // Bit r is set for r in [low, high), both at most 16.
-  function automatic logic [15:0] span16(input logic [4:0] low, input logic [4:0] high);
+  // The PSN of ring position low from a base PSN, whose low bits are that base's position.
+  function automatic logic [PSN_W-1:0] psn_at(input logic [PSN_W-1:0] base_psn, input logic [3:0] low);
+    return {base_psn[23:4] + {19'b0, low < base_psn[3:0]}, low};
+  endfunction
+
+  // Ring positions from start up to but not including finish, none when they are equal.
+  function automatic logic [15:0] ring_range(input logic [3:0] start, input logic [3:0] finish);
     logic [15:0] result;
-    for (int r = 0; r < 16; r++) begin
-      result[r] = (5'(r) >= low) && (5'(r) < high);
+    for (int p = 0; p < 16; p++) begin
+      result[p] = (start <= finish) ? (4'(p) >= start && 4'(p) < finish) : (4'(p) >= start || 4'(p) < finish);
     end
     return result;
   endfunction
@@ -122,8 +122,9 @@ module mre_slice_issue
   // updates of this edge forwarded. The send pointer is not forwarded: a later send only widens the window.
   logic              update_here;
   logic              hole_here;
-  logic [RPTR_W-1:0] fetch_head;
-  logic [RPTR_W-1:0] fetch_sent;
+  logic [3:0]        fetch_head;             // ring positions only
+  logic [3:0]        fetch_sent;
+  logic [RPTR_W-1:0] fetch_inflight;
   logic              fetch_failed;
   logic              fetch_hole_valid;
   logic [3:0]        fetch_first_hole;
@@ -136,116 +137,140 @@ module mre_slice_issue
       fetch_valid <= 1'b0;
       fetch_retx <= 1'b0;
       fetch_dest <= '0;
-      fetch_position <= '0;
-      fetch_head <= '0;
-      fetch_sent <= '0;
       fetch_failed <= 1'b0;
       fetch_hole_valid <= 1'b0;
-      fetch_first_hole <= '0;
     end else begin
       fetch_valid <= pick_valid;
       fetch_retx <= pick_retx;
       fetch_dest <= pick_dest;
-      fetch_position <= pick_position;
-      fetch_head <= update_here ? update_head : head_all[pick_dest];
-      fetch_sent <= sent_all[pick_dest];
       fetch_failed <= failed_all[pick_dest] | (update_here & update_fail);
       fetch_hole_valid <= hole_valid_all[pick_dest] | hole_here;
-      fetch_first_hole <= hole_here ? ack_hole_position : first_hole_all[pick_dest];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_position <= pick_position;
+    fetch_head <= update_here ? update_head[3:0] : head_all[pick_dest][3:0];
+    fetch_sent <= sent_all[pick_dest][3:0];
+    fetch_inflight <= sent_all[pick_dest] - (update_here ? update_head : head_all[pick_dest]);
+    fetch_first_hole <= hole_here ? ack_hole_position : first_hole_all[pick_dest];
   end
 
   // PSN CONTEXT BYPASS
   // The read returns the word from before a write at the same edge, and a write at the next edge is not in it either.
-  // Both are merged, the older first. The QP needs no bypass, because it is written only while the ring is empty.
-  logic               recent_valid;
-  logic [LDEST_W-1:0] recent_addr;
-  logic [39:0]        recent_data;
-  logic               recent_base_write;
-  logic [15:0]        recent_marks_mask;
-  logic [39:0]        recent_mask;
-  logic [39:0]        pending_mask;
-  logic [39:0]        word_recent;
-  logic [39:0]        word;
+  // Both are merged, the older first. Their address matches are taken in the pick stage, so that only the regfile
+  // data is late. The QP needs no bypass, because it is written only while the ring is empty.
+  logic        recent_hit;
+  logic        recent_base_hit;
+  logic        pending_hit;
+  logic        pending_base_hit;
+  logic [39:0] recent_data;
+  logic [15:0] recent_marks_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recent_valid <= 1'b0;
-      recent_addr <= '0;
-      recent_data <= '0;
-      recent_base_write <= 1'b0;
-      recent_marks_mask <= '0;
+      recent_hit <= 1'b0;
+      recent_base_hit <= 1'b0;
+      pending_hit <= 1'b0;
+      pending_base_hit <= 1'b0;
     end else begin
-      recent_valid <= psn_write;
-      recent_addr <= psn_waddr;
-      recent_data <= psn_wdata;
-      recent_base_write <= psn_base_write;
-      recent_marks_mask <= psn_marks_mask;
+      recent_hit <= psn_write & (psn_waddr == pick_dest);
+      recent_base_hit <= psn_write & psn_base_write & (psn_waddr == pick_dest);
+      pending_hit <= psn_write_next & (psn_waddr_next == pick_dest);
+      pending_base_hit <= psn_write_next & psn_base_next & (psn_waddr_next == pick_dest);
     end
   end
 
-  assign recent_mask = {recent_marks_mask, {PSN_W{recent_base_write}}};
-  assign pending_mask = {psn_marks_mask, {PSN_W{psn_base_write}}};
-  assign word_recent = (recent_valid && recent_addr == fetch_dest) ? ((psn_rdata[39:0] & ~recent_mask) | (recent_data & recent_mask)) : psn_rdata[39:0];
-  assign word = (psn_write && psn_waddr == fetch_dest) ? ((word_recent & ~pending_mask) | (psn_wdata & pending_mask)) : word_recent;
+  always_ff @(posedge clk) begin
+    recent_data <= psn_wdata;
+    recent_marks_mask <= psn_marks_mask;
+  end
 
   // FETCH STAGE
-  logic [PSN_W-1:0]  base;
   logic [15:0]       retx_mask;
   logic [QP_W-1:0]   qp;
   logic [SLOT_W-1:0] slot;
-  logic [RPTR_W-1:0] head;
+  logic [3:0]        head;
   logic [RPTR_W-1:0] inflight;
   logic [3:0]        offset;
   logic              in_window;
   logic              drop;
-  logic [PSN_W-5:0]  psn_high;
   logic [PSN_W-1:0]  psn;
 
-  assign base = word[23:0];
-  assign retx_mask = word[39:24];
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      if (pending_hit && psn_marks_mask[j]) begin
+        retx_mask[j] = psn_wdata[PSN_W+j];
+      end else if (recent_hit && recent_marks_mask[j]) begin
+        retx_mask[j] = recent_data[PSN_W+j];
+      end else begin
+        retx_mask[j] = psn_rdata[PSN_W+j];
+      end
+    end
+  end
+
   assign qp = psn_rdata[63:40];
   assign slot = window_slot[fetch_dest[1:0]];
 
   assign head = fetch_head;
-  assign inflight = fetch_sent - head;
-  assign offset = fetch_position - head[3:0];
+  assign inflight = fetch_inflight;
+  assign offset = fetch_position - head;
   assign in_window = {1'b0, offset} < inflight;
   assign drop = ~in_window | fetch_failed;
 
-  // The ring position is the PSN modulo 16, so the base PSN gives the upper bits directly.
-  assign psn_high = base[23:4] + {19'b0, fetch_position < base[3:0]};
-  assign psn = {psn_high, fetch_position};
+  // The ring position is the PSN modulo 16, so the base PSN gives the upper bits directly. The PSN is formed
+  // from each of the three sources and chosen last, because the regfile data arrives late.
+  always_comb begin
+    if (pending_base_hit) begin
+      psn = psn_at(psn_wdata[PSN_W-1:0], fetch_position);
+    end else if (recent_base_hit) begin
+      psn = psn_at(recent_data[PSN_W-1:0], fetch_position);
+    end else begin
+      psn = psn_at(psn_rdata[PSN_W-1:0], fetch_position);
+    end
+  end
 
   // NEXT HOLE
-  // The search runs from the entry after the picked one, so its rotation and window come from registers
-  // and only the marks arrive late. A picked entry that has left the window searches from the head instead.
-  logic [3:0]  search_start;
-  logic [4:0]  window_low;
-  logic [4:0]  window_high;
+  // The search looks for the marked entry nearest the head among those after the picked one, or among all
+  // outstanding entries when the picked one has left the window. It works on ring positions, so the window and
+  // the wrap come from registers and only the marks arrive late.
+  logic [15:0] window;
+  logic [15:0] from_head;
   logic [15:0] candidates;
+  logic [15:0] candidates_high;
   logic        found;
-  logic [3:0]  found_step;
-  logic [3:0]  found_offset;
+  logic [3:0]  found_position;
   logic [3:0]  current_offset;
+  logic [15:0] current_or_below;
   logic        current_ok;
   logic        take_current;
 
-  assign search_start = fetch_position + 4'd1;
-  assign window_low = in_window ? 5'd0 : {1'b0, ~offset};
-  assign window_high = in_window ? (inflight - {1'b0, offset} - 5'd1) : ({1'b0, ~offset} + inflight);
-  assign candidates = rotate_right16(retx_mask, search_start) & span16(window_low, window_high);
+  always_comb begin
+    if (in_window) begin
+      window = ring_range(fetch_position + 4'd1, fetch_sent);
+    end else if (inflight[4]) begin
+      window = 16'hFFFF;
+    end else begin
+      window = ring_range(head, fetch_sent);
+    end
+  end
+
+  assign from_head = ~ring_range(4'd0, head);
+  assign candidates = retx_mask & window;
+  assign candidates_high = candidates & from_head;
   assign found = |candidates;
-  assign found_step = encode16(candidates & ~below16(candidates));
-  assign found_offset = offset + 4'd1 + found_step;
-  assign current_offset = fetch_first_hole - head[3:0];
+  assign found_position = (candidates_high != 16'd0) ? lowest16(candidates_high) : lowest16(candidates);
+  assign current_offset = fetch_first_hole - head;
+  assign current_or_below = ~ring_range(fetch_first_hole + 4'd1, head);
   assign current_ok = fetch_hole_valid & ({1'b0, current_offset} < inflight);
-  assign take_current = current_ok & (current_offset < found_offset);
+  assign take_current = current_ok & ((candidates & current_or_below) == 16'd0);
 
   assign hole_write = fetch_valid & fetch_retx & found;
   assign hole_dest = fetch_dest;
-  assign hole_position = take_current ? fetch_first_hole : (search_start + found_step);
-  assign hole_offset = take_current ? current_offset : found_offset;
+  assign hole_position = take_current ? fetch_first_hole : found_position;
+  assign hole_candidates = candidates;
+  assign hole_current = take_current;
+  assign hole_held = fetch_first_hole;
 
   // OUTPUT REGISTER
   logic rcr_seen;
@@ -284,14 +309,10 @@ module mre_slice_issue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tracked_valid <= '0;
-      tracked_dest <= '0;
-      tracked_slot <= '0;
       track_write <= '0;
       track_read <= '0;
     end else begin
       if (track_push) begin
-        tracked_dest[track_write] <= fetch_dest;
-        tracked_slot[track_write] <= slot;
         track_write <= track_write + 1'b1;
       end
       if (rcr_seen) begin
@@ -304,6 +325,13 @@ module mre_slice_issue
           tracked_valid[i] <= 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_push) begin
+      tracked_dest[track_write] <= fetch_dest;
+      tracked_slot[track_write] <= slot;
     end
   end
 

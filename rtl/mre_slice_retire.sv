@@ -33,8 +33,10 @@ module mre_slice_retire
 
   // DECREMENT PORT
   // The last member of a slot waits while a replica of that slot is still ahead of its TX store read,
-  // because the slot could otherwise be reused under it.
+  // because the slot could otherwise be reused under it. A held entry writes its count back unchanged,
+  // so that the counter's enable does not wait for the hold.
   logic [6:0] current;
+  logic [6:0] decremented;
   logic       last;
   logic       in_flight;
   logic       commit;
@@ -53,6 +55,7 @@ module mre_slice_retire
   assign hold = entry_valid & last & in_flight;
   assign commit = entry_valid & ~hold;
   assign retire = commit & last;
+  assign decremented = (current - 7'd1) | {6'd0, last & in_flight};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,8 +66,8 @@ module mre_slice_retire
         if (load_valid && load_slot == SLOT_W'(s)) begin
           count[s] <= load_count;
           failure[s] <= load_failed;
-        end else if (commit && entry_slot == SLOT_W'(s)) begin
-          count[s] <= current - 7'd1;
+        end else if (entry_valid && entry_slot == SLOT_W'(s)) begin
+          count[s] <= decremented;
           failure[s] <= failure[s] | entry_failed;
         end
       end
@@ -82,23 +85,24 @@ module mre_slice_retire
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       empty_pending <= 1'b0;
-      empty_slot <= '0;
-      empty_failed <= 1'b0;
       ret_valid <= 1'b0;
-      ret_slot <= '0;
-      ret_failed <= 1'b0;
     end else begin
       if (load_valid && load_count == 7'd0) begin
         empty_pending <= 1'b1;
-        empty_slot <= load_slot;
-        empty_failed <= load_failed;
       end else if (!retire) begin
         empty_pending <= 1'b0;
       end
       ret_valid <= retire | empty_pending;
-      ret_slot <= retire ? entry_slot : empty_slot;
-      ret_failed <= retire ? (failure[entry_slot] | entry_failed) : empty_failed;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_valid && load_count == 7'd0) begin
+      empty_slot <= load_slot;
+      empty_failed <= load_failed;
+    end
+    ret_slot <= retire ? entry_slot : empty_slot;
+    ret_failed <= retire ? (failure[entry_slot] | entry_failed) : empty_failed;
   end
 
 endmodule

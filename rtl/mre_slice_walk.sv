@@ -31,27 +31,23 @@ module mre_slice_walk
   output logic [RPTR_W-1:0]        step_pointer
 );
 
-  function automatic logic [63:0] below64(input logic [63:0] bits);
-    logic [63:0] result;
-    result = bits << 1;
-    result = result | (result << 1);
-    result = result | (result << 2);
-    result = result | (result << 4);
-    result = result | (result << 8);
-    result = result | (result << 16);
-    result = result | (result << 32);
-    return result;
-  endfunction
-
-  function automatic logic [5:0] encode64(input logic [63:0] onehot);
-    logic [5:0] index;
+  // Index of the lowest set bit, by a tree of two-way choices.
+  function automatic logic [5:0] lowest64(input logic [63:0] bits);
+    logic [63:0]      any;
+    logic [63:0][5:0] index;
+    any = bits;
     index = '0;
-    for (int i = 0; i < 64; i++) begin
-      if (onehot[i]) begin
-        index = index | 6'(i);
+    for (int level = 0; level < 6; level++) begin
+      for (int i = 0; i < (32 >> level); i++) begin
+        index[i] = any[2*i] ? index[2*i] : (index[2*i+1] | 6'(1 << level));
+        any[i] = any[2*i] | any[2*i+1];
       end
     end
-    return index;
+    return index[0];
+  endfunction
+
+  function automatic logic [5:0] lowest_or_zero(input logic [63:0] pool);
+    return lowest64(pool) & {6{pool != 64'd0}};
   endfunction
 
   logic               current_valid;
@@ -101,24 +97,26 @@ module mre_slice_walk
 
   // NEXT DESTINATION
   // Destinations with a read in flight, the current one and a candidate being taken now are left out,
-  // so that a destination never has two readers.
+  // so that a destination never has two readers. The lowest destination that needs a walk goes first.
+  // The search runs both with and without the candidate, because whether it is taken now is known late.
   logic [63:0] exclude;
   logic [63:0] pool;
-  logic [63:0] pool_above;
-  logic [63:0] choice;
+  logic [63:0] pool_taken;
 
-  assign exclude = (current_valid ? (64'd1 << current_dest) : 64'd0) | (entry_valid ? (64'd1 << entry_dest) : 64'd0) | ((candidate_valid && switch_dest) ? (64'd1 << candidate_dest) : 64'd0);
+  assign exclude = (current_valid ? (64'd1 << current_dest) : 64'd0) | (entry_valid ? (64'd1 << entry_dest) : 64'd0);
   assign pool = need & ~exclude;
-  assign pool_above = pool & ~below64(64'd1 << current_dest) & ~(64'd1 << current_dest);
-  assign choice = (pool_above != 64'd0) ? (pool_above & ~below64(pool_above)) : (pool & ~below64(pool));
+  assign pool_taken = pool & ~(candidate_valid ? (64'd1 << candidate_dest) : 64'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_dest <= '0;
+    end else if (switch_dest) begin
+      candidate_valid <= pool_taken != 64'd0;
+      candidate_dest <= lowest_or_zero(pool_taken);
     end else begin
       candidate_valid <= pool != 64'd0;
-      candidate_dest <= encode64(choice);
+      candidate_dest <= lowest_or_zero(pool);
     end
   end
 
