@@ -17,6 +17,36 @@ name = "shift"
 sdc = ["constraints/mre_slice.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
+# PORT BUDGETS
+# Derived from the top floorplan in the partition timing budgets of the plan
+[[timing.port]]
+name = ["rep_valid", "rep_desc*"]
+modes = ["func"]
+output_pct = [0, 80]
+
+[[timing.port]]
+name = ["scan_en", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 80]
+output_pct = [0, 80]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -38,13 +38,13 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "mre_chunk"
 lef = "build/mre_chunk/views/mre_chunk.lef"
 gds = "build/mre_chunk/final.gds"
-lib = { slow = "build/mre_chunk/views/mre_chunk_slow.lib", fast = "build/mre_chunk/views/mre_chunk_fast.lib" }
+lib = { slow = "build/mre_chunk/views/mre_chunk_slow.lib", typical = "build/mre_chunk/views/mre_chunk_typ.lib", fast = "build/mre_chunk/views/mre_chunk_fast.lib" }
 
 [[macro]]
 name = "mre_slice"
 lef = "build/mre_slice/views/mre_slice.lef"
 gds = "build/mre_slice/final.gds"
-lib = { slow = "build/mre_slice/views/mre_slice_slow.lib", fast = "build/mre_slice/views/mre_slice_fast.lib" }
+lib = { slow = "build/mre_slice/views/mre_slice_slow.lib", typical = "build/mre_slice/views/mre_slice_typ.lib", fast = "build/mre_slice/views/mre_slice_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,221 @@
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+ifndef TOOLS_DIR
+include $(PROJECT_DIR)/tools/tools.mk
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD_DIR ?= $(PROJECT_DIR)/build
+NUM_CORES ?= 4
+PKT_PERIOD_PS ?= 1066.7
+ECO_PERIOD_PS ?= 1025.6
+OPENROAD ?= openroad
+export PKT_PERIOD_PS
+
+LEVELS = mre_slice mre_chunk mre_top
+SIGNOFF ?= signoff
+
+# Early sign-off reads the globally placed slice, which every landing builds, and the other levels' netlists.
+EARLY_INPUT_mre_slice ?= $(BUILD_DIR)/mre_slice/gpl.def
+EARLY_INPUT_mre_chunk ?= $(BUILD_DIR)/mre_chunk/synth/mre_chunk.v
+EARLY_INPUT_mre_top ?= $(BUILD_DIR)/mre_top/synth/mre_top.v
+PARTITIONS = mre_slice mre_chunk
+
+# SOURCES AND MACROS BY LEVEL
+# A level reads the shared modules and its own. The top sees the partitions' declarations only, as black boxes.
+RTL_ALL = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+RTL_OWN = $(PROJECT_DIR)/rtl/$(1).sv $(sort $(wildcard $(PROJECT_DIR)/rtl/$(1)_*.sv))
+RTL_SHARED = $(PROJECT_DIR)/rtl/mre_pkg.sv $(filter-out %/mre_pkg.sv $(foreach level,$(LEVELS),$(call RTL_OWN,$(level))),$(RTL_ALL))
+RTL_mre_slice ?= $(RTL_SHARED) $(call RTL_OWN,mre_slice)
+RTL_mre_chunk ?= $(RTL_SHARED) $(call RTL_OWN,mre_chunk)
+RTL_mre_top ?= $(RTL_SHARED) $(call RTL_OWN,mre_top) $(PROJECT_DIR)/rtl/mre_slice.sv $(PROJECT_DIR)/rtl/mre_chunk.sv
+MACROS_mre_slice = fakeram_256x64 fakeregfile_64x64 fakeram7_256x32
+MACROS_mre_chunk = fakeram7_128x64 fakeram7_256x32
+MACROS_mre_top =
+BLACKBOXES_mre_slice =
+BLACKBOXES_mre_chunk =
+BLACKBOXES_mre_top = $(PARTITIONS)
+BLOCK_LIBS_mre_slice =
+BLOCK_LIBS_mre_chunk =
+BLOCK_LIBS_mre_top = $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/views/$(block)_slow.lib $(BUILD_DIR)/$(block)/views/$(block)_fast.lib)
+BLOCK_LEFS_mre_top = $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/views/$(block).lef)
+
+# CONTENT KEYS
+# A stage runs again only when the key of its inputs changes. The key file is rewritten only then, so make sees a new date only on new content.
+# $(call content_key,key file,input files,settings)
+define content_key
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) | cut -c1-64; echo '$(3)'; } | sha256sum | cut -c1-64 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Key changed: $(1)"; fi
+endef
+
+ORFS_VARIABLES = PROJECT_DIR=$(PROJECT_DIR) PKT_PERIOD_PS=$(PKT_PERIOD_PS) NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*' SKIP_REPORT_METRICS=1 $(ORFS_TOOL_VARS) $(ORFS_EXTRA)
+
+.PHONY: FORCE
+FORCE:
+
+# $(call level_rules,level)
+define level_rules
+$(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+  WORK_HOME=$(BUILD_DIR)/$(1)/orfs LEVEL_BUILD_DIR=$(BUILD_DIR)/$(1) $(ORFS_VARIABLES)
+$(1)_RESULTS = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
+$(1)_FLOORPLAN_INPUTS = $(BUILD_DIR)/$(1)/synth/$(1).v $(PROJECT_DIR)/constraints/$(1).sdc \
+  $(filter-out %/pins.tcl,$(wildcard $(FLOW_DIR)/$(1)/*)) $(FLOW_DIR)/floorplan_size.tcl $(FLOW_DIR)/scan_swap.tcl \
+  $(wildcard $(FLOW_DIR)/pdn_*.tcl) $$(BLOCK_LIBS_$(1)) $$(BLOCK_LEFS_$(1))
+$(1)_PLACE_INPUTS = $(BUILD_DIR)/$(1)/floorplan.odb $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc \
+  $(FLOW_DIR)/$(1)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl
+
+# SYNTHESIS
+$(BUILD_DIR)/$(1)/synth.key: FORCE $$(BLOCK_LIBS_$(1))
+	$$(call content_key,$$@,$$(RTL_$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl $$(BLOCK_LIBS_$(1)),$(PKT_PERIOD_PS) $$(MACROS_$(1)))
+
+$(BUILD_DIR)/$(1)/synth/$(1).v: $(BUILD_DIR)/$(1)/synth.key
+	$$(call synthesize,$(1),$$(RTL_$(1)),$(PROJECT_DIR)/constraints/$(1).sdc,$$(MACROS_$(1)),$$(filter %_slow.lib,$$(BLOCK_LIBS_$(1))),$$(BLACKBOXES_$(1)),$(BUILD_DIR)/$(1)/synth)
+	grep -E '^(cells|registers|area|worst slack)' $(BUILD_DIR)/$(1)/synth/results.txt
+
+# FLOORPLAN
+$(BUILD_DIR)/$(1)/floorplan.key: FORCE $(BUILD_DIR)/$(1)/synth/$(1).v
+	$$(call content_key,$$@,$$($(1)_FLOORPLAN_INPUTS),$(PKT_PERIOD_PS))
+
+$(BUILD_DIR)/$(1)/floorplan.odb $(BUILD_DIR)/$(1)/floorplan.sdc &: $(BUILD_DIR)/$(1)/floorplan.key
+	rm -rf $(BUILD_DIR)/$(1)/orfs
+	$$($(1)_ORFS) do-yosys do-1_synth do-floorplan
+	cp $$($(1)_RESULTS)/2_floorplan.odb $$@
+	cp $$($(1)_RESULTS)/2_floorplan.sdc $(BUILD_DIR)/$(1)/floorplan.sdc
+
+# PLACEMENT
+$(BUILD_DIR)/$(1)/place.key: FORCE $(BUILD_DIR)/$(1)/floorplan.odb $(BUILD_DIR)/$(1)/floorplan.sdc
+	$$(call content_key,$$@,$$($(1)_PLACE_INPUTS) $(FLOW_DIR)/report_place.tcl,$(PKT_PERIOD_PS) $(ECO_PERIOD_PS))
+
+$(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.sdc &: $(BUILD_DIR)/$(1)/place.key
+	mkdir -p $$($(1)_RESULTS)
+	cp $(BUILD_DIR)/$(1)/floorplan.odb $$($(1)_RESULTS)/2_floorplan.odb
+	cp $(BUILD_DIR)/$(1)/floorplan.sdc $$($(1)_RESULTS)/2_floorplan.sdc
+	$$($(1)_ORFS) do-place
+	cp $$($(1)_RESULTS)/3_place.odb $$@
+	cp $$($(1)_RESULTS)/3_place.sdc $(BUILD_DIR)/$(1)/place.sdc
+	env PLACED_DB=$$@ PLACED_DEF=$(BUILD_DIR)/$(1)/place.def LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	  REPORT=$(BUILD_DIR)/$(1)/place_timing.txt LIBS_SLOW="$$(call level_libs,$(1),SS)" \
+	  PERIODS="$(PKT_PERIOD_PS) $(ECO_PERIOD_PS)" $(PNR_RUN) $(FLOW_DIR)/report_place.tcl > $(BUILD_DIR)/$(1)/place_report.log 2>&1
+	cat $(BUILD_DIR)/$(1)/place_timing.txt
+
+$(BUILD_DIR)/$(1)/picture.key: FORCE $(BUILD_DIR)/$(1)/place.odb
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/place.def $(FLOW_DIR)/picture.tcl,)
+
+$(BUILD_DIR)/$(1)/place.png: $(BUILD_DIR)/$(1)/picture.key
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD_DIR)/$(1)/place.def LAYOUT_LEFS="$$(call level_lefs,$(1))" \
+	  PICTURE=$$@ $(OPENROAD) -exit -no_init $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$(1)/picture.log 2>&1
+
+# GLOBAL PLACEMENT AND ITS CHECKS
+# The quick path for every landing: floorplan, scan, pins and timing-driven global placement, held to the constraints and the floorplan targets.
+$(BUILD_DIR)/$(1)/gpl.key: FORCE $(BUILD_DIR)/$(1)/floorplan.odb $(BUILD_DIR)/$(1)/floorplan.sdc
+	$$(call content_key,$$@,$$($(1)_PLACE_INPUTS),$(PKT_PERIOD_PS))
+
+$(BUILD_DIR)/$(1)/gpl.odb $(BUILD_DIR)/$(1)/gpl.def &: $(BUILD_DIR)/$(1)/gpl.key
+	mkdir -p $$($(1)_RESULTS)
+	cp $(BUILD_DIR)/$(1)/floorplan.odb $$($(1)_RESULTS)/2_floorplan.odb
+	cp $(BUILD_DIR)/$(1)/floorplan.sdc $$($(1)_RESULTS)/2_floorplan.sdc
+	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cp $$($(1)_RESULTS)/3_3_place_gp.odb $(BUILD_DIR)/$(1)/gpl.odb
+	env PLACED_DB=$(BUILD_DIR)/$(1)/gpl.odb PLACED_DEF=$(BUILD_DIR)/$(1)/gpl.def $(PNR_RUN) $(FLOW_DIR)/write_def.tcl > $(BUILD_DIR)/$(1)/gpl_def.log 2>&1
+
+.PHONY: $(1)-gpl-check
+$(1)-gpl-check: $(BUILD_DIR)/$(1)/gpl.def
+	env CHECK_DEF=$(BUILD_DIR)/$(1)/gpl.def CHECK_LEFS="$$(call level_lefs,$(1))" CHECK_LIBS="$$(call level_libs,$(1),SS)" \
+	  CHECK_SDC=$(PROJECT_DIR)/constraints/$(1).sdc $(OPENROAD) -exit -no_init $(FLOW_DIR)/check_gpl.tcl > $(BUILD_DIR)/$(1)/gpl_check.log 2>&1
+	! grep -E '^Warning: There (is|are) [0-9]+|not found|Error' $(BUILD_DIR)/$(1)/gpl_check.log
+	$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/gpl.def,0)
+
+# EARLY SIGN-OFF
+.PHONY: $(1)-early
+$(1)-early: $$(EARLY_INPUT_$(1))
+	$$(SIGNOFF) run signoff/$(1).toml --early $$(EARLY_INPUT_$(1))
+
+# CLOCK TREE
+$(BUILD_DIR)/$(1)/cts.key: FORCE $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.sdc
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/place.odb $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/cts_macro_clocks.tcl $(FLOW_DIR)/post_cts.tcl,$(PKT_PERIOD_PS))
+
+$(BUILD_DIR)/$(1)/cts.odb $(BUILD_DIR)/$(1)/cts.sdc &: $(BUILD_DIR)/$(1)/cts.key
+	mkdir -p $$($(1)_RESULTS)
+	cp $(BUILD_DIR)/$(1)/place.odb $$($(1)_RESULTS)/3_place.odb
+	cp $(BUILD_DIR)/$(1)/place.sdc $$($(1)_RESULTS)/3_place.sdc
+	$$($(1)_ORFS) do-cts
+	cp $$($(1)_RESULTS)/4_cts.odb $$@
+	cp $$($(1)_RESULTS)/4_cts.sdc $(BUILD_DIR)/$(1)/cts.sdc
+
+# PARTITION VIEWS
+$(BUILD_DIR)/$(1)/views.key: FORCE $(BUILD_DIR)/$(1)/place.odb
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/place.odb $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/write_views.tcl,slow typical fast)
+
+$(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1)_slow.lib $(BUILD_DIR)/$(1)/views/$(1)_typ.lib $(BUILD_DIR)/$(1)/views/$(1)_fast.lib &: $(BUILD_DIR)/$(1)/views.key
+	mkdir -p $(BUILD_DIR)/$(1)/views
+	env PLACED_DB=$(BUILD_DIR)/$(1)/place.odb LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=slow \
+	  VIEW_LIBS="$$(call level_libs,$(1),SS)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(1)_slow.lib VIEW_LEF=$(BUILD_DIR)/$(1)/views/$(1).lef \
+	  $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(BUILD_DIR)/$(1)/views/slow.log 2>&1
+	env PLACED_DB=$(BUILD_DIR)/$(1)/place.odb LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=fast \
+	  VIEW_LIBS="$$(call level_libs,$(1),FF)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(1)_fast.lib \
+	  $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(BUILD_DIR)/$(1)/views/fast.log 2>&1
+	env PLACED_DB=$(BUILD_DIR)/$(1)/place.odb LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=typical \
+	  VIEW_LIBS="$$(call level_libs,$(1),TT)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(1)_typ.lib \
+	  $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(BUILD_DIR)/$(1)/views/typical.log 2>&1
+
+# FLOORPLAN CHECK
+.PHONY: $(1)-check
+$(1)-check: $(BUILD_DIR)/$(1)/place.odb
+	$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/place.def)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-cts
+$(1)-cts: $(BUILD_DIR)/$(1)/cts.odb
+$(1)-views: $(BUILD_DIR)/$(1)/views/$(1).lef
+$(1)-synth: $(BUILD_DIR)/$(1)/synth/$(1).v
+$(1)-floorplan: $(BUILD_DIR)/$(1)/floorplan.odb
+$(1)-place: $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.png
+endef
+
+# LIBRARIES FOR REPORTS
+PLATFORM_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+VIEW_NAME_SS = slow
+VIEW_NAME_TT = typ
+VIEW_NAME_FF = fast
+# $(call level_libs,level,corner)
+level_libs = $(filter-out %_FAKE.lib %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(2)_nldm_*.lib*))) \
+  $(foreach macro,$(MACROS_$(1)),$(PLATFORM_LIB_DIR)/$(macro).lib) \
+  $(foreach block,$(BLACKBOXES_$(1)),$(BUILD_DIR)/$(block)/views/$(block)_$(VIEW_NAME_$(2)).lib)
+# $(call level_lefs,level)
+level_lefs = $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS_$(1)),$(PLATFORM_LEF_DIR)/$(macro).lef) \
+  $(foreach block,$(BLACKBOXES_$(1)),$(BUILD_DIR)/$(block)/views/$(block).lef)
+
+# FLOORPLAN TARGETS
+# Utilization in percent of the core after placement, allowed down to UTILIZATION_SPAN points below the routed target.
+UTILIZATION_mre_slice = 52
+UTILIZATION_mre_chunk = 54
+UTILIZATION_SPAN = 15
+PIN_SIDES_mre_slice = * bottom
+PIN_SIDES_mre_chunk = * left
+PIN_SIDES_mre_top = iss_* right ack_* right * left
+ASPECT_mre_top = 1.3
+CHANNEL_mre_top = 12
+PIN_CHANNEL = 4
+
+# $(call check_floorplan,level,def[,legalized: 1 or 0])
+define check_floorplan
+	env CHECK_DEF=$(2) CHECK_LEGALIZED=$(if $(3),$(3),1) CHECK_LEFS="$(call level_lefs,$(1))" CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	  CHECK_LIMITS=$(PROJECT_DIR)/signoff/$(1).limits.toml CHECK_UTILIZATION="$(UTILIZATION_$(1))" \
+	  CHECK_UTILIZATION_SPAN=$(UTILIZATION_SPAN) CHECK_PIN_SIDES="$(PIN_SIDES_$(1))" CHECK_PIN_CHANNEL=$(PIN_CHANNEL) \
+	  CHECK_ORIENTED='fake*' CHECK_ASPECT="$(ASPECT_$(1))" CHECK_CHANNEL="$(CHANNEL_$(1))" \
+	  $(OPENROAD) -exit -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# A hand-made floorplan with faults of every kind, which the check must refuse.
+.PHONY: check-floorplan-refuses
+check-floorplan-refuses:
+	! $(call check_floorplan,mre_slice,$(PROJECT_DIR)/tests/cases/bad_floorplan.def)
+
+.PHONY: flow-place
+flow-place: $(foreach level,$(LEVELS),$(level)-place)

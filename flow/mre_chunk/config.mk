@@ -1,0 +1,61 @@
+# DESIGN
+export DESIGN_NAME = mre_chunk
+export DESIGN_NICKNAME = mre_chunk
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD_DIR)/synth/mre_chunk.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/mre_chunk.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+# RVT comes first and gives the flops and clock buffers. LVT and SLVT serve repair.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_NAMES = fakeram7_128x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Cells grew by about a fifth from synthesis to placement, and the tree and hold repair add more, so the core is sized from 1.3 times the synthesized area.
+export CELL_AREA_GROWTH = 1.3
+export CORE_TARGET_UTILIZATION = 0.54
+export CORE_ASPECT = 1.0
+export CORE_EDGE_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/mre_chunk/macros.tcl
+export TX_STORE_MATCH = *tx_store*
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn_partition.tcl
+
+# SCAN
+export SCAN_CHAINS = 4
+export SCAN_PIN_EDGE = left
+export SCAN_FIRST_PORT = 0
+export SCAN_EXCLUDE = *.retime[12]*
+export SCAN_SYNC_FIRST = *sync.stage1*
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/mre_chunk/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.60
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# CLOCK TREE
+export MACRO_CLOCK_PINS = clk rclk wclk
+export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_R
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_macro_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+# Hold is repaired to 10 ps, because flat timing across the hierarchy reads hold inside a partition a few ps worse than alone.
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,51 @@
+# CORE EDGES
+# Pins face the spine on the west edge. Every macro has its pins on the west long side in R0.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+proc put_macro {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus LOCKED
+}
+
+set stores [macros_of fakeram7_128x64]
+set tx_store [lindex $stores 0]
+foreach inst $stores {
+  if {[string match -nocase $::env(TX_STORE_MATCH) [$inst getName]]} {
+    set tx_store $inst
+  }
+}
+set completion_store [lindex [lsearch -all -inline -not -exact $stores $tx_store] 0]
+set timer_ram [lindex [macros_of fakeram7_256x32] 0]
+
+# TX STORE
+# The TX store faces the txr_ pins across a channel in the middle of the west edge. Its address comes from the merge in the top and its data goes back there in the same cycle, so these wires are kept short.
+lassign [macro_size $tx_store] width height
+set channel 12.0
+put_macro $tx_store [expr {$core_left + $channel}] [expr {($core_bottom + $core_top - $height) / 2}] R0
+
+# EAST EDGE
+# The timer RAM and the completion store stand flush with the east edge, away from the spine, with their pins toward the logic.
+lassign [macro_size $timer_ram] width height
+put_macro $timer_ram [expr {$core_right - $width}] [expr {$core_top - $height}] R0
+lassign [macro_size $completion_store] width height
+put_macro $completion_store [expr {$core_right - $width}] $core_bottom R0

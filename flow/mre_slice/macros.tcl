@@ -1,0 +1,69 @@
+# CORE EDGES
+# Pins face the spine on the south edge, so the macros take the north part of the core. Every macro has its pins on the west long side in R0, and MY turns them east.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set core_middle [expr {($core_left + $core_right) / 2}]
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+proc put_macro {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus LOCKED
+}
+
+# WINDOW BANKS
+# Banks 0 and 2 stand on the west edge, mirrored, and banks 1 and 3 on the east edge, flush with the core from the north corner down.
+set banks [macros_of fakeram7_256x32]
+if {[llength $banks] != 4} {
+  utl::error FLW 901 "Expected 4 window banks, found [llength $banks]."
+}
+set bank_gap 2.16
+foreach inst $banks bank {0 1 2 3} {
+  lassign [macro_size $inst] width height
+  set level [expr {$bank / 2}]
+  set y [expr {$core_top - ($level + 1) * $height - $level * $bank_gap}]
+  if {$bank % 2 == 0} {
+    put_macro $inst $core_left $y MY
+  } else {
+    put_macro $inst [expr {$core_right - $width}] $y R0
+  }
+}
+
+# FAR EDGE
+# The group RAM stands in the middle of the north edge with its pins west. The PSN regfile, mirrored, faces it across the wider channel, and the SACK regfile faces the group RAM's back across a channel of its own.
+set group [lindex [macros_of fakeram_256x64] 0]
+set regfiles [macros_of fakeregfile_64x64]
+set psn [lindex $regfiles 0]
+foreach inst $regfiles {
+  if {[string match -nocase $::env(PSN_RF_MATCH) [$inst getName]]} {
+    set psn $inst
+  }
+}
+set sack [lindex [lsearch -all -inline -not -exact $regfiles $psn] 0]
+
+lassign [macro_size $group] group_width group_height
+lassign [macro_size $psn] psn_width psn_height
+lassign [macro_size $sack] sack_width sack_height
+set shared_channel 14.0
+set sack_channel 10.0
+
+set group_x [expr {$core_middle - $group_width / 2 + $shared_channel / 2}]
+put_macro $group $group_x [expr {$core_top - $group_height}] R0
+put_macro $psn [expr {$group_x - $shared_channel - $psn_width}] [expr {$core_top - $psn_height}] MY
+put_macro $sack [expr {$group_x + $group_width + $sack_channel}] [expr {$core_top - $sack_height}] R0
