@@ -2,7 +2,7 @@
 package mre_pkg;
 
   // SIZING
-  localparam int DESTS_PER_SLICE = 64;      // 48 to 64 accepted
+  localparam int DESTS_PER_SLICE = 48;      // 48 to 64 accepted
   localparam int SLICES          = 4;
   localparam int SLOTS           = 128;
   localparam int GROUPS          = 256;
@@ -57,7 +57,7 @@ package mre_pkg;
   // PARTITION CREDITS
   localparam int ANN_CREDITS  = 4;          // announce queue of each slice
   localparam int DACK_CREDITS = 4;          // decoded ack queue of each slice
-  localparam int REP_CREDITS  = 4;          // replica FIFO of each slice in the top
+  localparam int REP_CREDITS  = 8;          // replica FIFO of each slice in the top
 
   // CONFIGURATION BUS
   localparam logic [1:0] CFG_SEL_GROUP = 2'd0;   // group bitmap row of one slice

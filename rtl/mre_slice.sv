@@ -1,4 +1,4 @@
-// Slice partition: 64 destinations of group expansion, issue and ack handling.
+// Slice partition: group expansion, issue and ack handling for up to 64 destinations.
 module mre_slice
   import mre_pkg::*;
 (
@@ -79,6 +79,13 @@ module mre_slice
   logic [3:0] unused_scan_in;
   assign unused_scan_in = scan_in;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // RETRY LIMIT
+  logic [CFG_RETRY_W-1:0] retry_limit;
+
+  always_ff @(posedge pkt_clk) begin
+    retry_limit <= cfg_retry_limit;
+  end
 
   // CONFIGURATION REGISTER
   // One write is held until the addressed unit has made it, then answered by cfg_wr_done.
@@ -207,6 +214,8 @@ module mre_slice
   logic [3:0][RPTR_W-1:0]  append_tail;
   logic                    load_valid;
   logic [SLOT_W-1:0]       load_slot;
+  logic [7:0]              load_row;
+  logic [15:0]             load_column;
   logic [6:0]              load_count;
   logic                    load_failed;
   logic                    load_blocked;
@@ -372,7 +381,7 @@ module mre_slice
     .config_request      (config_dest_request),
     .config_dest         (config_address[LDEST_W-1:0]),
     .config_data         (config_data),
-    .retry_limit         (cfg_retry_limit),
+    .retry_limit         (retry_limit),
     .config_done         (config_dest_done),
     .head_all            (head_all),
     .sent_all            (sent_all),
@@ -461,6 +470,8 @@ module mre_slice
     .append_tail    (append_tail),
     .load_valid     (load_valid),
     .load_slot      (load_slot),
+    .load_row       (load_row),
+    .load_column    (load_column),
     .load_count     (load_count),
     .load_failed    (load_failed),
     .load_blocked   (load_blocked)
@@ -495,6 +506,8 @@ module mre_slice
     .rst_n         (rst_n),
     .load_valid    (load_valid),
     .load_slot     (load_slot),
+    .load_row      (load_row),
+    .load_column   (load_column),
     .load_count    (load_count),
     .load_failed   (load_failed),
     .load_blocked  (load_blocked),

@@ -273,7 +273,8 @@ module mre_slice_ack
   logic [LDEST_W-1:0] lookup_dest;
   logic [63:0]        lookup_select;
   logic [PSN_W-1:0]   lookup_psn;
-  logic [3:0]         lookup_position;       // copy of the low PSN bits for the ring rotations
+  logic [3:0]         lookup_position;       // copies of the low PSN bits, one per ring rotation
+  logic [3:0]         lookup_position_sack;
   logic [SACK_W-1:0]  lookup_sack;
   logic [CREDIT_W-1:0] lookup_credit;
   logic [PSN_W-1:0]   lookup_offered;          // psn + credit
@@ -341,6 +342,23 @@ module mre_slice_ack
     end
   end
 
+  // A timeout that finds a replica of its destination between pick and credit return is dropped as it arrives,
+  // and a pick clears a waiting one. The timer can fire just before the replica's TX store read re-arms it,
+  // and such a timeout would otherwise retransmit a replica that has only just left.
+  logic        timeout_arrival_busy;
+  logic [63:0] timeout_arrival;
+  logic [63:0] timeout_picked;
+
+  always_comb begin
+    timeout_arrival_busy = 1'b0;
+    for (int i = 0; i < REP_CREDITS + 2; i++) begin
+      timeout_arrival_busy = timeout_arrival_busy | (flight_valid[i] & (flight_dest[i] == timeout_seen_dest));
+    end
+  end
+
+  assign timeout_arrival = (timeout_seen & ~timeout_arrival_busy) ? (64'd1 << timeout_seen_dest) : 64'd0;
+  assign timeout_picked = pick_valid ? (64'd1 << pick_dest) : 64'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timeout_seen <= 1'b0;
@@ -349,7 +367,7 @@ module mre_slice_ack
     end else begin
       timeout_seen <= tmo_valid;
       timeout_seen_dest <= tmo_dest;
-      timeout_flags <= (timeout_flags & ~(take_timeout ? timeout_first : 64'd0)) | (timeout_seen ? (64'd1 << timeout_seen_dest) : 64'd0);
+      timeout_flags <= (timeout_flags & ~(take_timeout ? timeout_first : 64'd0) & ~timeout_picked) | timeout_arrival;
     end
   end
 
@@ -372,6 +390,7 @@ module mre_slice_ack
     lookup_select <= select_onehot;
     lookup_psn <= next_psn;
     lookup_position <= next_psn[3:0];
+    lookup_position_sack <= next_psn[3:0];
     lookup_sack <= next_sack;
     lookup_credit <= next_credit;
     lookup_offered <= next_offered;
@@ -396,8 +415,10 @@ module mre_slice_ack
   logic [PSN_W-1:0]   result_base;
   logic               result_sack_write;
   logic [63:0]        result_word;
+  logic [3:0]         result_held_hole;
 
   // LOOKUP: DESTINATION STATE
+  logic               hole_any;
   // The result stage has not reached the destination registers yet, so its head, limit and failure are forwarded.
   logic               forward;
   logic [RPTR_W-1:0]  head_now;
@@ -418,6 +439,21 @@ module mre_slice_ack
   assign live = |(lookup_select & configured_all) & ~failed_now;
   assign inflight = sent_now - head_now;
   assign room = limit_now - head_now;
+
+  // LOOKUP: FIRST HOLE HELD AT THE RESULT STAGE
+  // The index that the destination holds once this edge's writes are made, so that the result stage starts
+  // from a register. The ack pipeline's own write wins over the issue side's, as in the destination.
+  logic [3:0]         held_hole;
+
+  always_comb begin
+    if (forward && hole_any) begin
+      held_hole = hole_position;
+    end else if (issue_hole_write && issue_hole_dest == lookup_dest) begin
+      held_hole = issue_hole_position;
+    end else begin
+      held_hole = select_position(lookup_select, first_hole_all);
+    end
+  end
 
   // LOOKUP: SACK CONTEXT BYPASS
   logic               recent_valid;
@@ -551,7 +587,7 @@ module mre_slice_ack
 
   assign outstanding_ring = full_advance ? 16'd0 : rotate_left16(thermometer16(outstanding_early), lookup_position);
   assign sacked_kept = move ? (sacked & outstanding_ring) : sacked;
-  assign sacked_new = sack_ok ? (sacked_kept | rotate_left16(sack_bits, lookup_position)) : sacked_kept;
+  assign sacked_new = sack_ok ? (sacked_kept | rotate_left16(sack_bits, lookup_position_sack)) : sacked_kept;
   assign acked_ring = move ? rotate_left16(thermometer16(advance), head_now[3:0]) : 16'd0;
 
   // LOOKUP: TIMEOUT
@@ -640,6 +676,7 @@ module mre_slice_ack
     result_outstanding <= outstanding;
     result_advance <= applied;
     result_base <= lookup_psn;
+    result_held_hole <= held_hole;
     if (lookup_op == OP_CONFIG) begin
       result_word <= {40'd0, config_psn};
     end else begin
@@ -647,9 +684,25 @@ module mre_slice_ack
     end
   end
 
+  // ISSUE SIDE COPIES
+  // The issue side's forwarding and bypass matches have their own flops, to keep them off the result stage's loads.
+  logic               issue_base_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      issue_base_next <= 1'b0;
+    end else begin
+      update_valid <= lookup_valid & (lookup_op != OP_CONFIG);
+      issue_base_next <= lookup_valid & ((lookup_op == OP_CONFIG) | move);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_dest <= lookup_dest;
+  end
+
   // RESULT: DESTINATION UPDATE AND SACK CONTEXT WRITE
-  assign update_valid = result_valid & ~result_config;
-  assign update_dest = result_dest;
   assign update_head = result_head;
   assign update_limit = result_limit;
   assign update_fail = result_fail;
@@ -683,7 +736,6 @@ module mre_slice_ack
   // RESULT: FIRST HOLE
   // The lowest of the new holes, the index already held and a search result landing at this edge wins.
   // They are compared from the head before this ack, which the search result also counts from.
-  logic               hole_any;
   logic [3:0]         hole_first;
   logic [3:0]         current_position;
   logic [3:0]         current_offset;
@@ -696,7 +748,7 @@ module mre_slice_ack
 
   assign hole_any = result_holes != 16'd0;
   assign hole_first = encode16(result_holes & ~below16(result_holes));
-  assign current_position = select_position(result_select, first_hole_all);
+  assign current_position = result_held_hole;
   assign current_offset = current_position - result_head[3:0];
   assign current_ok = |(result_select & hole_valid_all) & ({1'b0, current_offset} < result_outstanding);
   assign new_from_old = {1'b0, hole_first} + result_advance;
@@ -758,8 +810,8 @@ module mre_slice_ack
   logic [PSN_W-1:0]   store_psn;
 
   assign psn_write_next = result_valid & (result_config | result_move | hole_any);
-  assign psn_waddr_next = result_dest;
-  assign psn_base_next = result_config | result_move;
+  assign psn_waddr_next = update_dest;
+  assign psn_base_next = issue_base_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -777,7 +829,7 @@ module mre_slice_ack
     store_marks <= result_config ? 16'd0 : holes_ring;
     store_marks_mask <= result_config ? 16'hFFFF : mask_bits;
     store_qp_mask <= {QP_W{result_config}};
-    store_base_mask <= {PSN_W{psn_base_next}};
+    store_base_mask <= {PSN_W{result_config | result_move}};
     store_psn <= result_config ? config_psn : result_base;
   end
 

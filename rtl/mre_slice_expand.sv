@@ -44,6 +44,8 @@ module mre_slice_expand
   // RETIRE COUNTER LOAD
   output logic                       load_valid,
   output logic [SLOT_W-1:0]          load_slot,
+  output logic [7:0]                 load_row,         // slot bits 6:4, one-hot
+  output logic [15:0]                load_column,      // slot bits 3:0, one-hot
   output logic [6:0]                 load_count,
   output logic                       load_failed,
   input  logic                       load_blocked
@@ -217,6 +219,10 @@ module mre_slice_expand
     end
     if (start_read) begin
       read_slot <= queue_slot[queue_read];
+    end
+    if (reading) begin
+      load_row <= 8'd1 << read_slot[6:4];
+      load_column <= 16'd1 << read_slot[3:0];
     end
   end
 

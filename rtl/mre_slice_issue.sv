@@ -44,7 +44,7 @@ module mre_slice_issue
   input  logic [15:0]                    psn_marks_mask,
   input  logic                           psn_write_next,     // the write after this one
   input  logic [LDEST_W-1:0]             psn_waddr_next,
-  input  logic                           psn_base_next,
+  input  logic                           psn_base_next,      // that write carries a base
 
   // REPLICA
   output logic                           rep_valid,
@@ -91,9 +91,25 @@ module mre_slice_issue
     return index[0];
   endfunction
 
+  // Bit k is set when every bit below k is set, by a prefix tree rather than a ripple.
+  function automatic logic [19:0] all_below20(input logic [18:0] bits);
+    logic [19:0] result;
+    result = {bits, 1'b1};
+    result = result & {result[18:0], 1'b1};
+    result = result & {result[17:0], 2'b11};
+    result = result & {result[15:0], 4'hF};
+    result = result & {result[11:0], 8'hFF};
+    result = result & {result[3:0], 16'hFFFF};
+    return result;
+  endfunction
+
   // The PSN of ring position low from a base PSN, whose low bits are that base's position.
+  // The upper bits and their increment are both formed and the wrap chooses last, because the base
+  // arrives late from the regfile and a carry-in would ripple through all twenty bits.
   function automatic logic [PSN_W-1:0] psn_at(input logic [PSN_W-1:0] base_psn, input logic [3:0] low);
-    return {base_psn[23:4] + {19'b0, low < base_psn[3:0]}, low};
+    logic [19:0] incremented;
+    incremented = base_psn[23:4] ^ all_below20(base_psn[22:4]);
+    return {(low < base_psn[3:0]) ? incremented : base_psn[23:4], low};
   endfunction
 
   // Ring positions from start up to but not including finish, none when they are equal.
@@ -122,6 +138,9 @@ module mre_slice_issue
   // updates of this edge forwarded. The send pointer is not forwarded: a later send only widens the window.
   logic              update_here;
   logic              hole_here;
+  logic [RPTR_W-1:0] sent_picked;
+  logic [RPTR_W-1:0] inflight_held;
+  logic [RPTR_W-1:0] inflight_updated;
   logic [3:0]        fetch_head;             // ring positions only
   logic [3:0]        fetch_sent;
   logic [RPTR_W-1:0] fetch_inflight;
@@ -131,6 +150,11 @@ module mre_slice_issue
 
   assign update_here = update_valid & (update_dest == pick_dest);
   assign hole_here = ack_hole_write & (ack_hole_dest == pick_dest);
+
+  // Both window sizes are formed and the forwarded one is chosen last.
+  assign sent_picked = sent_all[pick_dest];
+  assign inflight_held = sent_picked - head_all[pick_dest];
+  assign inflight_updated = sent_picked - update_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -151,8 +175,8 @@ module mre_slice_issue
   always_ff @(posedge clk) begin
     fetch_position <= pick_position;
     fetch_head <= update_here ? update_head[3:0] : head_all[pick_dest][3:0];
-    fetch_sent <= sent_all[pick_dest][3:0];
-    fetch_inflight <= sent_all[pick_dest] - (update_here ? update_head : head_all[pick_dest]);
+    fetch_sent <= sent_picked[3:0];
+    fetch_inflight <= update_here ? inflight_updated : inflight_held;
     fetch_first_hole <= hole_here ? ack_hole_position : first_hole_all[pick_dest];
   end
 
@@ -177,7 +201,7 @@ module mre_slice_issue
       recent_hit <= psn_write & (psn_waddr == pick_dest);
       recent_base_hit <= psn_write & psn_base_write & (psn_waddr == pick_dest);
       pending_hit <= psn_write_next & (psn_waddr_next == pick_dest);
-      pending_base_hit <= psn_write_next & psn_base_next & (psn_waddr_next == pick_dest);
+      pending_base_hit <= psn_base_next & (psn_waddr_next == pick_dest);
     end
   end
 

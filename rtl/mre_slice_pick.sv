@@ -25,6 +25,7 @@ module mre_slice_pick
 
   localparam int GROUP_COUNT = 4;
   localparam int GROUP_SIZE = 16;
+  localparam int CREDIT_COUNT_W = $clog2(REP_CREDITS + 1);
 
   // Bit k is set when any bit below k is set; four OR levels, no ripple.
   function automatic logic [15:0] below16(input logic [15:0] bits);
@@ -69,7 +70,7 @@ module mre_slice_pick
 
   logic [GROUP_SIZE-1:0]  rotate_mask [GROUP_COUNT];     // members above the last grant
   logic [GROUP_COUNT-1:0] group_mask;                    // groups above the last grant
-  logic [2:0]             credits;
+  logic [CREDIT_COUNT_W-1:0] credits;
   logic                   credit_ok;
 
   logic [GROUP_SIZE-1:0]  member_grant [GROUP_COUNT];
@@ -95,7 +96,7 @@ module mre_slice_pick
   logic [1:0]             first_group;
   logic [1:0]             retx_group;
   logic [1:0]             returned;
-  logic [2:0]             available;
+  logic [CREDIT_COUNT_W-1:0] available;
 
   // FIRST SENDS, INSIDE EACH GROUP
   for (genvar g = 0; g < GROUP_COUNT; g++) begin : g_group
@@ -152,15 +153,15 @@ module mre_slice_pick
   // REPLICA CREDITS
   // A credit is taken at the pick and comes back with rcr_valid or when the slice drops the replica.
   assign returned = {1'b0, credit_return} + {1'b0, drop_return};
-  assign available = credits + {1'b0, returned};
+  assign available = credits + CREDIT_COUNT_W'(returned);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 3'(REP_CREDITS);
+      credits <= CREDIT_COUNT_W'(REP_CREDITS);
       credit_ok <= 1'b1;
     end else begin
-      credits <= available - {2'b0, pick};
-      credit_ok <= pick ? (available >= 3'd2) : (available != 3'd0);
+      credits <= available - CREDIT_COUNT_W'(pick);
+      credit_ok <= pick ? (available >= CREDIT_COUNT_W'(2)) : (available != '0);
     end
   end
 

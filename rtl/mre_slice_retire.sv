@@ -8,6 +8,8 @@ module mre_slice_retire
   // LOAD AT EXPANSION
   input  logic                               load_valid,
   input  logic [SLOT_W-1:0]                  load_slot,
+  input  logic [7:0]                         load_row,
+  input  logic [15:0]                        load_column,
   input  logic [6:0]                         load_count,
   input  logic                               load_failed,
   output logic                               load_blocked,
@@ -63,7 +65,7 @@ module mre_slice_retire
       failure <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
-        if (load_valid && load_slot == SLOT_W'(s)) begin
+        if (load_valid && load_row[s/16] && load_column[s%16]) begin
           count[s] <= load_count;
           failure[s] <= load_failed;
         end else if (entry_valid && entry_slot == SLOT_W'(s)) begin

@@ -46,8 +46,22 @@ module mre_slice_walk
     return index[0];
   endfunction
 
-  function automatic logic [5:0] lowest_or_zero(input logic [63:0] pool);
+  // Round robin: the lowest destination above the last one taken, else the lowest of all.
+  function automatic logic [5:0] next_in_turn(input logic [63:0] pool, input logic [63:0] above);
+    logic [63:0] later;
+    later = pool & above;
+    if (later != 64'd0) begin
+      return lowest64(later);
+    end
     return lowest64(pool) & {6{pool != 64'd0}};
+  endfunction
+
+  function automatic logic [63:0] above_index(input logic [5:0] index);
+    logic [63:0] result;
+    for (int d = 0; d < 64; d++) begin
+      result[d] = 6'(d) > index;
+    end
+    return result;
   endfunction
 
   logic               current_valid;
@@ -97,26 +111,29 @@ module mre_slice_walk
 
   // NEXT DESTINATION
   // Destinations with a read in flight, the current one and a candidate being taken now are left out,
-  // so that a destination never has two readers. The lowest destination that needs a walk goes first.
-  // The search runs both with and without the candidate, because whether it is taken now is known late.
+  // so that a destination never has two readers. The search runs both with and without the candidate,
+  // because whether it is taken now is known late.
   logic [63:0] exclude;
   logic [63:0] pool;
   logic [63:0] pool_taken;
+  logic [63:0] current_above;                    // destinations after the one last taken
+  logic [63:0] taken_above;
+  logic [5:0]  next_dest;
 
   assign exclude = (current_valid ? (64'd1 << current_dest) : 64'd0) | (entry_valid ? (64'd1 << entry_dest) : 64'd0);
   assign pool = need & ~exclude;
   assign pool_taken = pool & ~(candidate_valid ? (64'd1 << candidate_dest) : 64'd0);
+  assign current_above = above_index(current_dest);
+  assign taken_above = above_index(candidate_valid ? candidate_dest : current_dest);
+  assign next_dest = switch_dest ? next_in_turn(pool_taken, taken_above) : next_in_turn(pool, current_above);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
       candidate_dest <= '0;
-    end else if (switch_dest) begin
-      candidate_valid <= pool_taken != 64'd0;
-      candidate_dest <= lowest_or_zero(pool_taken);
     end else begin
-      candidate_valid <= pool != 64'd0;
-      candidate_dest <= lowest_or_zero(pool);
+      candidate_valid <= switch_dest ? (pool_taken != 64'd0) : (pool != 64'd0);
+      candidate_dest <= next_dest;
     end
   end
 
