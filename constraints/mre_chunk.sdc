@@ -58,7 +58,7 @@ if {$mode eq "shift"} {
 }
 
 # Post, completion, retire, progress, credits, configuration
-set registered_inputs [get_ports {post_valid post_desc* cmpl_ready ann_credit* dack_free* ret_valid* ret_slot* ret_failed* prg_valid* prg_dest* cfg_timeout*}]
+set registered_inputs [get_ports {post_valid post_desc* cmpl_ready ann_credit* dack_free* ret_valid* ret_slot* ret_failed* prg_valid* prg_dest* act_valid act_dest* cfg_timeout*}]
 set_input_delay {*}$outside -max [expr {$registered_share * $pkt_period}] $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 
@@ -76,7 +76,7 @@ set_output_delay {*}$outside -min 0 [get_ports ack_ready]
 
 # TX store read
 # The address comes from a slice's output register through the merge in the top and goes straight to the TX store's pins, and the data leaves the store's pins for the issue queue in the top. Both are unregistered here.
-set store_address [get_ports {txr_valid txr_slot* txr_dest*}]
+set store_address [get_ports {txr_valid txr_slot*}]
 set_input_delay {*}$outside -max [expr {$store_address_share * $pkt_period}] $store_address
 set_input_delay {*}$outside -min 0 $store_address
 set_output_delay {*}$outside -max [expr {$store_data_share * $pkt_period}] [get_ports txr_data*]

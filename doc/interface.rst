@@ -220,13 +220,14 @@ Timeouts and failure
 
 Each destination has a retransmit timer. The register ``TIMEOUT`` gives its
 length in sweeps of 512 cycles (0 acts as 1). A destination times out between
-512T and 512(T+1)+1 cycles after the last replica issued to it or the last ack
-that advanced it or raised its credit, and again every T sweeps while it stays
-idle. No timeout fires in the first 512 cycles after a packet reset, while the
+512T and 512(T+1)+4 cycles after the last replica of it accepted at the issue
+port or the last ack that advanced it or raised its credit, and again every T
+sweeps while it stays idle. No timeout fires in the first 512 cycles after a packet reset, while the
 timer RAM is cleared. A timeout is ignored when the destination has nothing
 outstanding and no unsent entry waiting without credit, and also while any
-replica of it is still queued inside the engine or a retransmission of it is
-already marked. Otherwise a timeout marks every outstanding entry that is not
+replica of it is still queued inside the engine (from its pick to a few cycles
+after the issue port accepts it) or a retransmission of it is already
+marked. Otherwise a timeout marks every outstanding entry that is not
 SACKed for retransmission (when any is outstanding) and counts one retry.
 The retry count is cleared when an ack advances ``head`` or raises the credit
 limit.

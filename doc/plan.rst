@@ -105,13 +105,18 @@ the sender holds a counter that starts at the queue's depth after reset.
      - slice, top
      - ``rep_valid``, ``rep_desc``; ``rcr_valid`` back
      - ``rcr_valid`` pulses once the replica's TX store read has been made
-       (``REP_CREDITS`` = 4)
+       (``REP_CREDITS`` = 8, enough for the six-cycle credit round trip)
    * - ``txr_``
      - top, chunk
-     - ``txr_valid``, ``txr_slot``, ``txr_dest``; ``txr_data`` back
+     - ``txr_valid``, ``txr_slot``; ``txr_data`` back
      - the TX store samples the address at the edge that ends the cycle in
        which ``txr_valid`` is high, and ``txr_data`` is valid in the next
        cycle
+   * - ``act_``
+     - top, chunk
+     - ``act_valid``, ``act_dest``
+     - a replica accepted at the issue port, registered once in the top;
+       it re-arms the destination's timer
    * - ``ret_``
      - slice, top, chunk
      - ``ret_valid``, ``ret_slot``, ``ret_failed``
@@ -122,7 +127,8 @@ the sender holds a counter that starts at the queue's depth after reset.
      - an ack that advanced a destination or raised its credit limit
    * - ``cfg_``
      - top, chunk and slices
-     - ``cfg_timeout``, ``cfg_retry_limit`` (static); ``cfg_wr_valid``,
+     - ``cfg_timeout`` (chunk only), ``cfg_retry_limit`` (slices only),
+       both static; ``cfg_wr_valid``,
        ``cfg_wr_sel``, ``cfg_wr_addr``, ``cfg_wr_data`` (a pulse);
        ``cfg_wr_done`` back
      - one write at a time, answered by a ``cfg_wr_done`` pulse from the

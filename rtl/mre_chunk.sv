@@ -42,8 +42,11 @@ module mre_chunk
   // TX STORE READ
   input  logic                     txr_valid,
   input  logic [SLOT_W-1:0]        txr_slot,
-  input  logic [DEST_W-1:0]        txr_dest,
   output logic [POST_TX_W-1:0]     txr_data,
+
+  // ISSUE ACTIVITY
+  input  logic                     act_valid,     // replica accepted at the issue port
+  input  logic [DEST_W-1:0]        act_dest,
 
   // RETIRE AND PROGRESS
   input  logic [SLICES-1:0]        ret_valid,
@@ -214,8 +217,8 @@ module mre_chunk
     .clk         (pkt_clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .txr_valid   (txr_valid),
-    .txr_dest    (txr_dest),
+    .act_valid   (act_valid),
+    .act_dest    (act_dest),
     .prg_valid   (prg_valid),
     .prg_dest    (prg_dest),
     .cfg_timeout (cfg_timeout),

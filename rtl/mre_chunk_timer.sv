@@ -7,8 +7,8 @@ module mre_chunk_timer
   input  logic                       scan_en,
 
   // ACTIVITY
-  input  logic                       txr_valid,
-  input  logic [DEST_W-1:0]          txr_dest,
+  input  logic                       act_valid,
+  input  logic [DEST_W-1:0]          act_dest,
   input  logic [SLICES-1:0]          prg_valid,
   input  logic [SLICES*LDEST_W-1:0]  prg_dest,
 
@@ -58,8 +58,8 @@ module mre_chunk_timer
         progress_dest[s] <= '0;
       end
     end else begin
-      issue_valid    <= txr_valid;
-      issue_dest     <= txr_dest;
+      issue_valid    <= act_valid;
+      issue_dest     <= act_dest;
       progress_valid <= prg_valid;
       timeout_limit  <= (cfg_timeout == '0) ? '0 : cfg_timeout - 1'b1;
       for (int s = 0; s < SLICES; s++) begin

@@ -92,6 +92,16 @@ module mre_top
   logic                      tmo_valid;
   logic [DEST_W-1:0]         tmo_dest;
   logic [SLICES-1:0]         slice_tmo_valid;
+  logic                      tmo_held;
+  logic                      read_valid;
+  logic [REP_W-1:0]          read_desc;
+
+  logic                      act_valid;
+  logic [DEST_W-1:0]         act_dest;
+  logic [2:0]                act_history;
+  logic [2:0][DEST_W-1:0]    act_history_dest;
+  logic [2:0]                held_valid;
+  logic [2:0][DEST_W-1:0]    held_dest;
 
   logic [SLICES-1:0]         rep_valid;
   logic [SLICES-1:0][REP_W-1:0] rep_desc;
@@ -99,7 +109,6 @@ module mre_top
 
   logic                      txr_valid;
   logic [SLOT_W-1:0]         txr_slot;
-  logic [DEST_W-1:0]         txr_dest;
   logic [POST_TX_W-1:0]      txr_data;
 
   logic [SLICES-1:0]         ret_valid;
@@ -178,7 +187,8 @@ module mre_top
     .tmo_dest    (tmo_dest),
     .txr_valid   (txr_valid),
     .txr_slot    (txr_slot),
-    .txr_dest    (txr_dest),
+    .act_valid   (act_valid),
+    .act_dest    (act_dest),
     .txr_data    (txr_data),
     .ret_valid   (ret_valid),
     .ret_slot    (ret_slot),
@@ -191,11 +201,23 @@ module mre_top
     .scan_out    (scan_out[3:0])
   );
 
+  // TIMEOUT FILTER
+  // A timeout is dropped while a replica of its destination sits in the issue queue or has just left it,
+  // because a replica held by a stalled issue port has not been sent. The slice covers the replicas before their TX store read.
+  always_comb begin
+    tmo_held = read_valid & (read_desc[REP_DEST_LSB +: DEST_W] == tmo_dest);
+    for (int i = 0; i < 3; i++) begin
+      tmo_held = tmo_held | (held_valid[i] & (held_dest[i] == tmo_dest));
+      tmo_held = tmo_held | (act_history[i] & (act_history_dest[i] == tmo_dest));
+    end
+    tmo_held = tmo_held | (act_valid & (act_dest == tmo_dest));
+  end
+
   // ACK AND TIMEOUT STEERING
   // The slice index is the top two bits of the global destination and is not passed on.
   for (genvar s = 0; s < SLICES; s++) begin : g_steer
     assign slice_dack_valid[s] = dack_valid & (dack_dest[DEST_W-1:LDEST_W] == 2'(s));
-    assign slice_tmo_valid[s]  = tmo_valid & (tmo_dest[DEST_W-1:LDEST_W] == 2'(s));
+    assign slice_tmo_valid[s]  = tmo_valid & ~tmo_held & (tmo_dest[DEST_W-1:LDEST_W] == 2'(s));
   end
 
   // SLICE PARTITIONS
@@ -345,8 +367,6 @@ module mre_top
 
   // REPLICA MERGE
   logic             read_allowed;
-  logic             read_valid;
-  logic [REP_W-1:0] read_desc;
 
   mre_top_merge u_merge (
     .clk          (pkt_clk),
@@ -358,7 +378,6 @@ module mre_top
     .read_allowed (read_allowed),
     .txr_valid    (txr_valid),
     .txr_slot     (txr_slot),
-    .txr_dest     (txr_dest),
     .read_valid   (read_valid),
     .read_desc    (read_desc)
   );
@@ -373,8 +392,27 @@ module mre_top
     .read_allowed (read_allowed),
     .iss_valid    (iss_valid),
     .iss_ready    (iss_ready),
-    .iss_desc     (iss_desc)
+    .iss_desc     (iss_desc),
+    .held_valid   (held_valid),
+    .held_dest    (held_dest)
   );
+
+  // ISSUE ACTIVITY
+  // Each replica accepted at the port re-arms its destination's timer. The last three stay visible to the timeout filter while their activity travels to the chunk partition.
+  always_ff @(posedge pkt_clk) begin
+    if (!packet_rst_n) begin
+      act_valid   <= 1'b0;
+      act_history <= '0;
+    end else begin
+      act_valid   <= iss_valid & iss_ready;
+      act_history <= {act_history[1:0], act_valid};
+    end
+  end
+
+  always_ff @(posedge pkt_clk) begin
+    act_dest         <= iss_desc[POST_TX_W + REP_DEST_LSB +: DEST_W];
+    act_history_dest <= {act_history_dest[1:0], act_dest};
+  end
 
   // APB BRIDGE
   logic        request;

@@ -12,7 +12,10 @@ module mre_top_issue_queue
 
   output logic             iss_valid,
   input  logic             iss_ready,
-  output logic [ISS_W-1:0] iss_desc
+  output logic [ISS_W-1:0] iss_desc,
+
+  output logic [2:0]              held_valid,
+  output logic [2:0][DEST_W-1:0]  held_dest
 );
 
   // Entry 0 drives the port. The valid bits fill from entry 0 upwards, so they also form the registered count of free entries.
@@ -74,5 +77,11 @@ module mre_top_issue_queue
 
   assign iss_valid = valid[0];
   assign iss_desc  = entry0;
+
+  // HELD DESTINATIONS
+  assign held_valid   = valid;
+  assign held_dest[0] = entry0[POST_TX_W + REP_DEST_LSB +: DEST_W];
+  assign held_dest[1] = entry1[POST_TX_W + REP_DEST_LSB +: DEST_W];
+  assign held_dest[2] = entry2[POST_TX_W + REP_DEST_LSB +: DEST_W];
 
 endmodule

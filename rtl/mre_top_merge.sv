@@ -15,7 +15,6 @@ module mre_top_merge
   input  logic                         read_allowed,  // issue queue has room
   output logic                         txr_valid,
   output logic [SLOT_W-1:0]            txr_slot,
-  output logic [DEST_W-1:0]            txr_dest,
 
   // SLICE PART OF THE REPLICA IN READ
   output logic                         read_valid,    // TX store data arrives in this cycle
@@ -26,7 +25,6 @@ module mre_top_merge
 
   logic [SLICES-1:0] head_valid;
   logic [SLOT_W-1:0] head_slot [SLICES];
-  logic [DEST_W-1:0] head_dest [SLICES];
   logic [REP_W-1:0]  popped_desc [SLICES];
   logic [SLICES-1:0] grant;
   logic [SLICES-1:0] pop;
@@ -45,7 +43,6 @@ module mre_top_merge
       .write_desc  (rep_desc[s]),
       .head_valid  (head_valid[s]),
       .head_slot   (head_slot[s]),
-      .head_dest   (head_dest[s]),
       .pop         (pop[s]),
       .popped_desc (popped_desc[s])
     );
@@ -76,10 +73,8 @@ module mre_top_merge
 
   always_comb begin
     txr_slot = '0;
-    txr_dest = '0;
     for (int s = 0; s < SLICES; s++) begin
       txr_slot = txr_slot | (head_slot[s] & {SLOT_W{grant[s]}});
-      txr_dest = txr_dest | (head_dest[s] & {DEST_W{grant[s]}});
     end
   end
 

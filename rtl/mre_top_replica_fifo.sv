@@ -11,7 +11,6 @@ module mre_top_replica_fifo
 
   output logic              head_valid,
   output logic [SLOT_W-1:0] head_slot,
-  output logic [DEST_W-1:0] head_dest,
   input  logic              pop,
 
   output logic [REP_W-1:0]  popped_desc     // word popped at the last edge
@@ -71,7 +70,6 @@ module mre_top_replica_fifo
 
   assign head_valid = !empty | write_valid;
   assign head_slot  = empty ? write_desc[REP_SLOT_LSB +: SLOT_W] : entry[head_index][REP_SLOT_LSB +: SLOT_W];
-  assign head_dest  = empty ? write_desc[REP_DEST_LSB +: DEST_W] : entry[head_index][REP_DEST_LSB +: DEST_W];
 
   // The popped entry stays intact for the next cycle, because the slice cannot refill it before its credit returns.
   assign popped_desc = entry[popped_index];

@@ -3,7 +3,7 @@ design = "designs/mre_chunk.json"
 
 [files]
 synth = "build/mre_chunk/synth/mre_chunk.v"
-def = "build/mre_chunk/place.def"
+def = "build/mre_chunk/final.def"
 gds = "build/mre_chunk/final.gds"
 
 # MODES
@@ -20,7 +20,7 @@ vars = { SIGNOFF_MODE = "shift" }
 # PORT BUDGETS
 # Derived from the top floorplan in the partition timing budgets of the plan
 [[timing.port]]
-name = ["txr_valid", "txr_slot*", "txr_dest*"]
+name = ["txr_valid", "txr_slot*"]
 modes = ["func"]
 input_pct = [0, 80]
 

@@ -3,7 +3,7 @@ design = "designs/mre_slice.json"
 
 [files]
 synth = "build/mre_slice/synth/mre_slice.v"
-def = "build/mre_slice/place.def"
+def = "build/mre_slice/final.def"
 gds = "build/mre_slice/final.gds"
 
 # MODES

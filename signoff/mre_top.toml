@@ -3,7 +3,7 @@ design = "designs/mre_top.json"
 
 [files]
 synth = "build/mre_top/synth/mre_top.v"
-def = "build/mre_top/place.def"
+def = "build/mre_top/final.def"
 gds = "build/mre_top/final.gds"
 
 # MODES
