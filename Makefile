@@ -43,3 +43,36 @@ place: flow-place
 .PHONY: mre_slice-equiv
 mre_slice-equiv: $(BUILD_DIR)/mre_slice/gpl.odb
 	$(call equivalence,mre_slice,$(BUILD_DIR)/mre_slice/gpl.odb,$(BUILD_DIR)/mre_slice/equiv)
+
+# OWN CHECKS
+# Each writes one line that the run records quote, and each is seen to refuse a bad input.
+include $(PROJECT_DIR)/tools/checks.mk
+RESET_X_DIR = $(BUILD_DIR)/checks/reset_x
+RTL_FILES = $(PROJECT_DIR)/rtl/mre_pkg.sv $(filter-out %/mre_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
+  $(sort $(wildcard $(PROJECT_DIR)/models/*.sv)) $(PROJECT_DIR)/tb/mre_icg_cell_model.sv
+.PHONY: checks reset-x reset-x-refuses vt-share vt-share-refuses
+checks: reset-x reset-x-refuses vt-share vt-share-refuses
+
+reset-x:
+	mkdir -p $(RESET_X_DIR)
+	printf '%s\n' $(RTL_FILES) $(PROJECT_DIR)/tests/mre_reset_x_tb.sv > $(RESET_X_DIR)/design.f
+	$(call reset_x_check,$(RESET_X_DIR)/design.f,$(RESET_X_DIR)/reset_x.log)
+
+reset-x-refuses:
+	mkdir -p $(RESET_X_DIR)/refused
+	printf '%s\n' $(filter-out %/mre_top.sv %/mre_top_%,$(RTL_FILES)) $(PROJECT_DIR)/tests/cases/mre_top_unreset_valid.sv \
+	  $(PROJECT_DIR)/tests/mre_reset_x_tb.sv > $(RESET_X_DIR)/refused/design.f
+	! ( $(call reset_x_check,$(RESET_X_DIR)/refused/design.f,$(RESET_X_DIR)/refused/reset_x.log) )
+
+# SLVT share of each level's last layout
+VT_DEF ?= final.def
+SLVT_LIMIT_PCT = 28
+vt-share: $(foreach level,$(LEVELS),$(level)-vt-share)
+
+$(foreach level,$(LEVELS),$(level)-vt-share): %-vt-share:
+	env CHECK_LEFS="$(call level_lefs,$*)" CHECK_DEF=$(BUILD_DIR)/$*/$(VT_DEF) CHECK_SLVT_PCT=$(SLVT_LIMIT_PCT) CHECK_LEVEL=$* \
+	  $(OPENROAD) -exit -no_init $(PROJECT_DIR)/scripts/check_vt_share.tcl | grep vt-share
+
+vt-share-refuses:
+	! env CHECK_LEFS="$(call level_lefs,mre_chunk)" CHECK_DEF=$(PROJECT_DIR)/tests/cases/slvt_heavy.def CHECK_SLVT_PCT=$(SLVT_LIMIT_PCT) \
+	  CHECK_LEVEL=slvt_heavy $(OPENROAD) -exit -no_init $(PROJECT_DIR)/scripts/check_vt_share.tcl
