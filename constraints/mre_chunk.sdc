@@ -46,7 +46,8 @@ set outside [at_mean_arrival pkt_clk]
 
 set registered_share 0.70
 set edge_share 0.80
-set store_address_share 0.80
+set store_address_share 0.75
+set store_address_hold_share 0.10
 set store_data_share 0.65
 set test_share 0.80
 if {$mode eq "shift"} {
@@ -54,6 +55,7 @@ if {$mode eq "shift"} {
   set registered_share 0.50
   set edge_share 0.50
   set store_address_share 0.50
+  set store_address_hold_share 0.0
   set store_data_share 0.50
 }
 
@@ -77,8 +79,9 @@ set_output_delay {*}$outside -min 0 [get_ports ack_ready]
 # TX store read
 # The address comes from a slice's output register through the merge in the top and goes straight to the TX store's pins, and the data leaves the store's pins for the issue queue in the top. Both are unregistered here.
 set store_address [get_ports {txr_valid txr_slot*}]
+# The address leaves a slice's output register and passes the top's merge, so it arrives no earlier than a tenth of the period. The top's own timing holds that bound against this partition's view.
 set_input_delay {*}$outside -max [expr {$store_address_share * $pkt_period}] $store_address
-set_input_delay {*}$outside -min 0 $store_address
+set_input_delay {*}$outside -min [expr {$store_address_hold_share * $pkt_period}] $store_address
 set_output_delay {*}$outside -max [expr {$store_data_share * $pkt_period}] [get_ports txr_data*]
 set_output_delay {*}$outside -min 0 [get_ports txr_data*]
 

@@ -40,8 +40,8 @@ The replica path is the one combinational path across the die: a slice's output 
 Segment                Outside     Inside (1066.7)    Content
 =====================  ==========  =================  ==========================================================
 Slice ``rep_`` out     80%         213 ps             clock-to-output and the wire to the south edge
-Top merge              60%         640 ps             route of up to 280 um (about 225 ps), pick and bypass
-Chunk ``txr_`` in      80%         213 ps             address select and the TX store's setup
+Top merge              55%         587 ps             route of up to 280 um (about 225 ps), pick and bypass
+Chunk ``txr_`` in      75%         267 ps             address select and the TX store's setup
 =====================  ==========  =================  ==========================================================
 
 The TX store's data leaves the chunk partition unregistered. Its output delay is 65% (373 ps inside), which covers the store's clock-to-output of 218 ps (240 ps with the 10% derate of its typical-only view) and the wire to the west edge. The top then has 693 ps to bring the data around the chunk partition to the issue queue in the east band.
@@ -59,6 +59,23 @@ Scan and reset
 - ``pkt_rst_n`` and ``apb_presetn`` have an input delay of 50% of their clock's period and a bound of one period, counted with that delay, and no hold check. At the top the bound on ``pkt_rst_n`` ends at the partitions' pins, whose views hold no check on it.
 
 In ``shift`` mode both clocks run at 10 ns, and every port of every level has a budget of 50%.
+
+TX store address window
+-----------------------
+
+The ``txr_`` address and valid reach the TX store's pins and its clock gate with 20% of the period inside the chunk partition (213 ps at 1066.7 ps), and with no hold bound outside it, since the minimum input delay is 0. The SRAM view gives 50 ps of setup and 50 ps of hold at every corner. On the routed chunk partition the window is therefore spent as follows.
+
+==========================================  ==============
+Item                                        Time (ps)
+==========================================  ==============
+Inside share at 1066.7 ps                   213
+Setup and hold uncertainty                  38
+SRAM setup and hold                         100
+5% OCV on the tree (165 ps), both checks    about 40
+Left for the spread of the address path     about 35
+==========================================  ==============
+
+The address path's delay at the slow corner is about twice that at the fast one, and hold at the fast corner needs 55 to 60 ps of it. This leaves the path about 20 to 30 ps short of meeting setup at the slow corner and hold at the fast one together, wherever the SRAM clock is placed. The clock gate's enable comes from ``txr_valid`` in the same window and needs 65 ps of setup. The routed chunk partition misses both by 10 to 30 ps. We gave the chunk partition 5% more of the period (267 ps inside, taken from the top's merge, which had 38 ps to spare after placement) and a minimum input delay of 10% (107 ps). The minimum stands for the fastest path from a slice's output register through the top's merge, which has clock-to-output, at least three gates and about 100 um of wire. The top's timing checks the real path against the partition's hold arcs at these pins. A register on the ``txr_`` path, in one of the two spare cycles of the SACK retransmit budget, stays the fallback if the top cannot meet its share.
 
 What is estimated
 -----------------

@@ -11,6 +11,7 @@ PKT_PERIOD_PS ?= 1066.7
 ECO_PERIOD_PS ?= 1025.6
 OPENROAD ?= openroad
 export PKT_PERIOD_PS
+export REPORT_PERIODS = $(PKT_PERIOD_PS) $(ECO_PERIOD_PS)
 
 LEVELS = mre_slice mre_chunk mre_top
 SIGNOFF ?= signoff
@@ -39,6 +40,11 @@ BLOCK_LIBS_mre_slice =
 BLOCK_LIBS_mre_chunk =
 BLOCK_LIBS_mre_top = $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/views/$(block)_slow.lib $(BUILD_DIR)/$(block)/views/$(block)_fast.lib)
 BLOCK_LEFS_mre_top = $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/views/$(block).lef)
+BLOCK_GDS_mre_top = $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/final.gds)
+
+# The partitions' views come from their routed databases and extracted wires. VIEW_STAGE=place gives early views from placement.
+VIEW_STAGE ?= final
+$(foreach level,$(LEVELS),$(eval VIEW_SPEF_$(level) = $(if $(filter final,$(VIEW_STAGE)),$(BUILD_DIR)/$(level)/final.spef)))
 
 # CONTENT KEYS
 # A stage runs again only when the key of its inputs changes. The key file is rewritten only then, so make sees a new date only on new content.
@@ -134,29 +140,98 @@ $(1)-early: $$(EARLY_INPUT_$(1))
 
 # CLOCK TREE
 $(BUILD_DIR)/$(1)/cts.key: FORCE $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.sdc
-	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/place.odb $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/cts_macro_clocks.tcl $(FLOW_DIR)/post_cts.tcl,$(PKT_PERIOD_PS))
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.sdc $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc \
+	  $(FLOW_DIR)/cts_macro_clocks.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/report_stage.tcl $$(BLOCK_LIBS_$(1)),$(PKT_PERIOD_PS) $(ECO_PERIOD_PS) $(ORFS_VARIABLES))
 
-$(BUILD_DIR)/$(1)/cts.odb $(BUILD_DIR)/$(1)/cts.sdc &: $(BUILD_DIR)/$(1)/cts.key
+$(BUILD_DIR)/$(1)/cts.odb $(BUILD_DIR)/$(1)/cts.sdc $(BUILD_DIR)/$(1)/cts.def &: $(BUILD_DIR)/$(1)/cts.key
 	mkdir -p $$($(1)_RESULTS)
 	cp $(BUILD_DIR)/$(1)/place.odb $$($(1)_RESULTS)/3_place.odb
 	cp $(BUILD_DIR)/$(1)/place.sdc $$($(1)_RESULTS)/3_place.sdc
-	$$($(1)_ORFS) do-cts
-	cp $$($(1)_RESULTS)/4_cts.odb $$@
+	env STAGE_REPORT=$(BUILD_DIR)/$(1)/cts_timing.txt $$($(1)_ORFS) do-cts
+	cp $$($(1)_RESULTS)/4_cts.odb $(BUILD_DIR)/$(1)/cts.odb
 	cp $$($(1)_RESULTS)/4_cts.sdc $(BUILD_DIR)/$(1)/cts.sdc
+	$$(call write_def,$(1),cts)
+	cat $(BUILD_DIR)/$(1)/cts_timing.txt
+
+# GLOBAL ROUTE
+# Overflow stops the flow here, ahead of the detailed router.
+$(BUILD_DIR)/$(1)/grt.key: FORCE $(BUILD_DIR)/$(1)/cts.odb
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/cts.odb $(BUILD_DIR)/$(1)/cts.sdc $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc \
+	  $(FLOW_DIR)/report_stage.tcl $$(BLOCK_LIBS_$(1)),$(PKT_PERIOD_PS) $(ECO_PERIOD_PS) $(ORFS_VARIABLES))
+
+$(BUILD_DIR)/$(1)/grt.odb $(BUILD_DIR)/$(1)/grt.sdc $(BUILD_DIR)/$(1)/grt.def &: $(BUILD_DIR)/$(1)/grt.key
+	mkdir -p $$($(1)_RESULTS)
+	cp $(BUILD_DIR)/$(1)/cts.odb $$($(1)_RESULTS)/4_cts.odb
+	cp $(BUILD_DIR)/$(1)/cts.sdc $$($(1)_RESULTS)/4_cts.sdc
+	env STAGE_REPORT=$(BUILD_DIR)/$(1)/grt_timing.txt $$($(1)_ORFS) do-grt
+	cp $$($(1)_RESULTS)/5_1_grt.odb $(BUILD_DIR)/$(1)/grt.odb
+	cp $$($(1)_RESULTS)/5_1_grt.sdc $(BUILD_DIR)/$(1)/grt.sdc
+	cp $(BUILD_DIR)/$(1)/orfs/reports/asap7/$(1)/base/congestion.rpt $(BUILD_DIR)/$(1)/grt_congestion.rpt 2>/dev/null || : > $(BUILD_DIR)/$(1)/grt_congestion.rpt
+	$$(call write_def,$(1),grt)
+	grep -E '^Total|^M[0-9]' $(BUILD_DIR)/$(1)/orfs/logs/asap7/$(1)/base/5_1_grt.log | tail -12 > $(BUILD_DIR)/$(1)/grt_overflow.txt
+	cat $(BUILD_DIR)/$(1)/grt_timing.txt $(BUILD_DIR)/$(1)/grt_overflow.txt
+	! test -s $(BUILD_DIR)/$(1)/grt_congestion.rpt
+
+# DETAILED ROUTE AND FILL CELLS
+$(BUILD_DIR)/$(1)/route.key: FORCE $(BUILD_DIR)/$(1)/grt.odb
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/grt.odb $(BUILD_DIR)/$(1)/grt.sdc $(FLOW_DIR)/$(1)/config.mk,$(ORFS_VARIABLES))
+
+$(BUILD_DIR)/$(1)/route.odb $(BUILD_DIR)/$(1)/route.sdc $(BUILD_DIR)/$(1)/route.def &: $(BUILD_DIR)/$(1)/route.key
+	mkdir -p $$($(1)_RESULTS)
+	cp $(BUILD_DIR)/$(1)/grt.odb $$($(1)_RESULTS)/5_1_grt.odb
+	cp $(BUILD_DIR)/$(1)/grt.sdc $$($(1)_RESULTS)/5_1_grt.sdc
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $$($(1)_RESULTS)/5_route.odb $(BUILD_DIR)/$(1)/route.odb
+	cp $$($(1)_RESULTS)/5_route.sdc $(BUILD_DIR)/$(1)/route.sdc
+	$$(call write_def,$(1),route)
+	grep 'Number of violations' $(BUILD_DIR)/$(1)/orfs/logs/asap7/$(1)/base/5_2_route.log | tail -1 | sed 's/.*= *//; s/\.$$$$//' > $(BUILD_DIR)/$(1)/route_drc.txt
+	echo "Router violations: $$$$(cat $(BUILD_DIR)/$(1)/route_drc.txt)"
+
+# FINAL DATABASE, EXTRACTION AND SLACK
+# The final step writes the database and the DEF before it extracts parasitics.
+$(BUILD_DIR)/$(1)/final.key: FORCE $(BUILD_DIR)/$(1)/route.odb
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/route.odb $(BUILD_DIR)/$(1)/route.sdc $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc \
+	  $(FLOW_DIR)/report_stage.tcl $(FLOW_DIR)/report_routed.tcl $$(BLOCK_LIBS_$(1)),$(PKT_PERIOD_PS) $(ECO_PERIOD_PS) $(ORFS_VARIABLES))
+
+$(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.spef &: $(BUILD_DIR)/$(1)/final.key
+	mkdir -p $$($(1)_RESULTS)
+	cp $(BUILD_DIR)/$(1)/route.odb $$($(1)_RESULTS)/5_route.odb
+	cp $(BUILD_DIR)/$(1)/route.sdc $$($(1)_RESULTS)/5_route.sdc
+	$$($(1)_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $$($(1)_RESULTS)/6_final.odb $(BUILD_DIR)/$(1)/final.odb
+	cp $$($(1)_RESULTS)/6_final.def $(BUILD_DIR)/$(1)/final.def
+	cp $$($(1)_RESULTS)/6_final.spef $(BUILD_DIR)/$(1)/final.spef
+	env ROUTED_DB=$(BUILD_DIR)/$(1)/final.odb ROUTED_SPEF=$(BUILD_DIR)/$(1)/final.spef LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	  LIBS_SLOW="$$(call level_libs,$(1),SS)" LIBS_FAST="$$(call level_libs,$(1),FF)" STAGE_REPORT=$(BUILD_DIR)/$(1)/final_timing.txt \
+	  REPORT_PERIODS="$(PKT_PERIOD_PS) $(ECO_PERIOD_PS)" FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(PROJECT_DIR) \
+	  $(PNR_RUN) $(FLOW_DIR)/report_routed.tcl > $(BUILD_DIR)/$(1)/final_report.log 2>&1
+	cat $(BUILD_DIR)/$(1)/final_timing.txt
+
+# GDS
+# The stream keeps the cells as instances under the platform's layer map. The platform's map puts pin shapes on datatype 251 and metal on 0.
+$(BUILD_DIR)/$(1)/final.gds: $(BUILD_DIR)/$(1)/final.def $$(BLOCK_GDS_$(1)) $(FLOW_DIR)/gds_pins.py
+	$$($(1)_ORFS) do-gds
+	klayout -b -r $(FLOW_DIR)/gds_pins.py -rd in_gds=$$($(1)_RESULTS)/6_final.gds -rd out_gds=$$@ \
+	  -rd pin_datatype=$(GDS_PIN_DATATYPE) -rd metal_datatype=$(GDS_METAL_DATATYPE) > $(BUILD_DIR)/$(1)/gds_pins.log 2>&1
+	cat $(BUILD_DIR)/$(1)/gds_pins.log
+
+$(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.def $(FLOW_DIR)/picture.tcl
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD_DIR)/$(1)/final.def LAYOUT_LEFS="$$(call level_lefs,$(1))" \
+	  PICTURE=$$@ $(OPENROAD) -exit -no_init $(FLOW_DIR)/picture.tcl > $(BUILD_DIR)/$(1)/final_picture.log 2>&1
 
 # PARTITION VIEWS
-$(BUILD_DIR)/$(1)/views.key: FORCE $(BUILD_DIR)/$(1)/place.odb
-	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/place.odb $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/write_views.tcl,slow typical fast)
+$(BUILD_DIR)/$(1)/views.key: FORCE $(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $$(VIEW_SPEF_$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/write_views.tcl,slow typical fast)
 
 $(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1)_slow.lib $(BUILD_DIR)/$(1)/views/$(1)_typ.lib $(BUILD_DIR)/$(1)/views/$(1)_fast.lib &: $(BUILD_DIR)/$(1)/views.key
 	mkdir -p $(BUILD_DIR)/$(1)/views
-	env PLACED_DB=$(BUILD_DIR)/$(1)/place.odb LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=slow \
+	env PLACED_DB=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb VIEW_SPEF="$$(VIEW_SPEF_$(1))" LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=slow \
 	  VIEW_LIBS="$$(call level_libs,$(1),SS)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(1)_slow.lib VIEW_LEF=$(BUILD_DIR)/$(1)/views/$(1).lef \
 	  $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(BUILD_DIR)/$(1)/views/slow.log 2>&1
-	env PLACED_DB=$(BUILD_DIR)/$(1)/place.odb LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=fast \
+	env PLACED_DB=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb VIEW_SPEF="$$(VIEW_SPEF_$(1))" LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=fast \
 	  VIEW_LIBS="$$(call level_libs,$(1),FF)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(1)_fast.lib \
 	  $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(BUILD_DIR)/$(1)/views/fast.log 2>&1
-	env PLACED_DB=$(BUILD_DIR)/$(1)/place.odb LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=typical \
+	env PLACED_DB=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb VIEW_SPEF="$$(VIEW_SPEF_$(1))" LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=typical \
 	  VIEW_LIBS="$$(call level_libs,$(1),TT)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(1)_typ.lib \
 	  $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(BUILD_DIR)/$(1)/views/typical.log 2>&1
 
@@ -165,12 +240,23 @@ $(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1)_slow.lib $(BUILD_D
 $(1)-check: $(BUILD_DIR)/$(1)/place.odb
 	$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/place.def)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-cts
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-views $(1)-cts $(1)-grt $(1)-route $(1)-final
 $(1)-cts: $(BUILD_DIR)/$(1)/cts.odb
+$(1)-grt: $(BUILD_DIR)/$(1)/grt.odb
+$(1)-route: $(BUILD_DIR)/$(1)/route.odb
+$(1)-final: $(BUILD_DIR)/$(1)/final.gds $(BUILD_DIR)/$(1)/final.png
 $(1)-views: $(BUILD_DIR)/$(1)/views/$(1).lef
 $(1)-synth: $(BUILD_DIR)/$(1)/synth/$(1).v
 $(1)-floorplan: $(BUILD_DIR)/$(1)/floorplan.odb
 $(1)-place: $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.png
+endef
+
+GDS_PIN_DATATYPE = 251
+GDS_METAL_DATATYPE = 0
+
+# $(call write_def,level,stage)
+define write_def
+	env PLACED_DB=$(BUILD_DIR)/$(1)/$(2).odb PLACED_DEF=$(BUILD_DIR)/$(1)/$(2).def $(PNR_RUN) $(FLOW_DIR)/write_def.tcl > $(BUILD_DIR)/$(1)/$(2)_def.log 2>&1
 endef
 
 # LIBRARIES FOR REPORTS
@@ -213,6 +299,18 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # A hand-made floorplan with faults of every kind, which the check must refuse.
+# CLOCK REPORT
+# Skew and insertion delay at the port registers of each routed level, one line a level.
+CLOCK_REPORT_LEVELS ?= $(LEVELS)
+.PHONY: clock-report
+clock-report:
+	rm -f $(BUILD_DIR)/clock_report.txt
+	$(foreach level,$(CLOCK_REPORT_LEVELS),env CLOCK_LEVEL=$(level) CLOCK_NAME=pkt_clk CLOCK_DEF=$(BUILD_DIR)/$(level)/final.def \
+	  CLOCK_SPEF=$(BUILD_DIR)/$(level)/final.spef CLOCK_SDC=$(PROJECT_DIR)/constraints/$(level).sdc CLOCK_LEFS="$(call level_lefs,$(level))" \
+	  CLOCK_LIBS="$(call level_libs,$(level),SS)" FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init $(PROJECT_DIR)/scripts/report_clocks.tcl \
+	  2>&1 | grep '^$(level) ' >> $(BUILD_DIR)/clock_report.txt;)
+	cat $(BUILD_DIR)/clock_report.txt
+
 .PHONY: check-floorplan-refuses
 check-floorplan-refuses:
 	! $(call check_floorplan,mre_slice,$(PROJECT_DIR)/tests/cases/bad_floorplan.def)

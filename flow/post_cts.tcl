@@ -21,50 +21,104 @@ read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 
 # SRAM CLOCK ARRIVAL
-# A gate that hangs on a leaf of the register tree clocks its SRAM a gate delay after the registers. Each gate moves up its branch to the tree net from which its SRAM's clock lands nearest the registers' mean arrival.
-proc pin_arrival {name} {
-  get_property [get_pins [string map {[ \\[ ] \\]} $name]] arrival_max_rise
+# A gate that hangs on a leaf of the register tree clocks its SRAM a gate delay after the registers. Each gate moves up its branch to the tree net from which its SRAM's clock lands nearest the registers' mean arrival, judged at the worse of the corners, because the gate and the wire to the SRAM scale less from slow to fast than the tree's buffers.
+proc pin_arrival {name corner} {
+  with_output_to_variable text [list report_arrival -scene $corner [get_pins [string map {[ \\[ ] \\]} $name]]]
+  regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  expr {($early + $late) / 2}
 }
-set corner [lindex $::env(CORNERS) 0]
+
+proc iterm_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+# Each gate stands beside its SRAM's clock pin. A long gated wire has the same delay at both corners, which puts the SRAM clock late at the fast one.
 foreach {gate sram_pin} $gates {
-  set clock_term [$gate findITerm CLK]
+  set pin_box [$sram_pin getBBox]
+  set macro_box [[$sram_pin getInst] getBBox]
+  set gap [ord::microns_to_dbu 1.0]
+  set x [expr {[$pin_box xMin] < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - [[$gate getMaster] getWidth] - $gap : [$macro_box xMax] + $gap}]
+  $gate setLocation $x [$pin_box yMin]
+}
+detailed_placement
+estimate_parasitics -placement
+
+proc sram_clock_gap {sram_name targets} {
+  set gap 0
+  foreach corner $::env(CORNERS) {
+    set gap [expr {max($gap, abs([pin_arrival $sram_name $corner] - [dict get $targets $corner]))}]
+  }
+  return $gap
+}
+
+# The tree's levels lie about 60 ps apart at the slow corner, so on each net up the branch a buffer ahead of the gate is tried as well, to take up what is left.
+proc try_gate_clock {gate_name sram_name targets net cell} {
+  set clock_term [[ord::get_db_block] findITerm $gate_name/CLK]
+  $clock_term disconnect
+  $clock_term connect $net
+  if {$cell ne ""} {
+    lassign [[$clock_term getInst] getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $gate_name/CLK] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${gate_name}_delay -net_name ${gate_name}_delay
+  }
+  estimate_parasitics -placement
+  return [sram_clock_gap $sram_name $targets]
+}
+
+proc undo_gate_clock {gate_name cell} {
+  if {$cell eq ""} return
+  set term [[ord::get_db_block] findITerm $gate_name/CLK]
+  remove_buffers [get_cells [[[net_driver [$term getNet]] getInst] getName]]
+}
+
+foreach {gate sram_pin} $gates {
   set gate_name [$gate getName]
-  set sram_name "[[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]"
-  set clock [lindex [get_property [get_pins [string map {[ \\[ ] \\]} $sram_name]] clocks] 0]
-  set target [mean_clock_arrival [get_name $clock] $corner]
-  set offset [expr {[pin_arrival $sram_name] - [pin_arrival $gate_name/CLK]}]
-  set best [$clock_term getNet]
-  set best_gap [expr {abs([pin_arrival $gate_name/CLK] + $offset - $target)}]
-  set net $best
-  while {1} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-      }
-    }
+  set sram_name [iterm_name $sram_pin]
+  set clock [get_name [lindex [get_property [get_pins [string map {[ \\[ ] \\]} $sram_name]] clocks] 0]]
+  set targets {}
+  foreach corner $::env(CORNERS) {
+    dict set targets $corner [mean_clock_arrival $clock $corner]
+  }
+  set nets {}
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne ""} {
+    set driver [net_driver $net]
     if {$driver eq ""} break
-    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
-    set gap [expr {abs([pin_arrival $driver_name] + $offset - $target)}]
-    if {$gap < $best_gap} {
-      set best $net
-      set best_gap $gap
-    }
-    set input ""
+    lappend nets $net
+    set next ""
     foreach term [[$driver getInst] getITerms] {
       if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
-        set input [$term getNet]
+        set next [$term getNet]
       }
     }
-    if {$input eq ""} break
-    set net $input
+    set net $next
   }
-  if {$best ne [$clock_term getNet]} {
-    $clock_term disconnect
-    $clock_term connect $best
+  set best_gap ""
+  foreach net $nets {
+    foreach cell [concat {{}} $::env(MACRO_CLOCK_DELAY_CELLS)] {
+      set gap [try_gate_clock $gate_name $sram_name $targets $net $cell]
+      undo_gate_clock $gate_name $cell
+      if {$best_gap eq "" || $gap < $best_gap} {
+        set best_gap $gap
+        set best [list $net $cell]
+      }
+    }
   }
-  puts [format "Clock tree: %s on %s, SRAM clock %.0f ps from the mean" $gate_name [$best getName] $best_gap]
+  lassign $best net cell
+  try_gate_clock $gate_name $sram_name $targets $net $cell
+  puts [format "Clock tree: %s on %s%s, SRAM clock %.0f ps from the mean" $gate_name [$net getName] \
+    [expr {$cell eq "" ? "" : " behind $cell"}] $best_gap]
 }
+detailed_placement
 estimate_parasitics -placement
 
 # REPAIR
@@ -73,3 +127,4 @@ detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+source $::env(PROJECT_DIR)/flow/report_stage.tcl

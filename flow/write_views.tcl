@@ -6,8 +6,16 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(PLACED_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::env(VIEW_WITHOUT_DRIVERS) 1
-read_sdc $::env(LEVEL_SDC)
-estimate_parasitics -placement
+
+# A routed partition is timed on its built tree and extracted wires, so that its arcs carry the tree's insertion delay.
+if {$::env(VIEW_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LEVEL_SDC)
+  read_spef $::env(VIEW_SPEF)
+} else {
+  read_sdc $::env(LEVEL_SDC)
+  estimate_parasitics -placement
+}
 
 # VIEWS
 set design [[ord::get_db_block] getName]

@@ -22,7 +22,7 @@ vars = { SIGNOFF_MODE = "shift" }
 [[timing.port]]
 name = ["txr_valid", "txr_slot*"]
 modes = ["func"]
-input_pct = [0, 80]
+input_pct = [10, 75]
 
 [[timing.port]]
 name = "txr_data*"

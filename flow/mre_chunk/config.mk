@@ -54,8 +54,15 @@ export MIN_CLK_ROUTING_LAYER = M4
 # CLOCK TREE
 export MACRO_CLOCK_PINS = clk rclk wclk
 export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_R
+export MACRO_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 # Hold is repaired to 10 ps, because flat timing across the hierarchy reads hold inside a partition a few ps worse than alone.
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTING AND FINISH
+# Fill cells go in after detailed routing, so only plain fillers are used. Decap cells there can break spacing to the wires.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/report_stage.tcl
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export GDS_ALLOW_EMPTY = fake.*

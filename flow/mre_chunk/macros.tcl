@@ -22,8 +22,20 @@ proc macro_size {inst} {
   list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
+# place_macro snaps the pins onto the tracks, which can push a macro flush with the core edge a little past it. Such a macro steps back inside.
 proc put_macro {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set core [[ord::get_db_block] getCoreArea]
+  for {set try 0} {$try < 4} {incr try} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+    set box [$inst getBBox]
+    set dx [expr {max(0, [$core xMin] - [$box xMin]) - max(0, [$box xMax] - [$core xMax])}]
+    set dy [expr {max(0, [$core yMin] - [$box yMin]) - max(0, [$box yMax] - [$core yMax])}]
+    if {$dx == 0 && $dy == 0} break
+    set step [expr {0.1 * ($try + 1)}]
+    set x [expr {$x + [ord::dbu_to_microns $dx] + ($dx > 0 ? $step : $dx < 0 ? -$step : 0)}]
+    set y [expr {$y + [ord::dbu_to_microns $dy] + ($dy > 0 ? $step : $dy < 0 ? -$step : 0)}]
+  }
   $inst setPlacementStatus LOCKED
 }
 

@@ -63,3 +63,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 # Hold is repaired to 10 ps, because flat timing across the hierarchy reads hold inside a partition a few ps worse than alone.
 export HOLD_SLACK_MARGIN = 10
+
+# ROUTING AND FINISH
+# Fill cells go in after detailed routing, so only plain fillers are used. Decap cells there can break spacing to the wires.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/report_stage.tcl
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/mre_top/layer_rc.tcl
+export ADDITIONAL_GDS = $(foreach block,$(PARTITION_NAMES),$(LEVEL_BUILD_DIR)/../$(block)/final.gds)

@@ -1,0 +1,4 @@
+# UPPER POWER LAYERS
+# The platform gives M8 and M9 no resistance, which stops the grid analysis of the final report. The values are the extraction rules', in ohms a micron.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.0
