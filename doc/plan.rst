@@ -177,3 +177,117 @@ the next.
      - replica accepted
 
 Two cycles are left for spine registers that placement may call for.
+
+Chunk partition
+---------------
+
+* Slots come from a 128-bit free map through a two-level lowest-bit pick
+  (16 blocks of 8), computed one post ahead. The lowest free slot is taken.
+* A post enters a two-entry queue with a registered ``post_ready``. It writes
+  the completion store as soon as it has a slot, and the TX store in any
+  cycle in which ``txr_valid`` is low (the replica read wins). The announce
+  leaves the cycle after the TX store write, once all four announce credit
+  counters are above zero, so a post is announced at least three edges after
+  it is accepted.
+* The TX store holds ``post_desc[63:0]``. The completion store holds
+  ``{4'b0, group, cookie}``, and the four failure flags are merged in at the
+  completion read.
+* The ack input register sits behind the east-edge pins, with a skid entry
+  and a registered ``ack_ready``. The decoded fields reach the ``dack_``
+  flops one edge later. Type 3 and acks for absent destinations are dropped
+  there.
+* The timer RAM holds one word per destination: bits 15:0 count the sweeps
+  without activity and bits 31:16 are zero. The scan reads an entry in one
+  cycle and writes it back in the next. An entry whose activity flag was
+  set, or whose destination shows activity during the read, is re-armed to
+  0. An entry that reaches ``TIMEOUT`` sweeps sends ``tmo_`` and is
+  re-armed. The first sweep after reset clears the RAM.
+* Each slot has a 4-bit retire mask and four failure flags in flip-flops.
+  A slot retired by all four slices is read from the completion store into
+  an output register with one skid entry, and returns to the free map at the
+  edge after that read.
+
+Slice partition
+---------------
+
+* A ring position is the PSN modulo 16, set when the destination is
+  configured, so the low bits of an ack's advance come from the head
+  pointer and a replica's PSN from the stored base.
+* Per destination, in flip-flops: ``walked``, ``head``, ``sent``, ``tail``
+  and the credit limit as 5-bit pointers, the first-hole index, and the
+  flags retransmit-pending, hole valid, failed, enabled, configured,
+  first-send eligible and retransmit request, with registered one-hot update
+  enables.
+* A first send is eligible when ``sent != tail`` and ``sent != limit``,
+  which are equality tests. Each destination prepares both next-cycle
+  outcomes from early state, and the late grant only selects one. The
+  arbiter is a two-level round robin (four groups) for first sends and a
+  fixed priority for retransmissions, gated by a registered replica credit
+  flag.
+* The ack pipeline has no stall: input register at edge 2 (or a four-entry
+  queue behind it), SACK context read at 3, result at 4 (retransmit-pending
+  set), head, limit and SACK context written at 5, the PSN context's masked
+  write at 6. Acks go before timeouts, and timeouts before configuration
+  writes. The SACK context read takes the write due at the next edge and
+  the last write, and the PSN context read merges both through their bit
+  masks.
+* Expansion reads the group bitmap once per announce and appends one member
+  per window bank per cycle. A member with a full ring waits until its ring
+  has space.
+* The walker reads one window entry per cycle, round robin among the
+  destinations with ``walked`` behind ``head`` (behind ``tail`` once
+  failed), and counts down the slot's 7-bit member counter. A slot whose
+  last count falls while a sent replica of it waits for its TX store read
+  is held.
+* A timeout that arrives while a replica of its destination is between pick
+  and TX store read is dropped, and a pick of a destination clears its
+  pending timeout. The top drops a timeout while a replica of the
+  destination sits in its issue queue or left it in the last three cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Word
+   * - group RAM (256 x 64)
+     - bit d of row g: local destination d is a member of group g; bits 48
+       to 63 are ignored
+   * - SACK context (64 x 64)
+     - 23:0 base PSN, 39:24 SACKed mask by ring position, 44:40 distance from
+       head to one past the highest SACKed PSN, 48:45 retry count
+   * - PSN context (64 x 64)
+     - 23:0 base PSN, 39:24 retransmit marks by ring position, 63:40 QP
+   * - window bank (256 x 32, four)
+     - bank ``dest[1:0]``, address ``{dest[5:2], position}``, bits 6:0 slot
+
+Top
+---
+
+* The post and completion stages are two-entry skid buffers with registered
+  ready and data.
+* The merge keeps an eight-entry FIFO per slice, written by every replica
+  even when it flows through. A non-empty FIFO or an arriving ``rep_valid``
+  requests, and a registered round-robin order grants in about seven gate
+  levels straight onto ``txr_valid`` and ``txr_slot``. The slice half of the
+  replica is read back from the popped entry in the next cycle and joined
+  with ``txr_data`` in the issue queue.
+* The issue queue has three entries. A read may start while
+  ``!valid[2] & !(valid[1] & read_in_flight)``, which sustains one replica
+  per cycle and loses none when ``iss_ready`` falls.
+* Each replica accepted at the issue port is registered once and sent to the
+  chunk partition's timers (``act_``).
+* APB accesses cross by a four-phase handshake. Address and data are
+  captured one APB cycle before the request rises, and read data and error
+  are held while the acknowledge is high. The packet side leaves reset
+  waiting for the request to fall.
+
+Throughput and latency
+----------------------
+
+* Post writes take TX store cycles, so issue is bounded by G/(G+1) for G
+  replicas per post: 97% for the workload's 32 members.
+* One slice alone is bounded by its walker sharing the window banks with
+  issue reads, about 0.75 replicas per cycle, and with eight replica credits
+  it is not held by the credit round trip of six cycles.
+* The SACK retransmit takes 10 edges, as in the table above, with no spine
+  register added.
