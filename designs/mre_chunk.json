@@ -3,10 +3,9 @@
   "files": [
     "rtl/mre_pkg.sv",
     "rtl/mre_chunk*.sv",
-    "rtl/mre_ram_*.sv",
-    "rtl/mre_rf_64x64.sv",
+    "rtl/mre_ram_128x64.sv",
+    "rtl/mre_ram_256x32.sv",
     "rtl/mre_clock_gate.sv",
-    "rtl/mre_sync.sv",
     "rtl/mre_reset_sync.sv"
   ],
   "inc": [],
@@ -25,8 +24,11 @@
   "bench": {
     "top": "mre_tb",
     "files": [
+      "rtl/mre_sync.sv",
       "rtl/mre_top*.sv",
       "rtl/mre_slice*.sv",
+      "rtl/mre_ram_256x64.sv",
+      "rtl/mre_rf_64x64.sv",
       "tb/mre_ref_model.sv",
       "tb/mre_network.sv",
       "tb/mre_tb.sv"

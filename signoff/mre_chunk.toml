@@ -25,6 +25,11 @@ modes = ["func"]
 input_pct = [10, 75]
 
 [[timing.port]]
+name = ["txr_valid", "txr_slot*"]
+modes = ["shift"]
+input_pct = [1, 50]
+
+[[timing.port]]
 name = "txr_data*"
 modes = ["func"]
 output_pct = [0, 65]
@@ -60,6 +65,30 @@ model = ["models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["pkt_rst_n"]
+modes = ["func"]
+reason = "the packet reset is asserted asynchronously and released through the level's own reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ack_data[0]", "ack_data[1]", "ack_data[2]", "ack_data[3]", "ack_data[4]", "ack_data[5]",
+         "post_desc[116]", "post_desc[117]", "post_desc[118]", "post_desc[119]"]
+reason = "reserved fields of the ack message and the post descriptor, which the interface specification ignores"
+
+# MACROS OF THE OTHER LEVELS
+# The testbench runs the whole top, so the slices' macros need their models here too.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
 
 # SCAN
 [[inserted]]

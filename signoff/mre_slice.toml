@@ -60,6 +60,19 @@ model = ["models/fakeregfile_64x64.sv"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["pkt_rst_n"]
+modes = ["func"]
+reason = "the packet reset is asserted asynchronously and released through the level's own reset synchronizer"
+
+# MACROS OF THE OTHER LEVELS
+# The testbench runs the whole top, so the chunk partition's macros need their models here too.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -46,6 +46,28 @@ lef = "build/mre_slice/views/mre_slice.lef"
 gds = "build/mre_slice/final.gds"
 lib = { slow = "build/mre_slice/views/mre_slice_slow.lib", typical = "build/mre_slice/views/mre_slice_typ.lib", fast = "build/mre_slice/views/mre_slice_fast.lib" }
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["pkt_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously; each reaches its domains only through a reset synchronizer, and the APB side synchronizes the packet reset to fail accesses during it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_q", "u_regs.acknowledge_q"]
+reason = "the four-phase APB handshake: the request crosses into the packet domain and the acknowledge back, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.address_q", "u_apb.data_q", "u_apb.write_q"]
+reason = "the access is held stable from one APB cycle before the request rises until the acknowledge returns, and is read only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data_q", "u_regs.response_error_q"]
+reason = "the response is held while the acknowledge is high and is read only behind the synchronized acknowledge"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
