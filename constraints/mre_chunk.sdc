@@ -55,7 +55,7 @@ if {$mode eq "shift"} {
   set registered_share 0.50
   set edge_share 0.50
   set store_address_share 0.50
-  set store_address_hold_share 0.0
+  set store_address_hold_share 0.01
   set store_data_share 0.50
 }
 
@@ -80,6 +80,7 @@ set_output_delay {*}$outside -min 0 [get_ports ack_ready]
 # The address comes from a slice's output register through the merge in the top and goes straight to the TX store's pins, and the data leaves the store's pins for the issue queue in the top. Both are unregistered here.
 set store_address [get_ports {txr_valid txr_slot*}]
 # The address leaves a slice's output register and passes the top's merge, so it arrives no earlier than a tenth of the period. The top's own timing holds that bound against this partition's view.
+# That path is the same in shift mode, where the bound stays at about 100 ps and is 1% of the 10 ns test clock.
 set_input_delay {*}$outside -max [expr {$store_address_share * $pkt_period}] $store_address
 set_input_delay {*}$outside -min [expr {$store_address_hold_share * $pkt_period}] $store_address
 set_output_delay {*}$outside -max [expr {$store_data_share * $pkt_period}] [get_ports txr_data*]

@@ -56,14 +56,25 @@ Scan and reset
 
 - Scan ports get 50% at the top, as the specification's default entry asks. The top spends that half on the wire across the die, so each partition gives its scan ports 80% outside. The chains are stitched so that each starts and ends beside its ports.
 - ``scan_en`` is held by case analysis in sign-off (0 in ``func``, 1 in ``shift``). The flow leaves it free, with nine periods for setup, because it only changes between shift and capture at 100 MHz.
-- ``pkt_rst_n`` and ``apb_presetn`` have an input delay of 50% of their clock's period and a bound of one period, counted with that delay, and no hold check. At the top the bound on ``pkt_rst_n`` ends at the partitions' pins, whose views hold no check on it.
+- ``pkt_rst_n`` and ``apb_presetn`` have an input delay of 50% of their clock's period and a bound of one period, counted with that delay, and no hold check. At the top the bound on ``pkt_rst_n`` ends at the partitions' pins, whose views hold no check on it. The top's tree puts its registers' mean clock arrival, from which the input delay counts, about 0.45 of a period after the clock port, level with the partitions' registers. A partition pin has no clock, so the bound there counts from the port and is 1.5 periods.
 
-In ``shift`` mode both clocks run at 10 ns, and every port of every level has a budget of 50%.
+In ``shift`` mode both clocks run at 10 ns, and every port of every level has a budget of 50%. The ``txr_`` address also keeps a minimum input delay in that mode, as the next section explains.
 
 TX store address window
 -----------------------
 
-The ``txr_`` address and valid reach the TX store's pins and its clock gate with 20% of the period inside the chunk partition (213 ps at 1066.7 ps), and with no hold bound outside it, since the minimum input delay is 0. The SRAM view gives 50 ps of setup and 50 ps of hold at every corner. On the routed chunk partition the window is therefore spent as follows.
+The ``txr_`` address and valid go straight to the TX store's pins and to its clock gate. The SRAM view gives 50 ps of setup and 50 ps of hold at every corner, and the address path is about twice as slow at the slow corner as at the fast one, so the window inside the chunk partition has to hold both checks at once. The chunk partition's budget at these pins is:
+
+==========================  ================================  ==============================
+Mode                        Input delay, max                  Input delay, min
+==========================  ================================  ==============================
+``func``                    75% (800 ps at 1066.7 ps)         10% (107 ps at 1066.7 ps)
+``shift`` (10 ns)           50%                               1% (100 ps)
+==========================  ================================  ==============================
+
+The minimum stands for the fastest path from a slice's output register through the top's merge, which has clock-to-output, at least three gates and about 100 um of wire. That path is the same in both modes, so the shift-mode minimum keeps its size in picoseconds rather than its share of the period. The top's timing checks the real path against the partition's hold arcs at these pins.
+
+We came to these figures from the first routed chunk partition, which had 20% inside (213 ps) and a minimum of 0. Its window was spent as follows.
 
 ==========================================  ==============
 Item                                        Time (ps)
@@ -75,7 +86,18 @@ SRAM setup and hold                         100
 Left for the spread of the address path     about 35
 ==========================================  ==============
 
-The address path's delay at the slow corner is about twice that at the fast one, and hold at the fast corner needs 55 to 60 ps of it. This leaves the path about 20 to 30 ps short of meeting setup at the slow corner and hold at the fast one together, wherever the SRAM clock is placed. The clock gate's enable comes from ``txr_valid`` in the same window and needs 65 ps of setup. The routed chunk partition misses both by 10 to 30 ps. We gave the chunk partition 5% more of the period (267 ps inside, taken from the top's merge, which had 38 ps to spare after placement) and a minimum input delay of 10% (107 ps). The minimum stands for the fastest path from a slice's output register through the top's merge, which has clock-to-output, at least three gates and about 100 um of wire. The top's timing checks the real path against the partition's hold arcs at these pins. A register on the ``txr_`` path, in one of the two spare cycles of the SACK retransmit budget, stays the fallback if the top cannot meet its share.
+Hold at the fast corner needs 55 to 60 ps of the address path, which left it 20 to 30 ps short of setup at the slow corner, wherever the SRAM clock was placed. The clock gate's enable comes from ``txr_valid`` in the same window and needs 65 ps of setup. That layout missed both by 10 to 30 ps. The extra 5% (267 ps inside) comes from the top's merge, which had 38 ps to spare after placement. A register on the ``txr_`` path, in one of the two spare cycles of the SACK retransmit budget, stays the fallback if the top cannot meet its share.
+
+With this budget the routed chunk partition meets both checks (slow corner setup, hold at both corners, 5% OCV, extracted wires):
+
+======================  ===============  ===============  ===============
+Period                  Setup WNS (ps)   Hold, slow (ps)  Hold, fast (ps)
+======================  ===============  ===============  ===============
+1066.7 ps               +11.6            +22.2            +5.7
+1025.6 ps               +2.7             +22.2            +5.7
+======================  ===============  ===============  ===============
+
+These figures rest on the typical-only SRAM views and are estimates.
 
 What is estimated
 -----------------
