@@ -33,7 +33,9 @@ ci-function:
 
 ci-flow: mre_slice-gpl-check mre_slice-equiv check-floorplan-refuses
 
-ci-early: $(foreach level,$(LEVELS),$(level)-early)
+# The top's early run takes its netlist from a synthesis without the partitions' views, which only routed partitions give.
+ci-early: $(foreach level,$(PARTITIONS),$(level)-early)
+	$(MAKE) mre_top-early BLOCK_LIBS_mre_top= BLOCK_LEFS_mre_top=
 
 # PLACEMENT OF EVERY LEVEL
 .PHONY: place
@@ -50,8 +52,8 @@ include $(PROJECT_DIR)/tools/checks.mk
 RESET_X_DIR = $(BUILD_DIR)/checks/reset_x
 RTL_FILES = $(PROJECT_DIR)/rtl/mre_pkg.sv $(filter-out %/mre_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
   $(sort $(wildcard $(PROJECT_DIR)/models/*.sv)) $(PROJECT_DIR)/tb/mre_icg_cell_model.sv
-.PHONY: checks reset-x reset-x-refuses vt-share vt-share-refuses
-checks: reset-x reset-x-refuses vt-share vt-share-refuses
+.PHONY: checks reset-x reset-x-refuses vt-share vt-share-refuses flat-timing flat-timing-refuses
+checks: reset-x reset-x-refuses vt-share vt-share-refuses scan-shift scan-shift-refuses flat-timing flat-timing-refuses
 
 reset-x:
 	mkdir -p $(RESET_X_DIR)
@@ -76,3 +78,103 @@ $(foreach level,$(LEVELS),$(level)-vt-share): %-vt-share:
 vt-share-refuses:
 	! env CHECK_LEFS="$(call level_lefs,mre_chunk)" CHECK_DEF=$(PROJECT_DIR)/tests/cases/slvt_heavy.def CHECK_SLVT_PCT=$(SLVT_LIMIT_PCT) \
 	  CHECK_LEVEL=slvt_heavy $(OPENROAD) -exit -no_init $(PROJECT_DIR)/scripts/check_vt_share.tcl
+
+# SCAN SHIFT OF EVERY LEVEL
+# Each level's last layout netlist, with the partitions' at the top. A stage older than the placement is left from an
+# earlier run, so the placement is read instead, and the line names the stages read.
+SCAN_STAGE ?= final
+SCAN_DIR = $(BUILD_DIR)/checks-scan-shift
+SCAN_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_LEVELS_mre_top = mre_top $(PARTITIONS)
+SCAN_LEVELS_mre_slice = mre_slice
+SCAN_LEVELS_mre_chunk = mre_chunk
+scan_stage = $(shell db=$(BUILD_DIR)/$(1)/$(SCAN_STAGE).odb; if [ -f $$db ] && ! [ $$db -ot $(BUILD_DIR)/$(1)/place.odb ]; then echo $(SCAN_STAGE); else echo place; fi)
+scan_stages = $(if $(filter 1,$(words $(1))),--stage $(call scan_stage,$(1)),$(foreach level,$(1),--stage "$(level) $(call scan_stage,$(level))"))
+
+# $(call scan_netlist,level,netlist)
+scan_netlist = env NETLIST_DB=$(BUILD_DIR)/$(1)/$(call scan_stage,$(1)).odb NETLIST_OUT=$(2) \
+  $(PNR_RUN) $(PROJECT_DIR)/scripts/write_netlist.tcl > $(2).log 2>&1
+
+# $(call scan_inputs,level,folder,netlists,stages)
+define scan_inputs
+	python3 $(PROJECT_DIR)/scripts/scan_cell_models.py --kit $(SCAN_CELL_MODELS) --clock-gate $(PROJECT_DIR)/tb/mre_icg_cell_model.sv \
+	  --out $(2)/cells $(3)
+	python3 $(PROJECT_DIR)/scripts/scan_chains.py --top $(1) $(4) --out $(2) $(3)
+	{ cat $(2)/cells/models.f; printf '%s\n' $(sort $(wildcard $(PROJECT_DIR)/models/*.sv)) $(3) $(PROJECT_DIR)/tests/mre_scan_shift_tb.sv; } > $(2)/design.f
+endef
+
+.PHONY: scan-shift scan-shift-refuses $(foreach level,$(LEVELS),$(level)-scan-shift)
+scan-shift: $(foreach level,$(LEVELS),$(level)-scan-shift)
+
+$(foreach level,$(LEVELS),$(level)-scan-shift): %-scan-shift:
+	rm -rf $(SCAN_DIR)/$* && mkdir -p $(SCAN_DIR)/$*
+	$(foreach level,$(SCAN_LEVELS_$*),$(call scan_netlist,$(level),$(SCAN_DIR)/$*/$(level).v) &&) true
+	$(call scan_inputs,$*,$(SCAN_DIR)/$*,$(foreach level,$(SCAN_LEVELS_$*),$(SCAN_DIR)/$*/$(level).v),$(call scan_stages,$(SCAN_LEVELS_$*)))
+	$(call scan_shift_check,$(SCAN_DIR)/$*/design.f,$(SCAN_DIR)/$*,$(SCAN_DIR)/$*/scan_shift.log)
+
+# The chunk's netlist with one flop's scan input left open must fail in simulation, not before it.
+scan-shift-refuses:
+	rm -rf $(SCAN_DIR)/refused && mkdir -p $(SCAN_DIR)/refused
+	$(call scan_netlist,mre_chunk,$(SCAN_DIR)/refused/mre_chunk_intact.v)
+	python3 $(PROJECT_DIR)/tests/cases/scan_cut_chain.py $(SCAN_DIR)/refused/mre_chunk_intact.v $(SCAN_DIR)/refused/mre_chunk.v
+	$(call scan_inputs,mre_chunk,$(SCAN_DIR)/refused,$(SCAN_DIR)/refused/mre_chunk.v,--stage "$(call scan_stage,mre_chunk) with a cut")
+	! ( $(call scan_shift_check,$(SCAN_DIR)/refused/design.f,$(SCAN_DIR)/refused,$(SCAN_DIR)/refused/scan_shift.log) )
+	grep -q '^scan mre_chunk FAIL' $(SCAN_DIR)/refused/scan_shift.log
+
+# FLAT TIMING ACROSS THE HIERARCHY
+# The top linked flat with the partitions' netlists and extracted wires, one corner a session. Sign-off times the top
+# on the partitions' views instead. FLAT_STAGE_<level> takes a level from another stage, whose wires are then not
+# extracted. Placed netlists have no clock tree, so they are timed on ideal clocks.
+FLAT_STAGE ?= final
+FLAT_DIR = $(BUILD_DIR)/checks-flat-timing
+FLAT_MACROS = $(sort $(foreach block,$(PARTITIONS),$(MACROS_$(block))))
+FLAT_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
+STA ?= sta
+STA_THREADS ?= 2
+comma := ,
+flat_stage = $(or $(FLAT_STAGE_$(1)),$(FLAT_STAGE))
+flat_extracted = $(strip $(foreach level,$(LEVELS),$(if $(filter final,$(call flat_stage,$(level))),$(level))))
+flat_clocks = $(if $(filter floorplan place gpl,$(foreach level,$(LEVELS),$(call flat_stage,$(level)))),ideal,propagated)
+flat_label = $(foreach level,mre_top $(PARTITIONS),$(level) $(call flat_stage,$(level))$(comma)) $(flat_clocks) clocks$(comma) \
+  $(if $(flat_extracted),parasitics of $(flat_extracted),no parasitics)
+flat_libs = $(filter-out $(BUILD_DIR)/%,$(call level_libs,mre_top,$(1))) $(foreach macro,$(FLAT_MACROS),$(PLATFORM_LIB_DIR)/$(macro).lib)
+
+# $(call flat_netlists,folder)
+# A database older than its level's placement is left from an earlier run, and the check stops on it.
+flat_netlists = $(foreach level,$(LEVELS),{ ! [ $(BUILD_DIR)/$(level)/$(call flat_stage,$(level)).odb -ot $(BUILD_DIR)/$(level)/place.odb ] \
+  || { echo "flat: $(level) $(call flat_stage,$(level)).odb is missing or older than its placement"; false; }; } \
+  && env NETLIST_DB=$(BUILD_DIR)/$(level)/$(call flat_stage,$(level)).odb NETLIST_OUT=$(1)/$(level).v \
+  $(PNR_RUN) $(PROJECT_DIR)/scripts/write_netlist.tcl > $(1)/$(level)_netlist.log 2>&1 &&) true
+
+# $(call flat_spefs,folder)
+# The router's SPEF escapes the underscores of a few net names (g_gate\_0\_), which OpenSTA refuses, so the run reads
+# copies without those backslashes.
+flat_spefs = $(foreach level,$(flat_extracted),sed 's/\\_/_/g' $(BUILD_DIR)/$(level)/final.spef > $(1)/$(level).spef &&) true
+flat_spef_paths = $(strip $(if $(filter mre_top,$(flat_extracted)),top $(1)/mre_top.spef) $(if $(filter mre_chunk,$(flat_extracted)),u_chunk $(1)/mre_chunk.spef) \
+  $(if $(filter mre_slice,$(flat_extracted)),$(foreach slice,$(FLAT_SLICES),$(slice) $(1)/mre_slice.spef)))
+
+# $(call flat_session,corner,folder,netlists)
+flat_session = env FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(1))" FLAT_NETLISTS="$(3)" FLAT_TOP=mre_top FLAT_SPEFS="$(call flat_spef_paths,$(2))" \
+  FLAT_SDC=$(PROJECT_DIR)/constraints/mre_top.sdc FLAT_MACROS="$(FLAT_MACROS)" FLAT_BLOCKS="u_chunk $(FLAT_SLICES)" FLAT_CLOCKS=$(flat_clocks) \
+  FLAT_REPORT=$(2)/$(1).rpt FLAT_LABEL="$(flat_label)" $(STA) -no_init -no_splash -exit -threads $(STA_THREADS) \
+  $(PROJECT_DIR)/scripts/flat_timing.tcl > $(2)/$(1).log 2>&1
+
+.PHONY: flat-timing flat-timing-refuses
+flat-timing:
+	rm -rf $(FLAT_DIR)/run && mkdir -p $(FLAT_DIR)/run
+	$(call flat_netlists,$(FLAT_DIR)/run)
+	$(call flat_spefs,$(FLAT_DIR)/run)
+	( $(call flat_session,SS,$(FLAT_DIR)/run,$(foreach level,$(LEVELS),$(FLAT_DIR)/run/$(level).v)) ) & setup=$$!; \
+	  ( $(call flat_session,FF,$(FLAT_DIR)/run,$(foreach level,$(LEVELS),$(FLAT_DIR)/run/$(level).v)) ); hold=$$?; wait $$setup; setup=$$?; \
+	  for corner in SS FF; do grep '^flat ' $(FLAT_DIR)/run/$$corner.log || tail -n 3 $(FLAT_DIR)/run/$$corner.log; done; \
+	  test $$setup -eq 0 -a $$hold -eq 0
+
+# The chunk's netlist with its data buffers swapped for delay cells must fail setup with a negative slack, and on
+# paths inside the chunk.
+flat-timing-refuses:
+	rm -rf $(FLAT_DIR)/refused && mkdir -p $(FLAT_DIR)/refused
+	$(call flat_netlists,$(FLAT_DIR)/refused)
+	$(call flat_spefs,$(FLAT_DIR)/refused)
+	python3 $(PROJECT_DIR)/tests/cases/flat_slow_partition.py $(FLAT_DIR)/refused/mre_chunk.v $(FLAT_DIR)/refused/mre_chunk_slow.v
+	! $(call flat_session,SS,$(FLAT_DIR)/refused,$(FLAT_DIR)/refused/mre_top.v $(FLAT_DIR)/refused/mre_slice.v $(FLAT_DIR)/refused/mre_chunk_slow.v)
+	grep -E '^flat setup SS FAIL WNS -.* inside u_chunk -' $(FLAT_DIR)/refused/SS.log
