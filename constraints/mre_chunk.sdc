@@ -49,6 +49,7 @@ set edge_share 0.80
 set store_address_share 0.75
 set store_address_hold_share 0.10
 set store_data_share 0.65
+set ack_hold_share 0.05
 set test_share 0.80
 if {$mode eq "shift"} {
   set test_share 0.50
@@ -57,6 +58,7 @@ if {$mode eq "shift"} {
   set store_address_share 0.50
   set store_address_hold_share 0.01
   set store_data_share 0.50
+  set ack_hold_share 0.005
 }
 
 # Post, completion, retire, progress, credits, configuration
@@ -70,9 +72,10 @@ set_output_delay {*}$outside -min 0 $registered_outputs
 
 # Raw ack
 # The top carries the ack from its east-edge pins to this partition's input register without a flop, so the wire across the top counts as outside.
+# That wire runs round this partition, about 150 um with its repeaters, so the ack arrives no earlier than about 50 ps, 5% of the period and 0.5% of the test clock. The top's own timing holds that bound against this partition's view.
 set ack_inputs [get_ports {ack_valid ack_data*}]
 set_input_delay {*}$outside -max [expr {$edge_share * $pkt_period}] $ack_inputs
-set_input_delay {*}$outside -min 0 $ack_inputs
+set_input_delay {*}$outside -min [expr {$ack_hold_share * $pkt_period}] $ack_inputs
 set_output_delay {*}$outside -max [expr {$edge_share * $pkt_period}] [get_ports ack_ready]
 set_output_delay {*}$outside -min 0 [get_ports ack_ready]
 

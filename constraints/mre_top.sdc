@@ -101,6 +101,9 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks pkt_clk]
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   set_multicycle_path -hold 8 -from [get_ports scan_en]
+
+  # The crossing bound into the APB domain outranks the multicycle path, so scan_en gets the same nine periods there by a bound of its own.
+  set_max_delay [expr {9 * $pkt_period}] -from [get_ports scan_en] -to [get_clocks apb_pclk]
 }
 
 # RESETS
@@ -119,5 +122,6 @@ set_max_delay -ignore_clock_latency $apb_period -from [get_ports apb_presetn]
 set_false_path -hold -from [get_ports apb_presetn]
 
 # The partitions take pkt_rst_n raw and synchronize it inside, where their views hold no check on it, so the bound ends at their pins.
-set_max_delay -ignore_clock_latency $pkt_period -to [get_pins {u_chunk/pkt_rst_n u_slice*/pkt_rst_n}]
+# Its input delay counts from the mean clock arrival at the top's registers, which the tree puts about 0.4 of a period after the clock port, level with the partitions' own registers. A partition pin has no clock, so its bound counts from the port and is one and a half periods.
+set_max_delay -ignore_clock_latency [expr {1.5 * $pkt_period}] -from [get_ports pkt_rst_n] -to [get_pins {u_chunk/pkt_rst_n u_slice*/pkt_rst_n}]
 set_false_path -hold -to [get_pins {u_chunk/pkt_rst_n u_slice*/pkt_rst_n}]

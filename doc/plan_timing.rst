@@ -6,18 +6,18 @@ The top's port budgets are the specification's. The partitions' budgets are ours
 Floorplan figures
 -----------------
 
-The figures come from the first placed floorplan at full size.
+The budgets were derived on the first placed floorplan at full size. The routed floorplan differs from it as below, and the distances that the budgets use change by a few microns only.
 
-=====================================  ==================
-Item                                   Size
-=====================================  ==================
-Top outline                            370.2 x 293.2 um
-Slice partition                        125.3 x 125.3 um
-Chunk partition                        75.6 x 75.6 um
-Spine between the slice rows           36 um
-Channel between partitions             10 um
-East band, chunk to east edge          17.3 um
-=====================================  ==================
+=====================================  ===================  ===================
+Item                                   First placement      Routed
+=====================================  ===================  ===================
+Top outline                            370.2 x 293.2 um     365.5 x 280.3 um
+Slice partition                        125.3 x 125.3 um     116.6 x 116.6 um
+Chunk partition                        75.6 x 75.6 um       75.6 x 75.6 um
+Spine between the slice rows           36 um                40 um
+Channel between partitions             10 um                12 um
+East band, chunk to east edge          17.3 um              25.9 um
+=====================================  ===================  ===================
 
 The longest route between two partitions runs from the south-west corner of slice 0 (or the north-west corner of slice 2) to the chunk partition's west edge, about 280 um along the spine. On the placed top, the unrepaired ``pkt_rst_n`` net covered that distance in 212 ps through eight small repeaters, so we take 0.8 ps per um for a buffered spine wire at the slow corner.
 
@@ -51,12 +51,16 @@ Ack port
 
 The specification gives the top's ack port 40% outside. The top holds no ack register, so the wire from the east pins, around the chunk partition to its west edge (about 130 um, or 105 ps), is spent from the top's 60%. The chunk partition's ``ack_`` input and ``ack_ready`` output get 80% outside, and 20% (213 ps) inside for the input register beside the pins.
 
+The ``ack_valid`` and ``ack_data`` inputs also get a minimum input delay of 5% (53 ps at 1066.7 ps), and 0.5% of the 10 ns test clock in ``shift`` mode, so about 50 ps in both. With a minimum of 0, hold repair put two buffers (about 80 ps) between each ack pin and its input buffer, for the skid registers that capture the raw ack directly, and these delayed the decode into the ``head`` registers, which then missed setup by 1 ps. The wire round the chunk partition, with its repeaters, takes more than 50 ps at the fast corner, and the top's timing checks it against the partition's hold arcs at these pins.
+
+The ack pins sit at the north end of the chunk partition's west edge and the TX store data pins at its south end. Both interfaces lead east of the partition, and their wires in the top come round its north and south sides. The middle 36 um of the edge, which face the 40 um spine, hold the other interfaces. With the pins spread over the whole edge, the top's global route overflowed in the channels between the chunk partition and slices 1 and 3, where the spine's traffic turned to reach the pins beyond its height.
+
 Scan and reset
 --------------
 
 - Scan ports get 50% at the top, as the specification's default entry asks. The top spends that half on the wire across the die, so each partition gives its scan ports 80% outside. The chains are stitched so that each starts and ends beside its ports.
 - ``scan_en`` is held by case analysis in sign-off (0 in ``func``, 1 in ``shift``). The flow leaves it free, with nine periods for setup, because it only changes between shift and capture at 100 MHz.
-- ``pkt_rst_n`` and ``apb_presetn`` have an input delay of 50% of their clock's period and a bound of one period, counted with that delay, and no hold check. At the top the bound on ``pkt_rst_n`` ends at the partitions' pins, whose views hold no check on it. The top's tree puts its registers' mean clock arrival, from which the input delay counts, about 0.45 of a period after the clock port, level with the partitions' registers. A partition pin has no clock, so the bound there counts from the port and is 1.5 periods.
+- ``pkt_rst_n`` and ``apb_presetn`` have an input delay of 50% of their clock's period and a bound of one period, counted with that delay, and no hold check. At the top the bound on ``pkt_rst_n`` ends at the partitions' pins, whose views hold no check on it. The top's tree puts its registers' mean clock arrival, from which the input delay counts, about 0.4 of a period after the clock port, level with the partitions' registers. A partition pin has no clock, so the bound there counts from the port and is 1.5 periods.
 
 In ``shift`` mode both clocks run at 10 ns, and every port of every level has a budget of 50%. The ``txr_`` address also keeps a minimum input delay in that mode, as the next section explains.
 
@@ -88,13 +92,13 @@ Left for the spread of the address path     about 35
 
 Hold at the fast corner needs 55 to 60 ps of the address path, which left it 20 to 30 ps short of setup at the slow corner, wherever the SRAM clock was placed. The clock gate's enable comes from ``txr_valid`` in the same window and needs 65 ps of setup. That layout missed both by 10 to 30 ps. The extra 5% (267 ps inside) comes from the top's merge, which had 38 ps to spare after placement. A register on the ``txr_`` path, in one of the two spare cycles of the SACK retransmit budget, stays the fallback if the top cannot meet its share.
 
-With this budget the routed chunk partition meets both checks (slow corner setup, hold at both corners, 5% OCV, extracted wires):
+With this budget the routed chunk partition meets both checks at 1066.7 ps (slow corner setup, hold at both corners, 5% OCV, extracted wires). The 1025.6 ps figures are left to the timing ECO.
 
 ======================  ===============  ===============  ===============
 Period                  Setup WNS (ps)   Hold, slow (ps)  Hold, fast (ps)
 ======================  ===============  ===============  ===============
-1066.7 ps               +11.6            +22.2            +5.7
-1025.6 ps               +2.7             +22.2            +5.7
+1066.7 ps               +8.3             +32.5            +9.4
+1025.6 ps               -1.1             +32.5            +9.4
 ======================  ===============  ===============  ===============
 
 These figures rest on the typical-only SRAM views and are estimates.

@@ -157,7 +157,7 @@ $(BUILD_DIR)/$(1)/cts.odb $(BUILD_DIR)/$(1)/cts.sdc $(BUILD_DIR)/$(1)/cts.def &:
 # Overflow stops the flow here, ahead of the detailed router.
 $(BUILD_DIR)/$(1)/grt.key: FORCE $(BUILD_DIR)/$(1)/cts.odb
 	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/cts.odb $(BUILD_DIR)/$(1)/cts.sdc $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc \
-	  $(FLOW_DIR)/report_stage.tcl $$(BLOCK_LIBS_$(1)),$(PKT_PERIOD_PS) $(ECO_PERIOD_PS) $(ORFS_VARIABLES))
+	  $(FLOW_DIR)/grt_layers.tcl $(FLOW_DIR)/report_stage.tcl $$(BLOCK_LIBS_$(1)),$(PKT_PERIOD_PS) $(ECO_PERIOD_PS) $(ORFS_VARIABLES))
 
 $(BUILD_DIR)/$(1)/grt.odb $(BUILD_DIR)/$(1)/grt.sdc $(BUILD_DIR)/$(1)/grt.def &: $(BUILD_DIR)/$(1)/grt.key
 	mkdir -p $$($(1)_RESULTS)

@@ -121,6 +121,28 @@ foreach {gate sram_pin} $gates {
 detailed_placement
 estimate_parasitics -placement
 
+# LATE CLOCK GATES
+# A gate named in LATE_CLOCK_GATES takes its clock through one more buffer, so that an enable which arrives late in the cycle gets that much more time. Its registers then launch that much later.
+if {[info exists ::env(LATE_CLOCK_GATES)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set gate_name [$inst getName]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach pattern $::env(LATE_CLOCK_GATES) {
+      if {[string match $pattern $gate_name]} {
+        lassign [$inst getLocation] x y
+        # Brackets and dots in a new net's name break the SPEF of the final report, so the name is spelled with underscores.
+        set late_name [string map {[ _ ] _ . _ \\ {}} ${gate_name}_late]
+        insert_buffer -buffer_cell $::env(LATE_CLOCK_GATE_CELL) -load_pins [get_pins [string map {[ \\[ ] \\]} $gate_name]/CLK] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $late_name -net_name $late_name
+        puts "Clock tree: $gate_name behind $::env(LATE_CLOCK_GATE_CELL)"
+        break
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # REPAIR
 repair_timing_helper
 detailed_placement

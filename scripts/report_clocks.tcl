@@ -38,7 +38,7 @@ foreach cell [get_fanin -to $data_outputs -startpoints_only -flat -only_cells] {
 }
 
 # LATENCY AT THE CLOCK PINS
-# The midpoint of early and late arrival of the rising edge, at the slow corner.
+# The midpoint of early and late arrival of the rising edge of CLOCK_NAME, at the slow corner. Registers of other clocks are left out.
 set latencies {}
 foreach name [dict keys $registers] {
   set cell [get_cells $name]
@@ -46,6 +46,7 @@ foreach name [dict keys $registers] {
   if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     if {![sta::is_clock $pin]} continue
+    if {$::env(CLOCK_NAME) ni [lmap clock [get_property $pin clocks] { get_name $clock }]} continue
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {[string is double -strict $early] && [string is double -strict $late]} {
@@ -57,6 +58,20 @@ if {![llength $latencies]} {
   puts "$::env(CLOCK_LEVEL) no port register with a clock arrival"
   exit 1
 }
+
+# BLOCK CLOCK PINS
+# A hardened block's registers see its pin's arrival plus the insertion delay in its own view, which the block's own line gives.
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fake* [$master getName]]} continue
+  foreach pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      puts [format "%s block_pin %s arrival_ps %.1f" $::env(CLOCK_LEVEL) [get_full_name $pin] \
+        [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]]
+    }
+  }
+}
+
 set low [tcl::mathfunc::min {*}$latencies]
 set high [tcl::mathfunc::max {*}$latencies]
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]

@@ -35,7 +35,17 @@ modes = ["func"]
 output_pct = [0, 65]
 
 [[timing.port]]
-name = ["ack_valid", "ack_ready", "ack_data*", "scan_en", "scan_in*", "scan_out*"]
+name = ["ack_valid", "ack_data*"]
+modes = ["func"]
+input_pct = [5, 80]
+
+[[timing.port]]
+name = ["ack_valid", "ack_data*"]
+modes = ["shift"]
+input_pct = [0.5, 50]
+
+[[timing.port]]
+name = ["ack_ready", "scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0, 80]
 output_pct = [0, 80]

@@ -67,6 +67,12 @@ from = ["pkt_rst_n"]
 modes = ["func"]
 reason = "the packet reset is asserted asynchronously and released through the level's own reset synchronizer"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["dack_sack[15]"]
+reason = "SACK bit 15 names PSN cum_psn + 16, which is always at or past the send pointer of a 16-entry ring, so it can never mark a received replica"
+
 # MACROS OF THE OTHER LEVELS
 # The testbench runs the whole top, so the chunk partition's macros need their models here too.
 [[macro]]

@@ -42,7 +42,10 @@ export SCAN_SYNC_FIRST = *sync.stage1*
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/mre_chunk/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export IO_PLACER_H = M4
+# About 400 pins share the middle of the west edge, which faces the top's spine, so they take M6 as well as M4.
+export IO_PLACER_H = M4 M6
+# Stretch of the west edge that faces the top's spine
+export SPINE_PIN_SPAN = 36.0
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 
@@ -62,6 +65,8 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25
 # Fill cells go in after detailed routing, so only plain fillers are used. Decap cells there can break spacing to the wires.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/report_stage.tcl
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

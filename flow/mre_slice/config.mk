@@ -18,8 +18,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Cells grew by about a fifth from synthesis to placement, and the tree and hold repair add more, so the core is sized from 1.3 times the synthesized area.
-export CELL_AREA_GROWTH = 1.3
+# Scan, the tree and repair grew the cells by about a fifth from synthesis to global route, so the core is sized from 1.2 times the synthesized area.
+export CELL_AREA_GROWTH = 1.2
 export CORE_TARGET_UTILIZATION = 0.52
 export CORE_ASPECT = 1.0
 export CORE_EDGE_MARGIN = 1.08
@@ -62,6 +62,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISH
+# The slice's data flows north and south, between the ports on the south edge and the macros on the north edge, so the vertical layers carry most of the wire. Under the platform's reserve of 25% on every layer, M3 and M5 ran one track over in a few gcells of the pick logic, while the horizontal layers stayed under a third full. The vertical layers keep 15%, and the detailed router confirms it.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25
 # Fill cells go in after detailed routing, so only plain fillers are used. Decap cells there can break spacing to the wires.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/report_stage.tcl
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

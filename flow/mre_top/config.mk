@@ -19,10 +19,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach block,$(PARTITION_NAMES),
 
 # FLOORPLAN
 # Slices 0 and 1 stand north of the spine and 2 and 3 south of it, mirrored. The chunk partition closes the spine's east end, and a band of top logic runs between it and the east edge.
-export TOP_CHANNEL = 10.0
-export TOP_SPINE = 36.0
+export TOP_CHANNEL = 12.0
+# The spine is 40 um high. The merge and every east-west net of the top meet the chunk partition's pins at its east end, where a 36 um spine ran a track over on M2 and M4.
+export TOP_SPINE = 40.0
 export TOP_WEST_BAND = 4.32
-export TOP_EAST_BAND = 17.28
+# The issue queue fills the east band, and the 64 TX store data nets come round the chunk partition's south side into it. At 17.28 um its south end overflowed in global routing.
+export TOP_EAST_BAND = 25.92
 export TOP_EAST_BAND_CELLS = u_issue_queue.*
 export TOP_EDGE = 2.16
 export CORE_EDGE_MARGIN = 1.08
@@ -48,7 +50,8 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/mre_top/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-export PLACE_DENSITY = 0.60
+# The top's cells fill about 5% of its free area, but at the platform's density they packed into the spine by the chunk partition, where global routing ran a track over on M2 and M4. They spread at a lower density.
+export PLACE_DENSITY = 0.45
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -61,10 +64,16 @@ export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_R
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+# iss_ready reaches the issue queue's three clock gates in the same cycle, and the tree clocks a gate about 200 ps before the registers' mean, so its enable had 80 ps from the pin. One buffer ahead of each gate gives the enable about 25 ps more, and its registers, whose outputs had 47 ps to spare at iss_desc, launch that much later.
+export LATE_CLOCK_GATES = u_issue_queue.g_gate*
+export LATE_CLOCK_GATE_CELL = BUFx2_ASAP7_75t_R
 # Hold is repaired to 10 ps, because flat timing across the hierarchy reads hold inside a partition a few ps worse than alone.
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING AND FINISH
+# About 130 nets (the ack input and the TX store data) turn round the chunk partition, and the spine's traffic meets its west pins. Under the platform's reserve of 25% the layers ran one to three tracks over there, and later a track over on M2 in the merge logic, while the top's cells fill about 5% of its free area and no layer is a sixth full. The reserve is meant for the detailed router's pin access in rows of cells, so the top keeps 15% on every layer.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 # Fill cells go in after detailed routing, so only plain fillers are used. Decap cells there can break spacing to the wires.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/report_stage.tcl
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
