@@ -28,6 +28,11 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
+# The top's bound on the packet reset at the partitions' pins names pins that are not endpoints once the design is flat.
+# It is applied again at the partitions' reset synchronizers, which are the endpoints behind those pins.
+set reset_synchronizers [get_pins {u_chunk/u_reset_sync.stage*/RESETN u_slice*/u_reset_sync.stage*/RESETN}]
+set_max_delay -ignore_clock_latency [expr {1.5 * [get_property [get_clocks pkt_clk] period]}] -from [get_ports pkt_rst_n] -to $reset_synchronizers
+
 # The partitions' SDCs give the typical-only SRAM views twice the cell derate. The top's SDC doesn't reach them, so the derate is repeated here.
 set macros [get_lib_cells [lmap macro $::env(FLAT_MACROS) { string cat */ $macro }]]
 set_timing_derate -early 0.90 -cell_delay $macros
