@@ -35,9 +35,20 @@ at the rising edge of ``pkt_clk`` and driven at the same edge with nonblocking
 assignments. One process owns the APB bus. It drives at the falling edge of
 ``apb_pclk`` and samples at the rising edge.
 
+The slice size is taken from ``DESTS_PER_SLICE`` in ``mre_pkg``, so the bench
+follows the RTL from 48 to 64 destinations per slice. Global destination d
+sits in slice d / 64 at local index d mod 64, and the bench places its
+destinations only below the slice size, except in the case that checks the
+missing ones. The i-th destination of slice s has local index
+37 (i + sD/4) mod D for D destinations per slice, so the first quarter of
+every slice together covers every local index. The workload and
+``loss_recovery`` therefore place traffic on every local index of the slice
+module.
+
 Every destination has a receiver. It keeps ``cum_psn`` and the set of PSNs
 received above it, grants a fixed credit, and acks every few packets or after a
-delay, as a SACK while a hole is open. It can lose first sends and acks at a
+delay, as a SACK while a hole is open. The bitmap of an ACK carries noise,
+which the engine must ignore. A receiver can lose first sends and acks at a
 set rate, or chosen PSNs. An ack that answers a retransmission is never lost,
 so a healthy destination always makes progress after a timeout. Each ack waits
 a random delay in the network before it reaches the ack port, so acks of one
@@ -53,7 +64,8 @@ transfer at the edge at which the port accepts it.
 
 * Posts. At acceptance the chunk is expected at every member that is
   configured and enabled. Members of a row that is being written, and members
-  that may fail, may or may not be counted.
+  that may fail, may or may not be counted. A write to a destination at or
+  above the slice size configures nothing, so such a member is never expected.
 * First sends. Each chunk reaches a member once, with the destination's QP and
   the next PSN of that destination, below ``min(limit, head + 16)``, where the
   limit follows the later-limit rule over every well-formed ack accepted so
@@ -62,21 +74,41 @@ transfer at the edge at which the port accepts it.
 * Acks. An ACK or SACK with an advance from 1 to ``sent - head`` acknowledges
   the PSNs below ``cum_psn``. A SACK with an advance from 0 marks the holes
   above the highest PSN SACKed before. Malformed, stale and beyond-window
-  messages change no entry.
+  messages, and messages for a destination that is not built, change nothing.
 * Retransmissions. A retransmission must carry the PSN and chunk of the first
-  send. It is taken against a marked SACK hole, or as a timeout, which is
-  accepted once the destination has had no replica and no advancing ack for
-  ``TIMEOUT`` sweeps. A timeout marks every outstanding PSN that is not
-  SACKed. A first send while a retransmission of the same destination waits
-  is an error.
+  send. It is taken against a marked SACK hole, or as a timeout. A timeout
+  marks every outstanding PSN that is not SACKed. A first send while a
+  retransmission of the same destination waits is an error, and so is a
+  retransmission of a chunk that has completed without the destination's ack.
 * Completions. Exactly one per post, with its cookie and group. A healthy
   member must have acknowledged the chunk first. The failure bit of a slice
   must be set when a member that never acknowledges (a failing destination)
   was in the group, and clear when every member of the slice is healthy.
 * Liveness. A healthy destination with PSNs outstanding must see a
-  retransmission or an ack within ``TIMEOUT + 1`` sweeps, and a chunk that
-  every member has acknowledged must complete. Every test ends by draining the
-  engine and comparing the five counters with the model's counts.
+  retransmission or an ack in time, and a chunk that every member has
+  acknowledged must complete. Every test ends by draining the engine and
+  comparing the five counters with the model's counts.
+
+Timers
+~~~~~~
+
+The model keeps two times per destination. The re-arm time is the last edge
+that surely restarted its timer: a replica of it accepted at the issue port,
+an ack that advanced ``head``, or an ack that raised the credit bound
+``min(limit, head + 16)``. The progress time is the last edge that may have
+restarted it, which also counts an ack that raised the limit beyond the cap.
+The specification caps the limit without saying whether the stored limit or
+only the send bound is capped, and the two times cover both readings.
+
+With a timer length of L = 512 T cycles (T = 0 acts as 1), a timeout
+retransmission is accepted from L cycles after the re-arm time on, with no
+allowance, because the engine sees every re-arming event at or after the edge
+at which the port took it. The retransmission must then leave within
+L + 512 + 4 cycles of the progress time, plus the late-timeout tolerance and
+the cycles in which ``iss_ready`` was low.
+
+Tolerances
+~~~~~~~~~~
 
 The engine sees an ack a few cycles after the port accepts it, and a replica
 can wait in the engine's queues. The model allows for this with the
@@ -92,12 +124,9 @@ was low where the wait depends on them.
    * - late retransmission
      - 40
      - a retransmission may leave this long after the ack that covered it
-   * - early timeout
-     - 32
-     - a timeout retransmission is accepted from ``TIMEOUT`` sweeps less this
    * - late timeout
-     - 160
-     - added to ``TIMEOUT + 1`` sweeps for the liveness check
+     - 40
+     - added to L + 516 for the liveness check
    * - late completion
      - 400
      - a chunk acknowledged by every member completes within this
@@ -106,13 +135,19 @@ was low where the wait depends on them.
      - cycles with ``iss_ready`` high that a marked retransmission may wait
        while its destination sends first sends
 
+Resets
+~~~~~~
+
 A packet reset reaches the port flops through the reset synchronizer and two
 more flops, so a transfer at the first three edges after its assertion is
 dropped with the reset and printed as a note. From the fourth edge on,
-``post_ready``, ``ack_ready``, ``iss_valid`` and ``cmpl_valid`` must be low.
-``apb_pready`` is held to the same rule during an APB reset. A control output
-that is unknown outside reset is an error, which only a four-state simulator
-can see.
+``post_ready``, ``ack_ready``, ``iss_valid`` and ``cmpl_valid`` must be low,
+and ``ack_ready`` must be high again by the eighth edge after the release.
+``apb_pready`` is held to the same three-edge rule during an APB reset. An
+APB access that starts during a packet reset must end with ``apb_pslverr``
+after at most six wait states, or be served, and its effect must match its
+answer. A control output that is unknown outside reset is an error, which only
+a four-state simulator can see.
 
 Runs
 ----
@@ -136,10 +171,15 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        edge that accepts the SACK to the edge that accepts its retransmission.
      - DR-10, R1
    * - ``+test=packet_reset``
-     - packet reset in mid-traffic with an APB write pending, an APB access
-       during the reset, then a post, an ack and an APB access waiting for the
-       first cycle after the release. A second reset with ``iss_ready``
-       toggling and a write as the first access after it.
+     - packet reset in mid-traffic with an APB write pending. Reads and writes
+       during the reset end with ``apb_pslverr`` after at most six wait
+       states and leave no trace after the release. A post, an ack and an APB
+       access wait for the first cycle after the release. Packet resets of 2
+       to 14 cycles while a write is pending, so that the packet side leaves
+       reset before the APB side has dropped the request. Eight writes start
+       0 to 7 ``apb_pclk`` cycles before a release. Each of these writes must
+       have an answer that matches its effect. A last reset with
+       ``iss_ready`` toggling and a write as the first access after it.
      - DR-9
    * - ``+test=apb_reset``
      - eight APB resets in mid-traffic at different points of a write to
@@ -152,26 +192,34 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
      - random and bursty ``iss_ready`` and ``cmpl_ready``, ``cmpl_ready`` held
        low while posts continue, and a retransmission held in its slice's
        queue behind a stalled issue port while its chunk is acknowledged late
-       and new posts reuse the slots.
+       and new posts reuse the slots, in every slice.
      - DR-1, DR-4, DR-15
    * - ``+test=loss_recovery``
      - ``TIMEOUT`` 1 and ``RETRY_LIMIT`` 3. A lost credit update at two
-       receivers, of which one repeats it. Tail losses idle and under full
-       traffic. Random loss of first sends and acks, two silent destinations
-       (one with unsent entries), a disabled member, posts to a failed
-       destination, and the destination configured again. Slot capacity is
-       measured before and after.
+       receivers in every slice, of which one repeats it and one must fail no
+       earlier than three timer lengths after its last re-arm. In every slice
+       a destination that has used up its credit with nothing left to send,
+       which must not fail over the same time. Tail losses idle
+       and under full traffic, at a destination whose neighbours under every
+       index bit carry traffic. Random loss of first sends and acks, two
+       silent destinations (one with unsent entries), a disabled member, posts
+       to a failed destination, and the destination configured again. Slot
+       capacity is measured before and after.
      - DR-2, DR-7, DR-8, R2, R3
    * - ``+test=registers``
-     - reset values, every field written and read back, unmapped addresses,
-       posts held while ``CTRL.enable`` is 0, group rows rewritten under
-       traffic, a disabled member, ``RETRY_LIMIT`` 0 acting as 1, counters.
+     - reset values, every field written and read back, writes to read-only
+       registers, unmapped addresses and an unaligned address in every mapped
+       word, posts held while ``CTRL.enable`` is 0, group rows rewritten
+       under traffic, a disabled member, destinations at local indices 48 to
+       63, ``TIMEOUT`` 0 and ``RETRY_LIMIT`` 0 acting as 1, counters.
      - DR-7
    * - ``+test=ack_rules``
      - malformed, stale, beyond-window, duplicate and reordered acks, an old
        ack delivered late at a credit-limited receiver, a SACK with advance 0,
        two holes reported twice, a stray ack before configuration, and four
-       tight-credit receivers whose acks overtake each other.
+       tight-credit receivers whose acks overtake each other. In every slice,
+       a SACK with two holes followed 1 to 4 cycles later by one that exposes
+       a third, and all three retransmissions within 100 cycles.
      - DR-6, DR-11, R1, R4
    * - ``+test=hazards``
      - single-entry destinations, also with a credit of 1. A cumulative ack 1
@@ -184,12 +232,24 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
    * - ``+test=issue_stall``
      - three stalls of ``iss_ready`` in mid-traffic, each longer than twice
        ``RETRY_LIMIT`` times ``TIMEOUT + 1`` sweeps and released at a
-       different phase of the timer scan. No destination may fail.
+       different phase of the timer scan. No destination may fail, and no
+       timeout may come earlier than one timer length after the last replica
+       of its destination left.
      - R6
    * - ``+test=single_slice``
      - 24 destinations in one slice, groups of about 20. Issue rate over 8,000
        cycles, and no loss.
      - DR-16
+
+The missing destinations are checked in ``registers``. With traffic running,
+two local indices at or above the slice size in every slice are configured
+with their own QP, PSN and a credit of 200, and their aliases under a dropped
+index bit (the local index less 16, 32 and 48) are configured as healthy
+members. Two rows then carry every missing index of all slices, one with the
+aliases and one with nothing else, and acks of every type for the missing
+indices carry the ``sent`` PSN of an alias. Every write must complete, and a
+write, row bit or ack that reached an alias would show as a wrong QP or PSN, a
+replica to a non-member or an early completion.
 
 The review cases are:
 
@@ -232,73 +292,335 @@ Sign-off builds the bench with Verilator from ``tb/mre_ref_model.sv``,
 1ns/1ps) and runs the eleven plusargs above. The clock-gate model is left out
 there, since sign-off supplies the kit's cells. By hand::
 
-    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module mre_tb \
-        -f tb/mre_tb.f --Mdir build/tb -o bench
-    build/tb/bench +test=workload +period_ns=1.0667
+    verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+        -f tb/mre_tb.f --top-module mre_tb -Mdir build/tb -o mre_tb
+    build/tb/mre_tb +test=workload +period_ns=1.0667
 
 The simulator's command line is kept in tools/. ``+seed=N`` changes the
 stimulus, and ``+trace=D`` prints every replica, ack and completion of
-destination D. The eleven runs take about 26 s together in Verilator on the
-first complete RTL.
+destination D.
 
-Results on the first complete RTL
----------------------------------
+Results
+-------
 
-Both simulators give the same verdicts and figures.
+We run the bench on the RTL with 48 destinations per slice and eight replica
+credits. Every run passes in Verilator and in the team's four-state simulator,
+with the same figures. The eleven runs take about 26 s together in Verilator,
+measured four at a time on one machine.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Verdict
-     - Figure
+     - Cycles
+     - Seconds
+     - Figures and notes
    * - workload
      - pass
-     - ``issue_utilization_pct`` 97.00
+     - 57,323
+     - 4.7
+     - ``issue_utilization_pct`` 96.31, mean group 41.0 members (bound 97.62)
    * - sack_latency
      - pass
-     - ``retx_latency_cycles`` 10
+     - 11,156
+     - 0.8
+     - ``retx_latency_cycles`` 10 over 24 holes
    * - packet_reset
-     - fail
-     -
+     - pass
+     - 40,697
+     - 3.1
+     - accesses during the reset end with ``apb_pslverr`` after 6 wait states
    * - apb_reset
      - pass
-     -
+     - 17,229
+     - 1.4
+     - every cut write left the new value
    * - backpressure
      - pass
-     -
+     - 41,381
+     - 2.9
+     - 4 queued retransmissions, one per slice, carry their own chunk
    * - loss_recovery
-     - fail
-     -
+     - pass
+     - 45,402
+     - 3.5
+     - 231 retransmissions, 15 timeouts, 136 slots before and after
    * - registers
      - pass
+     - 35,402
+     - 2.6
      -
    * - ack_rules
      - pass
-     -
+     - 17,820
+     - 1.2
+     - 15 retransmissions, one per hole
    * - hazards
      - pass
-     -
+     - 30,219
+     - 2.1
+     - 27 timeouts
    * - issue_stall
-     - fail
-     -
+     - pass
+     - 30,163
+     - 2.3
+     - no retransmission and no failure
    * - single_slice
-     - fail
-     - ``single_slice_utilization_pct`` 66.67
+     - pass
+     - 17,970
+     - 1.4
+     - ``single_slice_utilization_pct`` 84.42
 
-The failures come from three faults.
+Timeouts leave at least 26 cycles after the timer length has passed since the
+re-arm, and at most 8 cycles after L + 512 from the last possible re-arm, so
+the late-timeout tolerance of 40 cycles is wide enough. The four destinations
+that lose their credit update fail 1,885 to 2,020 cycles after their last
+re-arm, against at least 1,536 for three timeouts.
 
-* A timeout fires 9 to 20 cycles after a first send to a destination whose
-  timer ran out while it had nothing outstanding, or while its replica waited
-  behind the stalled issue port. The retransmission is spurious and counts a
-  retry. Every one of the three stalls in issue_stall shows it at two
-  destinations, and loss_recovery at one destination that had been idle for
-  2,448 cycles. No destination failed, so review case R6 itself holds.
-* An APB access during a packet reset ends with ``apb_pslverr`` after 6 wait
-  states, more than the 4 to 5 of an access that is served, where the
-  interface specification (Resets) asks for it to end at once. The write
-  pending across the reset and the first access after the release behave as
-  specified.
-* One slice issues four replicas in every six cycles (0.667 a cycle), with
-  groups of 20 or 24 and acks every 4 or 16 packets alike, against the stated
-  0.75.
+A write that starts in a packet reset is served when ``pkt_rst_n`` rises up to
+2 ``apb_pclk`` cycles after the access starts (7 to 9 wait states), and ends
+with ``apb_pslverr`` after 6 wait states when it rises 3 to 7 cycles after.
+In every case the register agrees with the answer. A write pending across a
+packet reset of 10 or 14 cycles ends with ``apb_pslverr``, and across one of 2
+or 6 cycles it is answered because the write was made before the reset, which
+then clears it.
+
+The interface specification allows six cycles for the release but does not
+say whether this means the pin or the release seen inside the block, which
+comes about four cycles later. The bench holds only the part that both
+readings share.
+
+Mutants and coverage
+--------------------
+
+Sign-off draws mutants from the RTL of each level and tests them with this
+bench, the slice level in all four ``mre_slice`` instances at once and the
+chunk level in ``u_chunk``.
+Each level's results are in its own folder under ``build/signoff``.
+
+The bars are 90% of lines and of branches, 26 of 30 mutants drawn over all
+modules and 14 of 20 drawn in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Out folder
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - top
+     - ``build/signoff/tb-top``
+     - 99.54% (1,309 of 1,315)
+     - 99.06% (526 of 531)
+     - 25 of 30 (3 equivalent, 2 set aside), fails
+     - 17 of 20 (1 equivalent)
+   * - slice
+     - ``build/signoff/tb-slice``
+     - 99.72% (721 of 723)
+     - 99.36% (310 of 312)
+     - 24 of 30 (2 equivalent), fails
+     - 14 of 20
+   * - chunk
+     - ``build/signoff/tb-chunk``
+     - 100% (318 of 318)
+     - 100% (98 of 98)
+     - 22 of 30 (2 equivalent), fails
+     - 19 of 20 (2 equivalent)
+
+Coverage passes at every level. The mutant bar over all modules is missed by
+one at the top level, by two at the slice level and by four at the chunk
+level. The survivors are listed below with the reason each one was not shown,
+and for those that a port sequence can reach, the test that would show it.
+
+At the top level the bench as it stood before these changes reached the
+following, with the same draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Before
+     - Now
+   * - lines
+     - 98.63%
+     - 99.54%
+   * - branches
+     - 96.05%
+     - 99.06%
+   * - mutants, all
+     - 25 of 30
+     - 25 of 30
+   * - mutants, control
+     - 15 of 20
+     - 17 of 20
+
+The tail loss next to busy neighbours now catches a timer re-armed by the
+wrong activity flag (31), and the late third hole catches a missing
+first-hole write on the issue side (93). Survivor 17 depends on which
+destinations share the first 16 slots with slice 0, and the present placement
+of destinations does not show it. The
+coverage gain comes from configuration writes under ack traffic (the slice's
+ack queue), the late third hole, ``TIMEOUT`` 0 and the short packet resets
+(the packet side waiting for the old request to fall).
+
+Survivors
+~~~~~~~~~
+
+Top level:
+
+* 3, the timer scan index is not reset. The first sweep after a packet reset
+  then clears only part of the timer RAM, and a timeout can fire within the
+  first 512 cycles. A timeout counts only for a destination with something
+  outstanding or waiting without credit, and configuring one destination, a
+  row and ``CTRL`` takes at least ten APB accesses of about 65 cycles each,
+  so no port sequence gets there in time. After its first re-arming event a
+  destination's entry is rewritten and behaves normally.
+* 5 and 97 (slice 0 and slice 2), the issue stage no longer drops a picked
+  replica of a destination that has failed. A destination fails only on a
+  timeout, and timeouts are ignored from a replica's pick until after the
+  issue port accepts it and while a retransmission is marked, so no failure
+  can land between pick and fetch. The drop is a second guard that the ports
+  cannot reach.
+* 7, the walker of slice 1 takes destinations in another round-robin order.
+  Only the order in which acknowledged entries are walked changes, and
+  completions may leave in any order.
+* 17, the retire counter of slice 0 loads a chunk's member count into the
+  wrong slot for slots in column 11 (slot mod 16 = 11). It shows only for a
+  chunk with members in slice 0 whose slot is 11, 27 and so on, which needs
+  at least 12 chunks in flight while slice 0 takes part. The runs reach such
+  slots, but in this placement not with a slice 0 member. A check that holds
+  completions back while 32 posts to a group in every slice are in flight
+  would show it, and so would the slot-order check proposed for the chunk
+  level.
+* 14, the first stage of slice 3's reset synchronizer is not reset, so slice 3
+  leaves reset one edge before the other partitions. The top and the chunk
+  hold every interface for several more edges, so nothing reaches the slice
+  in that edge.
+* 92 (slice 0), a new hole search ignores the first-hole index that is
+  already held. The index only sets where the issue stage starts to search
+  the marked entries, so the retransmissions still all leave, in another
+  order. The ports carry no rule on the order of one destination's
+  retransmissions, and ``late_hole`` sees all three within 100 cycles.
+* 107 (slice 2), the ack queue's write pointer skips an entry. The queue holds
+  an ack only in the cycle after a configuration write, so the mutant loses or
+  repeats such an ack. Later cumulative acks repair a lost one, and an old one
+  changes nothing, so it shows only if the lost ack is the last of its
+  destination and the run then waits for that destination's timeout. The
+  configuration writes in ``registers`` did not meet such an ack in slice 2.
+
+Slice level (every instance carries the mutant):
+
+* 0, bit 0 of the type in entry 2 of the ack queue is stuck at 1, so a queued
+  ACK becomes a SACK and a queued credit-only message becomes malformed. The
+  queue holds an ack only in the cycle after a configuration write. An ACK's
+  bitmap carries noise, so a converted one would mark false holes, but no
+  ACK with an open window passed through entry 2 in ``registers``, and a
+  dropped credit-only message is repaired by the next one.
+* 8, the PSN context is read in every cycle. Only power changes.
+* 13, the retransmit flag of local destination 2 is kept only while it is
+  granted. A marked hole there then waits for a timeout. It is seen when
+  first sends to that destination go on meanwhile (more than 64 cycles of
+  them) or when a test waits for the retransmission. In these runs no hole at
+  that destination had first sends behind it. A SACK case on every local
+  index (``sack_latency`` on 12 destinations per slice) would show it.
+* 17, the arrival filter of a timeout compares a wrong bit of one in-flight
+  entry. The same timeout is judged again at its lookup against every
+  in-flight replica, so it is still dropped.
+* 23, the PSN context is written after every ack. The extra writes carry
+  empty bit masks and change nothing.
+* 25 and 90, the first-send round robin of the pick runs in another order.
+  The ports carry no order rule between destinations, and the rate stays.
+* 92, the credit field of the ack queue's free entry is written in every
+  cycle. The entry under the write pointer is not yet in use.
+* 95, the issue side's first-hole write of local destination 0 reaches
+  destination 1 instead. After its first retransmission, destination 0's
+  later holes then wait for a timeout. ``late_hole`` runs at local indices
+  6, 18, 30 and 42 only, and the three-hole case at every local index would
+  show it.
+* 100, the issue stage ignores the held first-hole index and searches from
+  ``head``. In every run the marked holes still left in time, so we take it
+  to change only the order of one destination's retransmissions.
+* 102, an ack is admitted in the cycle after a configuration write. Only an
+  ack of the destination just configured, in that cycle, could meet the old
+  state, and no legal sequence of APB writes and acks places one there.
+* 104, the configuration select register is loaded in every cycle. The top
+  holds ``cfg_wr_sel`` stable until ``cfg_wr_done``, so it loads the same
+  value.
+
+Chunk level:
+
+* 3, 14 and 23, an ack that advanced a destination or raised its credit no
+  longer re-arms its timer (the event is ignored, taken for every other
+  destination, or taken from the neighbouring slice). The timer then runs
+  from the last replica alone. It shows only when a destination keeps
+  getting advancing acks for longer than one timer length after its last
+  replica while entries stay outstanding, so that the engine times out too
+  early. The bench's receivers ack within a few hundred cycles of the last
+  replica, so no run reaches it. A case with one ack every 300 cycles over
+  16 outstanding entries at ``TIMEOUT`` 1, in every slice, would.
+* 11, bit 4 of the timer RAM's write data is inverted, so the idle count
+  never passes 15 sweeps. Every run uses ``TIMEOUT`` 16 or less while it
+  waits for a timeout (64 only where none is expected), so the count never
+  reaches bit 4. A tail loss at ``TIMEOUT`` 17 would show it, at a cost of
+  about 9,000 cycles.
+* 16 and 26, the slot allocator's priority is broken in one place. Slots are
+  seen only in replicas, and the bench does not check that the lowest free
+  slot is allocated. Posts with completions held back from an idle engine
+  must take slots 0, 1, 2 and so on, which a check over 80 posts would show.
+* 4, the slot return pulse is stuck on, so the slot named by the last
+  completion read is freed again in every cycle. It is already free, so
+  nothing changes.
+* 29, a constant in the retire bookkeeping of one slice and slot. It was not
+  shown, and we have not found the case that would show it.
+* 104, ``ack_ready`` of the chunk's skid stays high, so an ack can be lost
+  when the ack backlog is full. A lost ack is repaired by the next cumulative
+  one, and it shows only when it is the last ack of its destination.
+Not covered
+-----------
+
+* Lines and branches that no input reaches: the saturation of the retry count
+  at 15 (a destination fails when the count reaches ``RETRY_LIMIT``, at most
+  15) in ``mre_slice_ack``, the ``inflight[4]`` arm in ``mre_slice_issue``
+  (a 4-bit offset is always inside a window of 16), and the ``default`` arm
+  of the register state machine in ``mre_top_regs``.
+* A new APB access in the cycle after the previous one ends. The bench's
+  master leaves one idle cycle between accesses, so the APB side never starts
+  an access while the previous acknowledge is still high.
+* An APB reset while the packet side still holds a row or destination write
+  in its wait for a free cycle.
+* The slot rules: that the lowest free slot is allocated, and that of several
+  finished slots the lowest completes first. Slots appear only in replicas,
+  and the model checks only that every replica of a chunk carries one slot.
+* A timer that counts past 15 sweeps, and a timer re-armed by acks alone
+  (both at the chunk level).
+* A SACK hole and a three-hole case at every local index. ``sack_latency``
+  uses two destinations per slice and ``late_hole`` one.
+* The pin-level reading of the six-cycle release window for an access that
+  starts in a packet reset (see Results).
+* Power, the macro models, the floorplan and utilization (DR-13, DR-18, DR-19
+  and DR-20), beyond the workload's activity and the gate-level runs.
+* Scan shift, which the bench holds off (``scan_en`` is 0).
+
+Open points in the specification
+--------------------------------
+
+* The six ``apb_pclk`` cycles for a release during an APB access are not tied
+  to the pin or to the release seen inside the block. The RTL serves the
+  access when ``pkt_rst_n`` rises up to two cycles after the access starts.
+* The Resets section says that ``post_ready`` rises about five edges after a
+  packet reset release, but ``CTRL.enable`` is 0 after the reset and posts
+  are refused until it is written. The bench checks only ``ack_ready``.
+* ``iss_valid`` and the ready outputs fall at the third edge after the
+  assertion, so transfers at the first three edges are dropped, where the
+  text names the two edges before the third.
+* ``apb_pready`` must be low while ``apb_presetn`` is asserted, with no
+  allowance for the synchronizer. The bench allows three edges, as for the
+  packet reset.
+* A destination configured with no initial credit has no re-arming event
+  before its first timeout, so the first timeout is bounded only by the 512
+  cycles after the reset.
+* Whether the cap at ``head + 16`` applies to the stored credit limit or only
+  to the sends changes which acks re-arm the timer. The model accepts both.

@@ -142,7 +142,8 @@ package mre_network;
       return bits;
     endfunction
 
-    // The reserved bits carry noise, which the engine must ignore.
+    // The reserved bits carry noise, which the engine must ignore, and so does the bitmap of an ACK,
+    // which only a SACK may use.
     function bit [63:0] message(random_source random);
       bit [15:0] bits;
       bit [1:0]  kind;
@@ -150,6 +151,7 @@ package mre_network;
       bits = sack_bits();
       kind = (bits != 0) ? 2'd1 : 2'd0;
       noise = random.next();
+      if (kind == 2'd0) bits = noise[31:16];
       return {kind, dest[7:0], expected[23:0], bits, credit[7:0], noise[5:0]};
     endfunction
 

@@ -23,12 +23,17 @@ package mre_ref_model;
     return distance != 0 && distance < PSN_HALF;
   endfunction
 
+  // Local indices at or above the slice size are not built.
+  function automatic bit implemented(input int d);
+    return (d % 64) < DESTS_PER_SLICE;
+  endfunction
+
   // TOLERANCES IN CYCLES
   // The engine sees an ack some cycles after the port accepts it, so a retransmission formed before
   // that point may still leave. Cycles with iss_ready low are added on top.
   localparam longint ACK_LAG        = 40;
-  localparam longint TIMEOUT_EARLY  = 32;
-  localparam longint TIMEOUT_LATE   = 160;
+  localparam longint TIMEOUT_SLACK  = 4;
+  localparam longint TIMEOUT_LATE   = 40;
   localparam longint COMPLETE_LATE  = 400;
   localparam longint PRIORITY_LAG   = 64;
 
@@ -88,8 +93,8 @@ package mre_ref_model;
     bit             latency_sample [int unsigned];
     bit             sack_valid;
     int unsigned    sack_high;
-    longint         last_activity;
-    longint         last_progress;
+    longint         last_activity;  // last event that surely re-armed the timer
+    longint         last_progress;  // last event that may have re-armed it
     longint         progress_stall;
     longint         last_round;
     longint         last_first_send;
@@ -166,6 +171,9 @@ package mre_ref_model;
     int               worst_latency;
     int               latency_samples;
     longint           first_failure [int];  // group -> first completion with a failed bit
+    longint           earliest_timeout;     // cycles after the re-arm, less the timer length
+    longint           latest_timeout;       // cycles after the last possible re-arm, less T + 1 sweeps
+    int               timeout_count;
     int               traced;               // destination whose transfers are printed, -1 for none
 
     // PORT COUNTS SINCE THE LAST PACKET RESET
@@ -193,7 +201,14 @@ package mre_ref_model;
       traced = -1;
       worst_latency = 0;
       latency_samples = 0;
+      earliest_timeout = 1 << 30;
+      latest_timeout = -(1 << 30);
+      timeout_count = 0;
       clear_counts();
+    endfunction
+
+    function longint timer_length();
+      return longint'(timeout_sweeps == 0 ? 1 : timeout_sweeps) * SWEEP;
     endfunction
 
     function void clear_counts();
@@ -216,6 +231,7 @@ package mre_ref_model;
                             receiver_kind_e kind);
       destination_state s;
       s = destination[d];
+      if (!implemented(d)) return;
       if (s.configured && (s.head != s.sent || s.waiting.size() != 0) && s.kind == KIND_HEALTHY)
         error($sformatf("bench configures destination %0d while its ring holds entries", d));
       s.clear(first_psn & PSN_MASK);
@@ -375,6 +391,9 @@ package mre_ref_model;
       if (s.chunk_at[psn] != c.id)
         error($sformatf("destination %0d retransmission of PSN %06h carries chunk %0d, the first send carried %0d",
                         d, psn, c.id, s.chunk_at[psn]));
+      if (c.completed && !c.acked[d])
+        error($sformatf("destination %0d retransmission of PSN %06h after chunk %0d completed without its ack",
+                        d, psn, c.id));
       if (!s.outstanding(psn)) begin
         lag = now - s.acked_at[psn] - (stall_cycles - s.acked_stall[psn]);
         if (lag > ACK_LAG)
@@ -394,7 +413,12 @@ package mre_ref_model;
         s.latency_sample.delete(psn);
         return;
       end
-      if (now - s.last_activity >= longint'(timeout_sweeps) * SWEEP - TIMEOUT_EARLY) begin
+      if (now - s.last_activity >= timer_length()) begin
+        timeout_count++;
+        if (now - s.last_activity - timer_length() < earliest_timeout)
+          earliest_timeout = now - s.last_activity - timer_length();
+        if (now - s.last_progress - (stall_cycles - s.progress_stall) - timer_length() - SWEEP > latest_timeout)
+          latest_timeout = now - s.last_progress - (stall_cycles - s.progress_stall) - timer_length() - SWEEP;
         s.timeout_rounds++;
         s.previous_round = s.last_round;
         s.last_round = now;
@@ -409,8 +433,8 @@ package mre_ref_model;
         end
         return;
       end
-      error($sformatf("destination %0d retransmission of PSN %06h without a SACK hole or a timeout (%0d cycles since its last activity)",
-                      d, psn, now - s.last_activity));
+      error($sformatf("destination %0d retransmission of PSN %06h without a SACK hole or a timeout (%0d cycles since its timer was last re-armed, %0d needed)",
+                      d, psn, now - s.last_activity, timer_length()));
     endfunction
 
     // ACK
@@ -423,6 +447,7 @@ package mre_ref_model;
       int unsigned      advance;
       int unsigned      window;
       int unsigned      offer;
+      int unsigned      bound;
       destination_state s;
       kind = message[63:62];
       d = message[61:54];
@@ -435,13 +460,17 @@ package mre_ref_model;
       if (d == traced)
         $display("trace cycle %0d: ack destination %0d type %0d cum %06h sack %04h credit %0d", now, d, kind, cum, sack, credit);
       if (!s.configured) return;
+      bound = s.credit_bound();
       advance = psn_sub(cum, s.head);
       window = psn_sub(s.sent, s.head);
       if (kind != 2'd2 && advance >= 1 && advance <= window) acknowledge(s, cum);
       if (kind == 2'd1 && advance <= window) holes(s, cum, sack);
+      // A raise re-arms the timer for sure only when the capped bound moves as well, because the
+      // cap may be applied to the stored limit or only to the sends.
       offer = psn_add(cum, credit);
       if (psn_after(offer, s.limit)) begin
         s.limit = offer;
+        if (psn_after(s.credit_bound(), bound)) s.last_activity = now;
         s.last_progress = now;
         s.progress_stall = stall_cycles;
         s.deadline_reported = 0;
@@ -590,7 +619,7 @@ package mre_ref_model;
       longint           elapsed;
       longint           allowed;
       if (!check_deadlines) return;
-      allowed = longint'(timeout_sweeps + 1) * SWEEP + TIMEOUT_LATE;
+      allowed = timer_length() + SWEEP + TIMEOUT_SLACK + TIMEOUT_LATE;
       foreach (destination[d]) begin
         s = destination[d];
         if (!s.configured || s.kind != KIND_HEALTHY || s.head == s.sent || s.deadline_reported) continue;
@@ -654,6 +683,9 @@ package mre_ref_model;
       end
       $display("model: %0d chunks, %0d first sends, %0d retransmissions, %0d errors",
                chunk.size(), first_sends, resends, errors);
+      if (timeout_count != 0)
+        $display("model: %0d timeouts, from %0d cycles after the timer length to %0d cycles after T + 1 sweeps",
+                 timeout_count, earliest_timeout, latest_timeout);
     endfunction
   endclass
 

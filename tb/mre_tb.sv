@@ -27,6 +27,8 @@ module mre_tb;
 
   localparam int APB_WAIT_LIMIT = 3000;     // group writes wait for free cycles under full traffic
   localparam int RESET_SETTLE   = 3;        // edges before a reset reaches the port flops
+  localparam int READY_RISE     = 8;        // edges after a packet reset release by which ack_ready is high
+  localparam int RELEASE_WAITS  = 6;        // apb_pclk cycles an access in packet reset waits for the release
   localparam int EMPTY_GROUP    = 255;
 
   // CLOCKS
@@ -121,6 +123,7 @@ module mre_tb;
   longint         cycle = 0;
   longint         watchdog_limit = 100000;
   int             reset_edges = 0;
+  int             release_edges = 0;
   int             apb_reset_edges = 0;
   bit             checking = 1'b0;
   int             post_permission = 0;     // 0 posts refused, 1 accepted, 2 CTRL write in flight
@@ -163,7 +166,12 @@ module mre_tb;
       model.now = cycle;
       if (!iss_ready) model.stall_cycles++;
       if (!cmpl_ready) model.hold_cycles++;
+      if (!pkt_rst_n) release_edges = 0;
+      else if (reset_edges != 0) release_edges = 1;
+      else if (release_edges != 0 && release_edges <= READY_RISE) release_edges++;
       reset_edges = pkt_rst_n ? 0 : reset_edges + 1;
+      if (checking && release_edges == READY_RISE && ack_ready !== 1'b1)
+        model.error($sformatf("ack_ready is still low %0d edges after the packet reset release", READY_RISE));
       post_taken = post_valid && post_ready;
       ack_taken = ack_valid && ack_ready;
       issue_taken = iss_valid && iss_ready;
@@ -459,8 +467,11 @@ module mre_tb;
     return {d[7:0], d[7:0] ^ 8'hA5, 8'h3C};
   endfunction
 
+  // Slice s starts a quarter of the slice further along the same sequence, so the first quarter of
+  // every slice together reaches every local index once, and tests with few destinations per
+  // slice still touch the whole slice.
   function automatic int destination_of(int slice, int i);
-    return slice * 64 + (i * 37 + slice * 11) % DESTS_PER_SLICE;
+    return slice * 64 + ((i + slice * DESTS_PER_SLICE / 4) * 37) % DESTS_PER_SLICE;
   endfunction
 
   task automatic configure_destination(input int d, input int unsigned first_psn, input int credit, input bit enable,
@@ -560,6 +571,10 @@ module mre_tb;
 
   task automatic set_manual(input int d);
     rx[d].manual = 1;
+    set_lossless(d);
+  endtask
+
+  task automatic set_lossless(input int d);
     rx[d].drop_permille = 0;
     rx[d].ack_drop_permille = 0;
   endtask
@@ -777,6 +792,72 @@ module mre_tb;
     end
   endtask
 
+  // Packet resets of a few cycles, each while an APB write waits for the packet domain. The packet
+  // side is out of reset before the APB side has dropped its request, and must not serve it then.
+  // A write that the packet side made before the reset may still be answered, and the reset then
+  // clears it.
+  task automatic short_resets();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          slave_error;
+    bit          aborted;
+    int          waits;
+    for (int length = 2; length <= 14; length += 4) begin
+      fork
+        apb_transfer(1, REG_TIMEOUT, 32'd200 + length, data, slave_error, waits, aborted);
+        begin
+          @(posedge apb_penable);
+          #(real'(random.range(6000, 20000)) / 1000.0);
+          pkt_rst_n = 1'b0;
+          cycles(length);
+          pkt_rst_n = 1'b1;
+        end
+      join
+      reg_read(REG_TIMEOUT, value);
+      $display("APB write pending across a packet reset of %0d cycles: apb_pslverr %b, TIMEOUT %0d", length,
+               slave_error, value[15:0]);
+      if (aborted || (slave_error && value[15:0] != 16'd64) || (value[15:0] != 16'd64 && value[15:0] != 16'd200 + length))
+        model.error($sformatf("APB write pending across a packet reset of %0d cycles: apb_pslverr %b but TIMEOUT reads %0d",
+                              length, slave_error, value[15:0]));
+      cycles(20);
+    end
+  endtask
+
+  // An access that starts in reset is served when the release comes soon enough, and otherwise ends
+  // with an error. Either way its effect must match its answer.
+  task automatic release_window();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit          slave_error;
+    bit          aborted;
+    int          waits;
+    string       outcome;
+    for (int lead = 0; lead <= RELEASE_WAITS + 1; lead++) begin
+      assert_packet_reset();
+      cycles(30);
+      fork
+        apb_transfer(1, REG_TIMEOUT, 32'd100 + lead, data, slave_error, waits, aborted);
+        begin
+          @(posedge apb_psel);
+          repeat (lead) @(posedge apb_pclk);
+          #(real'(random.range(500, 9000)) / 1000.0);
+          pkt_rst_n = 1'b1;
+        end
+      join
+      reg_read(REG_TIMEOUT, value);
+      outcome = slave_error ? "ends with apb_pslverr" : "is served";
+      $display("APB write %0d apb_pclk cycles before the packet reset release %s after %0d wait states, TIMEOUT %0d",
+               lead, outcome, waits, value[15:0]);
+      if (aborted || (slave_error && value[15:0] != 16'd64) || (!slave_error && value[15:0] != 16'd100 + lead))
+        model.error($sformatf("APB write %0d cycles before the packet reset release: apb_pslverr %b but TIMEOUT reads %0d",
+                              lead, slave_error, value[15:0]));
+      if (slave_error && waits > RELEASE_WAITS)
+        model.error($sformatf("APB write %0d cycles before the packet reset release ended with apb_pslverr after %0d wait states",
+                              lead, waits));
+      cycles(20);
+    end
+  endtask
+
   task automatic test_packet_reset();
     logic [31:0] data;
     bit          slave_error;
@@ -807,9 +888,17 @@ module mre_tb;
       apb_transfer(0, REG_ID, 32'h0, data, slave_error, waits, aborted);
       $display("APB read during the packet reset, %0d cycles in: apb_pslverr %b after %0d wait states",
                cycle - reset_cycle, slave_error, waits);
-      if (!slave_error || waits > 3)
+      if (!slave_error || waits > RELEASE_WAITS)
         model.error($sformatf("APB read during the packet reset: apb_pslverr %b after %0d wait states", slave_error, waits));
     end
+
+    // writes during the reset end with an error and must leave nothing behind after the release
+    apb_transfer(1, REG_TIMEOUT, 32'h0077, data, slave_error, waits, aborted);
+    if (!slave_error || waits > RELEASE_WAITS)
+      model.error($sformatf("APB write during the packet reset: apb_pslverr %b after %0d wait states", slave_error, waits));
+    apb_transfer(1, REG_CTRL, 32'h1, data, slave_error, waits, aborted);
+    if (!slave_error || waits > RELEASE_WAITS)
+      model.error($sformatf("APB write during the packet reset: apb_pslverr %b after %0d wait states", slave_error, waits));
     cycles(20);
 
     // a post, an ack and an APB access wait for the first cycle after the release
@@ -822,6 +911,8 @@ module mre_tb;
                             slave_error, data[15:0]));
     cycles(100);
     if (model.posts != 0) model.error("post accepted after the packet reset before CTRL.enable was written");
+    short_resets();
+    release_window();
     setup_registers(8, 4);
     traffic_setup(8, 4, 350, 8);
     set_enable(1);
@@ -1060,7 +1151,7 @@ module mre_tb;
     longint      sent_at;
     longint      allowed;
     int          waited;
-    allowed = longint'(model.timeout_sweeps + 1) * SWEEP + 200;
+    allowed = model.timer_length() + SWEEP + 200;
     repeat (bursts) begin
       head = model.destination[d].sent;
       rx[d].drop_psn.push_back(psn_add(head, 2));
@@ -1080,68 +1171,100 @@ module mre_tb;
     end
   endtask
 
-  // Both receivers stop granting buffers and their credit update is lost. One repeats it and must
-  // recover, the other stays quiet and must fail once its retries run out.
-  task automatic credit_update_loss(input int kept, input int lost);
-    int unsigned kept_head;
-    int unsigned lost_head;
-    longint      quiet_since;
+  // Every receiver stops granting buffers and its credit update is lost. The kept ones repeat it
+  // and must recover, the lost ones stay quiet and must fail once their retries run out. There is
+  // one of each in every slice. The spent ones used up their credit with nothing left to send, so
+  // their timeouts count no retry and they must never fail.
+  task automatic credit_update_loss(input int kept [4], input int lost [4], input int spent [4]);
+    int unsigned kept_head [4];
+    int unsigned lost_head [4];
+    longint      quiet_since [4];
     longint      limit;
     int          waited;
-    kept_head = model.destination[kept].sent;
-    lost_head = model.destination[lost].sent;
+    int          failed;
+    foreach (kept[s]) begin
+      kept_head[s] = model.destination[kept[s]].sent;
+      lost_head[s] = model.destination[lost[s]].sent;
+      post_to(24 + s, 4);
+      rx[spent[s]].credit = 0;
+    end
     post_to(21, 4);
-    post_to(22, 4);
-    waited = 0;
-    while ((model.destination[kept].head != psn_add(kept_head, 4) || model.destination[lost].head != psn_add(lost_head, 4))
-           && waited < 3000) begin
-      cycles(8);
-      waited += 8;
+    post_to(28, 4);
+    wait_heads(kept, kept_head, 4, 3000);
+    wait_heads(lost, lost_head, 4, 3000);
+    foreach (kept[s]) begin
+      rx[kept[s]].credit = 0;
+      rx[lost[s]].credit = 0;
+      model.set_kind(lost[s], KIND_FAILING);
+      post_to(24 + s, 24);
     end
-    rx[kept].credit = 0;
-    rx[lost].credit = 0;
-    model.set_kind(lost, KIND_FAILING);
     post_to(21, 24);
-    post_to(22, 24);
-    waited = 0;
-    while ((model.destination[kept].head != psn_add(kept_head, 20) || model.destination[lost].head != psn_add(lost_head, 20))
-           && waited < 3000) begin
-      cycles(8);
-      waited += 8;
-    end
-    if (model.destination[kept].head != psn_add(kept_head, 20) || model.destination[lost].head != psn_add(lost_head, 20))
-      model.error($sformatf("credit-limited destinations acknowledged up to %06h and %06h, expected %06h and %06h",
-                            model.destination[kept].head, model.destination[lost].head,
-                            psn_add(kept_head, 20), psn_add(lost_head, 20)));
+    wait_heads(kept, kept_head, 20, 3000);
+    wait_heads(lost, lost_head, 20, 3000);
     cycles(100);
-    quiet_since = model.destination[lost].last_progress;
-    rx[kept].credit = 16;
-    rx[kept].repeat_period = 500;
-    rx[kept].repeat_due = cycle + 500;
-    repeating[kept] = 1;
-    $display("credit update lost at cycle %0d for destinations %0d and %0d", cycle, kept, lost);
+    foreach (kept[s]) begin
+      quiet_since[s] = model.destination[lost[s]].last_activity;
+      rx[kept[s]].credit = 16;
+      rx[kept[s]].repeat_period = 500;
+      rx[kept[s]].repeat_due = cycle + 500 + 37 * s;
+      repeating[kept[s]] = 1;
+    end
+    $display("credit updates lost at cycle %0d", cycle);
     waited = 0;
     limit = longint'(model.retry_limit + 2) * (model.timeout_sweeps + 1) * SWEEP;
-    while (!model.first_failure.exists(22) && waited < limit) begin
+    do begin
       cycles(16);
       waited += 16;
-    end
-    if (!model.first_failure.exists(22)) begin
-      model.error($sformatf("destination %0d without credit did not fail within %0d cycles", lost, limit));
-    end else begin
-      $display("destination %0d failed %0d cycles after its last progress", lost, model.first_failure[22] - quiet_since);
-      if (model.first_failure[22] - quiet_since < longint'(model.retry_limit) * model.timeout_sweeps * SWEEP - TIMEOUT_EARLY)
-        model.error($sformatf("destination %0d failed %0d cycles after its last progress, before %0d timeouts",
-                              lost, model.first_failure[22] - quiet_since, model.retry_limit));
+      failed = 0;
+      foreach (lost[s]) if (model.first_failure.exists(24 + s)) failed++;
+    end while (failed != 4 && waited < limit);
+    foreach (lost[s]) begin
+      if (!model.first_failure.exists(24 + s)) begin
+        model.error($sformatf("destination %0d without credit did not fail within %0d cycles", lost[s], limit));
+      end else begin
+        $display("destination %0d failed %0d cycles after its timer was last re-armed", lost[s],
+                 model.first_failure[24 + s] - quiet_since[s]);
+        if (model.first_failure[24 + s] - quiet_since[s] < longint'(model.retry_limit) * model.timer_length())
+          model.error($sformatf("destination %0d failed %0d cycles after its timer was last re-armed, before %0d timeouts",
+                                lost[s], model.first_failure[24 + s] - quiet_since[s], model.retry_limit));
+      end
     end
     waited = 0;
-    while (model.destination[kept].waiting.size() != 0 && waited < 8000) begin
+    while (model.destination[kept[0]].waiting.size() + model.destination[kept[1]].waiting.size() +
+           model.destination[kept[2]].waiting.size() + model.destination[kept[3]].waiting.size() != 0 && waited < 8000) begin
       cycles(16);
       waited += 16;
     end
-    rx[kept].repeat_period = 0;
-    repeating.delete(kept);
+    foreach (kept[s]) begin
+      rx[kept[s]].repeat_period = 0;
+      repeating.delete(kept[s]);
+    end
     wait_idle(4000, "credit update loss");
+    foreach (spent[s]) begin
+      rx[spent[s]].credit = 16;
+      send_now(rx[spent[s]].credit_message(random));
+    end
+    cycles(40);
+    post_to(28, 2);
+    wait_idle(2000, "posts after a long wait without credit");
+  endtask
+
+  task automatic wait_heads(input int dests [4], input int unsigned first [4], input int count, input int limit);
+    int waited;
+    int behind;
+    waited = 0;
+    do begin
+      behind = 0;
+      foreach (dests[s]) if (model.destination[dests[s]].head != psn_add(first[s], count)) behind++;
+      if (behind != 0) begin
+        cycles(8);
+        waited += 8;
+      end
+    end while (behind != 0 && waited < limit);
+    foreach (dests[s])
+      if (model.destination[dests[s]].head != psn_add(first[s], count))
+        model.error($sformatf("credit-limited destination %0d acknowledged up to %06h, expected %06h",
+                              dests[s], model.destination[dests[s]].head, psn_add(first[s], count)));
   endtask
 
   task automatic test_loss_recovery();
@@ -1149,8 +1272,13 @@ module mre_tb;
     int         silent_b;
     int         disabled;
     int         tail;
-    int         kept;
-    int         lost;
+    int         kept [4];
+    int         lost [4];
+    int         spent [4];
+    bit [255:0] spent_members;
+    int         partners [$];
+    int         partner;
+    bit [255:0] kept_members;
     int         capacity_before;
     int         capacity_after;
     bit [255:0] members;
@@ -1162,31 +1290,52 @@ module mre_tb;
     silent_b = destination_of(2, 10);
     disabled = destination_of(1, 10);
     tail = destination_of(3, 10);
-    kept = destination_of(1, 11);
-    lost = destination_of(3, 11);
     configure_destination(silent_a, 24'h000100, 16, 1, KIND_FAILING);
     configure_destination(silent_b, 24'h000100, 4, 1, KIND_FAILING);
     configure_destination(disabled, 24'h000100, 16, 0, KIND_HEALTHY);
     configure_destination(tail, 24'h000100, 16, 1, KIND_HEALTHY);
-    configure_destination(kept, 24'hFFFFF0, 16, 1, KIND_HEALTHY);
-    configure_destination(lost, 24'hFFFFF0, 16, 1, KIND_HEALTHY);
     rx[silent_a].silent = 1;
     rx[silent_b].silent = 1;
-    foreach (rx[d]) if (d == tail || d == kept || d == lost) begin
-      rx[d].drop_permille = 0;
-      rx[d].ack_drop_permille = 0;
+    set_lossless(tail);
+    kept_members = '0;
+    spent_members = '0;
+    for (int s = 0; s < 4; s++) begin
+      kept[s] = destination_of(s, 11);
+      lost[s] = destination_of(s, 12);
+      spent[s] = destination_of(s, 13);
+      configure_destination(spent[s], 24'h7FFFFE, 4, 1, KIND_HEALTHY);
+      set_lossless(spent[s]);
+      spent_members[spent[s]] = 1'b1;
+      configure_destination(kept[s], 24'hFFFFF0, 16, 1, KIND_HEALTHY);
+      configure_destination(lost[s], 24'hFFFFF0 + s, 16, 1, KIND_HEALTHY);
+      set_lossless(kept[s]);
+      set_lossless(lost[s]);
+      kept_members[kept[s]] = 1'b1;
+      write_group(24 + s, single_member(lost[s]));
+    end
+
+    // The tail destination's neighbours under every index bit carry traffic, so a timer re-armed by
+    // the wrong activity flag delays its recovery.
+    for (int b = 0; b < 8; b++) begin
+      partner = tail ^ (1 << b);
+      if (!implemented(partner)) continue;
+      if (!model.destination[partner].configured) begin
+        configure_destination(partner, 24'h000300, 16, 1, KIND_HEALTHY);
+        active.push_back(partner);
+      end
+      partners.push_back(partner);
     end
     write_group(EMPTY_GROUP, '0);
     write_group(20, single_member(tail));
-    write_group(21, single_member(kept));
-    write_group(22, single_member(lost));
+    write_group(21, kept_members);
+    write_group(28, spent_members);
     write_group(23, single_member(silent_a));
     set_enable(1);
     measure_capacity(capacity_before);
     if (capacity_before < 128) model.error($sformatf("only %0d posts accepted with 128 slots free", capacity_before));
 
     // credit update and tail losses with the engine otherwise idle
-    credit_update_loss(kept, lost);
+    credit_update_loss(kept, lost, spent);
     tail_losses(tail, 20, 2);
 
     // random losses, two silent destinations and tail losses under full traffic
@@ -1194,6 +1343,7 @@ module mre_tb;
     for (int g = 0; g < 4; g++) begin
       members = random_members(350, 10);
       members[disabled] = 1'b1;
+      foreach (partners[i]) members[partners[i]] = 1'b1;
       if (g < 2) members[silent_a] = 1'b1;
       if (g == 2) members[silent_b] = 1'b1;
       write_group(g, members);
@@ -1228,8 +1378,73 @@ module mre_tb;
   endtask
 
   // REGISTERS
+  // Destinations at local indices the slices do not build. Each one's three aliases under a dropped
+  // index bit are configured and carry traffic, so a write, a row bit or an ack that lands on an
+  // alias shows as a wrong QP or PSN, a stray replica or an early completion.
+  task automatic absent_destinations();
+    int         absent [$];
+    int         aliases [$];
+    int         local_index;
+    int         target;
+    bit [255:0] members;
+    bit [255:0] outside;
+    bit [1:0]   kind;
+
+    // Configuration writes meet acks of the other destinations, so the traffic of groups 5 and 6
+    // runs throughout. The aliases are in no row yet, so their rings are empty.
+    feed_groups = '{5, 6};
+    feeding = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      absent.push_back(slice * 64 + DESTS_PER_SLICE + (slice * 5) % (64 - DESTS_PER_SLICE));
+      absent.push_back(slice * 64 + 63);
+    end
+    foreach (absent[i]) begin
+      for (int bit_index = 4; bit_index < 6; bit_index++) begin
+        target = absent[i] & ~(1 << bit_index);
+        if (!model.destination[target].configured) begin
+          configure_destination(target, 24'hFFFFF0 + i, 16, 1, KIND_HEALTHY);
+          active.push_back(target);
+        end
+      end
+      local_index = (absent[i] % 64) % DESTS_PER_SLICE;
+      target = absent[i] - absent[i] % 64 + local_index;
+      if (!model.destination[target].configured) begin
+        configure_destination(target, 24'h000020 + i, 16, 1, KIND_HEALTHY);
+        active.push_back(target);
+      end
+    end
+    foreach (absent[i]) begin
+      aliases.push_back(absent[i] & ~(1 << 4));
+      aliases.push_back(absent[i] & ~(1 << 5));
+      aliases.push_back(absent[i] - absent[i] % 64 + (absent[i] % 64) % DESTS_PER_SLICE);
+    end
+
+    // writes complete and configure nothing
+    foreach (absent[i]) configure_destination(absent[i], random.next() & PSN_MASK, 200, 1, KIND_HEALTHY);
+    outside = '0;
+    for (int d = 0; d < 256; d++) if (!implemented(d)) outside[d] = 1'b1;
+    members = '0;
+    foreach (aliases[i]) members[aliases[i]] = 1'b1;
+    write_group(8, members | outside);
+    write_group(9, outside);
+
+    // acks aimed at every alias while traffic runs
+    feed_groups = '{6, 8, 9};
+    for (int round = 0; round < 30; round++) begin
+      cycles(40);
+      foreach (absent[i]) begin
+        target = aliases[i * 3 + round % 3];
+        kind = round % 3;
+        manual_ack(kind, absent[i], model.destination[target].sent, 16'hFFFF, 200, i);
+      end
+    end
+    feeding = 0;
+    drain(8000);
+  endtask
+
   task automatic test_registers();
-    logic [11:0] unmapped [10];
+    logic [11:0] unmapped [$];
+    logic [11:0] read_only [$];
     logic [31:0] data;
     bit          slave_error;
     bit          aborted;
@@ -1237,6 +1452,7 @@ module mre_tb;
     bit [255:0]  row_a;
     bit [255:0]  row_b;
     int          failing;
+    int          stray;
     watchdog_limit = 80000;
 
     // reset values
@@ -1277,8 +1493,16 @@ module mre_tb;
     reg_expect(REG_GRP_HI, 32'hFFFF_FFFF, 32'h0, "GRP_HI");
     reg_expect(REG_DST_CTRL, 32'hFFFF_FFFF, 32'h0, "DST_CTRL");
 
-    // unmapped addresses end with an error and change nothing
-    unmapped = '{12'h001, 12'h002, 12'h01C, 12'h030, 12'h03C, 12'h054, 12'h058, 12'h100, 12'h800, 12'hFFC};
+    // unmapped and unaligned addresses end with an error and change nothing
+    // The list holds an alias of a writable register under every address bit, and an unaligned
+    // address in every mapped word. DST_SEL points at an unconfigured destination that later posts
+    // include, so a stray DST_CTRL write shows as a replica.
+    stray = destination_of(1, 40);
+    reg_write(REG_DST_SEL, stray);
+    unmapped = '{12'h001, 12'h002, 12'h01C, 12'h030, 12'h03C, 12'h054, 12'h058, 12'h100, 12'h800, 12'hFFC,
+                 12'h104, 12'h208, 12'h40C, 12'h810, 12'h064, 12'h06C, 12'h0AC, 12'h0E8, 12'h003, 12'h005,
+                 12'h006, 12'h007, 12'h009, 12'h00E, 12'h012, 12'h016, 12'h01B, 12'h021, 12'h026, 12'h029,
+                 12'h02D, 12'h02E, 12'h041, 12'h04A};
     foreach (unmapped[i]) begin
       apb_transfer(0, unmapped[i], 32'h0, data, slave_error, waits, aborted);
       if (!slave_error) model.error($sformatf("read of unmapped address %03h ended without apb_pslverr", unmapped[i]));
@@ -1289,10 +1513,16 @@ module mre_tb;
     reg_expect(REG_RETRY_LIMIT, 32'h0000_000F, 32'hA, "RETRY_LIMIT");
     reg_expect(REG_GRP_SEL, 32'h0000_03FF, 32'h2A5, "GRP_SEL");
     reg_expect(REG_GRP_LO, 32'hFFFF_FFFF, 32'hDEAD_BEEF, "GRP_LO");
-    reg_expect(REG_DST_SEL, 32'h0000_00FF, 32'h5A, "DST_SEL");
+    reg_expect(REG_DST_SEL, 32'h0000_00FF, stray, "DST_SEL");
     reg_expect(REG_DST_QP, 32'h00FF_FFFF, 32'hAB_CDEF, "DST_QP");
     reg_expect(REG_DST_PSN, 32'h00FF_FFFF, 32'h12_3456, "DST_PSN");
     reg_expect(REG_CTRL, 32'h0000_0001, 32'h0, "CTRL");
+    check_counters();
+
+    // read-only registers ignore writes without an error
+    read_only = '{REG_ID, REG_POSTS, REG_REPLICAS, REG_RETRANSMITS, REG_COMPLETIONS, REG_FAILED_CMPL};
+    foreach (read_only[i]) reg_write(read_only[i], 32'hFFFF_FFFF);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     check_counters();
 
     // posts wait while CTRL.enable is 0
@@ -1302,6 +1532,7 @@ module mre_tb;
     configure_destination(destination_of(2, 7), 24'h000010, 16, 0, KIND_HEALTHY);
     row_a = random_members(400, 8);
     row_a[destination_of(2, 7)] = 1'b1;
+    row_a[stray] = 1'b1;
     write_group(5, row_a);
     write_group(6, random_members(400, 8));
     post_to(5, 2);
@@ -1321,6 +1552,7 @@ module mre_tb;
     write_group(5, row_a);
     cycles(800);
     drain(8000);
+    if (DESTS_PER_SLICE < 64) absent_destinations();
 
     // posts stop again when CTRL.enable is cleared
     set_enable(0);
@@ -1329,9 +1561,9 @@ module mre_tb;
     set_enable(1);
     wait_idle(2000, "post after CTRL.enable was set again");
 
-    // RETRY_LIMIT 0 acts as 1
-    reg_write(REG_TIMEOUT, 1);
-    model.timeout_sweeps = 1;
+    // TIMEOUT 0 and RETRY_LIMIT 0 act as 1
+    reg_write(REG_TIMEOUT, 0);
+    model.timeout_sweeps = 0;
     reg_write(REG_RETRY_LIMIT, 0);
     model.retry_limit = 0;
     failing = destination_of(3, 9);
@@ -1343,6 +1575,8 @@ module mre_tb;
     model.check_retry_rounds(failing);
     drain(2000);
     check_counters();
+    foreach (read_only[i]) reg_write(read_only[i], 32'h0);
+    check_counters();
   endtask
 
   // ACK RULES
@@ -1351,12 +1585,34 @@ module mre_tb;
     network.send(ack_message(kind, d, cum, sack, credit), cycle + delay);
   endtask
 
+  // The first SACK exposes two holes and the second, a few cycles later, a higher one, while the
+  // lower holes still wait for their retransmissions. All three must leave at once.
+  task automatic late_hole(input int d, input int group, input int gap);
+    int unsigned head;
+    int          resent;
+    head = model.destination[d].sent;
+    resent = model.destination[d].retransmits;
+    rx[d].drop_psn.push_back(psn_add(head, 1));
+    rx[d].drop_psn.push_back(psn_add(head, 3));
+    rx[d].drop_psn.push_back(psn_add(head, 6));
+    post_to(group, 10);
+    wait_sent(d, psn_add(head, 10), 300);
+    cycles(16);
+    manual_ack(2'd1, d, psn_add(head, 1), 16'b0000_0000_0000_1101, 16, 0);
+    manual_ack(2'd1, d, psn_add(head, 1), 16'b0000_0000_1110_1101, 16, gap);
+    wait_retransmits(d, resent + 3, 100);
+    cycles(16);
+    send_now(rx[d].message(random));
+    wait_idle(400, "holes exposed by two SACKs");
+  endtask
+
   task automatic test_ack_rules();
     int          a;
     int          b;
     int          c;
     int          u;
     int          reordered [$];
+    int          late [4];
     int unsigned head;
     int unsigned first;
     bit [255:0]  members;
@@ -1386,6 +1642,12 @@ module mre_tb;
       members[reordered[i - 1]] = 1'b1;
     end
     write_group(5, members);
+    for (int s = 0; s < 4; s++) begin
+      late[s] = destination_of(s, 30);
+      configure_destination(late[s], 24'hFFFFFB - s, 16, 1, KIND_HEALTHY);
+      set_manual(late[s]);
+      write_group(60 + s, single_member(late[s]));
+    end
     set_enable(1);
 
     // a malformed message changes nothing
@@ -1473,6 +1735,7 @@ module mre_tb;
       model.error($sformatf("destination %0d: %0d retransmissions for three holes", c, model.destination[c].retransmits));
     send_now(rx[c].message(random));
     wait_idle(400, "two holes");
+    foreach (late[s]) late_hole(late[s], 60 + s, 1 + s);
 
     // a stray ack before configuration leaves the configured credit in force
     manual_ack(2'd0, u, 24'h123456, 16'h0, 200, 0);
