@@ -30,7 +30,7 @@ run that covers it.
      - serious
      - Activity flags in flip-flops. The scan alone owns the timer RAM, one
        entry every two cycles.
-     - ``loss``
+     - ``loss_recovery``
    * - DR-3
      - Two full rings acknowledged back to back: expansion overwrites entries
        that the walk has not read, so one completion is lost and another
@@ -57,20 +57,20 @@ run that covers it.
        unsent entries.
      - serious
      - Only an advance from 0 to ``sent - head`` is accepted.
-     - ``acks``
+     - ``ack_rules``
    * - DR-7
      - A failed or disabled member keeps receiving entries that are never
        sent, its ring fills and every post stops.
      - serious
      - Expansion skips failed and disabled members. A slot with no member
        retires at once and reports a skipped failed member.
-     - ``loss``, ``config``
+     - ``loss_recovery``, ``registers``
    * - DR-8
      - Credit returned as increments leaks with every lost replica or ack,
        until a healthy receiver is failed.
      - serious
      - Absolute credit relative to the cumulative PSN.
-     - ``loss``
+     - ``loss_recovery``
    * - DR-9
      - An APB request pending across a packet reset is served after it,
        while the APB side has already reported an error.
@@ -78,14 +78,14 @@ run that covers it.
      - The packet side waits for the request to fall after reset. The APB
        side synchronizes the packet reset and ends the access with
        ``apb_pslverr``.
-     - ``pkt_reset``
+     - ``packet_reset``
    * - DR-10
      - With a RAM's address at one edge and its data at the next, the SACK
        retransmit took 12 cycles with no room for a spine register.
      - serious
      - Ack straight into the chunk's input register, flow-through merge
        driving the TX store address. 10 cycles, 2 spare.
-     - ``retx``, placed timing of the merge path
+     - ``sack_latency``, placed timing of the merge path
    * - DR-11
      - Per-packet SACKs retransmit one loss about nine times, and two units
        write the first-hole index.
@@ -158,7 +158,7 @@ run that covers it.
      - serious
      - A SACK with an advance from 0 to ``sent - head`` is processed. At 0 it
        moves no pointer and starts no walk.
-     - ``retx``, ``acks``
+     - ``sack_latency``, ``ack_rules``
    * - R2
      - A failed destination's unsent entries, and an expansion waiting on its
        full ring, were never retired, so slots leaked.
@@ -166,20 +166,20 @@ run that covers it.
      - On failure the ring is walked up to ``tail``. A member counted at the
        bitmap read that fails later is still appended and retired with the
        failure flag.
-     - ``loss``
+     - ``loss_recovery``
    * - R3
      - After a lost credit update a destination with nothing outstanding and
        no credit could never time out, so posts stopped for good.
      - serious
      - Timeouts count retries while the ring holds unsent entries without
        credit. Receivers repeat credit updates.
-     - ``loss``
+     - ``loss_recovery``
    * - R4
      - An old ack delivered late raised or withdrew credit.
      - serious
      - The limit ``cum_psn + credit`` is taken only if it is later than the
        limit held.
-     - ``acks``
+     - ``ack_rules``
    * - R5
      - The asynchronous assertion of a reset reached synchronous-reset flops
        untimed, so an APB reset during a write could store a torn value.
@@ -193,4 +193,4 @@ run that covers it.
      - serious
      - A timeout is ignored while a replica of the destination waits for its
        TX store read or a retransmission of it is marked.
-     - ``stall``
+     - ``issue_stall``

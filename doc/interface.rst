@@ -205,7 +205,8 @@ PSN arithmetic is modulo 2^24. For an ack of destination d, the advance is
 * Every well-formed message offers the limit ``cum_psn + credit``. It is taken
   only if it lies after the limit held (by the modular rule, within 2^23 of
   it), so an old ack that arrives late never raises or withdraws credit.
-  The limit is capped at ``head + 16``.
+  The stored limit is capped at ``head + 16``, and an offer that moves only
+  the part above the cap does not raise the limit.
 * A message of type 3, or one for a destination that is not configured in
   hardware (local index at or above the slice's size), is dropped.
 
@@ -223,7 +224,8 @@ length in sweeps of 512 cycles (0 acts as 1). A destination times out between
 512T and 512(T+1)+4 cycles after the last replica of it accepted at the issue
 port or the last ack that advanced it or raised its credit, and again every T
 sweeps while it stays idle. No timeout fires in the first 512 cycles after a packet reset, while the
-timer RAM is cleared. A timeout is ignored when the destination has nothing
+timer RAM is cleared, and every timer runs from the end of that sweep, so a
+destination with no activity at all times out too. A timeout is ignored when the destination has nothing
 outstanding and no unsent entry waiting without credit, and also while any
 replica of it is still queued inside the engine (from its pick to a few cycles
 after the issue port accepts it) or a retransmission of it is already
@@ -388,19 +390,25 @@ registers) and the counters. Destinations are then unconfigured, and group
 rows in RAM are kept but are valid only once software writes them again.
 
 The reset reaches the logic through a synchronizer, so ``post_ready``,
-``ack_ready``, ``iss_valid`` and ``cmpl_valid`` fall at the third edge of
-``pkt_clk`` after ``pkt_rst_n`` asserts, and a transfer accepted at the two
-edges before is discarded by the reset. ``post_ready`` and ``ack_ready`` rise
-about five edges after the release.
+``ack_ready``, ``iss_valid`` and ``cmpl_valid`` fall within three edges of
+``pkt_clk`` after ``pkt_rst_n`` asserts, and a transfer accepted at those
+edges is discarded by the reset. ``ack_ready`` rises about five edges after
+the release, and ``post_ready`` once ``CTRL.enable`` has been written to 1.
 
 An APB access that starts while the packet domain is in reset ends with
-``apb_pslverr`` and has no effect, unless the reset is released within six
-``apb_pclk`` cycles, in which case the access is served normally. An access
+``apb_pslverr`` after at most six wait states and has no effect. The APB side
+sees the packet reset through a synchronizer, so an access is served
+normally instead when ``pkt_rst_n`` rises no later than two ``apb_pclk``
+cycles after the access starts. An access
 pending when the packet reset asserts also ends with ``apb_pslverr`` and has
 no effect. The first access after the release is served normally.
 
 An APB-domain reset ends any access in progress on the APB side and leaves
 traffic running on the last configuration. An access pending in the packet
 domain when the APB reset asserts is completed there or discarded, and its
-effect is not reported. The first access after the release is served
-normally. ``apb_pready`` is low while ``apb_presetn`` is asserted.
+effect is not reported. Because the APB reset also reaches the APB side
+through a synchronizer, a write whose setup edge comes less than three
+``apb_pclk`` edges after ``apb_presetn`` asserts may still take effect. It
+then stores the value written, never a partly reset one. The first access after the release is served
+normally. ``apb_pready`` is low from the third ``apb_pclk`` edge after
+``apb_presetn`` asserts until the release.
