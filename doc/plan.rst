@@ -17,28 +17,41 @@ Levels
    * - Level
      - Module
      - Instances
+     - First estimate
      - Planned cells
      - SRAM macros
    * - top
      - ``mre_top``
      - 1
      - 10,000
+     - 15,000
      - none
    * - chunk partition
      - ``mre_chunk``
      - ``u_chunk``
      - 20,000
+     - 11,500
      - 2 x fakeram7_128x64 (TX store, completion store), 1 x fakeram7_256x32
        (timers)
    * - slice partition
      - ``mre_slice``
      - ``u_slice0`` to ``u_slice3``
      - 20,000 each
+     - 29,000 each
      - 1 x fakeram_256x64 (group bitmaps), 2 x fakeregfile_64x64 (PSN and
        SACK context), 4 x fakeram7_256x32 (window banks)
 
-The slice size follows ``DESTS_PER_SLICE`` in ``mre_pkg`` (64 planned, 48 to
-64 accepted). The top instantiates the partitions without parameter
+The slice size follows ``DESTS_PER_SLICE`` in ``mre_pkg`` (64 at first, 48 to
+64 accepted). The first synthesis gave 31,731 cells per slice at 64
+destinations, so the parameter is 48, the setting nearest the first
+estimate. The planned cells are the placed counts of the routed levels
+(taps, the clock tree and repair included): 141,600 in all against the
+first estimate of 110,000. The slice is larger because its per-destination
+state and retire counters are flip-flops, and the chunk partition and the
+top are smaller than first thought.
+
+The RTL is frozen at commit 8502f9d. A later RTL change needs a reason from a
+report, a review or a failing test. The top instantiates the partitions without parameter
 overrides, and each slice learns its index from the static input
 ``slice_id``. A destination's global index is ``{slice_id, local}``.
 
@@ -291,3 +304,45 @@ Throughput and latency
   it is not held by the credit round trip of six cycles.
 * The SACK retransmit takes 10 edges, as in the table above, with no spine
   register added.
+
+Floorplan
+---------
+
+Each partition's core is sized from its synthesized cell area, grown by 1.2
+for scan, hold buffers, the clock tree and repair, plus its macros, divided by
+the routed utilization target (52% slice, 54% chunk partition). Routed, the
+slice measures 51.5% and the chunk partition 52.3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Macros
+     - Placement
+   * - slice
+     - 13,605 um2, square
+     - window banks two on each side edge, group RAM and both register
+       files upright along the far edge, pins toward the logic
+     - pins on the edge that faces the spine; slices 2 and 3 are mirrored
+   * - chunk partition
+     - 5,715 um2, square
+     - TX store beside the ``txr_`` pins, timer RAM and completion store on
+       the far edges
+     - ack pins at the north end of the west edge, TX store data at the
+       south end, the rest on the 36 um that face the spine
+   * - top
+     - 365.5 x 280.3 um (1.30:1)
+     - slices 0 and 1 north of a 40 um spine, 2 and 3 south, the chunk
+       partition at its east end, channels of 12 um
+     - post, completion, APB and test pins on the west edge, issue and ack on
+       the east edge; the issue queue in a 26 um band east of the chunk
+       partition
+
+Partitions route on M1 to M6 with supply pins on M6. The top routes signals
+up to M7 and carries power on M7 to M9, fed at a 50 um bump pitch on M9 with
+the VSS bumps offset by half a pitch. Static IR drop is shared out as 2.5%
+for the top and 0.5% for each partition, because their drops add. Each SRAM
+is taken at 1.5 mW on top of its Liberty power, which gates its clock with
+the access, so the kit's per-edge placeholder energy is charged only on
+accesses.

@@ -1,0 +1,165 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner with
+5% OCV and the specification's uncertainty, hold at the fast corner, both
+from the flow's own report unless the row says sign-off. Area is standard
+cell area (taps, fill and macros left out).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS 1066.7 / 1025.6 ps
+     - TNS 1066.7 ps
+     - Hold
+     - Overflow
+     - Router DRC
+     - Area um2
+   * - first placement, 64 destinations
+     - ff9869e
+     - slice
+     - placement
+     - -207.2 / -248.3
+     - -1,032
+     - +12.8
+     - 
+     - 
+     - 
+   * - fan-out repair
+     - 799db7d
+     - slice
+     - placement
+     - -15.7 / -56.8
+     - -984
+     - +12.4
+     - 
+     - 
+     - 
+   * - 48 destinations
+     - 6980246
+     - slice
+     - placement
+     - +29.4 / -9.2
+     - 0
+     - +11.2
+     - 
+     - 
+     - 
+   * - first placement
+     - 5c7a773
+     - chunk
+     - placement
+     - +6.4 / -5.9
+     - 0
+     - +4.3
+     - 
+     - 
+     - 
+   * - first placement
+     - 758bf95
+     - top
+     - placement
+     - +38.1 / +23.7
+     - 0
+     - +41.0
+     - 
+     - 
+     - 
+   * - TX store window
+     - 8502f9d
+     - chunk
+     - final
+     - -13.0 / -21.2
+     - -27.5
+     - -29.4
+     - 0
+     - 0
+     - 1,734.6
+   * - TX store budget 75%/10%
+     - 6fa8e9e
+     - chunk
+     - final
+     - +11.6 / +2.7
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 1,727.0
+   * - first routing, 48 destinations
+     - 6980246
+     - slice
+     - global route
+     - -10.5 / -40.5
+     - 
+     - +10.0
+     - 2
+     - 
+     - 4,144
+   * - layer reserves before global route
+     - 1fbc012
+     - slice
+     - final
+     - +3.6 / -9.5
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 4,106.9
+   * - chunk pins regrouped
+     - 1fbc012
+     - chunk
+     - final
+     - +8.3 / -1.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,717.6
+   * - first routing
+     - 1fbc012
+     - top
+     - global route
+     - -13.3
+     - 
+     - 
+     - 203 to 476
+     - 
+     - 
+   * - 12 um channels, straps off partitions
+     - 1fbc012
+     - top
+     - final
+     - +7.7 / -6.7
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 2,336.1
+   * - sign-off, whole run
+     - 1fbc012
+     - slice
+     - sign-off
+     - +1.9 (sign-off)
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 4,106.9
+   * - sign-off, whole run
+     - 1fbc012
+     - chunk
+     - sign-off
+     - +8.3 (sign-off)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 1,717.6
+
+Records: the first synthesis and slice sizing, the first placement of every
+level, the first testbench runs, the chunk partition's TX store window, the
+slice's global-route overflow, the top's routing, and the sign-off runs.
