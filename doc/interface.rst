@@ -183,7 +183,9 @@ one destination are in its ring, sent or not.
 The completion of a chunk is posted once every member counted at expansion has
 acknowledged it or has been failed. A chunk whose group has no enabled,
 non-failed member completes at once, with ``failed`` set for every slice that
-skipped a failed member. Completions may leave in any order. The lowest free slot is allocated, and of
+skipped a failed member. Completions may leave in any order. Each post takes the slot that was picked when
+the previous post was accepted, the lowest one free at that time, so right
+after a drain the first post can take a higher slot than the next ones. Of
 several finished slots the lowest completes first.
 
 Acks

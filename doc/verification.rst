@@ -169,6 +169,8 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
      - one hole per SACK at eight destinations in all slices, the engine
        otherwise idle, holes at advance 0, 1 and 3. Worst latency from the
        edge that accepts the SACK to the edge that accepts its retransmission.
+       Then the two SACKs of ``late_hole`` at 48 destinations, one at every
+       local index, each followed by three retransmissions within 100 cycles.
      - DR-10, R1
    * - ``+test=packet_reset``
      - packet reset in mid-traffic with an APB write pending. Reads and writes
@@ -204,7 +206,9 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        index bit carry traffic. Random loss of first sends and acks, two
        silent destinations (one with unsent entries), a disabled member, posts
        to a failed destination, and the destination configured again. Slot
-       capacity is measured before and after.
+       capacity is measured before and after. In every slice a full ring
+       acknowledged one entry every 300 cycles, which must see no timeout, and
+       a tail loss at ``TIMEOUT`` 17.
      - DR-2, DR-7, DR-8, R2, R3
    * - ``+test=registers``
      - reset values, every field written and read back, writes to read-only
@@ -219,7 +223,10 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        two holes reported twice, a stray ack before configuration, and four
        tight-credit receivers whose acks overtake each other. In every slice,
        a SACK with two holes followed 1 to 4 cycles later by one that exposes
-       a third, and all three retransmissions within 100 cycles.
+       a third, and all three retransmissions within 100 cycles. In every
+       slice, six ``DST_CTRL`` writes of an idle destination while acks of 12
+       other destinations arrive every second cycle, each an ACK with a noisy
+       bitmap and an open window followed by the destination's last ack.
      - DR-6, DR-11, R1, R4
    * - ``+test=hazards``
      - single-entry destinations, also with a credit of 1. A cumulative ack 1
@@ -265,6 +272,72 @@ DR-13, DR-18, DR-19 and DR-20 concern power, the macro models, the floorplan
 and utilization. The bench covers them only through the workload's activity
 and the gate-level runs that sign-off makes of these same runs.
 
+Model counterexamples
+~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample of the Murphi models (Model checking of the ordering and
+replay rules, section "Counterexamples and tests") is driven at the ports by
+the run below, and the named check fails if the corrected rule is broken. The bench cannot see the engine's
+internal cycle, so where a counterexample needs two events in one internal
+cycle, the run sweeps their distance at the ports over the range that
+contains it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Run and case
+     - Check
+   * - ``psn_head_bypass``
+     - ``ack_rules``, four credit-3 receivers that ack every packet, so each
+       advancing ack opens credit for the next first send of the same
+       destination; ``hazards``, full rings acknowledged while announces wait
+     - the first-send PSN must be the destination's next PSN
+   * - ``fail_in_grant_cycle``
+     - ``loss_recovery``, the silent destinations under full traffic with
+       ``TIMEOUT`` 1 and ``RETRY_LIMIT`` 3, first sends granted to the
+       destination with credit 4 until its failure
+     - failure bit of every completion, retry rounds before the failure,
+       every chunk completes at drain, slot capacity before and after
+   * - ``hole_after_retx_pick``
+     - ``hazards``, a cumulative ack 1 to 14 cycles after the SACK that
+       exposed a hole, and acks from 4 cycles after to 18 cycles before a
+       timeout of the same destination
+     - liveness of every outstanding PSN, and the retransmission rules
+   * - ``sack_rf_back_to_back``
+     - ``hazards``, the same sweep at 2 cycles, and full rings acknowledged in
+       successive cycles
+     - completion after the last ack, no retransmission of an acknowledged
+       PSN
+   * - ``first_hole_both_writers``
+     - ``hazards``, acks around the third timeout of a destination with two
+       entries outstanding; ``ack_rules`` and ``sack_latency``, a third hole
+       exposed 2 to 4 cycles after the first retransmission
+     - all three retransmissions within 100 cycles, liveness
+   * - ``single_entry_grant``
+     - ``hazards``, single-entry destinations with spare credit and with a
+       credit of 1
+     - no second first send of a chunk, no replica to a non-member
+   * - ``retx_after_cum_ack``
+     - ``hazards``, the cumulative ack 1 to 14 cycles after the SACK, which
+       lands between the retransmission's pick and its PSN
+     - PSN and chunk of a retransmission match the first send
+   * - ``retx_queued_retire``
+     - ``backpressure``, a retransmission held behind a stalled issue port
+       while its chunk is acknowledged and completes
+     - the retransmission carries its own chunk's ``tx_word``
+   * - ``stale_credit_after_ack``
+     - ``ack_rules``, an old ack delivered late at a credit-limited receiver
+     - first sends below the later-limit bound
+   * - ``fail_with_unsent``
+     - ``loss_recovery``, the credit update loss (credit closed with entries
+       queued and sent) and the silent destination with credit 4
+     - completions of the unsent entries with the failure bit, slot capacity
+   * - ``fail_during_expansion``
+     - ``loss_recovery``, silent destinations failing while posts to their
+       groups keep arriving, and posts to a failed destination
+     - every chunk completes with the right failure bits, slot capacity
+
 Figures
 -------
 
@@ -289,7 +362,8 @@ Running
 
 Sign-off builds the bench with Verilator from ``tb/mre_ref_model.sv``,
 ``tb/mre_network.sv`` and ``tb/mre_tb.sv`` (top ``mre_tb``, timescale
-1ns/1ps) and runs the eleven plusargs above. The clock-gate model is left out
+1ns/1ps) and runs the eleven plusargs above. The new cases sit inside these
+runs, so the list of plusargs is unchanged. The clock-gate model is left out
 there, since sign-off supplies the kit's cells. By hand::
 
     verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -305,7 +379,7 @@ Results
 
 We run the bench on the RTL with 48 destinations per slice and eight replica
 credits. Every run passes in Verilator and in the team's four-state simulator,
-with the same figures. The eleven runs take about 26 s together in Verilator,
+with the same figures. The eleven runs take about 30 s together in Verilator,
 measured four at a time on one machine.
 
 .. list-table::
@@ -323,8 +397,8 @@ measured four at a time on one machine.
      - ``issue_utilization_pct`` 96.31, mean group 41.0 members (bound 97.62)
    * - sack_latency
      - pass
-     - 11,156
-     - 0.8
+     - 22,853
+     - 1.8
      - ``retx_latency_cycles`` 10 over 24 holes
    * - packet_reset
      - pass
@@ -343,8 +417,8 @@ measured four at a time on one machine.
      - 4 queued retransmissions, one per slice, carry their own chunk
    * - loss_recovery
      - pass
-     - 45,402
-     - 3.5
+     - 61,381
+     - 4.5
      - 231 retransmissions, 15 timeouts, 136 slots before and after
    * - registers
      - pass
@@ -353,8 +427,8 @@ measured four at a time on one machine.
      -
    * - ack_rules
      - pass
-     - 17,820
-     - 1.2
+     - 36,461
+     - 2.7
      - 15 retransmissions, one per hole
    * - hazards
      - pass
@@ -412,7 +486,7 @@ modules and 14 of 20 drawn in control logic.
      - Mutants, all
      - Mutants, control
    * - top
-     - ``build/signoff/tb-top``
+     - ``build/signoff/tb3-top``
      - 99.54% (1,309 of 1,315)
      - 99.06% (526 of 531)
      - 25 of 30 (3 equivalent, 2 set aside), fails
@@ -429,6 +503,12 @@ modules and 14 of 20 drawn in control logic.
      - 100% (98 of 98)
      - 22 of 30 (2 equivalent), fails
      - 19 of 20 (2 equivalent)
+
+The top level was run again with the cases added for the timer, the holes
+at every local index and the ack queue. The bench passes there, the eleven
+runs take 27.1 s of simulation, and coverage and the mutant figures are
+unchanged, with the same survivors. The slice and chunk rows are from the
+bench before these cases and have not been run again.
 
 Coverage passes at every level. The mutant bar over all modules is missed by
 one at the top level, by two at the slice level and by four at the chunk
@@ -509,7 +589,10 @@ Top level:
   repeats such an ack. Later cumulative acks repair a lost one, and an old one
   changes nothing, so it shows only if the lost ack is the last of its
   destination and the run then waits for that destination's timeout. The
-  configuration writes in ``registers`` did not meet such an ack in slice 2.
+  queued-ack case of ``ack_rules`` does not show it either. Its slice writes
+  land 21 to 26 cycles after the ``DST_CTRL`` access starts, inside the ack
+  stream, but we have not yet confirmed at the ports that an ack is queued
+  in slice 2 at all.
 
 Slice level (every instance carries the mutant):
 
@@ -594,10 +677,12 @@ Not covered
 * The slot rules: that the lowest free slot is allocated, and that of several
   finished slots the lowest completes first. Slots appear only in replicas,
   and the model checks only that every replica of a chunk carries one slot.
-* A timer that counts past 15 sweeps, and a timer re-armed by acks alone
-  (both at the chunk level).
-* A SACK hole and a three-hole case at every local index. ``sack_latency``
-  uses two destinations per slice and ``late_hole`` one.
+  A check was tried in ``backpressure`` with five silent destinations of 16
+  chunks each and ``cmpl_ready`` low. It failed on the RTL in two ways that
+  are not yet explained. After the drain the first post took slot 7 and the
+  next seven took slots 0 to 6, and the posts to the second destination
+  were not accepted while the first held its 16 entries. The check is not in
+  the bench until both are settled against the interface specification.
 * The pin-level reading of the six-cycle release window for an access that
   starts in a packet reset (see Results).
 * Power, the macro models, the floorplan and utilization (DR-13, DR-18, DR-19

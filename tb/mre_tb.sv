@@ -30,6 +30,7 @@ module mre_tb;
   localparam int READY_RISE     = 8;        // edges after a packet reset release by which ack_ready is high
   localparam int RELEASE_WAITS  = 6;        // apb_pclk cycles an access in packet reset waits for the release
   localparam int EMPTY_GROUP    = 255;
+  localparam int ACK_QUEUE_OFFSET = 12;     // cycles from a DST_CTRL write to its first ack; the slice write lands 21 to 26 cycles in
 
   // CLOCKS
   real  period_ns = 1.0667;
@@ -772,6 +773,7 @@ module mre_tb;
       end
     end
     model.measure_latency = 0;
+    holes_everywhere(30);
     drain(2000);
     check_counters();
     $display("FIGURE retx_latency_cycles %0d", model.worst_latency);
@@ -779,6 +781,48 @@ module mre_tb;
       model.error($sformatf("%0d SACK holes measured, %0d expected", model.latency_samples, count));
     if (model.worst_latency > 12)
       model.error($sformatf("SACK retransmit latency %0d cycles exceeds 12", model.worst_latency));
+  endtask
+
+  // HOLES AT EVERY LOCAL INDEX
+  // The first quarter of every slice together covers every local index. Each destination gets the
+  // two SACKs of late_hole in turn, and its three retransmissions must follow at once.
+  task automatic holes_everywhere(input int group);
+    int          dests [$];
+    int unsigned heads [$];
+    bit [255:0]  members;
+    int          d;
+    int          resent;
+    members = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int i = 0; i < DESTS_PER_SLICE / 4; i++) begin
+        d = destination_of(slice, i);
+        if (!model.destination[d].configured) configure_destination(d, 24'hFFFFFB, 16, 1, KIND_HEALTHY);
+        set_manual(d);
+        dests.push_back(d);
+        members[d] = 1'b1;
+      end
+    end
+    write_group(group, members);
+    foreach (dests[i]) begin
+      d = dests[i];
+      heads.push_back(model.destination[d].sent);
+      rx[d].drop_psn.push_back(psn_add(heads[i], 1));
+      rx[d].drop_psn.push_back(psn_add(heads[i], 3));
+      rx[d].drop_psn.push_back(psn_add(heads[i], 6));
+    end
+    post_to(group, 10);
+    foreach (dests[i]) wait_sent(dests[i], psn_add(heads[i], 10), 3000);
+    cycles(16);
+    foreach (dests[i]) begin
+      d = dests[i];
+      resent = model.destination[d].retransmits;
+      manual_ack(2'd1, d, psn_add(heads[i], 1), 16'b0000_0000_0000_1101, 16, 0);
+      manual_ack(2'd1, d, psn_add(heads[i], 1), 16'b0000_0000_1110_1101, 16, 2);
+      wait_retransmits(d, resent + 3, 100);
+    end
+    cycles(16);
+    foreach (dests[i]) send_now(rx[dests[i]].message(random));
+    wait_idle(1000, "holes at every local index");
   endtask
 
   // PACKET RESET
@@ -1267,6 +1311,28 @@ module mre_tb;
                               dests[s], model.destination[dests[s]].head, psn_add(first[s], count)));
   endtask
 
+  // One advancing ack every 300 cycles over a full ring, at a timer length of 512 cycles. Each ack
+  // re-arms the timer, so no timeout may come. The slices see their acks at different times and
+  // at different local indices, so no slice can borrow another's re-arm.
+  task automatic rearm_by_acks(input int dests [4], input int group);
+    int unsigned first [4];
+    int          resent [4];
+    foreach (dests[s]) begin
+      first[s] = model.destination[dests[s]].sent;
+      resent[s] = model.destination[dests[s]].retransmits;
+    end
+    post_to(group, 16);
+    foreach (dests[s]) wait_sent(dests[s], psn_add(first[s], 16), 1000);
+    for (int k = 1; k <= 16; k++) begin
+      foreach (dests[s]) manual_ack(2'd0, dests[s], psn_add(first[s], k), 16'h0, 16, 75 * s);
+      cycles(300);
+    end
+    wait_idle(1000, "timer re-armed by acks alone");
+    foreach (dests[s])
+      if (model.destination[dests[s]].retransmits != resent[s])
+        model.error($sformatf("destination %0d timed out while an ack arrived every 300 cycles", dests[s]));
+  endtask
+
   task automatic test_loss_recovery();
     int         silent_a;
     int         silent_b;
@@ -1275,6 +1341,8 @@ module mre_tb;
     int         kept [4];
     int         lost [4];
     int         spent [4];
+    int         paced [4];
+    bit [255:0] paced_members;
     bit [255:0] spent_members;
     int         partners [$];
     int         partner;
@@ -1299,7 +1367,12 @@ module mre_tb;
     set_lossless(tail);
     kept_members = '0;
     spent_members = '0;
+    paced_members = '0;
     for (int s = 0; s < 4; s++) begin
+      paced[s] = destination_of(s, 14);
+      configure_destination(paced[s], 24'hFFFFF8, 16, 1, KIND_HEALTHY);
+      set_manual(paced[s]);
+      paced_members[paced[s]] = 1'b1;
       kept[s] = destination_of(s, 11);
       lost[s] = destination_of(s, 12);
       spent[s] = destination_of(s, 13);
@@ -1330,11 +1403,13 @@ module mre_tb;
     write_group(21, kept_members);
     write_group(28, spent_members);
     write_group(23, single_member(silent_a));
+    write_group(29, paced_members);
     set_enable(1);
     measure_capacity(capacity_before);
     if (capacity_before < 128) model.error($sformatf("only %0d posts accepted with 128 slots free", capacity_before));
 
-    // credit update and tail losses with the engine otherwise idle
+    // acks alone keep the timer, then credit update and tail losses, with the engine otherwise idle
+    rearm_by_acks(paced, 29);
     credit_update_loss(kept, lost, spent);
     tail_losses(tail, 20, 2);
 
@@ -1368,6 +1443,13 @@ module mre_tb;
     rx[silent_a].ack_drop_permille = 0;
     post_to(23, 3);
     wait_idle(2000, "posts to a destination configured again");
+
+    // a tail loss with a timer longer than 16 sweeps
+    reg_write(REG_TIMEOUT, 17);
+    model.timeout_sweeps = 17;
+    tail_losses(tail, 20, 1);
+    reg_write(REG_TIMEOUT, 1);
+    model.timeout_sweeps = 1;
 
     measure_capacity(capacity_after);
     if (capacity_after != capacity_before)
@@ -1606,6 +1688,47 @@ module mre_tb;
     wait_idle(400, "holes exposed by two SACKs");
   endtask
 
+  // A slice takes a configuration write only in a cycle without an ack, and holds the ack of the
+  // next cycle in a short queue. Acks every second cycle around a DST_CTRL write of an idle
+  // destination put one there. Every destination gets an ACK whose bitmap must be ignored, then its
+  // last ack, which nothing later would repair.
+  task automatic queued_acks(input int slice, input int group, input int rounds);
+    int          dests [$];
+    int unsigned first [$];
+    bit [255:0]  members;
+    int          spare;
+    int          d;
+    int          offset;
+    members = '0;
+    for (int i = DESTS_PER_SLICE - 12; i < DESTS_PER_SLICE; i++) begin
+      d = destination_of(slice, i);
+      if (model.destination[d].configured) continue;
+      configure_destination(d, 24'h7FFFF0 + i, 16, 1, KIND_HEALTHY);
+      set_manual(d);
+      dests.push_back(d);
+      members[d] = 1'b1;
+    end
+    write_group(group, members);
+    spare = destination_of(slice, DESTS_PER_SLICE - 13);
+    configure_destination(spare, 24'h000010, 16, 1, KIND_HEALTHY);
+    for (int round = 0; round < rounds; round++) begin
+      first.delete();
+      foreach (dests[i]) first.push_back(model.destination[dests[i]].sent);
+      post_to(group, 4);
+      foreach (dests[i]) wait_sent(dests[i], psn_add(first[i], 4), 1000);
+      cycles(16);
+      offset = ACK_QUEUE_OFFSET - 3 * (round % 4);
+      foreach (dests[i]) begin
+        manual_ack(2'd0, dests[i], psn_add(first[i], 1), 16'hA5A6, 16, offset + 4 * i);
+        manual_ack(2'd0, dests[i], psn_add(first[i], 4), 16'h5A5A, 16, offset + 4 * i + 2);
+      end
+      reg_write(REG_DST_CTRL, (16 << 8) | 1);
+      model.configure(spare, qp_of(spare), psn_shadow, 16, 1, KIND_HEALTHY);
+      rx[spare].restart(psn_shadow);
+      wait_idle(1000, "acks queued behind a configuration write");
+    end
+  endtask
+
   task automatic test_ack_rules();
     int          a;
     int          b;
@@ -1750,6 +1873,9 @@ module mre_tb;
     cycles(100);
     send_now(rx[u].message(random));
     wait_idle(400, "stray ack");
+
+    // acks held in the slice's queue behind a configuration write
+    for (int s = 0; s < 4; s++) queued_acks(s, 60 + s, 6);
 
     // acks of four tight-credit receivers overtake each other
     feed_groups = '{5};
