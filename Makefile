@@ -14,6 +14,7 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make bench       testbench runs on the RTL"
 	@echo "make place       every level through detailed placement"
+	@echo "make signoff     every level built to GDS and signed off, then the own checks"
 	@echo "make model       protocol and pipeline models (outside CI)"
 
 # FUNCTION
@@ -25,11 +26,16 @@ bench:
 # Function checks on every level, the slice through global placement with its checks and equivalence, and the early sign-off of every level.
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 .PHONY: ci ci-function ci-flow ci-early
-ci: ci-function ci-flow ci-early
+ci:
+	$(MAKE) -j 3 ci-function
+	$(MAKE) ci-flow ci-early
 	@echo "ci: 3 passed, 0 failed"
 
-ci-function:
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-$(level) &&) true
+# The three levels' function checks run side by side, four threads each.
+ci-function: $(foreach level,$(LEVELS),$(level)-ci-function)
+
+$(foreach level,$(LEVELS),$(level)-ci-function): %-ci-function:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-$*
 
 ci-flow: mre_slice-gpl-check mre_slice-equiv check-floorplan-refuses
 
@@ -40,6 +46,21 @@ ci-early: $(foreach level,$(PARTITIONS),$(level)-early)
 # PLACEMENT OF EVERY LEVEL
 .PHONY: place
 place: flow-place
+
+# SIGN-OFF OF EVERY LEVEL
+# Every level is built to GDS from the committed files, the partitions first, then each is signed off whole, one run at a
+# time because a run takes most of the machine's memory, and the project's own checks follow.
+.PHONY: signoff signoff-runs
+signoff:
+	$(MAKE) -j 2 mre_slice-final mre_slice-views mre_chunk-final mre_chunk-views
+	$(MAKE) mre_top-final
+	$(MAKE) signoff-runs
+	$(MAKE) checks
+
+signoff-runs:
+	status=0; for level in $(PARTITIONS) mre_top; do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
+	done; exit $$status
 
 # EQUIVALENCE OF THE PLACED SLICE
 .PHONY: mre_slice-equiv
