@@ -22,31 +22,32 @@ estimates.
 
 | Target (specification) | Slice | Chunk partition | Top | Status |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, slack >= 0 | +1.9 ps | +8.3 ps | TOP_SETUP | met; flat over the hierarchy +31 ps |
-| Hold at SS and FF, slack >= 0 | +10.7 ps | +8.4 ps | TOP_HOLD | met; flat +9 ps |
+| Setup at 937.5 MHz, slack >= 0 | +1.9 ps | +8.3 ps | +14.2 ps | met; flat over the hierarchy +31 ps |
+| Hold at SS and FF, slack >= 0 | +10.7 ps | +8.4 ps | +7.9 ps | met; flat +9 ps |
 | Setup at 975 MHz after the timing ECO | -9.5 ps | -1.1 ps | -6.7 ps | open: ECO not run (flow figures before it) |
 | Issue utilization >= 95% | | | 96.31% | met (`workload`) |
 | SACK retransmit <= 12 cycles | | | 10 cycles | met (`sack_latency`) |
 | SLVT <= 28% of cells | 9.0% | 6.7% | 10.4% | met |
 | Utilization: slice 52%, chunk 54% | 51.5% | 52.3% | | near; chunk 1.7 points under |
 | Channels <= 12 um, top near 1.3:1 | | | 12.0 um, 365.5 x 280.3 um (1.30:1) | met |
-| Static IR drop: top 2.5%, partitions 0.5% | 0.33% | 0.32% | TOP_IR | met (estimates, SRAMs at 1.5 mW) |
+| Static IR drop: top 2.5%, partitions 0.5% | 0.33% | 0.32% | 1.43% | met (estimates, SRAMs at 1.5 mW, partitions at their own runs' power) |
 | Routing layers: partitions M1-M6, top M1-M7 | M6 | M6 | M7 | met |
 | Cells, about 110,000 in all | 28,708 each | 11,565 | 15,191 | 141,588 placed; see the plan |
 | SRAM macros | 7 each | 3 | | 31 |
-| Mutants caught >= 85% (control >= 70%) | 80% (70%) | 73% (95%) | TOP_MUTANTS | open: survivors need tests |
-| Coverage >= 90% of lines and branches | 99.7%, 99.4% | 100%, 100% | TOP_COVERAGE | met |
+| Mutants caught >= 85% (control >= 70%) | 80% (75%) | 77% (95%) | 83% (85%) | open: survivors need tests |
+| Coverage >= 90% of lines and branches | 99.7%, 99.4% | 100%, 100% | 99.5%, 99.1% | met |
 
 
 ## Status
 
-The RTL is frozen at commit 8502f9d. The design is not signed off. Every level is routed to GDS at 937.5 MHz and
-passes sign-off's timing, clock, electrical, layout, grid, IR, DRC, LVS,
+The RTL is frozen at commit 8502f9d. The design is not signed off. Every
+level is routed to GDS at 937.5 MHz and passes sign-off's timing, clock, electrical, layout, grid, IR, DRC, LVS,
 equivalence and crossing checks, but no level has a SIGNOFF PASS: the open
 items are in `signoff/pending`.
 
-- Mutants: the testbench catches 80% (slice), 73% (chunk partition) and
-  TOP_MUTANTS_SHORT (top) of the drawn mutants, under the bar of 85%. The
+- Mutants: the testbench catches 80% (slice), 77% (chunk partition) and
+  83% (top) of the drawn mutants, under the bar of 85%, in the CI run of
+  commit 4ec2f80. The
   survivors and the tests that would catch them are listed in
   `doc/verification.rst`.
 - The top's `levels` check needs a passing run of each partition, which waits
