@@ -108,7 +108,7 @@ var
   ack_net: array [ack_index_t] of ack_t;
   ack_count: ack_count_t;
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 
 function ptr_add(p: ptr_t; n: dist_t): ptr_t;
 begin

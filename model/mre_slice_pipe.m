@@ -114,7 +114,7 @@ var
   ref_owed: array [dest_t] of mask_t;       -- marked and not picked since
   issued: array [dest_t] of ptr_t;          -- first sends out of the slice
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 
 function ptr_add(p: ptr_t; n: dist_t): ptr_t;
 begin
