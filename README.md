@@ -14,8 +14,10 @@ slice partitions (`mre_slice`), with 31 SRAM macros.
 ## Targets and results
 
 Figures come from the routed databases of commit 1fbc012 (layout, flow and
-constraints) and the sign-off runs recorded in `runs/signoff.csv`, each named
-in `runs/runs.rst`. Slack is sign-off's, at the slow corner (0.63 V, 100 C)
+constraints) and the whole sign-off runs of each level on them, excerpted in
+`runs/signoff-first-runs.rst` (the partitions' figures are also in
+`runs/signoff.csv`), the mutant figures from the CI run of commit 4ec2f80,
+and the top's coverage from the testbench of commit bdaeabb. Slack is sign-off's, at the slow corner (0.63 V, 100 C)
 with 5% OCV and the specification's uncertainty, and hold the worst of the
 slow and fast corners. Figures that rest on the SRAMs' typical-only views are
 estimates.
