@@ -54,12 +54,16 @@ What followed:
 * The raw packet reset into the partitions, which synchronize it
   themselves, and the scan output of the top's last chain, which ends on an
   APB register and is read only in shift mode, got crossing entries of their
-  own. The crossings check has not been run again since.
+  own. The crossings check of the top, run again alone on the same
+  layout, then passed::
+
+     PASS  crossings    8 of 8 items passed, 80 s
+
 * The top's run was made while the testbench was being extended: its
   coverage and gatesim items failed on a slot-order check that was then
   removed, so its function checks must be run again on the final testbench.
 * Mutants stay under the bar at every level and stand in
   ``signoff/pending``.
 
-Not run again after these changes: the top's crossings, coverage and
-gatesim, and a whole run of the slice with ``--record``.
+Not run again after these changes: the top's coverage and gatesim, and a
+whole run of the slice with ``--record``.
