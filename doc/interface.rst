@@ -170,6 +170,11 @@ credit and an enable bit. A group is a bitmap of 256 destinations.
 When a post is accepted, the engine takes a free slot (128 slots, so at most
 128 chunks are in flight) and appends the chunk to the window ring of every
 member of the group that is enabled and not failed. Each ring holds 16 entries.
+Each slice expands posts one at a time, in the order they were accepted. A
+member whose ring is full holds its slice's expansion until an entry of that
+ring retires. Later posts wait behind it, first in that slice's queue of four
+announced posts and then in the engine's two-entry post queue, and
+``post_ready`` falls once both are full.
 A destination's entries are sent in ring order, and each first send carries
 the next PSN of that destination, so the PSNs of one destination are
 consecutive and increase by one per chunk, modulo 2^24. Replicas of different
