@@ -36,10 +36,17 @@ package mre_ref_model;
   localparam longint TIMEOUT_LATE   = 40;
   localparam longint COMPLETE_LATE  = 400;
   localparam longint PRIORITY_LAG   = 64;
+  localparam longint SLOT_RETURN    = 16;   // cycles from a completion to the return of its slot
 
   // A healthy receiver never lets its destination fail. A failing one acknowledges nothing more, so
   // its destination must fail.
   typedef enum int {KIND_HEALTHY, KIND_FAILING} receiver_kind_e;
+
+  typedef struct {
+    int     id;
+    bit     done;                     // 1 for a completion, 0 for a post
+    longint at;
+  } slot_event_t;
 
   class chunk_record;
     int         id;
@@ -175,6 +182,8 @@ package mre_ref_model;
     longint           latest_timeout;       // cycles after the last possible re-arm, less T + 1 sweeps
     int               timeout_count;
     int               traced;               // destination whose transfers are printed, -1 for none
+    bit               slot_watch;           // posts and completions are logged for the slot rules
+    slot_event_t      slot_events [$];
 
     // PORT COUNTS SINCE THE LAST PACKET RESET
     int unsigned      posts;
@@ -199,6 +208,7 @@ package mre_ref_model;
       check_deadlines = 1;
       measure_latency = 0;
       traced = -1;
+      slot_watch = 0;
       worst_latency = 0;
       latency_samples = 0;
       earliest_timeout = 1 << 30;
@@ -305,6 +315,7 @@ package mre_ref_model;
       open[c.id] = 1;
       chunk.push_back(c);
       posts++;
+      if (slot_watch) slot_events.push_back('{c.id, 1'b0, now});
     endfunction
 
     // REPLICA
@@ -568,6 +579,7 @@ package mre_ref_model;
       if (group != c.group) error($sformatf("completion of chunk %0d carries group %0d, posted to %0d", c.id, group, c.group));
       c.completed = 1;
       c.failed = failed;
+      if (slot_watch) slot_events.push_back('{c.id, 1'b1, now});
       if (traced >= 0 && (c.must[traced] || c.may[traced]))
         $display("trace cycle %0d: completion of chunk %0d, failed %b", now, c.id, failed);
       open.delete(c.id);
@@ -639,6 +651,50 @@ package mre_ref_model;
           c.late_reported = 1;
         end
       end
+    endfunction
+
+    // SLOT RULES
+    // Replays the logged posts and completions from an idle engine. Each post must take the slot
+    // picked when the previous post was accepted, the lowest free one at that time. The first post
+    // has no known pick, and neither has a post shortly after a completion, whose slot may not be
+    // back yet.
+    function void check_slot_order();
+      bit          free [128];
+      int          picked;
+      longint      returned_at;
+      chunk_record c;
+      foreach (free[i]) free[i] = 1;
+      picked = -1;
+      returned_at = -(longint'(1) << 30);
+      foreach (slot_events[i]) begin
+        c = chunk[slot_events[i].id];
+        if (slot_events[i].done) begin
+          if (c.slot >= 0) free[c.slot] = 1;
+          returned_at = slot_events[i].at;
+          continue;
+        end
+        if (c.slot < 0) begin
+          error($sformatf("chunk %0d left no replica, so its slot was not seen", c.id));
+          picked = -1;
+          continue;
+        end
+        if (!free[c.slot])
+          error($sformatf("chunk %0d took slot %0d, which an open chunk holds", c.id, c.slot));
+        else if (picked >= 0 && c.slot != picked)
+          error($sformatf("chunk %0d took slot %0d, but slot %0d was the lowest free one when the previous post was accepted",
+                          c.id, c.slot, picked));
+        free[c.slot] = 0;
+        picked = -1;
+        if (slot_events[i].at - returned_at >= SLOT_RETURN) begin
+          for (int s = 0; s < 128; s++) begin
+            if (free[s]) begin
+              picked = s;
+              break;
+            end
+          end
+        end
+      end
+      slot_events.delete();
     endfunction
 
     function int open_chunks();

@@ -30,6 +30,7 @@ module mre_tb;
   localparam int READY_RISE     = 8;        // edges after a packet reset release by which ack_ready is high
   localparam int RELEASE_WAITS  = 6;        // apb_pclk cycles an access in packet reset waits for the release
   localparam int EMPTY_GROUP    = 255;
+  localparam int DENSE_OFFSET = 14;         // start of an ack stream in bursts, ahead of the same write
   localparam int ACK_QUEUE_OFFSET = 12;     // cycles from a DST_CTRL write to its first ack; the slice write lands 21 to 26 cycles in
 
   // CLOCKS
@@ -789,6 +790,7 @@ module mre_tb;
   task automatic holes_everywhere(input int group);
     int          dests [$];
     int unsigned heads [$];
+    int          resent_before [$];
     bit [255:0]  members;
     int          d;
     int          resent;
@@ -799,6 +801,7 @@ module mre_tb;
         if (!model.destination[d].configured) configure_destination(d, 24'hFFFFFB, 16, 1, KIND_HEALTHY);
         set_manual(d);
         dests.push_back(d);
+        resent_before.push_back(0);
         members[d] = 1'b1;
       end
     end
@@ -823,6 +826,27 @@ module mre_tb;
     cycles(16);
     foreach (dests[i]) send_now(rx[dests[i]].message(random));
     wait_idle(1000, "holes at every local index");
+
+    // the same holes at every destination at once, so the retransmissions of a slice compete
+    foreach (dests[i]) begin
+      d = dests[i];
+      heads[i] = model.destination[d].sent;
+      resent_before[i] = model.destination[d].retransmits;
+      rx[d].drop_psn.push_back(psn_add(heads[i], 1));
+      rx[d].drop_psn.push_back(psn_add(heads[i], 3));
+      rx[d].drop_psn.push_back(psn_add(heads[i], 6));
+    end
+    post_to(group, 10);
+    foreach (dests[i]) wait_sent(dests[i], psn_add(heads[i], 10), 3000);
+    cycles(16);
+    foreach (dests[i]) begin
+      manual_ack(2'd1, dests[i], psn_add(heads[i], 1), 16'b0000_0000_0000_1101, 16, i);
+      manual_ack(2'd1, dests[i], psn_add(heads[i], 1), 16'b0000_0000_1110_1101, 16, i + 1 + i % 4);
+    end
+    foreach (dests[i]) wait_retransmits(dests[i], resent_before[i] + 3, 400);
+    cycles(16);
+    foreach (dests[i]) send_now(rx[dests[i]].message(random));
+    wait_idle(1000, "holes at every local index at once");
   endtask
 
   // PACKET RESET
@@ -1173,9 +1197,140 @@ module mre_tb;
       write_group(44 + k, filler);
     end
     foreach (queued[k]) queued_retransmission(queued[k], 40 + k, 44 + k);
+    slot_order();
     drain(4000);
     check_counters();
   endtask
+
+  // SLOT ORDER
+  // Sixteen destinations, four in every slice, form eight groups of two, and every destination is
+  // in one group. The groups differ in their number of slice 0 members. Posts from an idle engine
+  // fill 96 slots in turn over the groups. Each round then acknowledges the oldest chunks of some
+  // groups and posts as many again, which must take the freed slots lowest first. A partial round
+  // frees single slots of a block while the blocks above stay full. In the second round the
+  // completions are held back until every acknowledged chunk has finished. A last fill from idle
+  // reaches 112 slots, with slice 0 members in the middle of every eight posts and none at the
+  // ends, so neighbouring slots carry different member counts.
+  task automatic slot_order();
+    int          pairs [8][2] = '{'{0, 4}, '{1, 2}, '{5, 8}, '{3, 12}, '{6, 7}, '{9, 10}, '{11, 13}, '{14, 15}};
+    int          fill_order [8] = '{2, 4, 5, 0, 3, 1, 6, 7};
+    bit [7:0]    masks [4] = '{8'b1010_0000, 8'b0101_1010, 8'b0010_0011, 8'b1001_0110};
+    int          depths [4] = '{9, 16, 6, 16};
+    int          dests [16];
+    int unsigned first [16];
+    int          posted [16];
+    int          acked [16];
+    int          freeing [8];
+    bit [255:0]  members;
+    int          open_before;
+    int          freed;
+    int          waited;
+    longint      released_at;
+    int          order [$];
+    int          d;
+    for (int i = 0; i < 16; i++) begin
+      dests[i] = destination_of(i / 4, 28 + i % 4);
+      configure_destination(dests[i], 24'hFFFFF9 + i, 16, 1, KIND_HEALTHY);
+      set_manual(dests[i]);
+      posted[i] = 0;
+      acked[i] = 0;
+    end
+    foreach (pairs[g]) begin
+      members = '0;
+      members[dests[pairs[g][0]]] = 1'b1;
+      members[dests[pairs[g][1]]] = 1'b1;
+      write_group(48 + g, members);
+    end
+    wait_idle(3000, "slot order start");
+    foreach (dests[i]) first[i] = model.destination[dests[i]].sent;
+    model.slot_watch = 1;
+    model.slot_events.delete();
+
+    // fill 96 slots
+    for (int k = 0; k < 96; k++) post_to(48 + fill_order[k % 8], 1);
+    foreach (posted[i]) posted[i] += 12;
+    foreach (dests[i]) wait_sent(dests[i], psn_add(first[i], posted[i]), 3000);
+
+    foreach (masks[r]) begin
+      open_before = model.open_chunks();
+      freed = 0;
+      foreach (pairs[g]) begin
+        d = pairs[g][0];
+        freeing[g] = masks[r][g] ? ((depths[r] < posted[d] - acked[d]) ? depths[r] : posted[d] - acked[d]) : 0;
+        freed += freeing[g];
+      end
+      if (r == 1) completion_mode = READY_LOW;
+      foreach (pairs[g]) begin
+        foreach (pairs[g][m]) begin
+          d = pairs[g][m];
+          if (freeing[g] == 0) continue;
+          acked[d] += freeing[g];
+          manual_ack(2'd0, dests[d], psn_add(first[d], acked[d]), 16'h0, 16, random.range(0, 240));
+        end
+      end
+      if (r == 1) begin
+        cycles(600);
+        released_at = cycle;
+        completion_mode = READY_HIGH;
+      end
+      waited = 0;
+      while (model.open_chunks() > open_before - freed && waited < 2000) begin
+        cycles(1);
+        waited++;
+      end
+      if (model.open_chunks() != open_before - freed)
+        model.error($sformatf("slot order round %0d: %0d chunks open, %0d expected", r, model.open_chunks(),
+                              open_before - freed));
+      if (r == 1) begin
+        foreach (model.slot_events[e])
+          if (model.slot_events[e].done && model.slot_events[e].at >= released_at)
+            order.push_back(model.slot_events[e].id);
+        check_completion_order(order);
+      end
+
+      // post as many again
+      cycles(40);
+      for (int k = 0; k < 16; k++) begin
+        foreach (pairs[g]) if (k < freeing[g]) post_to(48 + g, 1);
+      end
+      foreach (pairs[g]) begin
+        foreach (pairs[g][m]) posted[pairs[g][m]] += freeing[g];
+      end
+      foreach (dests[i]) wait_sent(dests[i], psn_add(first[i], posted[i]), 3000);
+    end
+
+    foreach (dests[i]) manual_ack(2'd0, dests[i], psn_add(first[i], posted[i]), 16'h0, 16, i);
+    wait_idle(3000, "slot order");
+
+    // fill 112 slots from idle and drain
+    for (int k = 0; k < 112; k++) post_to(48 + fill_order[k % 8], 1);
+    foreach (posted[i]) posted[i] += 14;
+    foreach (dests[i]) wait_sent(dests[i], psn_add(first[i], posted[i]), 3000);
+    foreach (dests[i]) manual_ack(2'd0, dests[i], psn_add(first[i], posted[i]), 16'h0, 16, i);
+    wait_idle(3000, "slot order, second fill");
+    model.slot_watch = 0;
+    model.check_slot_order();
+  endtask
+
+  // A chunk whose last ack was taken at least ACK_LAG cycles before another's had finished before
+  // the other could be chosen, so it must complete first when its slot is lower.
+  function automatic void check_completion_order(int order [$]);
+    chunk_record early;
+    chunk_record late;
+    string       text;
+    text = "";
+    foreach (order[i]) text = {text, $sformatf(" %0d", model.chunk[order[i]].slot)};
+    $display("slot order: completions after the release, by slot:%s", text);
+    for (int i = 0; i < order.size(); i++) begin
+      for (int j = i + 1; j < order.size(); j++) begin
+        early = model.chunk[order[i]];
+        late = model.chunk[order[j]];
+        if (late.slot < early.slot && late.last_ack + ACK_LAG <= early.last_ack)
+          model.error($sformatf("completion of slot %0d left after slot %0d, though it had finished %0d cycles earlier",
+                                late.slot, early.slot, early.last_ack - late.last_ack));
+      end
+    end
+  endfunction
 
   // LOSS AND FAILURE
   task automatic measure_capacity(output int accepted);
@@ -1311,27 +1466,60 @@ module mre_tb;
                               dests[s], model.destination[dests[s]].head, psn_add(first[s], count)));
   endtask
 
-  // One advancing ack every 300 cycles over a full ring, at a timer length of 512 cycles. Each ack
-  // re-arms the timer, so no timeout may come. The slices see their acks at different times and
-  // at different local indices, so no slice can borrow another's re-arm.
-  task automatic rearm_by_acks(input int dests [4], input int group);
-    int unsigned first [4];
-    int          resent [4];
-    foreach (dests[s]) begin
-      first[s] = model.destination[dests[s]].sent;
-      resent[s] = model.destination[dests[s]].retransmits;
+  // Every built destination gets a full ring, and one advancing ack per round of 300 cycles at a
+  // timer length of 512 cycles, so only the acks keep its timer from expiring. The acks of a round
+  // are spread by global index, so the slices see different local indices at any time. Each
+  // quarter of a slice then stays silent for four rounds with three entries outstanding while the
+  // other quarters go on, and must time out then. Few entries wait at once, so the retransmissions
+  // leave without queueing behind each other.
+  task automatic paced_acks(input int group);
+    int          dests [$];
+    int unsigned first [$];
+    int          offset [$];
+    int          quarter [$];
+    bit [255:0]  members;
+    int          d;
+    int          count;
+    members = '0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int i = 0; i < DESTS_PER_SLICE; i++) begin
+        d = destination_of(slice, i);
+        configure_destination(d, 24'hFFFFF8, 16, 1, KIND_HEALTHY);
+        set_manual(d);
+        dests.push_back(d);
+        quarter.push_back(i % 4);
+        offset.push_back((d * 97) % 241);
+        members[d] = 1'b1;
+      end
     end
+    write_group(group, members);
+    foreach (dests[i]) first.push_back(model.destination[dests[i]].sent);
     post_to(group, 16);
-    foreach (dests[s]) wait_sent(dests[s], psn_add(first[s], 16), 1000);
-    for (int k = 1; k <= 16; k++) begin
-      foreach (dests[s]) manual_ack(2'd0, dests[s], psn_add(first[s], k), 16'h0, 16, 75 * s);
+    foreach (dests[i]) wait_sent(dests[i], psn_add(first[i], 16), 8000);
+
+    for (int round = 1; round <= 20; round++) begin
+      foreach (dests[i]) begin
+        count = paced_count(round, quarter[i]);
+        if (count != 0) manual_ack(2'd0, dests[i], psn_add(first[i], count), 16'h0, 16, offset[i]);
+      end
       cycles(300);
     end
-    wait_idle(1000, "timer re-armed by acks alone");
-    foreach (dests[s])
-      if (model.destination[dests[s]].retransmits != resent[s])
-        model.error($sformatf("destination %0d timed out while an ack arrived every 300 cycles", dests[s]));
+    wait_idle(3000, "paced acks");
+    foreach (dests[i])
+      if (model.destination[dests[i]].retransmits == 0)
+        model.error($sformatf("destination %0d did not time out in four silent rounds", dests[i]));
   endtask
+
+  // Entries acknowledged in a round, 0 for no ack. Quarter q acks one entry per round, jumps to 13
+  // in round 4 + 3q, stays silent for four rounds and then acks the last three.
+  function automatic int paced_count(int round, int quarter);
+    int jump;
+    jump = 4 + 3 * quarter;
+    if (round < jump) return round;
+    if (round == jump) return 13;
+    if (round <= jump + 4 || round > jump + 7) return 0;
+    return round - jump + 9;
+  endfunction
 
   task automatic test_loss_recovery();
     int         silent_a;
@@ -1341,8 +1529,6 @@ module mre_tb;
     int         kept [4];
     int         lost [4];
     int         spent [4];
-    int         paced [4];
-    bit [255:0] paced_members;
     bit [255:0] spent_members;
     int         partners [$];
     int         partner;
@@ -1350,8 +1536,12 @@ module mre_tb;
     int         capacity_before;
     int         capacity_after;
     bit [255:0] members;
-    watchdog_limit = 120000;
-    setup_registers(1, 3);
+    watchdog_limit = 160000;
+    setup_registers(1, 8);
+    set_enable(1);
+    paced_acks(30);
+    reg_write(REG_RETRY_LIMIT, 3);
+    model.retry_limit = 3;
     configure_destinations(10, 16);
     set_receivers(3, 32, 8, 40, 30, 50);
     silent_a = destination_of(0, 10);
@@ -1367,12 +1557,7 @@ module mre_tb;
     set_lossless(tail);
     kept_members = '0;
     spent_members = '0;
-    paced_members = '0;
     for (int s = 0; s < 4; s++) begin
-      paced[s] = destination_of(s, 14);
-      configure_destination(paced[s], 24'hFFFFF8, 16, 1, KIND_HEALTHY);
-      set_manual(paced[s]);
-      paced_members[paced[s]] = 1'b1;
       kept[s] = destination_of(s, 11);
       lost[s] = destination_of(s, 12);
       spent[s] = destination_of(s, 13);
@@ -1403,13 +1588,11 @@ module mre_tb;
     write_group(21, kept_members);
     write_group(28, spent_members);
     write_group(23, single_member(silent_a));
-    write_group(29, paced_members);
     set_enable(1);
     measure_capacity(capacity_before);
     if (capacity_before < 128) model.error($sformatf("only %0d posts accepted with 128 slots free", capacity_before));
 
-    // acks alone keep the timer, then credit update and tail losses, with the engine otherwise idle
-    rearm_by_acks(paced, 29);
+    // credit update and tail losses, with the engine otherwise idle
     credit_update_loss(kept, lost, spent);
     tail_losses(tail, 20, 2);
 
@@ -1691,7 +1874,10 @@ module mre_tb;
   // A slice takes a configuration write only in a cycle without an ack, and holds the ack of the
   // next cycle in a short queue. Acks every second cycle around a DST_CTRL write of an idle
   // destination put one there. Every destination gets an ACK whose bitmap must be ignored, then its
-  // last ack, which nothing later would repair.
+  // last ack, which nothing later would repair. In the last two rounds acks arrive in bursts of
+  // four with one free cycle between them. The write takes a free cycle, and the burst after it
+  // keeps the queue in use. The stream carries the ACKs with their bitmaps in round 6 and the last
+  // acks in round 7, each amid credit-only messages.
   task automatic queued_acks(input int slice, input int group, input int rounds);
     int          dests [$];
     int unsigned first [$];
@@ -1699,6 +1885,7 @@ module mre_tb;
     int          spare;
     int          d;
     int          offset;
+    bit [63:0]   stream [$];
     members = '0;
     for (int i = DESTS_PER_SLICE - 12; i < DESTS_PER_SLICE; i++) begin
       d = destination_of(slice, i);
@@ -1718,9 +1905,22 @@ module mre_tb;
       foreach (dests[i]) wait_sent(dests[i], psn_add(first[i], 4), 1000);
       cycles(16);
       offset = ACK_QUEUE_OFFSET - 3 * (round % 4);
-      foreach (dests[i]) begin
-        manual_ack(2'd0, dests[i], psn_add(first[i], 1), 16'hA5A6, 16, offset + 4 * i);
-        manual_ack(2'd0, dests[i], psn_add(first[i], 4), 16'h5A5A, 16, offset + 4 * i + 2);
+      if (round < 6) begin
+        foreach (dests[i]) begin
+          manual_ack(2'd0, dests[i], psn_add(first[i], 1), 16'hA5A6, 16, offset + 4 * i);
+          manual_ack(2'd0, dests[i], psn_add(first[i], 4), 16'h5A5A, 16, offset + 4 * i + 2);
+        end
+      end else begin
+        stream.delete();
+        for (int i = 0; i < 6; i++) stream.push_back(ack_message(2'd2, dests[i], psn_add(first[i], 0), 16'h0, 16));
+        foreach (dests[i]) begin
+          if (round == 6) stream.push_back(ack_message(2'd0, dests[i], psn_add(first[i], 1), 16'hA5A6, 16));
+          else stream.push_back(ack_message(2'd0, dests[i], psn_add(first[i], 4), 16'h5A5A, 16));
+        end
+        foreach (dests[i]) stream.push_back(ack_message(2'd2, dests[i], psn_add(first[i], 1), 16'h0, 16));
+        foreach (stream[n]) network.send(stream[n], cycle + DENSE_OFFSET + n + n / 4);
+        if (round == 6)
+          foreach (dests[i]) manual_ack(2'd0, dests[i], psn_add(first[i], 4), 16'h5A5A, 16, DENSE_OFFSET + 100 + i);
       end
       reg_write(REG_DST_CTRL, (16 << 8) | 1);
       model.configure(spare, qp_of(spare), psn_shadow, 16, 1, KIND_HEALTHY);
@@ -1875,7 +2075,7 @@ module mre_tb;
     wait_idle(400, "stray ack");
 
     // acks held in the slice's queue behind a configuration write
-    for (int s = 0; s < 4; s++) queued_acks(s, 60 + s, 6);
+    for (int s = 0; s < 4; s++) queued_acks(s, 60 + s, 8);
 
     // acks of four tight-credit receivers overtake each other
     feed_groups = '{5};
