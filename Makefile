@@ -52,14 +52,15 @@ place: flow-place
 # time because a run takes most of the machine's memory, and the project's own checks follow.
 .PHONY: signoff signoff-runs
 signoff:
-	$(MAKE) -j 2 mre_slice-final mre_slice-views mre_chunk-final mre_chunk-views
+	$(MAKE) mre_slice-final mre_slice-views mre_chunk-final mre_chunk-views
 	$(MAKE) mre_top-final
-	$(MAKE) signoff-runs
-	$(MAKE) checks
+	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) checks || status=1; exit $$status
 
+# RECORD=--record writes each level's figures to runs/signoff.csv in place of comparing them, after a change that moves them.
+RECORD ?=
 signoff-runs:
 	status=0; for level in $(PARTITIONS) mre_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD_DIR)/signoff/$$level || status=1; \
 	done; exit $$status
 
 # EQUIVALENCE OF THE PLACED SLICE

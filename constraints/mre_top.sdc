@@ -83,11 +83,25 @@ set_output_delay {*}$apb_outside -max [expr {$apb_share * $apb_period}] $apb_out
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan
-set test_inputs [get_ports {scan_en scan_in*}]
+# The last chain holds the APB domain's flops, so its ports are timed against apb_pclk.
+set pkt_scan_in {}
+set pkt_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend pkt_scan_in "scan_in\[$chain\]"
+  lappend pkt_scan_out "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat scan_en $pkt_scan_in]]
+set test_outputs [get_ports $pkt_scan_out]
+set apb_scan_in [get_ports {scan_in[23]}]
+set apb_scan_out [get_ports {scan_out[23]}]
 set_input_delay {*}$outside -max [expr {$test_share * $pkt_period}] $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max [expr {$test_share * $pkt_period}] [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max [expr {$test_share * $pkt_period}] $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs
+set_input_delay {*}$apb_outside -max [expr {$test_share * $apb_period}] $apb_scan_in
+set_input_delay {*}$apb_outside -min 0 $apb_scan_in
+set_output_delay {*}$apb_outside -max [expr {$test_share * $apb_period}] $apb_scan_out
+set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 
 # CLOCK CROSSINGS
 # APB requests and replies cross in a four-phase level handshake through two-flop synchronizers. Each direction keeps a bound of one packet period, so the request and its bus stay within one cycle of each other, and has no hold check.

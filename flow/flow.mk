@@ -6,7 +6,8 @@ endif
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= $(PROJECT_DIR)/build
-NUM_CORES ?= 4
+# The thread count is part of every stage's key, because placement and routing results depend on it.
+NUM_CORES ?= 8
 PKT_PERIOD_PS ?= 1066.7
 ECO_PERIOD_PS ?= 1025.6
 OPENROAD ?= openroad
@@ -82,7 +83,7 @@ $(BUILD_DIR)/$(1)/synth/$(1).v: $(BUILD_DIR)/$(1)/synth.key
 
 # FLOORPLAN
 $(BUILD_DIR)/$(1)/floorplan.key: FORCE $(BUILD_DIR)/$(1)/synth/$(1).v
-	$$(call content_key,$$@,$$($(1)_FLOORPLAN_INPUTS),$(PKT_PERIOD_PS))
+	$$(call content_key,$$@,$$($(1)_FLOORPLAN_INPUTS),$(PKT_PERIOD_PS) $(ORFS_VARIABLES))
 
 $(BUILD_DIR)/$(1)/floorplan.odb $(BUILD_DIR)/$(1)/floorplan.sdc &: $(BUILD_DIR)/$(1)/floorplan.key
 	rm -rf $(BUILD_DIR)/$(1)/orfs
@@ -92,7 +93,7 @@ $(BUILD_DIR)/$(1)/floorplan.odb $(BUILD_DIR)/$(1)/floorplan.sdc &: $(BUILD_DIR)/
 
 # PLACEMENT
 $(BUILD_DIR)/$(1)/place.key: FORCE $(BUILD_DIR)/$(1)/floorplan.odb $(BUILD_DIR)/$(1)/floorplan.sdc
-	$$(call content_key,$$@,$$($(1)_PLACE_INPUTS) $(FLOW_DIR)/report_place.tcl,$(PKT_PERIOD_PS) $(ECO_PERIOD_PS))
+	$$(call content_key,$$@,$$($(1)_PLACE_INPUTS) $(FLOW_DIR)/report_place.tcl,$(PKT_PERIOD_PS) $(ECO_PERIOD_PS) $(ORFS_VARIABLES))
 
 $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.sdc &: $(BUILD_DIR)/$(1)/place.key
 	mkdir -p $$($(1)_RESULTS)
@@ -116,7 +117,7 @@ $(BUILD_DIR)/$(1)/place.png: $(BUILD_DIR)/$(1)/picture.key
 # GLOBAL PLACEMENT AND ITS CHECKS
 # The quick path for every landing: floorplan, scan, pins and timing-driven global placement, held to the constraints and the floorplan targets.
 $(BUILD_DIR)/$(1)/gpl.key: FORCE $(BUILD_DIR)/$(1)/floorplan.odb $(BUILD_DIR)/$(1)/floorplan.sdc
-	$$(call content_key,$$@,$$($(1)_PLACE_INPUTS),$(PKT_PERIOD_PS))
+	$$(call content_key,$$@,$$($(1)_PLACE_INPUTS),$(PKT_PERIOD_PS) $(ORFS_VARIABLES))
 
 $(BUILD_DIR)/$(1)/gpl.odb $(BUILD_DIR)/$(1)/gpl.def &: $(BUILD_DIR)/$(1)/gpl.key
 	mkdir -p $$($(1)_RESULTS)

@@ -67,8 +67,10 @@ proc try_gate_clock {gate_name sram_name targets net cell} {
   $clock_term connect $net
   if {$cell ne ""} {
     lassign [[$clock_term getInst] getLocation] x y
+    # Brackets and dots in a new net's name break the extracted SPEF, so the name is spelled with underscores.
+    set delay_name [string map {[ _ ] _ . _ \\ {}} ${gate_name}_delay]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $gate_name/CLK] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name ${gate_name}_delay -net_name ${gate_name}_delay
+      -buffer_name $delay_name -net_name $delay_name
   }
   estimate_parasitics -placement
   return [sram_clock_gap $sram_name $targets]
@@ -141,6 +143,41 @@ if {[info exists ::env(LATE_CLOCK_GATES)]} {
   }
   detailed_placement
   estimate_parasitics -placement
+}
+
+# PORT BUFFERS
+# Repair took out the only buffer between apb_presetn and its logic at the top. The buffers of the reset inputs are therefore kept from repair, and an input without one gets one, which is kept as well. Other inputs' buffers stay free, since repair sizes those on the issue path.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} continue
+  set first [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$first getMaster] getName]]} {
+    if {[$bterm getName] in $::env(RESET_PORTS)} {
+      $first setDoNotTouch 1
+    }
+    continue
+  }
+  set load_pins {}
+  foreach iterm $loads {
+    lappend load_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  }
+  set buffer_name [string map {[ _ ] _} [$bterm getName]]_port
+  lassign [$first getLocation] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $load_pins] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name $buffer_name -net_name $buffer_name
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+  puts "Port buffers: [$bterm getName] takes $buffer_name"
 }
 
 # REPAIR

@@ -18,8 +18,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Cells grew by about a fifth from synthesis to placement, and the tree and hold repair add more, so the core is sized from 1.3 times the synthesized area.
-export CELL_AREA_GROWTH = 1.3
+# Scan, the tree and hold repair grew the cells by 25% from synthesis to the routed layout (taps included), so the core is sized from 1.25 times the synthesized area.
+export CELL_AREA_GROWTH = 1.25
 export CORE_TARGET_UTILIZATION = 0.54
 export CORE_ASPECT = 1.0
 export CORE_EDGE_MARGIN = 1.08
@@ -61,6 +61,7 @@ export MACRO_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export RESET_PORTS = pkt_rst_n
 # Hold is repaired to 10 ps, because flat timing across the hierarchy reads hold inside a partition a few ps worse than alone.
 export HOLD_SLACK_MARGIN = 10
 

@@ -18,10 +18,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Scan, the tree and repair grew the cells by about a fifth from synthesis to global route, so the core is sized from 1.2 times the synthesized area.
-export CELL_AREA_GROWTH = 1.2
+# Scan, the tree and repair grew the cells by 19% from synthesis to the routed layout (taps included), so the core is sized from 1.19 times the synthesized area.
+export CELL_AREA_GROWTH = 1.19
 export CORE_TARGET_UTILIZATION = 0.52
-export CORE_ASPECT = 1.0
+# The slice's wiring runs north and south, and at 52% a square core lost a column of gcells to a vertical overflow in the pick logic. A core a row lower than it is wide keeps the area and the vertical tracks.
+export CORE_ASPECT = 1.01
 export CORE_EDGE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
@@ -58,6 +59,7 @@ export MACRO_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export RESET_PORTS = pkt_rst_n
 # Hold is repaired to 10 ps, because flat timing across the hierarchy reads hold inside a partition a few ps worse than alone.
 export HOLD_SLACK_MARGIN = 10
 

@@ -42,6 +42,8 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn_top.tcl
 export SCAN_CHAINS = 4
 export SCAN_PIN_EDGE = left
 export SCAN_FIRST_PORT = 20
+# The APB domain's flops make up the last chain, so that no chain link runs from one clock tree to the other.
+export SCAN_CLOCK_CHAINS = apb_pclk
 export SCAN_EXCLUDE = *.retime[12]*
 export SCAN_SYNC_FIRST = *sync.stage1*
 
@@ -64,6 +66,7 @@ export MACRO_CLOCK_GATE = ICGx4_ASAP7_75t_R
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_macro_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export RESET_PORTS = pkt_rst_n apb_presetn
 # iss_ready reaches the issue queue's three clock gates in the same cycle, and the tree clocks a gate about 200 ps before the registers' mean, so its enable had 80 ps from the pin. One buffer ahead of each gate gives the enable about 25 ps more, and its registers, whose outputs had 47 ps to spare at iss_desc, launch that much later.
 export LATE_CLOCK_GATES = u_issue_queue.g_gate*
 export LATE_CLOCK_GATE_CELL = BUFx2_ASAP7_75t_R
