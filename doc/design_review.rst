@@ -150,7 +150,9 @@ run that covers it.
      - A core sized at 52% of synthesized area measures 58% to 63% once
        scan, hold buffers and the tree are in.
      - minor
-     - Cores sized from 1.2 times the synthesized area.
+     - Cores sized from the growth measured from synthesis to routing, 1.19
+       times the synthesized area for the slice and 1.25 for the chunk
+       partition.
      - utilization check on the routed layout
    * - R1
      - A SACK that does not advance the cumulative PSN, which is the usual

@@ -70,7 +70,9 @@ are not scanned.
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
 and ``scan_en`` is 1. Each partition has four scan chains and the top four of
 its own, 24 in all, on ``scan_in[23:0]`` and ``scan_out[23:0]`` (chunk 3:0,
-slices 7:4 to 19:16, top 23:20). Clock gates are ICG cells behind
+slices 7:4 to 19:16, top 23:20). The top's chain 23 holds its 87 ``apb_pclk``
+flip-flops and the other three its ``pkt_clk`` ones, so that no chain link
+joins the two clock trees. Clock gates are ICG cells behind
 ``mre_clock_gate``, with the test enable on ``scan_en``. Every SRAM clock runs
 through one, enabled by the access, because the kit's SRAM Liberty charges
 its clock energy on every edge.
@@ -308,10 +310,13 @@ Throughput and latency
 Floorplan
 ---------
 
-Each partition's core is sized from its synthesized cell area, grown by 1.2
-for scan, hold buffers, the clock tree and repair, plus its macros, divided by
-the routed utilization target (52% slice, 54% chunk partition). Routed, the
-slice measures 51.5% and the chunk partition 52.3%.
+Each partition's core is sized from its synthesized cell area, grown for
+scan, hold buffers, the clock tree and repair, plus its macros, divided by
+the routed utilization target (52% slice, 54% chunk partition). The growth
+factors, 1.19 for the slice and 1.25 for the chunk partition, are the growth
+measured from synthesis to the routed layout, taps included. The slice's core
+is one row lower than it is wide, because its wiring runs north and south.
+Routed, the slice measures 52.2% and the chunk partition 53.9%.
 
 .. list-table::
    :header-rows: 1
@@ -321,18 +326,18 @@ slice measures 51.5% and the chunk partition 52.3%.
      - Macros
      - Placement
    * - slice
-     - 13,605 um2, square
+     - 116.64 x 115.56 um
      - window banks two on each side edge, group RAM and both register
        files upright along the far edge, pins toward the logic
      - pins on the edge that faces the spine; slices 2 and 3 are mirrored
    * - chunk partition
-     - 5,715 um2, square
+     - 74.52 um square
      - TX store beside the ``txr_`` pins, timer RAM and completion store on
        the far edges
      - ack pins at the north end of the west edge, TX store data at the
        south end, the rest on the 36 um that face the spine
    * - top
-     - 365.5 x 280.3 um (1.30:1)
+     - 364.6 x 278.1 um (1.31:1)
      - slices 0 and 1 north of a 40 um spine, 2 and 3 south, the chunk
        partition at its east end, channels of 12 um
      - post, completion, APB and test pins on the west edge, issue and ack on

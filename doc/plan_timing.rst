@@ -11,9 +11,9 @@ The budgets were derived on the first placed floorplan at full size. The routed 
 =====================================  ===================  ===================
 Item                                   First placement      Routed
 =====================================  ===================  ===================
-Top outline                            370.2 x 293.2 um     365.5 x 280.3 um
-Slice partition                        125.3 x 125.3 um     116.6 x 116.6 um
-Chunk partition                        75.6 x 75.6 um       75.6 x 75.6 um
+Top outline                            370.2 x 293.2 um     364.6 x 278.1 um
+Slice partition                        125.3 x 125.3 um     116.6 x 115.6 um
+Chunk partition                        75.6 x 75.6 um       74.5 x 74.5 um
 Spine between the slice rows           36 um                40 um
 Channel between partitions             10 um                12 um
 East band, chunk to east edge          17.3 um              25.9 um
