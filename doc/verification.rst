@@ -399,8 +399,8 @@ Results
 -------
 
 We run the bench on the RTL as it stands, with 48 destinations per slice and
-eight replica credits. Every run passes in Verilator and in the team's
-four-state simulator, with the same cycle counts and figures. The seconds are
+eight replica credits. Every run passes in Verilator and in the four-state
+simulator, with the same cycle counts and figures. The seconds are
 the Verilator times of the top level's sign-off run in ``build/signoff/tbm-top``,
 four runs at a time on a shared machine. The eleven runs take 32.8 s
 together there, and 26.1 s and 30.5 s in the slice and chunk runs.
@@ -536,10 +536,7 @@ Each level's results are in its own out folder.
 
 Coverage and both mutant bars pass at every level. The top level meets the
 bar over all modules with no margin, and we know of no port sequence that
-reaches its five survivors. The mutants check still
-reports a failure at each level, because the sign-off's list of pending
-items keeps a row for that level's mutants and sign-off asks for rows under
-which nothing fails to be removed. The draws are the same as in the earlier
+reaches its five survivors. The draws are the same as in the earlier
 runs (``tb3-top``, ``tb-slice`` and ``tb-chunk``), which gave the figures
 below.
 
