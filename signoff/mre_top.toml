@@ -219,13 +219,6 @@ modes = ["func"]
 reason = "each partition takes the raw packet reset and synchronizes it itself; its own run checks that synchronizer with the reset scheme"
 
 [[crossing]]
-scheme = "other"
-from = ["u_apb.data_q"]
-to = ["scan_out[23]"]
-modes = ["func"]
-reason = "the last flop of the top's fourth scan chain drives its scan output, which is read only in shift mode"
-
-[[crossing]]
 scheme = "reset"
 from = ["pkt_rst_n", "apb_presetn"]
 modes = ["func"]
