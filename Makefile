@@ -75,7 +75,8 @@ RESET_X_DIR = $(BUILD_DIR)/checks/reset_x
 RTL_FILES = $(PROJECT_DIR)/rtl/mre_pkg.sv $(filter-out %/mre_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
   $(sort $(wildcard $(PROJECT_DIR)/models/*.sv)) $(PROJECT_DIR)/tb/mre_icg_cell_model.sv
 .PHONY: checks reset-x reset-x-refuses vt-share vt-share-refuses flat-timing flat-timing-refuses
-checks: reset-x reset-x-refuses vt-share vt-share-refuses scan-shift scan-shift-refuses flat-timing flat-timing-refuses
+checks: reset-x reset-x-refuses vt-share vt-share-refuses scan-shift scan-shift-refuses flat-timing flat-timing-refuses \
+  $(foreach level,$(LEVELS),$(level)-check) check-floorplan-refuses
 
 reset-x:
 	mkdir -p $(RESET_X_DIR)
