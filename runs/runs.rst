@@ -159,7 +159,89 @@ cell area (taps, fill and macros left out).
      - 0
      - 0
      - 1,717.6
+   * - square slice core at 52%
+     - 29319e0, square slice
+     - slice
+     - global route (stopped)
+     - -10.4 / -18.6
+     - -39.9
+     - +11.4
+     - 1
+     - 
+     - 
+   * - utilization targets, APB scan chain
+     - 29319e0
+     - slice
+     - final
+     - +6.3 / -1.9
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 4,145.0
+   * - utilization targets, APB scan chain
+     - 29319e0
+     - chunk
+     - final
+     - +1.5 / -10.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 1,723.1
+   * - utilization targets, APB scan chain
+     - 29319e0
+     - top
+     - final
+     - +8.3 / -6.0
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 2,368.8
+   * - make signoff, clean checkout
+     - 29319e0
+     - slice
+     - sign-off, PASS
+     - +20.2 (sign-off)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 4,145.0
+   * - make signoff, clean checkout
+     - 29319e0
+     - chunk
+     - sign-off, PASS
+     - +1.6 (sign-off)
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 1,723.1
+   * - make signoff, clean checkout
+     - 29319e0
+     - top
+     - sign-off, FAIL (crossings, stale pending rows)
+     - +16.4 (sign-off)
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 2,368.8
+   * - make signoff, clean checkout
+     - 5645382
+     - slice, chunk, top
+     - sign-off, PASS at every level
+     - +20.2 / +1.6 / +16.4 (sign-off)
+     - 0
+     - +6.9 / +9.7 / +3.6
+     - 0
+     - 0
+     - 4,145.0 / 1,723.1 / 2,368.8
 
 Records: the first synthesis and slice sizing, the first placement of every
 level, the first testbench runs, the chunk partition's TX store window, the
-slice's global-route overflow, the top's routing, and the sign-off runs.
+slice's global-route overflow, the top's routing, the sign-off runs, the
+utilization targets with the top's APB scan chain, and the make signoff runs
+from a clean checkout.

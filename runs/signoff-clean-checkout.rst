@@ -1,0 +1,127 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff RECORD=--record`` builds every level from a fresh clone to
+GDS (partitions first, then their views and the top), runs the whole
+sign-off of each level in both modes, and then the project's own checks. It
+was run from clean checkouts with eight threads for the flow and twelve for
+sign-off. The flow repeats exactly: the layouts of the clean runs match those
+of the working build stage for stage, to the same slack and cell counts.
+
+Commit 29319e0
+--------------
+
+Both partitions passed. The top failed three checks:
+
+::
+
+   SIGNOFF PASS mre_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS mre_chunk: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   FAIL  crossings    7 of 8 items passed
+         fail other/u_apb.data_q: u_apb.data_q, scan_out[23]: matches no crossing that an earlier entry has not taken
+   FAIL  levels       2 of 3 items passed
+         fail pending/*: nothing fails under the pending row mre_top:levels: remove the row
+   FAIL  record       0 of 1 items passed
+         fail pending/*: nothing fails under the pending row mre_top:record: remove the row
+   SIGNOFF FAIL mre_top (not signed off): 26 passed; failed: crossings, levels, record
+
+The crossing entry had been written for the old last chain, whose
+``apb_pclk`` flop drove a ``scan_out`` timed against ``pkt_clk``. With the
+APB flops in a chain of their own and ``scan_out[23]`` timed against
+``apb_pclk``, that crossing is gone, and sign-off fails an entry that matches
+nothing. The two pending rows were cleared by this run itself: the
+partitions' passing runs satisfy ``levels``, and ``--record`` writes the
+top's row. The entry and the rows were removed (commits 6bde066 and 5645382).
+A run of 6bde066 was stopped once the crossing entry was found.
+
+The own checks all passed, and each refused its bad input:
+
+::
+
+   XCHECK PASS
+   vt-share PASS mre_slice SLVT 9.2% of 28958 cells (limit 28%), RVT 22758, LVT 3536, SLVT 2664, other 0
+   vt-share PASS mre_chunk SLVT 7.1% of 11633 cells (limit 28%), RVT 9873, LVT 929, SLVT 831, other 0
+   vt-share PASS mre_top SLVT 4.3% of 15399 cells (limit 28%), RVT 13867, LVT 869, SLVT 663, other 0
+   scan mre_top PASS 24 chains, ... 1122/1122/1123/87 flops (from mre_top final, mre_slice final, mre_chunk final)
+   flat setup SS PASS WNS 0.011 ns TNS 0.000 ns, 0 failing endpoints, worst iss_ready -> u_issue_queue.valid[0]$_SDFF_PP0_/D
+   flat hold FF PASS WNS 0.005 ns TNS 0.000 ns, 0 failing endpoints, worst u_merge.g_fifo[2].u_fifo.g_entry[5].word[16]$_DFF_P_/QN -> ...g_entry[4].word[23]$_DFF_P_/SI
+
+Figures of the three levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Chunk partition
+     - Top
+   * - setup, SS
+     - +20.2 ps
+     - +1.6 ps
+     - +16.4 ps
+   * - hold, worst corner
+     - +6.9 ps
+     - +9.7 ps
+     - +3.6 ps
+   * - static IR drop, VDD
+     - 0.33%
+     - 0.31%
+     - 1.48%
+   * - power, workload at TT
+     - 21.04 mW
+     - 12.46 mW
+     - 98.97 mW
+   * - port skew at SS
+     - 12.7 ps
+     - 5.6 ps
+     - 37.4 ps
+   * - mutants, all (control)
+     - 27 of 30 (15 of 20)
+     - 28 of 30 (19 of 20)
+     - 26 of 30 (19 of 20)
+   * - longest check
+     - mutants, 12 min
+     - mutants, 7 min
+     - DRC, 59 min
+
+The figures are estimates where they rest on the SRAMs' typical-only timing
+views. The lock check was not applicable in the clean checkout.
+
+Commit 5645382
+--------------
+
+All three levels passed, and so did the project's own checks (``rc=0``
+after 1 h 39 min, 01:05 to 02:44 on the machine's clock):
+
+::
+
+   SIGNOFF PASS mre_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS mre_chunk: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   PASS  crossings    7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 3012 s
+   PASS  levels       2 of 2 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS mre_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Every figure equals that of the run of 29319e0 above, and ``runs/signoff.csv``
+holds the figures that this run recorded. The own checks gave the same lines
+as above. The floorplan check of every placed level joined ``make checks``
+afterwards (commit 5d919ab), so it was run on this run's build with that
+commit's Makefile:
+
+::
+
+   utilization  PASS 51.1% placed, allowed 37.0% to 52.0%, core sized for 52.0%
+   utilization  PASS 52.6% placed, allowed 39.0% to 54.0%, core sized for 54.0%
+   outline      PASS 364.6 x 278.1 um, 1.31:1 (target 1.30:1), widest channel between partitions 12.00 um (limit 12)
+   scan         PASS 3454 scan flops, 3454 in chains (20: 1122 to scan_out[20]; 21: 1122 to scan_out[21]; 22: 1123 to scan_out[22]; 23: 87 to scan_out[23])
+
+Keep-outs, macro orientation, pin sides and layers passed at every level, and
+the check failed its bad floorplan on all six items. Utilization there is
+counted at placement, before the tree and repair, against a window below the
+routed target. Routed, the flow measures 52.2% (slice) and 53.9% (chunk
+partition).
+
+Not judged: the lock check, which sign-off marked not applicable in the
+clean checkout ("nothing was compared"). Not run: any check of the 975 MHz
+revision.

@@ -13,56 +13,60 @@ slice partitions (`mre_slice`), with 31 SRAM macros.
 
 ## Targets and results
 
-Figures come from the routed databases of commit 1fbc012 (layout, flow and
-constraints) and the whole sign-off runs of each level on them, excerpted in
-`runs/signoff-first-runs.rst` (the partitions' figures are also in
-`runs/signoff.csv`), the mutant figures from the CI run of commit 4ec2f80,
-and the top's coverage from the testbench of commit bdaeabb. Slack is sign-off's, at the slow corner (0.63 V, 100 C)
-with 5% OCV and the specification's uncertainty, and hold the worst of the
-slow and fast corners. Figures that rest on the SRAMs' typical-only views are
-estimates.
+Figures come from `make signoff RECORD=--record` in a clean checkout of
+commit 5645382 (layouts identical to those of commit 29319e0), which built
+every level to GDS, ran the whole sign-off of each level and the project's
+own checks. Its excerpts are in `runs/signoff-clean-checkout.rst` and its
+figures in `runs/signoff.csv`. Slack is sign-off's, at the slow corner
+(0.63 V, 100 C) with 5% OCV and the specification's uncertainty, and hold the
+worst of the slow and fast corners. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | Target (specification) | Slice | Chunk partition | Top | Status |
 |---|---|---|---|---|
-| Setup at 937.5 MHz, slack >= 0 | +1.9 ps | +8.3 ps | +14.2 ps | met; flat over the hierarchy +31 ps |
-| Hold at SS and FF, slack >= 0 | +10.7 ps | +8.4 ps | +7.9 ps | met; flat +9 ps |
-| Setup at 975 MHz after the timing ECO | -9.5 ps | -1.1 ps | -6.7 ps | open: ECO not run (flow figures before it) |
+| Sign-off (`signoff run`, whole) | PASS | PASS | PASS | met: SIGNOFF PASS at every level |
+| Setup at 937.5 MHz, slack >= 0 | +20.2 ps | +1.6 ps | +16.4 ps | met; flat over the hierarchy +11 ps |
+| Hold at SS and FF, slack >= 0 | +6.9 ps | +9.7 ps | +3.6 ps | met; flat +5 ps |
+| Setup at 975 MHz after the timing ECO | -1.9 ps | -10.3 ps | -6.0 ps | open: ECO not run (flow figures before it) |
 | Issue utilization >= 95% | | | 96.31% | met (`workload`) |
 | SACK retransmit <= 12 cycles | | | 10 cycles | met (`sack_latency`) |
-| SLVT <= 28% of cells | 9.0% | 6.7% | 10.4% | met |
-| Utilization: slice 52%, chunk 54% | 51.5% | 52.3% | | near; chunk 1.7 points under |
-| Channels <= 12 um, top near 1.3:1 | | | 12.0 um, 365.5 x 280.3 um (1.30:1) | met |
-| Static IR drop: top 2.5%, partitions 0.5% | 0.33% | 0.32% | 1.43% | met (estimates, SRAMs at 1.5 mW, partitions at their own runs' power) |
+| SLVT <= 28% of cells | 9.2% | 7.1% | 4.3% | met |
+| Utilization: slice 52%, chunk 54% | 52.2% | 53.9% | | met |
+| Channels <= 12 um, top near 1.3:1 | | | 12.0 um, 364.6 x 278.1 um (1.31:1) | met |
+| Static IR drop: top 2.5%, partitions 0.5% | 0.33% | 0.31% | 1.48% | met (estimates, SRAMs at 1.5 mW, partitions at their own runs' power) |
 | Routing layers: partitions M1-M6, top M1-M7 | M6 | M6 | M7 | met |
-| Cells, about 110,000 in all | 28,708 each | 11,565 | 15,191 | 141,588 placed; see the plan |
+| Cells, about 110,000 in all | 28,958 each | 11,633 | 15,399 | 142,864 placed; see the plan |
 | SRAM macros | 7 each | 3 | | 31 |
-| Mutants caught >= 85% (control >= 70%) | 80% (75%) | 77% (95%) | 83% (85%) | open: survivors need tests |
+| Mutants caught >= 85% (control >= 70%) | 90% (75%) | 93% (95%) | 87% (95%) | met |
 | Coverage >= 90% of lines and branches | 99.7%, 99.4% | 100%, 100% | 99.5%, 99.1% | met |
-
 
 ## Status
 
-The RTL is frozen at commit 8502f9d. The design is not signed off. Every
-level is routed to GDS at 937.5 MHz and passes sign-off's timing, clock, electrical, layout, grid, IR, DRC, LVS,
-equivalence and crossing checks, but no level has a SIGNOFF PASS: the open
-items are in `signoff/pending`.
+The RTL is frozen at commit 8502f9d. The 937.5 MHz revision is signed off:
+`make signoff` from a clean checkout of commit 5645382 gave SIGNOFF PASS for
+`mre_slice`, `mre_chunk` and `mre_top`, and the project's own checks passed.
+The pending list holds only `limits-cells`. Open:
 
-- Mutants: the testbench catches 80% (slice), 77% (chunk partition) and
-  83% (top) of the drawn mutants, under the bar of 85%, in the CI run of
-  commit 4ec2f80. The
-  survivors and the tests that would catch them are listed in
-  `doc/verification.rst`.
-- The top's `levels` check needs a passing run of each partition, which waits
-  on the mutants.
 - The 975 MHz timing ECO has not been run. Before it, the levels miss
-  1025.6 ps by 1.1 to 9.5 ps at a handful of endpoints.
-- The top's scan chains mix `pkt_clk` and `apb_pclk` flip-flops, and shift
-  mode times the two clocks as unrelated, so the hold of a chain link between
-  them is not checked.
+  1025.6 ps by 1.9 to 10.3 ps (flow figures).
+- The locked limits plan 40,000 cells for each partition and 20,000 for the
+  top, twice the requirements' estimates. The size check passes under either,
+  and the item stays in `signoff/pending` under `limits-cells`.
+- The top level meets the mutant bar over all modules with no margin
+  (26 of 30). The survivors at every level and why no test reaches them are
+  in `doc/verification.rst`, with the bench's known weaknesses (the slot
+  check allows 16 cycles for a slot's return, which the interface
+  specification does not give).
+- Hold is thin in places: +3.6 ps at the top's `ack_data` into the chunk
+  partition and +5 ps flat on a scan link in the merge FIFOs.
 
-The project's own checks (`make checks`) all pass on the routed levels: no
-unknown control output after reset, SLVT share, scan shift through all 24
-chains, and flat timing of the whole hierarchy.
+The project's own checks (`make checks`) pass on the routed levels of that
+run: no unknown control output after reset, SLVT share, scan shift through
+all 24 chains (the top's chain 23 holds only its 87 `apb_pclk` flops, so no
+chain link joins the two clocks), and flat timing of the whole hierarchy.
+The floorplan check of each placed level, added to `make checks` in commit
+5d919ab, passed on that run's build. Sign-off marked its lock check not
+applicable in the clean checkout; it passes in the working tree.
 
 ## Building and testing
 
@@ -73,14 +77,17 @@ The test command, which CI runs (`.ci/run`), is
 It runs the sign-off command's lock, design, bench and mutant checks on every
 level, takes the slice through global placement with its constraint, supply
 and floorplan checks, proves that placed netlist equal to the RTL, and runs
-the early sign-off of every level. Other targets:
+the early sign-off of every level. In a fresh clone of commit 8753fcd with an
+empty `HOME` it passed in 41 minutes, at low priority beside two sign-off
+runs. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make bench` | the testbench runs on the RTL |
 | `make place` | every level through detailed placement |
 | `make -f flow/flow.mk LEVEL-final` | one level through routing, fill, GDS and its timing views |
-| `make checks` | the project's own checks (unknown outputs after reset, SLVT share) |
+| `make checks` | the project's own checks (unknown outputs after reset, SLVT share, scan shift, flat timing, floorplan of each placed level) |
+| `make signoff` | every level built to GDS from the checkout, each signed off whole, then the own checks; `RECORD=--record` writes `runs/signoff.csv` |
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
 
 `build/` holds every result and is not committed; make it a link to a
