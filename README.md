@@ -77,9 +77,8 @@ The test command, which CI runs (`.ci/run`), is
 It runs the sign-off command's lock, design, bench and mutant checks on every
 level, takes the slice through global placement with its constraint, supply
 and floorplan checks, proves that placed netlist equal to the RTL, and runs
-the early sign-off of every level. In a fresh clone of commit 8753fcd with an
-empty `HOME` it passed in 41 minutes, at low priority beside two sign-off
-runs. Other targets:
+the early sign-off of every level. In a fresh clone of commit 0fb0ff7 with an
+empty `HOME` it passed in 24 minutes on an otherwise idle machine. Other targets:
 
 | Target | What it does |
 |---|---|
