@@ -45,10 +45,12 @@ The slice size follows ``DESTS_PER_SLICE`` in ``mre_pkg`` (64 at first, 48 to
 64 accepted). The first synthesis gave 31,731 cells per slice at 64
 destinations, so the parameter is 48, the setting nearest the first
 estimate. The planned cells are the placed counts of the routed levels
-(taps, the clock tree and repair included): 141,600 in all against the
+(taps, the clock tree and repair included): 142,500 in all against the
 first estimate of 110,000. The slice is larger because its per-destination
 state and retire counters are flip-flops, and the chunk partition and the
-top are smaller than first thought.
+top are smaller than first thought. The specification's size limit is a
+ceiling of 40,000 cells for each partition and 20,000 for the top, twice the
+first estimate, because synthesis settings alone can move a count by half.
 
 The RTL is frozen at commit 8502f9d. A later RTL change needs a reason from a
 report, a review or a failing test. The top instantiates the partitions without parameter

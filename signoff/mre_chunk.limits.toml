@@ -28,3 +28,10 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# Fixed at RTL freeze: the core at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 5495
+max = 5610

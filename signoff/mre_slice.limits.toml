@@ -29,3 +29,10 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# Fixed at RTL freeze: the core at 52% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 13340
+max = 13610

@@ -76,3 +76,10 @@ min = 95
 [[goal]]
 figure = "bench_retx_latency_cycles"
 max = 12
+
+# OUTLINE
+# Fixed at RTL freeze: partitions at their utilization targets, 12 um channels, 1.3:1.
+[[goal]]
+figure = "die_area_um2"
+min = 100400
+max = 102400
