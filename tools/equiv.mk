@@ -6,9 +6,14 @@ EQUIV_WALL_S ?= 1800
 equiv_libs = $(filter-out %_FAKE.lib %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*))) \
   $(foreach macro,$(MACROS_$(1)),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 
+# The top runs the APB bridge on a clock of its own, whose crossings the sign-off's crossing check judges instead.
+equiv_clocks = $(if $(filter mre_top,$(1)),pkt_clk apb_pclk,pkt_clk)
+space := $(subst ,, )
+
 define equivalence
 	rm -rf $(3) && mkdir -p $(3)/in $(3)/out
 	env TMPDIR=/tmp $(GATESYN) ref --top $(1) $(foreach lib,$(call equiv_libs,$(1)),--lib $(lib)) --remove-port scan_out \
+	  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
 	  --threads $(EQUIV_THREADS) -o $(3)/in/ref.v --findings $(3)/in/ref.findings $(RTL_$(1)) > $(3)/ref.log 2>&1
 	env NETLIST_DB=$(2) NETLIST_OUT=$(3)/in/placed.v $(PNR_RUN) $(PROJECT_DIR)/scripts/write_netlist.tcl > $(3)/netlist.log 2>&1
 	python3 $(PROJECT_DIR)/scripts/drop_scan_outputs.py $(3)/in/placed.v $(3)/in/net.v
@@ -21,7 +26,8 @@ define equivalence
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['pkt_clk']"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(call equiv_clocks,$(1)),'$(clock)'))]"; \
+	  $(if $(word 2,$(call equiv_clocks,$(1))),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['$(BUILD_DIR)/$(1)/synth/stages']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
