@@ -5,6 +5,9 @@ SIGNOFF_CORES ?= 4
 
 include $(PROJECT_DIR)/tools/tools.mk
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/eco/eco.mk
+include $(PROJECT_DIR)/flow/feed_points.mk
+include $(PROJECT_DIR)/flow/handoff.mk
 include $(PROJECT_DIR)/tools/equiv.mk
 include $(PROJECT_DIR)/model/model.mk
 
@@ -14,7 +17,9 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make bench       testbench runs on the RTL"
 	@echo "make place       every level through detailed placement"
-	@echo "make signoff     every level built to GDS and signed off, then the own checks"
+	@echo "make signoff     both revisions of every level built to GDS and signed off, then the own checks"
+	@echo "make eco         the 975 MHz revision's ECO rounds on the routed 937.5 MHz databases"
+	@echo "make handoff     hand-off views of both revisions into build/handoff"
 	@echo "make model       protocol and pipeline models (outside CI)"
 
 # FUNCTION
@@ -37,7 +42,12 @@ ci-function: $(foreach level,$(LEVELS),$(level)-ci-function)
 $(foreach level,$(LEVELS),$(level)-ci-function): %-ci-function:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-$*
 
-ci-flow: mre_slice-gpl-check mre_slice-equiv check-floorplan-refuses
+ci-flow: mre_slice-gpl-check mre_slice-equiv check-floorplan-refuses ci-configs-975
+
+# The 975 MHz configurations share the RTL and bench, so CI reads them and checks their lock and design entries only.
+.PHONY: ci-configs-975
+ci-configs-975:
+	$(foreach config,$(CONFIGS_975),$(SIGNOFF) run signoff/$(config).toml --only lock,design --out $(BUILD_DIR)/signoff/ci-$(config) &&) true
 
 # The top's early run takes its netlist from a synthesis without the partitions' views, which only routed partitions give.
 ci-early: $(foreach level,$(PARTITIONS),$(level)-early)
@@ -48,19 +58,25 @@ ci-early: $(foreach level,$(PARTITIONS),$(level)-early)
 place: flow-place
 
 # SIGN-OFF OF EVERY LEVEL
-# Every level is built to GDS from the committed files, the partitions first, then each is signed off whole, one run at a
-# time because a run takes most of the machine's memory, and the project's own checks follow.
+# Every level of the 937.5 MHz revision is built to GDS from the committed files, the partitions first, and the timing
+# ECO rounds of the 975 MHz revision follow on its routed databases. Each of the six configurations is then signed off
+# whole, one run at a time because a run takes most of the machine's memory, and the project's own checks follow on
+# both revisions.
+REVISIONS = 937p5 975
+CONFIGS_937p5 = $(PARTITIONS) mre_top
+CONFIGS_975 = $(foreach level,$(PARTITIONS) mre_top,$(level)$(ECO_SUFFIX))
 .PHONY: signoff signoff-runs
 signoff:
 	$(MAKE) mre_slice-final mre_slice-views mre_chunk-final mre_chunk-views
 	$(MAKE) mre_top-final
-	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) checks || status=1; exit $$status
+	$(MAKE) eco
+	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) checks checks-975 || status=1; exit $$status
 
 # RECORD=--record writes each level's figures to runs/signoff.csv in place of comparing them, after a change that moves them.
 RECORD ?=
 signoff-runs:
-	status=0; for level in $(PARTITIONS) mre_top; do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD_DIR)/signoff/$$level || status=1; \
+	status=0; for config in $(CONFIGS_937p5) $(CONFIGS_975); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD_DIR)/signoff/$$config || status=1; \
 	done; exit $$status
 
 # EQUIVALENCE OF THE PLACED SLICE
@@ -74,9 +90,48 @@ include $(PROJECT_DIR)/tools/checks.mk
 RESET_X_DIR = $(BUILD_DIR)/checks/reset_x
 RTL_FILES = $(PROJECT_DIR)/rtl/mre_pkg.sv $(filter-out %/mre_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
   $(sort $(wildcard $(PROJECT_DIR)/models/*.sv)) $(PROJECT_DIR)/tb/mre_icg_cell_model.sv
-.PHONY: checks reset-x reset-x-refuses vt-share vt-share-refuses flat-timing flat-timing-refuses
+.PHONY: checks checks-975 reset-x reset-x-refuses vt-share vt-share-refuses flat-timing flat-timing-refuses
 checks: reset-x reset-x-refuses vt-share vt-share-refuses scan-shift scan-shift-refuses flat-timing flat-timing-refuses \
   $(foreach level,$(LEVELS),$(level)-check) check-floorplan-refuses
+
+# The 975 MHz revision's layouts take the same checks, and those of its ECO: the instance budget, the unchanged power
+# grid and the equivalence of every round's netlist with the RTL. Its RTL is the frozen one, so reset-x stands for both.
+ECO_BUDGET_PCT = 4
+checks-975:
+	$(MAKE) REV=$(ECO_SUFFIX) vt-share scan-shift flat-timing
+	$(MAKE) $(foreach level,$(LEVELS),$(level)-eco-check)
+	$(MAKE) eco-budget eco-budget-refuses grid-frozen grid-frozen-refuses eco-equiv
+
+.PHONY: eco-budget eco-budget-refuses grid-frozen grid-frozen-refuses eco-equiv
+eco-budget:
+	$(foreach level,$(LEVELS),python3 $(PROJECT_DIR)/scripts/check_eco_budget.py --level $(level) --limit-pct $(ECO_BUDGET_PCT) \
+	  $(BUILD_DIR)/$(level)/final.def $(call eco_dir,$(level))/final.def &&) true
+
+# The chunk's layout with every twentieth RVT cell swapped to LVT changes 5% of its instances.
+eco-budget-refuses:
+	mkdir -p $(BUILD_DIR)/checks/eco
+	python3 $(PROJECT_DIR)/tests/cases/eco_bad_layout.py thresholds $(BUILD_DIR)/mre_chunk/final.def $(BUILD_DIR)/checks/eco/thresholds.def
+	! python3 $(PROJECT_DIR)/scripts/check_eco_budget.py --level mre_chunk --limit-pct $(ECO_BUDGET_PCT) \
+	  $(BUILD_DIR)/mre_chunk/final.def $(BUILD_DIR)/checks/eco/thresholds.def
+
+grid-frozen:
+	$(foreach level,$(LEVELS),python3 $(PROJECT_DIR)/scripts/check_grid_frozen.py --level $(level) \
+	  $(BUILD_DIR)/$(level)/final.def $(call eco_dir,$(level))/final.def &&) true
+
+# The chunk's layout with one VDD strap moved by a database unit
+grid-frozen-refuses:
+	mkdir -p $(BUILD_DIR)/checks/eco
+	python3 $(PROJECT_DIR)/tests/cases/eco_bad_layout.py grid $(BUILD_DIR)/mre_chunk/final.def $(BUILD_DIR)/checks/eco/grid.def
+	! python3 $(PROJECT_DIR)/scripts/check_grid_frozen.py --level mre_chunk $(BUILD_DIR)/mre_chunk/final.def $(BUILD_DIR)/checks/eco/grid.def
+
+eco-equiv: $(foreach level,$(LEVELS),$(foreach round,$(ECO_ROUNDS_$(level)),$(level)-eco-equiv-round$(round)))
+
+# REVISION OF THE LAYOUT CHECKS
+# REV=_975 points the layout checks below at the 975 MHz revision's layouts, its period and its own result folders.
+REV ?=
+rev_dir = $(BUILD_DIR)/$(1)$(REV)
+REV_PERIOD_PS = $(if $(REV),$(ECO_PERIOD_PS),$(PKT_PERIOD_PS))
+rev_lefs = $(if $(REV),$(call eco_lefs,$(1)),$(call level_lefs,$(1)))
 
 reset-x:
 	mkdir -p $(RESET_X_DIR)
@@ -95,7 +150,7 @@ SLVT_LIMIT_PCT = 28
 vt-share: $(foreach level,$(LEVELS),$(level)-vt-share)
 
 $(foreach level,$(LEVELS),$(level)-vt-share): %-vt-share:
-	env CHECK_LEFS="$(call level_lefs,$*)" CHECK_DEF=$(BUILD_DIR)/$*/$(VT_DEF) CHECK_SLVT_PCT=$(SLVT_LIMIT_PCT) CHECK_LEVEL=$* \
+	env CHECK_LEFS="$(call rev_lefs,$*)" CHECK_DEF=$(call rev_dir,$*)/$(VT_DEF) CHECK_SLVT_PCT=$(SLVT_LIMIT_PCT) CHECK_LEVEL=$*$(REV) \
 	  $(OPENROAD) -exit -no_init $(PROJECT_DIR)/scripts/check_vt_share.tcl | grep vt-share
 
 vt-share-refuses:
@@ -106,16 +161,16 @@ vt-share-refuses:
 # Each level's last layout netlist, with the partitions' at the top. A stage older than the placement is left from an
 # earlier run, so the placement is read instead, and the line names the stages read.
 SCAN_STAGE ?= final
-SCAN_DIR = $(BUILD_DIR)/checks-scan-shift
+SCAN_DIR = $(BUILD_DIR)/checks-scan-shift$(REV)
 SCAN_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_LEVELS_mre_top = mre_top $(PARTITIONS)
 SCAN_LEVELS_mre_slice = mre_slice
 SCAN_LEVELS_mre_chunk = mre_chunk
-scan_stage = $(shell db=$(BUILD_DIR)/$(1)/$(SCAN_STAGE).odb; if [ -f $$db ] && ! [ $$db -ot $(BUILD_DIR)/$(1)/place.odb ]; then echo $(SCAN_STAGE); else echo place; fi)
+scan_stage = $(if $(REV),final,$(shell db=$(BUILD_DIR)/$(1)/$(SCAN_STAGE).odb; if [ -f $$db ] && ! [ $$db -ot $(BUILD_DIR)/$(1)/place.odb ]; then echo $(SCAN_STAGE); else echo place; fi))
 scan_stages = $(if $(filter 1,$(words $(1))),--stage $(call scan_stage,$(1)),$(foreach level,$(1),--stage "$(level) $(call scan_stage,$(level))"))
 
 # $(call scan_netlist,level,netlist)
-scan_netlist = env NETLIST_DB=$(BUILD_DIR)/$(1)/$(call scan_stage,$(1)).odb NETLIST_OUT=$(2) \
+scan_netlist = env NETLIST_DB=$(call rev_dir,$(1))/$(call scan_stage,$(1)).odb NETLIST_OUT=$(2) \
   $(PNR_RUN) $(PROJECT_DIR)/scripts/write_netlist.tcl > $(2).log 2>&1
 
 # $(call scan_inputs,level,folder,netlists,stages)
@@ -149,7 +204,7 @@ scan-shift-refuses:
 # on the partitions' views instead. FLAT_STAGE_<level> takes a level from another stage, whose wires are then not
 # extracted. Placed netlists have no clock tree, so they are timed on ideal clocks.
 FLAT_STAGE ?= final
-FLAT_DIR = $(BUILD_DIR)/checks-flat-timing
+FLAT_DIR = $(BUILD_DIR)/checks-flat-timing$(REV)
 FLAT_MACROS = $(sort $(foreach block,$(PARTITIONS),$(MACROS_$(block))))
 FLAT_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
 STA ?= sta
@@ -158,26 +213,26 @@ comma := ,
 flat_stage = $(or $(FLAT_STAGE_$(1)),$(FLAT_STAGE))
 flat_extracted = $(strip $(foreach level,$(LEVELS),$(if $(filter final,$(call flat_stage,$(level))),$(level))))
 flat_clocks = $(if $(filter floorplan place gpl,$(foreach level,$(LEVELS),$(call flat_stage,$(level)))),ideal,propagated)
-flat_label = $(foreach level,mre_top $(PARTITIONS),$(level) $(call flat_stage,$(level))$(comma)) $(flat_clocks) clocks$(comma) \
+flat_label = $(foreach level,mre_top $(PARTITIONS),$(level)$(REV) $(call flat_stage,$(level))$(comma)) $(flat_clocks) clocks$(comma) \
   $(if $(flat_extracted),parasitics of $(flat_extracted),no parasitics)
 flat_libs = $(filter-out $(BUILD_DIR)/%,$(call level_libs,mre_top,$(1))) $(foreach macro,$(FLAT_MACROS),$(PLATFORM_LIB_DIR)/$(macro).lib)
 
 # $(call flat_netlists,folder)
 # A database older than its level's placement is left from an earlier run, and the check stops on it.
-flat_netlists = $(foreach level,$(LEVELS),{ ! [ $(BUILD_DIR)/$(level)/$(call flat_stage,$(level)).odb -ot $(BUILD_DIR)/$(level)/place.odb ] \
+flat_netlists = $(foreach level,$(LEVELS),{ $(if $(REV),true,! [ $(BUILD_DIR)/$(level)/$(call flat_stage,$(level)).odb -ot $(BUILD_DIR)/$(level)/place.odb ]) \
   || { echo "flat: $(level) $(call flat_stage,$(level)).odb is missing or older than its placement"; false; }; } \
-  && env NETLIST_DB=$(BUILD_DIR)/$(level)/$(call flat_stage,$(level)).odb NETLIST_OUT=$(1)/$(level).v \
+  && env NETLIST_DB=$(call rev_dir,$(level))/$(call flat_stage,$(level)).odb NETLIST_OUT=$(1)/$(level).v \
   $(PNR_RUN) $(PROJECT_DIR)/scripts/write_netlist.tcl > $(1)/$(level)_netlist.log 2>&1 &&) true
 
 # $(call flat_spefs,folder)
 # The router's SPEF escapes the underscores of a few net names (g_gate\_0\_), which OpenSTA refuses, so the run reads
 # copies without those backslashes.
-flat_spefs = $(foreach level,$(flat_extracted),sed 's/\\_/_/g' $(BUILD_DIR)/$(level)/final.spef > $(1)/$(level).spef &&) true
+flat_spefs = $(foreach level,$(flat_extracted),sed 's/\\_/_/g' $(call rev_dir,$(level))/final.spef > $(1)/$(level).spef &&) true
 flat_spef_paths = $(strip $(if $(filter mre_top,$(flat_extracted)),top $(1)/mre_top.spef) $(if $(filter mre_chunk,$(flat_extracted)),u_chunk $(1)/mre_chunk.spef) \
   $(if $(filter mre_slice,$(flat_extracted)),$(foreach slice,$(FLAT_SLICES),$(slice) $(1)/mre_slice.spef)))
 
 # $(call flat_session,corner,folder,netlists)
-flat_session = env FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(1))" FLAT_NETLISTS="$(3)" FLAT_TOP=mre_top FLAT_SPEFS="$(call flat_spef_paths,$(2))" \
+flat_session = env PKT_PERIOD_PS=$(REV_PERIOD_PS) FLAT_CORNER=$(1) FLAT_LIBS="$(call flat_libs,$(1))" FLAT_NETLISTS="$(3)" FLAT_TOP=mre_top FLAT_SPEFS="$(call flat_spef_paths,$(2))" \
   FLAT_SDC=$(PROJECT_DIR)/constraints/mre_top.sdc FLAT_MACROS="$(FLAT_MACROS)" FLAT_BLOCKS="u_chunk $(FLAT_SLICES)" FLAT_CLOCKS=$(flat_clocks) \
   FLAT_REPORT=$(2)/$(1).rpt FLAT_LABEL="$(flat_label)" $(STA) -no_init -no_splash -exit -threads $(STA_THREADS) \
   $(PROJECT_DIR)/scripts/flat_timing.tcl > $(2)/$(1).log 2>&1
