@@ -102,7 +102,7 @@ $(foreach level,$(LEVELS),$(eval $(call eco_level_rules,$(level))))
 eco: $(foreach block,$(PARTITIONS),$(block)-eco $(block)-eco-views) mre_top-eco
 
 # FLOORPLAN CHECK OF THE REVISION
-# The ECO moves no cell of the start, so the routed layout is held to the same floorplan targets as the placement.
+# The routed layout of the revision is held to the floorplan targets of its placement, the placed utilization aside.
 .PHONY: $(foreach level,$(LEVELS),$(level)-eco-check)
 $(foreach level,$(LEVELS),$(level)-eco-check): %-eco-check:
-	$(call check_floorplan,$*,$(call eco_dir,$*)/final.def)
+	$(call check_floorplan,$*,$(call eco_dir,$*)/final.def,1,routed)

@@ -288,10 +288,12 @@ ASPECT_mre_top = 1.3
 CHANNEL_mre_top = 12
 PIN_CHANNEL = 4
 
-# $(call check_floorplan,level,def[,legalized: 1 or 0])
+# The utilization rule judges a placement, whose figure must leave the tree and repair their share, so a routed layout
+# (fourth argument: routed) is held to every rule but that one.
+# $(call check_floorplan,level,def[,legalized: 1 or 0][,routed])
 define check_floorplan
 	env CHECK_DEF=$(2) CHECK_LEGALIZED=$(if $(3),$(3),1) CHECK_LEFS="$(call level_lefs,$(1))" CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
-	  CHECK_LIMITS=$(PROJECT_DIR)/signoff/$(1).limits.toml CHECK_UTILIZATION="$(UTILIZATION_$(1))" \
+	  CHECK_LIMITS=$(PROJECT_DIR)/signoff/$(1).limits.toml CHECK_UTILIZATION="$(if $(4),,$(UTILIZATION_$(1)))" \
 	  CHECK_UTILIZATION_SPAN=$(UTILIZATION_SPAN) CHECK_PIN_SIDES="$(PIN_SIDES_$(1))" CHECK_PIN_CHANNEL=$(PIN_CHANNEL) \
 	  CHECK_ORIENTED='fake*' CHECK_ASPECT="$(ASPECT_$(1))" CHECK_CHANNEL="$(CHANNEL_$(1))" \
 	  $(OPENROAD) -exit -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl
