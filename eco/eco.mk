@@ -61,13 +61,16 @@ $(call eco_dir,$(1))/final.odb $(call eco_dir,$(1))/final.def $(call eco_dir,$(1
 	cp $(call eco_dir,$(1))/round$(lastword $(ECO_ROUNDS_$(1))).def $(call eco_dir,$(1))/final.def
 	cp $(call eco_dir,$(1))/round$(lastword $(ECO_ROUNDS_$(1))).spef $(call eco_dir,$(1))/final.spef
 
-# The stream is merged by the flow's own step from the final DEF, in a flow folder of the revision's own.
+# The stream is merged by the flow's own step from the final DEF, in a flow folder of the revision's own. The level's
+# flow settings find the partitions beside the level's build folder, so the top's merge runs from a folder whose
+# neighbours are links to the partitions' 975 MHz builds. Overriding the views on the command line instead drops the
+# platform's LVT and SLVT LEFs, and the stream then places their flipped cells a row off.
 $(call eco_dir,$(1))/final.gds: $(call eco_dir,$(1))/final.def $(foreach block,$(BLACKBOXES_$(1)),$(call eco_dir,$(block))/final.gds) $(FLOW_DIR)/gds_pins.py
-	mkdir -p $(call eco_dir,$(1))/orfs/results/asap7/$(1)/base $(call eco_dir,$(1))/orfs/logs/asap7/$(1)/base
+	mkdir -p $(call eco_dir,$(1))/orfs/results/asap7/$(1)/base $(call eco_dir,$(1))/orfs/logs/asap7/$(1)/base $(call eco_dir,$(1))/levels/$(1)
+	$(foreach block,$(BLACKBOXES_$(1)),ln -sfn $(call eco_dir,$(block)) $(call eco_dir,$(1))/levels/$(block) &&) true
 	cp $(call eco_dir,$(1))/final.def $(call eco_dir,$(1))/orfs/results/asap7/$(1)/base/6_final.def
 	$$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk WORK_HOME=$(call eco_dir,$(1))/orfs \
-	  LEVEL_BUILD_DIR=$(BUILD_DIR)/$(1) $(ORFS_VARIABLES) $(if $(BLACKBOXES_$(1)),ADDITIONAL_LEFS='$(foreach block,$(BLACKBOXES_$(1)),$(call eco_dir,$(block))/views/$(block).lef)' \
-	  ADDITIONAL_GDS='$(foreach block,$(BLACKBOXES_$(1)),$(call eco_dir,$(block))/final.gds)') do-gds
+	  LEVEL_BUILD_DIR=$(call eco_dir,$(1))/levels/$(1) $(ORFS_VARIABLES) do-gds
 	klayout -b -r $(FLOW_DIR)/gds_pins.py -rd in_gds=$(call eco_dir,$(1))/orfs/results/asap7/$(1)/base/6_final.gds -rd out_gds=$$@ \
 	  -rd pin_datatype=$(GDS_PIN_DATATYPE) -rd metal_datatype=$(GDS_METAL_DATATYPE) > $(call eco_dir,$(1))/gds_pins.log 2>&1
 	cat $(call eco_dir,$(1))/gds_pins.log
