@@ -9,6 +9,7 @@ include $(PROJECT_DIR)/eco/eco.mk
 include $(PROJECT_DIR)/flow/feed_points.mk
 include $(PROJECT_DIR)/flow/handoff.mk
 include $(PROJECT_DIR)/tools/equiv.mk
+include $(PROJECT_DIR)/tools/mutant_equiv.mk
 include $(PROJECT_DIR)/model/model.mk
 
 .DEFAULT_GOAL := help

@@ -193,6 +193,35 @@ the previous post was accepted, the lowest one free at that time, so right
 after a drain the first post can take a higher slot than the next ones. Of
 several finished slots the lowest completes first.
 
+Slot return. A chunk's slot is free again before its completion is accepted.
+The slot is freed at the edge that loads the completion word from the
+completion store into the output register of the chunk partition. The top's
+completion stage takes the word at the next edge, and the port can accept it
+at the edge after that. The slot is therefore free from two edges before the
+edge C that accepts the completion, or earlier when the word waited for
+``cmpl_ready`` or behind other completions.
+
+A post accepted at edge P reaches the post queue of the chunk partition at
+P + 1 and takes its slot at P + 2 at the earliest, or later when earlier posts
+wait. The pick for the next post is made at that edge and sees the slots freed
+up to the edge before. The pick made for the post after the one accepted at
+edge P therefore counts the slot of every completion accepted up to edge
+P + 3. This is the slot return bound of three edges, by which a completion may
+follow the post and still be counted.
+
+A completion accepted at P + 4 or later is not counted when both the post and
+the completion went straight through. The post went straight through when it
+found at most 126 other chunks open, each with a replica already accepted, so
+that no post waited ahead of it. The completion went straight through when it
+was accepted at the first edge at which it was offered, with ``cmpl_valid``
+low at the edge before. A completion whose last ack came at or after the first
+replica of the post at P is not counted either, because the pick is made
+before that replica and the slot is freed after that ack.
+
+Slots are freed in the order in which their completions are accepted. When no
+slot is free for a pick, the pick is made again at every edge and takes the
+slot of the first completion freed after it.
+
 Acks
 ----
 

@@ -89,10 +89,23 @@ transfer at the edge at which the port accepts it.
   acknowledged must complete. Every test ends by draining the engine and
   comparing the five counters with the model's counts.
 * Slots. In the slot case of ``backpressure`` the model logs every post and
-  completion from an idle engine and replays them. Each post must take a free
-  slot, and that slot must be the lowest one free when the previous post was
-  accepted. The first post of the case has no known pick, and neither has a
-  post that follows a completion by less than the slot return tolerance.
+  completion from an idle engine and replays them by the slot return rule of
+  the interface specification (Replication, slot return). Its bound
+  ``SLOT_RETURN_LEAD`` of three edges is set once in the model. Each post must
+  take the lowest slot free when the previous post was accepted, counting the
+  slot of every completion accepted up to three edges after that post.
+  Because slots are freed in the order in which their completions are
+  accepted, the pick may also have counted a few later completions, up to the
+  first one that surely came after the pick. That is a completion whose
+  chunk's last ack came at or after the previous post's first replica, or a
+  straight completion after a straight post. A completion is straight when
+  ``cmpl_valid`` was low at the edge before and it is accepted at its first
+  edge, which the bench reports to the model. A post is straight when at most
+  126 other chunks are open and each has a replica accepted. When no slot was
+  free, the post takes the slot of the first completion after the previous
+  post. The first post of the case has no known pick. The slot of a straight
+  completion accepted four edges after a straight post must therefore not be
+  counted by the next pick, and one accepted three edges after it must.
   Completions held back by ``cmpl_ready`` must leave lowest slot first among
   the chunks whose last ack came at least the late retransmission tolerance
   earlier, because those had finished before the others could be chosen.
@@ -114,6 +127,14 @@ allowance, because the engine sees every re-arming event at or after the edge
 at which the port took it. The retransmission must then leave within
 L + 512 + 4 cycles of the progress time, plus the late-timeout tolerance and
 the cycles in which ``iss_ready`` was low.
+
+A failure also comes on a timeout. A completion with the failure bit of a
+slice set must therefore come at least L after the last sure re-arming event
+of one of the chunk's failing members in that slice, where L is the shortest
+timer length that the bench has set since that event. The re-arming events
+are a replica, an ack that advanced ``head``, an ack that raised the capped
+credit bound, and the last packet reset, which restarts every timer. A
+configuration leaves the timer running and does not count.
 
 Tolerances
 ~~~~~~~~~~
@@ -143,9 +164,13 @@ was low where the wait depends on them.
      - cycles with ``iss_ready`` high that a marked retransmission may wait
        while its destination sends first sends
    * - slot return
-     - 16
-     - after a completion is accepted, its slot may still be missing from the
-       next pick
+     - 3, no tolerance
+     - the specification's bound (Replication, slot return). The pick after
+       a post counts every completion accepted up to three edges later, and
+       none later when both went straight through. This replaces the 16
+       cycles that the bench allowed before in the other direction, because
+       the slot is free two edges before its completion is accepted and the
+       pick sees the slots freed up to one edge after the post.
 
 Resets
 ~~~~~~
@@ -195,7 +220,12 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        reset before the APB side has dropped the request. Eight writes start
        0 to 7 ``apb_pclk`` cycles before a release. Each of these writes must
        have an answer that matches its effect. A last reset with
-       ``iss_ready`` toggling and a write as the first access after it.
+       ``iss_ready`` toggling and a write as the first access after it. Four
+       destinations that were idle before that reset are then configured with
+       no credit and a retry limit of 1. They must fail on their first
+       timeout, no earlier than the timer length after the release and no
+       later than a timer length and a sweep after the end of the first
+       sweep, plus the late-timeout tolerance.
      - DR-9
    * - ``+test=apb_reset``
      - eight APB resets in mid-traffic at different points of a write to
@@ -211,7 +241,11 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        and new posts reuse the slots, in every slice. Slot order: 96 posts
        from an idle engine to eight groups of two, four rounds that free the
        oldest chunks of some groups (two of them partly) and post as many
-       again, one round with the completions held, and a fill of 112 slots.
+       again, one round with the completions held, and a fill of all 128
+       slots. The slot walk then frees them one at a time by rising slot, with
+       each chunk's two acks 24 cycles apart and one post after each
+       completion. Seven slot return trials place a post 2 to 6 edges before
+       a completion.
      - DR-1, DR-4, DR-15
    * - ``+test=loss_recovery``
      - ``TIMEOUT`` 1. First a full ring at all 192 built destinations,
@@ -247,7 +281,9 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        other destinations arrive, each an ACK with a noisy bitmap and an open
        window followed by the destination's last ack. The acks come every
        second cycle in six writes and in bursts of four in two, so the ack
-       queue holds one ack or a run of them.
+       queue holds one ack or a run of them. In every slice, a destination is
+       configured again while credit-only messages of its previous
+       configuration arrive every second cycle across the write.
      - DR-6, DR-11, R1, R4
    * - ``+test=hazards``
      - single-entry destinations, also with a credit of 1. A cumulative ack 1
@@ -378,6 +414,79 @@ Figures
      - single_slice
      - about 75, the bench fails below 70
 
+Cases added for the slot bound and the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each case below checks a rule of the interface specification, in the section
+named. The cases sit inside the existing runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What it checks
+     - Specification
+   * - slot return trials (``slot_return``)
+     - backpressure
+     - From an idle engine, chunk A takes the slot that the pick holds and
+       chunk B the lowest free one, below the next pick. B's two members are
+       acknowledged, and a post K is placed so that B's completion is
+       accepted 2 to 6 edges after K, with ``cmpl_ready`` high and nothing
+       else in flight. A first trial measures the 19 cycles from the acks to
+       the completion. The post after K must take B's slot when the distance
+       is at most three edges, and the next free slot when it is four. The
+       bench fails unless both distances were met with B's slot the lowest.
+     - Replication, slot return
+   * - slot walk (``slot_walk``)
+     - backpressure
+     - The last fill of the slot case takes all 128 slots. The chunks are
+       then freed one at a time by rising slot, the second member
+       acknowledging 24 cycles after the first, and one post follows each
+       completion. Each chunk must complete only after both acks. With no
+       other slot free, each post must take the slot just returned, so every
+       slot is returned and taken once and no two open chunks share one.
+     - Replication (128 slots, completion after every counted member),
+       slot return
+   * - timers after a packet reset (``timers_after_reset``)
+     - packet_reset
+     - After the last packet reset (``TIMEOUT`` 9), four slice 0 destinations
+       that stayed idle through the traffic before it are configured with no
+       credit and a retry limit of 1, and one chunk is posted to them. Their
+       timer entries still hold idle counts from before the reset. They wait
+       without credit and must fail on their first timeout. The chunk's
+       completion must come no earlier than the timer length after the
+       release (4,608 cycles, and it comes at 4,720), and no later than one
+       sweep, the timer length, one sweep and the late-timeout tolerance
+       after it.
+     - * Resets (a packet reset clears every timer)
+       * Timeouts and failure (no timeout in the first sweep, timers run from
+         that sweep, T sweeps)
+   * - reconfiguration under acks (``reconfigure_under_acks``)
+     - ack_rules
+     - In every slice, a destination is configured with a credit of 1, and
+       credit-only messages of that configuration, each raising its limit by
+       one, arrive every second cycle across the next ``DST_CTRL`` write,
+       which configures a first PSN 2^20 further on with a credit of 1. Every
+       free cycle that the write can take is followed by a message. Three
+       posts must bring exactly one first send, at the new PSN, until an ack
+       of the new configuration comes.
+     - * Registers (configuring sets the PSN and the credit limit)
+       * Requests that meet (a configuration write waits for a free cycle)
+       * Acks (a message is judged against the state that the earlier
+         request left, and an older offered limit is not taken)
+   * - failure timing (model)
+     - all runs
+     - A completion with a slice's failure bit must come no earlier than a
+       timer length after the last sure re-arming event of one of the chunk's
+       failing members in that slice, or after the last packet reset (see
+       Timers).
+     - Timeouts and failure
+
+The timers case kills top 3, the reconfiguration case slice 102 and the slot
+walk chunk 4 (see Survivors). The slot return trials and the failure timing
+check kill no drawn mutant. The trials are there to check the slot bound.
+
 Running
 -------
 
@@ -401,9 +510,13 @@ Results
 We run the bench on the RTL as it stands, with 48 destinations per slice and
 eight replica credits. Every run passes in Verilator and in the four-state
 simulator, with the same cycle counts and figures. The seconds are
-the Verilator times of the top level's sign-off run in ``build/signoff/tbm-top``,
-four runs at a time on a shared machine. The eleven runs take 32.8 s
-together there, and 26.1 s and 30.5 s in the slice and chunk runs.
+the Verilator CPU times of the top level's sign-off run in
+``build/signoff/tbw-mre_top``, four runs at a time on a machine that other
+sign-off runs loaded to about 20 processes on 15 cores. The eleven runs take
+30.9 s of CPU together there (44.6 s of wall time under that load). Before
+the cases for the slot bound and the survivors, they took 32.8 s in
+``tbm-top`` under a lighter load, for 448,755 cycles against 463,563 now
+(3.3% more).
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +529,7 @@ together there, and 26.1 s and 30.5 s in the slice and chunk runs.
    * - workload
      - pass
      - 57,323
-     - 4.4
+     - 4.5
      - ``issue_utilization_pct`` 96.31, mean group 41.0 members (bound 97.62)
    * - sack_latency
      - pass
@@ -425,9 +538,11 @@ together there, and 26.1 s and 30.5 s in the slice and chunk runs.
      - ``retx_latency_cycles`` 10 over 24 holes
    * - packet_reset
      - pass
-     - 40,697
-     - 3.3
-     - accesses during the reset end with ``apb_pslverr`` after 6 wait states
+     - 45,308
+     - 2.7
+     - accesses during the reset end with ``apb_pslverr`` after 6 wait
+       states, and after the last reset the destinations without credit fail
+       4,720 cycles after the release (timer length 4,608)
    * - apb_reset
      - pass
      - 17,229
@@ -435,39 +550,41 @@ together there, and 26.1 s and 30.5 s in the slice and chunk runs.
      - every cut write left the new value
    * - backpressure
      - pass
-     - 55,027
-     - 4.5
-     - 4 queued retransmissions, one per slice, carry their own chunk, and 340
-       posts of the slot case take the expected slots
+     - 61,569
+     - 3.5
+     - 4 queued retransmissions, one per slice, carry their own chunk. All
+       511 posts of the slot case take the expected slots, and the slot
+       return trials decide the pick at 3 edges (twice) and 4 edges (twice)
    * - loss_recovery
      - pass
      - 102,853
-     - 7.4
+     - 7.1
      - 643 retransmissions, 213 timeouts, 136 slots before and after
    * - registers
      - pass
      - 35,402
-     - 2.5
+     - 1.9
      -
    * - ack_rules
      - pass
-     - 38,157
-     - 2.3
-     - 15 retransmissions, one per hole
+     - 41,812
+     - 3.0
+     - 15 retransmissions, one per hole. Each destination configured again
+       under acks of its previous configuration sends once
    * - hazards
      - pass
      - 30,219
-     - 2.0
+     - 2.1
      - 27 timeouts
    * - issue_stall
      - pass
      - 30,163
-     - 2.1
+     - 1.6
      - no retransmission and no failure
    * - single_slice
      - pass
      - 17,970
-     - 1.4
+     - 1.5
      - ``single_slice_utilization_pct`` 84.42
 
 Timeouts leave at least 21 cycles after the timer length has passed since the
@@ -480,7 +597,13 @@ In the slot case every post took the expected slot, and the first post after
 the idle start took a higher slot than the next ones, as the specification
 allows. Of the 48 completions held back in the second round, the first six
 left at slots 4, 13, 21, 29, 37 and 45, ahead of lower slots whose chunks
-finished later, and the other 42 by rising slot.
+finished later, and the other 42 by rising slot. The slot walk freed and took
+again every slot.
+
+In the slot return trials B completes 19 cycles after its acks are queued.
+The trials met distances of 4, 3, 6, 2, 4 and 3 edges between K and B's
+completion. At 2 and 3 edges the post after K took B's slot, and at 4 and 6
+edges it took the next free one.
 
 A write that starts in a packet reset is served when ``pkt_rst_n`` rises up to
 2 ``apb_pclk`` cycles after the access starts (7 to 9 wait states), and ends
@@ -503,8 +626,11 @@ bench, the slice level in all four ``mre_slice`` instances at once and the
 chunk level in ``u_chunk``. The bars are 90% of lines and of branches, 26 of
 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
 
-The runs below were made with the present bench on the RTL as it stands.
-Each level's results are in its own out folder.
+The runs below were made with the present bench, which includes the cases
+for the slot bound and the survivors, on the RTL as it stands. Each level was
+run with ``signoff run signoff/NAME.toml --only
+lock,design,bench,coverage,mutants -j 4 --out build/signoff/tbw-NAME``, and
+every check passed at every level.
 
 .. list-table::
    :header-rows: 1
@@ -516,53 +642,89 @@ Each level's results are in its own out folder.
      - Mutants, all
      - Mutants, control
    * - top
-     - ``build/signoff/tbm-top``
+     - ``build/signoff/tbw-mre_top``
      - 99.54% (1,309 of 1,315)
      - 99.06% (526 of 531)
-     - 26 of 30 (3 equivalent, 2 set aside)
+     - 27 of 30 (3 equivalent, 2 set aside)
      - 19 of 20 (1 equivalent)
    * - slice
-     - ``build/signoff/tbm-slice``
+     - ``build/signoff/tbw-mre_slice``
      - 99.72% (721 of 723)
      - 99.36% (310 of 312)
      - 27 of 30 (2 equivalent)
-     - 15 of 20
+     - 16 of 20
    * - chunk
-     - ``build/signoff/tbm-chunk``
+     - ``build/signoff/tbw-mre_chunk``
      - 100% (318 of 318)
      - 100% (98 of 98)
-     - 28 of 30 (2 equivalent)
+     - 29 of 30 (2 equivalent)
      - 19 of 20 (2 equivalent)
 
-Coverage and both mutant bars pass at every level. The top level meets the
-bar over all modules with no margin, and we know of no port sequence that
-reaches its five survivors. The draws are the same as in the earlier
-runs (``tb3-top``, ``tb-slice`` and ``tb-chunk``), which gave the figures
-below.
+Coverage and both mutant bars pass at every level, and the top level now
+meets the bar over all modules with one mutant to spare. The draws are the
+same as in the earlier runs, which gave the figures below. The first runs are
+``tb3-top``, ``tb-slice`` and ``tb-chunk``, and the previous ones
+``tbm-top``, ``tbm-slice`` and ``tbm-chunk``.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Mutants, all, before
-     - Now
-     - Mutants, control, before
-     - Now
+     - All, first runs
+     - All, previous runs
+     - All, now
+     - Control, first runs
+     - Control, previous runs
+     - Control, now
    * - top
      - 25 of 30
      - 26 of 30
+     - 27 of 30
      - 17 of 20
+     - 19 of 20
      - 19 of 20
    * - slice
      - 24 of 30
      - 27 of 30
+     - 27 of 30
      - 14 of 20
      - 15 of 20
+     - 16 of 20
    * - chunk
      - 22 of 30
      - 28 of 30
+     - 29 of 30
      - 19 of 20
      - 19 of 20
+     - 19 of 20
+
+We also ran the following checks.
+
+* A scratch copy of the bench under ``build/tbw/``, not kept, with the slot
+  bound moved by one edge. Only the bound of three edges passes
+  ``backpressure``.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - ``SLOT_RETURN_LEAD``
+       - ``backpressure``
+     * - 2
+       - fails with "chunk 1094 took slot 1; the pick after the post of cycle
+         60545 had slot 3 as the lowest free one (allowed: 3)"
+     * - 3
+       - passes
+     * - 4
+       - fails with "chunk 1090 took slot 3; the pick after the post of cycle
+         60407 had slot 0 as the lowest free one (allowed: 0)" and "no
+         decisive pick with the completion 5 edges after the post"
+
+* All eleven runs in the four-state simulator, whose command line is kept in
+  tools/. Every one passes with the cycle counts above.
+* The equivalence checks ``make mutant-equiv-control`` and
+  ``make mutant-equiv-slice92``, also kept in tools/. The unchanged copy of
+  ``mre_slice_ack`` proves equivalent in 6 s (exit 0), and the mutant ends
+  with no answer (exit 2) in 600 s (see Survivors).
 
 The new cases catch the following.
 
@@ -590,68 +752,126 @@ The new cases catch the following.
 * The ack bursts across a configuration write (``ack_rules``): bit 0 of the
   type in entry 2 of the ack queue (slice 0) and the write pointer of slice 2's
   ack queue (top 107).
+* The timers after the last packet reset (``packet_reset``) catch top 3,
+  the reconfiguration under acks (``ack_rules``) catches slice 102, and the
+  walk over all 128 slots (``backpressure``) catches chunk 4. The slot case
+  still catches the retire count of slot 107 in slice 0 (top 17) with the
+  fill of 128 slots.
 
 Survivors
 ~~~~~~~~~
 
+The RTL is frozen, so the draws are the same as in the runs above. The cases
+in "Cases added for the slot bound and the survivors" kill top 3, slice 102
+and chunk 4. Every other survivor was checked again. None is proved
+equivalent, and each is listed below with its cause. The causes given before
+for chunk 4 and chunk 104 were wrong and are corrected below.
+
 Top level:
 
-* 3, the timer scan index is not reset. The first sweep after a packet reset
-  then clears only part of the timer RAM, and a timeout can fire within the
-  first 512 cycles. A timeout counts only for a destination with something
-  outstanding or waiting without credit, and configuring one destination, a
-  row and ``CTRL`` takes at least ten APB accesses of about 65 cycles each,
-  so no port sequence gets there in time. After its first re-arming event a
-  destination's entry is rewritten and behaves normally.
+* 3, the timer scan index is not reset. Killed in ``packet_reset`` by the
+  timers after the last packet reset. The first sweep then starts where the
+  reset found the index and leaves the entries below it with their idle
+  counts from before the reset, so those timers do not run from the sweep. A
+  stale count that expires before the chunk is posted restarts that
+  destination's timer late. The run fails with "destinations with no activity
+  since the release have not all failed 5676 cycles after it", the latest
+  time that the specification allows.
 * 5 and 97 (slice 0 and slice 2), the issue stage no longer drops a picked
-  replica of a destination that has failed. A destination fails only on a
-  timeout, and timeouts are ignored from a replica's pick until after the
-  issue port accepts it and while a retransmission is marked, so no failure
-  can land between pick and fetch. The drop is a second guard that the ports
-  cannot reach.
+  replica of a destination that has failed. Not equivalent, and not shown to
+  be unreachable. The lookup of a destination's last counted timeout sees no
+  replica of it in flight, but a first-send pick of the same destination can
+  be loaded at the next edge, before the failure is written. The RTL drops
+  that replica at its fetch, and the mutant sends it to the failed
+  destination (97 loses only that forwarding of the failure written at the
+  same edge, 5 the whole flag). A completion with the failure bit then follows
+  a replica of the failed destination by less than a timer length. The
+  model's failure timing check rejects this when that destination is the
+  chunk's only failing member in its slice, but no run shows it, because
+  either no pick meets that cycle or other failing members hide it. The ports
+  do not show the cycle of the timeout's lookup, so a case would have to be
+  shaped for this spot alone, and none was added.
 * 7, the walker of slice 1 takes destinations in another round-robin order.
-  Only the order in which acknowledged entries are walked changes, and
-  completions may leave in any order.
+  Not equivalent, because acknowledged entries retire a few cycles earlier or
+  later. Completions may leave in any order and the specification bounds no
+  retire time, so no port rule tells the two apart.
 * 14, the first stage of slice 3's reset synchronizer is not reset, so slice 3
-  leaves reset one edge before the other partitions. The top and the chunk
-  hold every interface for several more edges, so nothing reaches the slice
-  in that edge.
+  leaves reset one edge before the other partitions. Not equivalent at the
+  slice, whose outputs change one edge earlier after a release. In the top
+  the chunk partition and the top's own synchronizer release every interface
+  into slice 3 several edges later, so no port sequence reaches the
+  difference. Proving that needs the whole top from reset, which was not
+  tried.
 
 Slice level (every instance carries the mutant):
 
-* 8, the PSN context is read in every cycle. Only power changes.
-* 17, the arrival filter of a timeout compares a wrong bit of one in-flight
-  entry. The same timeout is judged again at its lookup against every
-  in-flight replica, so it is still dropped.
-* 23, the PSN context is written after every ack. The extra writes carry
-  empty bit masks and change nothing.
-* 90, the first-send round robin of the pick runs in another order. The ports
-  carry no order rule between destinations, and the rate stays.
-* 92, the credit field of the ack queue's free entry is written in every
-  cycle. The entry under the write pointer is not yet in use.
+* 8, the PSN context is read in every cycle. Only the read enable pin of the
+  PSN context macro changes, since its data is used only in the cycle after a
+  pick. An equivalence check compares macros at their pins, so no proof is
+  possible, and no port shows the difference.
+* 17, the arrival filter of a timeout compares a wrong bit of in-flight entry
+  5 (the fourth tracked replica). A timeout of local destination d is then
+  dropped as it arrives while a replica of d + 32 or d - 32 is held in that
+  entry, and the destination's next timeout comes one timer length later,
+  which the liveness check would report. It is reachable only by that
+  coincidence, and no run meets it. A timeout of the destination in that
+  entry itself is still dropped at its lookup.
+* 23, the PSN context is written after every ack. The extra writes carry empty
+  bit masks, so only the macro's write pins change. As for 8, no proof at the
+  pins is possible and no port shows it.
+* 90, the first-send round robin of the pick runs in another order. Not
+  equivalent, but the ports carry no order rule between destinations, and the
+  rate stays.
+* 92, the credit field of the ack queue's entry under the write pointer is
+  written in every cycle. We argue that it is equivalent. A configuration is
+  taken only with the queue empty and no ack arriving, and only the cycle
+  after it blocks admission. The queue therefore never holds more than one
+  ack, and the entry under the write pointer is never in use. The equivalence
+  check of ``mre_slice_ack`` against the mutated copy
+  (``make mutant-equiv-slice92``, kept in tools/) ended with no answer
+  (exit 2) after 600 and 738 s of search, with and without coupled power-up
+  values. It found no relation between the registers, because the two designs
+  differ in the unused entry, which no pairing of registers covers. The
+  mutant therefore stays a survivor, argued and not proved.
 * 100, the issue stage ignores the held first-hole index and searches from
-  ``head``. In every run the marked holes still left in time, so we take it
-  to change only the order of one destination's retransmissions.
-* 102, an ack is admitted in the cycle after a configuration write. Only an
-  ack of the destination just configured, in that cycle, could meet the old
-  state, and no legal sequence of APB writes and acks places one there.
-* 104, the configuration select register is loaded in every cycle. The top
-  holds ``cfg_wr_sel`` stable until ``cfg_wr_done``, so it loads the same
-  value.
+  ``head``. Not equivalent. It changes the order of one destination's
+  retransmissions, on which the specification sets no rule, and in every run
+  the marked holes still left in time.
+* 102, an ack is admitted in the cycle after a configuration write. Killed in
+  ``ack_rules`` by the reconfiguration under acks. In the mutant, a
+  credit-only message of the previous configuration is judged against the
+  state before the write and writes its raised limit over the configured one,
+  so the destination sends beyond the configured credit.
+* 104, the configuration select register is loaded in every cycle. Equivalent
+  in the top, whose register block holds ``cfg_wr_sel`` from the request to
+  ``cfg_wr_done``, but not at the slice's own ports, where ``cfg_wr_sel`` is
+  free, so no slice-level proof exists. A proof over the whole top was not
+  tried.
 
 Chunk level:
 
-* 4, the slot return pulse is stuck on, so the slot named by the last
-  completion read is freed again in every cycle. It is already free, so
-  nothing changes.
-* 29, bit 126 of a constant written into the retire map of one slice. We take
-  it to be the map's reset value, which would mark slot 126 as retired in
-  that slice until the slot is first picked. Only runs with 127 chunks open
-  reach slot 126, and we have not confirmed at the ports whether a chunk with
-  members in that slice is the first to use it.
-* 104, ``ack_ready`` of the chunk's skid stays high, so an ack can be lost
-  when the ack backlog is full. A lost ack is repaired by the next cumulative
-  one, and it shows only when it is the last ack of its destination.
+* 4, the stuck return pulse is that of slot 98 alone, so slot 98 is returned
+  whenever the last completion read was slot 98. The earlier cause, a slot
+  freed again while already free, was wrong. Killed in ``backpressure`` by
+  the walk over all 128 slots. The post after the one that takes slot 98
+  takes slot 98 again although no slot was free ("chunk 1055 took slot 98;
+  the pick after the post of cycle 58818 had slot 99 as the lowest free
+  one"), and one of the two chunks in slot 98 never completes after its acks.
+* 29, bit 126 of the reset value of slice 2's retire map, which marks slot 126
+  as retired in slice 2 until it is first picked. Not equivalent, and
+  reachable. The first use of slot 126 after a packet reset by a chunk whose
+  slice 2 member acknowledges after its members in the other slices completes
+  before that ack. In the bench the first uses of slot 126 after a reset
+  carry no slice 2 member (the capacity measurement of ``loss_recovery`` posts
+  to the empty group, and the slot walk places a chunk of slice 3 members
+  there), so it is not reached. A case aimed at slot 126 and slice 2 would be
+  shaped to this place alone, so none was added.
+* 104, the chunk's ack input drops ``ack_ready`` as soon as its head waits for
+  a slice credit, one ack earlier than the RTL, which still takes one ack into
+  its skid entry. The earlier cause, an ack lost under a full backlog, was
+  wrong, because no ack is lost. Not equivalent, since ``ack_ready`` is an
+  output, but a sink may drop ready at any time and the specification does not
+  give the depth of the ack backlog, so no port rule tells them apart.
 
 Not covered
 -----------
@@ -691,7 +911,13 @@ Open points in the specification
   allowance for the synchronizer. The bench allows three edges, as for the
   packet reset.
 * A destination configured with no initial credit has no re-arming event
-  before its first timeout, so the first timeout is bounded only by the 512
-  cycles after the reset.
+  before its first timeout. The specification says that every timer runs
+  from the end of the first sweep after a packet reset, but the RTL clears a
+  destination's entry at its own place in that sweep. Its first timeout
+  therefore comes a timer length after that place, which is before a timer
+  length after the end of the sweep (4,720 cycles after the release in
+  ``packet_reset``, against 512 + 4,608). The bench holds such a failure to
+  at least a timer length after the release, and to at most a sweep, a timer
+  length and a sweep after the release plus the late-timeout tolerance.
 * Whether the cap at ``head + 16`` applies to the stored credit limit or only
   to the sends changes which acks re-arm the timer. The model accepts both.

@@ -36,7 +36,11 @@ package mre_ref_model;
   localparam longint TIMEOUT_LATE   = 40;
   localparam longint COMPLETE_LATE  = 400;
   localparam longint PRIORITY_LAG   = 64;
-  localparam longint SLOT_RETURN    = 16;   // cycles from a completion to the return of its slot
+  // SLOT RETURN (interface specification, Replication, slot return)
+  // The pick after a post at edge P counts every completion accepted up to P + SLOT_RETURN_LEAD. A
+  // slot is free two edges before its completion is accepted, and the pick sees the slots freed up
+  // to one edge after P.
+  localparam longint SLOT_RETURN_LEAD = 3;
 
   // A healthy receiver never lets its destination fail. A failing one acknowledges nothing more, so
   // its destination must fail.
@@ -46,6 +50,7 @@ package mre_ref_model;
     int     id;
     bit     done;                     // 1 for a completion, 0 for a post
     longint at;
+    bit     straight;                 // went through without waiting
   } slot_event_t;
 
   class chunk_record;
@@ -60,6 +65,8 @@ package mre_ref_model;
     bit [255:0] acked;
     longint     last_ack;
     longint     hold_at_last_ack;
+    longint     first_replica_at;
+    longint     completed_at;
     int         slot;
     bit         completed;
     bit         discarded;
@@ -69,6 +76,8 @@ package mre_ref_model;
     function new(int index);
       id = index;
       slot = -1;
+      first_replica_at = -1;
+      completed_at = -1;
       must = '0;
       may = '0;
       sent = '0;
@@ -101,6 +110,7 @@ package mre_ref_model;
     bit             sack_valid;
     int unsigned    sack_high;
     longint         last_activity;  // last event that surely re-armed the timer
+    longint         rearm_at;       // same, without configurations
     longint         last_progress;  // last event that may have re-armed it
     longint         progress_stall;
     longint         last_round;
@@ -114,6 +124,7 @@ package mre_ref_model;
     function new(int number);
       index = number;
       clear(0);
+      rearm_at = 0;
       configured = 0;
       enabled = 0;
       kind = KIND_HEALTHY;
@@ -184,6 +195,9 @@ package mre_ref_model;
     int               traced;               // destination whose transfers are printed, -1 for none
     bit               slot_watch;           // posts and completions are logged for the slot rules
     slot_event_t      slot_events [$];
+    longint           sweeps_from [$];      // TIMEOUT history, start cycles
+    int unsigned      sweeps_value [$];
+    int               slot_return_seen [longint];  // decisive checks by distance
 
     // PORT COUNTS SINCE THE LAST PACKET RESET
     int unsigned      posts;
@@ -219,6 +233,28 @@ package mre_ref_model;
 
     function longint timer_length();
       return longint'(timeout_sweeps == 0 ? 1 : timeout_sweeps) * SWEEP;
+    endfunction
+
+    // TIMEOUT HISTORY
+    // A failure is held to the shortest timer length set since the destination's last re-arm.
+    function void note_timeout();
+      if (sweeps_value.size() == 0 || sweeps_value[$] != timeout_sweeps) begin
+        sweeps_from.push_back(now);
+        sweeps_value.push_back(timeout_sweeps);
+      end
+    endfunction
+
+    function longint shortest_timer_since(longint from);
+      longint shortest;
+      longint length;
+      note_timeout();
+      shortest = timer_length();
+      foreach (sweeps_value[i]) begin
+        if (i + 1 < sweeps_value.size() && sweeps_from[i + 1] <= from) continue;
+        length = longint'(sweeps_value[i] == 0 ? 1 : sweeps_value[i]) * SWEEP;
+        if (length < shortest) shortest = length;
+      end
+      return shortest;
     endfunction
 
     function void clear_counts();
@@ -293,11 +329,14 @@ package mre_ref_model;
       chunk_record      c;
       destination_state s;
       bit               member;
+      bit               alone;            // no post waits ahead
       c = new(chunk.size());
       c.tx_word = descriptor[63:0];
       c.cookie = descriptor[115:64];
       c.group = descriptor[127:120];
       c.post_time = now;
+      alone = open.size() < 127;
+      foreach (open[id]) if (chunk[id].slot < 0) alone = 0;
       c.last_ack = now;
       c.hold_at_last_ack = hold_cycles;
       if (chunk_of_tx.exists(c.tx_word) || chunk_of_cookie.exists(c.cookie))
@@ -315,7 +354,7 @@ package mre_ref_model;
       open[c.id] = 1;
       chunk.push_back(c);
       posts++;
-      if (slot_watch) slot_events.push_back('{c.id, 1'b0, now});
+      if (slot_watch) slot_events.push_back('{c.id, 1'b0, now, alone});
     endfunction
 
     // REPLICA
@@ -350,12 +389,15 @@ package mre_ref_model;
       end
       c = chunk[chunk_of_tx[tx]];
       if (c.discarded) error($sformatf("replica of chunk %0d, which the packet reset dropped", c.id));
-      if (c.slot < 0) c.slot = slot;
-      else if (c.slot != slot)
+      if (c.slot < 0) begin
+        c.slot = slot;
+        c.first_replica_at = now;
+      end else if (c.slot != slot)
         error($sformatf("replica of chunk %0d carries slot %0d, earlier replicas slot %0d", c.id, slot, c.slot));
       if (again) retransmission(s, c, psn);
       else first_send(s, c, psn);
       s.last_activity = now;
+      s.rearm_at = now;
       s.last_progress = now;
       s.progress_stall = stall_cycles;
       s.deadline_reported = 0;
@@ -481,7 +523,10 @@ package mre_ref_model;
       offer = psn_add(cum, credit);
       if (psn_after(offer, s.limit)) begin
         s.limit = offer;
-        if (psn_after(s.credit_bound(), bound)) s.last_activity = now;
+        if (psn_after(s.credit_bound(), bound)) begin
+          s.last_activity = now;
+          s.rearm_at = now;
+        end
         s.last_progress = now;
         s.progress_stall = stall_cycles;
         s.deadline_reported = 0;
@@ -513,6 +558,7 @@ package mre_ref_model;
       end
       s.head = cum;
       s.last_activity = now;
+      s.rearm_at = now;
       s.last_progress = now;
       s.progress_stall = stall_cycles;
       s.deadline_reported = 0;
@@ -551,7 +597,10 @@ package mre_ref_model;
     endfunction
 
     // COMPLETION
-    function void completion(bit [63:0] data);
+    // after_idle marks a completion accepted at the first edge that offered it.
+    function void completion(bit [63:0] data, bit after_idle = 0);
+      longint      earliest;
+      longint      due;
       bit [51:0]   cookie;
       bit [7:0]    group;
       bit [3:0]    failed;
@@ -578,8 +627,9 @@ package mre_ref_model;
       end
       if (group != c.group) error($sformatf("completion of chunk %0d carries group %0d, posted to %0d", c.id, group, c.group));
       c.completed = 1;
+      c.completed_at = now;
       c.failed = failed;
-      if (slot_watch) slot_events.push_back('{c.id, 1'b1, now});
+      if (slot_watch) slot_events.push_back('{c.id, 1'b1, now, after_idle});
       if (traced >= 0 && (c.must[traced] || c.may[traced]))
         $display("trace cycle %0d: completion of chunk %0d, failed %b", now, c.id, failed);
       open.delete(c.id);
@@ -587,6 +637,7 @@ package mre_ref_model;
       for (int slice = 0; slice < 4; slice++) begin
         one = 0;
         zero = 1;
+        earliest = -1;
         for (int d = slice * 64; d < slice * 64 + 64; d++) begin
           if (!(c.must[d] | c.may[d])) continue;
           destination[d].waiting.delete(c.id);
@@ -594,10 +645,16 @@ package mre_ref_model;
           if (destination[d].kind == KIND_FAILING) begin
             one = 1;
             zero = 0;
+            // earliest timeout (interface specification, Timeouts and failure)
+            due = destination[d].rearm_at + shortest_timer_since(destination[d].rearm_at);
+            if (earliest < 0 || due < earliest) earliest = due;
           end else if (c.must[d] || c.sent[d]) begin
             error($sformatf("chunk %0d completed before destination %0d acknowledged it", c.id, d));
           end
         end
+        if (failed[slice] && earliest > now)
+          error($sformatf("chunk %0d completed with the failure bit of slice %0d at cycle %0d, but none of its failing members can have timed out before cycle %0d",
+                          c.id, slice, now, earliest));
         if (one && !failed[slice])
           error($sformatf("chunk %0d completed without the failure bit of slice %0d, whose failed member never acknowledged it",
                           c.id, slice));
@@ -614,6 +671,7 @@ package mre_ref_model;
         destination[d].clear(0);
         destination[d].configured = 0;
         destination[d].enabled = 0;
+        destination[d].rearm_at = now;
       end
       foreach (row[g]) begin
         row_changing[g] = row[g];
@@ -630,6 +688,7 @@ package mre_ref_model;
       chunk_record      c;
       longint           elapsed;
       longint           allowed;
+      note_timeout();
       if (!check_deadlines) return;
       allowed = timer_length() + SWEEP + TIMEOUT_SLACK + TIMEOUT_LATE;
       foreach (destination[d]) begin
@@ -654,45 +713,114 @@ package mre_ref_model;
     endfunction
 
     // SLOT RULES
-    // Replays the logged posts and completions from an idle engine. Each post must take the slot
-    // picked when the previous post was accepted, the lowest free one at that time. The first post
-    // has no known pick, and neither has a post shortly after a completion, whose slot may not be
-    // back yet.
+    // The logged posts and completions are replayed from an idle engine. Each post must take the
+    // lowest slot free when the previous post was accepted, counting the completions up to
+    // SLOT_RETURN_LEAD edges later. Slots are freed in completion order, so the pick may also have
+    // counted later ones, up to the first that was surely freed after it (last ack at or after the
+    // previous post's first replica, or both straight through). With no slot free, the pick takes
+    // the first slot returned. The first post has no known pick.
+    function bit slot_freed_after_pick(slot_event_t pick_post, chunk_record p, slot_event_t done,
+                                       chunk_record j);
+      if (p.first_replica_at >= 0 && j.last_ack >= p.first_replica_at) return 1;
+      return pick_post.straight && done.straight;
+    endfunction
+
     function void check_slot_order();
       bit          free [128];
-      int          picked;
-      longint      returned_at;
+      bit          sure [128];
+      bit          allowed [128];
+      int          previous;
+      int          expected;
+      int          running;
+      bit          lower;
+      bit          after;
+      longint      distance;
+      string       text;
+      slot_event_t pick_post;
       chunk_record c;
+      chunk_record p;
+      chunk_record j;
       foreach (free[i]) free[i] = 1;
-      picked = -1;
-      returned_at = -(longint'(1) << 30);
+      previous = -1;
+      slot_return_seen.delete();
       foreach (slot_events[i]) begin
         c = chunk[slot_events[i].id];
         if (slot_events[i].done) begin
           if (c.slot >= 0) free[c.slot] = 1;
-          returned_at = slot_events[i].at;
           continue;
         end
         if (c.slot < 0) begin
           error($sformatf("chunk %0d left no replica, so its slot was not seen", c.id));
-          picked = -1;
+          previous = -1;
           continue;
         end
-        if (!free[c.slot])
-          error($sformatf("chunk %0d took slot %0d, which an open chunk holds", c.id, c.slot));
-        else if (picked >= 0 && c.slot != picked)
-          error($sformatf("chunk %0d took slot %0d, but slot %0d was the lowest free one when the previous post was accepted",
-                          c.id, c.slot, picked));
-        free[c.slot] = 0;
-        picked = -1;
-        if (slot_events[i].at - returned_at >= SLOT_RETURN) begin
+        if (previous < 0) begin
+          if (!free[c.slot]) error($sformatf("chunk %0d took slot %0d, which an open chunk holds", c.id, c.slot));
+        end else begin
+          // slots the pick counts
+          pick_post = slot_events[previous];
+          p = chunk[pick_post.id];
+          foreach (sure[s]) begin
+            sure[s] = 1;
+            allowed[s] = 0;
+          end
+          for (int e = 0; e <= previous; e++) begin
+            j = chunk[slot_events[e].id];
+            if (j.slot >= 0) sure[j.slot] = slot_events[e].done;
+          end
+          for (int e = previous + 1; e < slot_events.size(); e++) begin
+            j = chunk[slot_events[e].id];
+            if (!slot_events[e].done || j.slot < 0 || j.id >= p.id) continue;
+            if (slot_events[e].at - pick_post.at <= SLOT_RETURN_LEAD) sure[j.slot] = 1;
+          end
+          expected = -1;
           for (int s = 0; s < 128; s++) begin
-            if (free[s]) begin
-              picked = s;
+            if (sure[s]) begin
+              expected = s;
               break;
             end
           end
+          running = expected;
+          if (running >= 0) allowed[running] = 1;
+          for (int e = previous + 1; e < slot_events.size(); e++) begin
+            j = chunk[slot_events[e].id];
+            if (!slot_events[e].done || j.slot < 0 || j.id >= p.id) continue;
+            if (slot_events[e].at - pick_post.at <= SLOT_RETURN_LEAD) continue;
+            after = slot_freed_after_pick(pick_post, p, slot_events[e], j);
+            if (after && running >= 0) break;
+            if (running < 0 || j.slot < running) running = j.slot;
+            allowed[running] = 1;
+            if (after) break;
+          end
+          // decisive checks
+          if (pick_post.straight) begin
+            for (int e = previous + 1; e < slot_events.size(); e++) begin
+              if (!slot_events[e].done || !slot_events[e].straight) continue;
+              j = chunk[slot_events[e].id];
+              if (j.slot < 0 || j.id >= p.id || (p.first_replica_at >= 0 && j.last_ack >= p.first_replica_at)) continue;
+              distance = slot_events[e].at - pick_post.at;
+              if (distance < SLOT_RETURN_LEAD - 1 || distance > SLOT_RETURN_LEAD + 2) continue;
+              lower = 1;
+              for (int s = 0; s < j.slot; s++) if (sure[s]) lower = 0;
+              if (lower) begin
+                if (!slot_return_seen.exists(distance)) slot_return_seen[distance] = 0;
+                slot_return_seen[distance]++;
+              end
+            end
+          end
+          if (!allowed[c.slot]) begin
+            text = "";
+            foreach (allowed[s]) if (allowed[s]) text = {text, $sformatf(" %0d", s)};
+            if (expected >= 0)
+              error($sformatf("chunk %0d took slot %0d; the pick after the post of cycle %0d had slot %0d as the lowest free one (allowed:%s)",
+                              c.id, c.slot, pick_post.at, expected, text));
+            else
+              error($sformatf("chunk %0d took slot %0d; no slot was free for the pick after the post of cycle %0d, so it takes the first slot returned (allowed:%s)",
+                              c.id, c.slot, pick_post.at, text));
+          end
         end
+        free[c.slot] = 0;
+        previous = i;
       end
       slot_events.delete();
     endfunction

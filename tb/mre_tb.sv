@@ -154,6 +154,8 @@ module mre_tb;
   int             feed_depth = 6;
   int             timed_running = 0;
   longint         reset_cycle = 0;
+  longint         release_cycle = 0;       // last cycle before the release
+  logic           cmpl_valid_before = 1'b0;  // cmpl_valid at the previous edge
 
   // PACKET EDGE
   // Transfers are sampled at the edge and the inputs for the next cycle are driven with nonblocking
@@ -163,6 +165,7 @@ module mre_tb;
     bit ack_taken;
     bit issue_taken;
     bit completion_taken;
+    bit completion_after_idle;
     cycle = cycle + 1;
     if (model != null) begin
       model.now = cycle;
@@ -178,6 +181,8 @@ module mre_tb;
       ack_taken = ack_valid && ack_ready;
       issue_taken = iss_valid && iss_ready;
       completion_taken = cmpl_valid && cmpl_ready;
+      completion_after_idle = cmpl_valid_before !== 1'b1;
+      cmpl_valid_before = cmpl_valid;
       if (reset_edges == 1) packet_reset_seen();
       if (reset_edges > RESET_SETTLE) begin
         if (checking && (post_ready !== 1'b0 || ack_ready !== 1'b0 || iss_valid !== 1'b0 || cmpl_valid !== 1'b0))
@@ -195,7 +200,7 @@ module mre_tb;
                                 post_ready, ack_ready, iss_valid, cmpl_valid));
         if (post_taken) accept_post();
         if (issue_taken) accept_replica();
-        if (completion_taken) accept_completion();
+        if (completion_taken) accept_completion(completion_after_idle);
         if (ack_taken) model.ack(ack_data);
         serve_receivers();
         if (cycle % 32 == 0) model.check_progress();
@@ -253,12 +258,12 @@ module mre_tb;
     else if (rx[dest].ack_owed) owed[dest] = 1;
   endfunction
 
-  function automatic void accept_completion();
+  function automatic void accept_completion(bit after_idle);
     if ($isunknown(cmpl_data)) begin
       model.error($sformatf("completion with unknown bits: %h", cmpl_data));
       return;
     end
-    model.completion(cmpl_data);
+    model.completion(cmpl_data, after_idle);
   endfunction
 
   // An ack that answers a retransmission is never lost, so a healthy destination always makes
@@ -694,6 +699,7 @@ module mre_tb;
     @(negedge pkt_clk);
     #(period_ns * real'(random.range(5, 45)) / 100.0);
     pkt_rst_n = 1'b1;
+    release_cycle = cycle;
   endtask
 
   // WORKLOAD
@@ -1000,13 +1006,60 @@ module mre_tb;
     model.timeout_sweeps = 9;
     reg_expect(REG_TIMEOUT, 32'h0000_FFFF, 32'd9, "TIMEOUT");
     issue_mode = READY_HIGH;
+    timers_after_reset();
     reg_write(REG_RETRY_LIMIT, 4);
+    model.retry_limit = 4;
     traffic_setup(8, 4, 350, 8);
     set_enable(1);
     feeding = 1;
     cycles(1500);
     drain(10000);
     check_counters();
+  endtask
+
+  // TIMERS AFTER A PACKET RESET
+  // Destinations that stayed idle before the reset hold stale idle counts in their timer entries. A
+  // packet reset clears every timer (interface specification, Resets), so their first timeout must
+  // come no earlier than T sweeps after the release and no later than T + 1 sweeps after the end of
+  // the first sweep, plus the liveness tolerance (interface specification, Timeouts and failure).
+  task automatic timers_after_reset();
+    bit [255:0] members;
+    int         group;
+    int         chunk_id;
+    longint     released_at;
+    longint     elapsed;
+    longint     latest;
+    group = 200;
+    released_at = release_cycle;
+    reg_write(REG_RETRY_LIMIT, 1);
+    model.retry_limit = 1;
+    members = '0;
+    for (int i = 8; i < 12; i++) begin
+      configure_destination(destination_of(0, i), 24'h000040 * i, 0, 1, KIND_FAILING);
+      members[destination_of(0, i)] = 1'b1;
+    end
+    write_group(group, members);
+    set_enable(1);
+    post_to(group, 1);
+    chunk_id = model.chunk.size();
+    // latest failure, from the end of the first sweep
+    latest = SWEEP + model.timer_length() + SWEEP + TIMEOUT_SLACK + TIMEOUT_LATE;
+    while (model.chunk.size() <= chunk_id || !model.chunk[chunk_id].completed) begin
+      cycles(1);
+      if (cycle > released_at + latest) break;
+    end
+    if (model.chunk.size() <= chunk_id || !model.chunk[chunk_id].completed) begin
+      model.error($sformatf("timers after the packet reset: destinations with no activity since the release have not all failed %0d cycles after it, though their first timeout is due by then",
+                            latest));
+    end else begin
+      elapsed = model.chunk[chunk_id].completed_at - released_at;
+      $display("timers after the packet reset: the destinations without credit failed, completion %0d cycles after the release (%0d configured)",
+               elapsed, model.timer_length());
+      if (elapsed < model.timer_length())
+        model.error($sformatf("timers after the packet reset: a destination with no activity since the release failed on a timeout %0d cycles after it, before the timer length of %0d",
+                              elapsed, model.timer_length()));
+    end
+    set_enable(0);
   endtask
 
   // APB RESET
@@ -1209,7 +1262,7 @@ module mre_tb;
   // groups and posts as many again, which must take the freed slots lowest first. A partial round
   // frees single slots of a block while the blocks above stay full. In the second round the
   // completions are held back until every acknowledged chunk has finished. A last fill from idle
-  // reaches 112 slots, with slice 0 members in the middle of every eight posts and none at the
+  // takes all 128 slots, with slice 0 members in the middle of every eight posts and none at the
   // ends, so neighbouring slots carry different member counts.
   task automatic slot_order();
     int          pairs [8][2] = '{'{0, 4}, '{1, 2}, '{5, 8}, '{3, 12}, '{6, 7}, '{9, 10}, '{11, 13}, '{14, 15}};
@@ -1302,14 +1355,140 @@ module mre_tb;
     foreach (dests[i]) manual_ack(2'd0, dests[i], psn_add(first[i], posted[i]), 16'h0, 16, i);
     wait_idle(3000, "slot order");
 
-    // fill 112 slots from idle and drain
-    for (int k = 0; k < 112; k++) post_to(48 + fill_order[k % 8], 1);
-    foreach (posted[i]) posted[i] += 14;
+    // fill all 128 slots, walk them and drain
+    for (int k = 0; k < 128; k++) post_to(48 + fill_order[k % 8], 1);
+    foreach (posted[i]) posted[i] += 16;
+    foreach (dests[i]) wait_sent(dests[i], psn_add(first[i], posted[i]), 4000);
+    slot_walk(pairs, dests, posted);
     foreach (dests[i]) wait_sent(dests[i], psn_add(first[i], posted[i]), 3000);
     foreach (dests[i]) manual_ack(2'd0, dests[i], psn_add(first[i], posted[i]), 16'h0, 16, i);
     wait_idle(3000, "slot order, second fill");
+
+    slot_return(pairs, dests, first, posted);
     model.slot_watch = 0;
     model.check_slot_order();
+    foreach (model.slot_return_seen[distance])
+      $display("slot return: %0d decisive picks with the completion %0d edges after the post",
+               model.slot_return_seen[distance], distance);
+    for (longint distance = SLOT_RETURN_LEAD; distance <= SLOT_RETURN_LEAD + 1; distance++)
+      if (!model.slot_return_seen.exists(distance))
+        model.error($sformatf("slot return: no decisive pick with the completion %0d edges after the post, so the bound was not reached",
+                              distance));
+  endtask
+
+  // SLOT WALK
+  // With every slot taken, the chunks are freed by rising slot, their two acks 24 cycles apart, and a
+  // post follows each completion. That post must take the slot just returned (interface
+  // specification, Replication, slot return).
+  task automatic slot_walk(input int pairs [8][2], input int dests [16], ref int posted [16]);
+    int          at_slot [128];
+    int          id;
+    int          g;
+    int          d;
+    int          open_before;
+    int          waited;
+    int unsigned psn;
+    bit          found;
+    foreach (at_slot[s]) at_slot[s] = -1;
+    foreach (model.open[c]) if (model.chunk[c].slot >= 0) at_slot[model.chunk[c].slot] = c;
+    for (int s = 0; s < 128; s++) begin
+      id = at_slot[s];
+      if (id < 0 || model.chunk[id].completed) continue;
+      g = model.chunk[id].group - 48;
+      open_before = model.open_chunks();
+      foreach (pairs[g][m]) begin
+        d = pairs[g][m];
+        found = 0;
+        foreach (model.destination[dests[d]].chunk_at[q]) begin
+          if (model.destination[dests[d]].chunk_at[q] == id) begin
+            psn = q;
+            found = 1;
+          end
+        end
+        if (found && model.destination[dests[d]].outstanding(psn))
+          manual_ack(2'd0, dests[d], psn_add(psn, 1), 16'h0, 16, 24 * m);
+      end
+      waited = 0;
+      while (model.open_chunks() >= open_before && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (model.open_chunks() >= open_before)
+        model.error($sformatf("slot walk: the chunk in slot %0d did not complete after its acks", s));
+      post_to(48 + g, 1);
+      foreach (pairs[g][m]) begin
+        d = pairs[g][m];
+        posted[d]++;
+      end
+      cycles(2);
+      waited = 0;
+      while ((post_queue.size() != 0 || post_valid) && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+    end
+  endtask
+
+  // SLOT RETURN
+  // Chunk B holds the lowest free slot, and its completion is accepted a set number of edges after
+  // post K. The post after K must take B's slot up to SLOT_RETURN_LEAD edges, and the next free slot
+  // one edge later (interface specification, Replication, slot return).
+  task automatic slot_return(input int pairs [8][2], input int dests [16], input int unsigned first [16],
+                             ref int posted [16]);
+    int     distances [7] = '{-1, 4, 3, 5, 2, 4, 3};
+    int     groups [4];
+    int     b_chunk;
+    int     k_chunk;
+    longint acked_at;
+    longint latency;
+    int     d;
+    latency = 0;
+    foreach (distances[t]) begin
+      foreach (groups[g]) groups[g] = (t + g) % 8;
+      for (int g = 0; g < 2; g++) begin
+        post_to(48 + groups[g], 1);
+        foreach (pairs[groups[g]][m]) begin
+          d = pairs[groups[g]][m];
+          posted[d]++;
+          wait_sent(dests[d], psn_add(first[d], posted[d]), 400);
+        end
+      end
+      b_chunk = model.chunk.size() - 1;
+      cycles(16);
+      acked_at = cycle;
+      foreach (pairs[groups[1]][m]) begin
+        d = pairs[groups[1]][m];
+        manual_ack(2'd0, dests[d], psn_add(first[d], posted[d]), 16'h0, 16, 0);
+      end
+      if (distances[t] < 0) begin
+        // ack to completion latency
+        while (!model.chunk[b_chunk].completed && cycle < acked_at + 400) cycles(1);
+        latency = model.chunk[b_chunk].completed_at - acked_at;
+        $display("slot return: B completes %0d cycles after its first ack is queued", latency);
+        cycles(4);
+      end else begin
+        // queued at cycle n, accepted at edge n + 2
+        cycles(int'(latency) - distances[t] - 2);
+      end
+      post_to(48 + groups[2], 1);
+      k_chunk = model.chunk.size();
+      foreach (pairs[groups[2]][m]) begin
+        d = pairs[groups[2]][m];
+        posted[d]++;
+        wait_sent(dests[d], psn_add(first[d], posted[d]), 400);
+      end
+      if (distances[t] >= 0)
+        $display("slot return: trial %0d, B (slot %0d) completed %0d edges after K was accepted", t,
+                 model.chunk[b_chunk].slot, model.chunk[b_chunk].completed_at - model.chunk[k_chunk].post_time);
+      post_to(48 + groups[3], 1);
+      foreach (pairs[groups[3]][m]) begin
+        d = pairs[groups[3]][m];
+        posted[d]++;
+        wait_sent(dests[d], psn_add(first[d], posted[d]), 400);
+      end
+      foreach (dests[i]) manual_ack(2'd0, dests[i], psn_add(first[i], posted[i]), 16'h0, 16, i);
+      wait_idle(2000, "slot return");
+    end
   endtask
 
   // A chunk whose last ack was taken at least ACK_LAG cycles before another's had finished before
@@ -1929,6 +2108,39 @@ module mre_tb;
     end
   endtask
 
+  // Credit-only messages of the old configuration arrive every second cycle while the DST_CTRL
+  // write waits for a free cycle. The write moves the first PSN 2^20 further on, so no message offers
+  // a later limit, and three posts must bring one first send (interface specification, Registers,
+  // Requests that meet and Acks).
+  task automatic reconfigure_under_acks(input int d, input int group);
+    int unsigned old_psn;
+    int unsigned new_psn;
+    write_group(group, single_member(d));
+    for (int round = 0; round < 1; round++) begin
+      wait_idle(1000, "reconfiguration under acks");
+      old_psn = psn_add(model.destination[d].sent, 24'h000100);
+      new_psn = psn_add(old_psn, 24'h100000);
+      configure_destination(d, old_psn, 1, 1, KIND_HEALTHY);
+      reg_write(REG_DST_PSN, new_psn);
+      psn_shadow = new_psn;
+      for (int n = 0; n < 16; n++)
+        network.send(ack_message(2'd2, d, old_psn, 16'h0, 2 + n), cycle + ACK_QUEUE_OFFSET - 4 + round + 2 * n);
+      reg_write(REG_DST_CTRL, (1 << 8) | 1);
+      model.configure(d, qp_of(d), new_psn, 1, 1, KIND_HEALTHY);
+      rx[d].restart(new_psn);
+      cycles(60);
+      post_to(group, 3);
+      cycles(200);
+      if (model.destination[d].sent != psn_add(new_psn, 1))
+        model.error($sformatf("destination %0d: %0d first sends after its configuration with a credit of 1 under acks of the previous one",
+                              d, psn_sub(model.destination[d].sent, new_psn)));
+      manual_ack(2'd0, d, psn_add(new_psn, 1), 16'h0, 16, 0);
+      wait_sent(d, psn_add(new_psn, 3), 300);
+      manual_ack(2'd0, d, psn_add(new_psn, 3), 16'h0, 16, 0);
+    end
+    wait_idle(1000, "reconfiguration under acks");
+  endtask
+
   task automatic test_ack_rules();
     int          a;
     int          b;
@@ -2076,6 +2288,9 @@ module mre_tb;
 
     // acks held in the slice's queue behind a configuration write
     for (int s = 0; s < 4; s++) queued_acks(s, 60 + s, 8);
+
+    // old acks across a reconfiguration
+    for (int s = 0; s < 4; s++) reconfigure_under_acks(late[s], 60 + s);
 
     // acks of four tight-credit receivers overtake each other
     feed_groups = '{5};
