@@ -1,11 +1,11 @@
-# POWER FEED POINTS
-# The [power] sources tables of the top's two sign-off configurations, from the bump plan and the M9 straps of the
-# routed top. The DEF is no prerequisite, so that the target never starts a layout run; the script stops without it.
 ifndef PROJECT_DIR
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 endif
 BUILD_DIR ?= $(PROJECT_DIR)/build
 
+# POWER FEED POINTS
+# The DEF is not a prerequisite, so this target never starts a layout run. The script stops when the
+# DEF is missing.
 .PHONY: power-sources
 power-sources:
 	python3 $(PROJECT_DIR)/scripts/feed_points.py --def $(BUILD_DIR)/mre_top/final.def \

@@ -3,12 +3,12 @@ import argparse
 import re
 import sys
 
-BUMP_PITCH_UM = 50.0  # bump pitch of each rail, as the plan gives it
+BUMP_PITCH_UM = 50.0  # per rail
 PAD_UM = 16.0  # a pad covers two straps of its rail
-POINTS = 9  # along each strap, end to end over the pad
+POINTS = 9  # per strap, end to end over the pad
 LAYER = "M9"
 RAILS = ("VDD", "VSS")
-# The bump rows start with their first point 2 um north of the straps' south end, where the first table was placed.
+# first point, north of the straps' south end
 FIRST_POINT_INSET_UM = 2.0
 
 
@@ -16,7 +16,7 @@ def fail(message):
     sys.exit(f"feed_points: {message}")
 
 
-# THE GRID FROM THE DEF
+# POWER GRID FROM THE DEF
 def read_def(path):
     """Return the database units, the die area and each rail's M9 straps as (x, south, north, width)."""
     units, die, straps = None, None, {rail: [] for rail in RAILS}
