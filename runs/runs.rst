@@ -239,9 +239,99 @@ cell area (taps, fill and macros left out).
      - 0
      - 0
      - 4,145.0 / 1,723.1 / 2,368.8
+   * - sign-off at 1025.6 ps of the 937.5 MHz layouts, before any round
+     - ce57273
+     - slice, chunk, top
+     - sign-off, slack only
+     - +7.9 / -9.1 / +2.0 at 1025.6 (sign-off)
+     - 0 / -61.8 / 0 at 1025.6
+     - +6.9 / +9.7 / +3.6
+     - 
+     - 
+     - 
+   * - ECO round 1, threshold swaps (37 cells)
+     - f040f2c
+     - chunk
+     - ECO round, extracted
+     - -1.6 at 1025.6
+     - -8.2 at 1025.6
+     - +10.2
+     - 
+     - 
+     - 1,723.1
+   * - ECO round 2, first try without the flow's barred cells, discarded
+     - 
+     - chunk
+     - ECO round in a scratch folder
+     - -0.4 at 1025.6, constraints read before the wires
+     - -0.8 at 1025.6
+     - +10.2
+     - 0
+     - 0
+     - 
+   * - ECO round 2, sizing (7 cells), incremental route
+     - f040f2c
+     - chunk
+     - ECO round, routed, extracted
+     - -1.5 at 1025.6
+     - -1.5 at 1025.6
+     - +10.2
+     - 0
+     - 0
+     - 1,722.9
+   * - ECO round 1, threshold swaps (12 cells)
+     - f040f2c
+     - slice
+     - ECO round, extracted
+     - -1.9 at 1025.6
+     - -1.9 at 1025.6
+     - +6.3
+     - 
+     - 
+     - 4,145.0
+   * - ECO round 1 on the partitions' 975 MHz views, threshold swaps (4 cells)
+     - f040f2c
+     - top
+     - ECO round, extracted
+     - +13.1 at 1025.6
+     - 0 at 1025.6
+     - +3.4
+     - 
+     - 
+     - 2,368.8
+   * - sign-off of chunk round 1 alone, intermediate layout
+     - f040f2c
+     - chunk
+     - sign-off, slack and logic only, FAIL
+     - -0.2 at 1025.6 (sign-off)
+     - -0.4 at 1025.6
+     - +9.7
+     - 
+     - 
+     - 
+   * - first sign-off of the 975 MHz top, working tree
+     - f040f2c
+     - top
+     - sign-off without DRC, FAIL: LVS (stream without LVT and SLVT views)
+     - +18.7 at 1025.6 (sign-off)
+     - 0
+     - +3.6
+     - 
+     - 
+     - 2,368.8
+   * - make signoff of both revisions from a clean checkout
+     - dad85b6
+     - slice, chunk, top, each at 937.5 and 975 MHz
+     - sign-off, PASS at every level of both revisions
+     - +20.2 / +1.6 / +16.4; at 1025.6: +7.9 / +1.0 / +18.7 (sign-off)
+     - 0
+     - +6.9 / +9.7 / +3.6 in both
+     - 0
+     - 0
+     - 4,145.0 / 1,723.1 / 2,368.8; 975: 4,145.0 / 1,722.9 / 2,368.8
 
 Records: the first synthesis and slice sizing, the first placement of every
 level, the first testbench runs, the chunk partition's TX store window, the
 slice's global-route overflow, the top's routing, the sign-off runs, the
 utilization targets with the top's APB scan chain, and the make signoff runs
-from a clean checkout.
+from a clean checkout, and the timing ECO rounds of the 975 MHz revision.

@@ -125,3 +125,91 @@ partition).
 Not judged: the lock check, which sign-off marked not applicable in the
 clean checkout ("nothing was compared"). Not run: any check of the 975 MHz
 revision.
+
+Commit dad85b6, both revisions
+------------------------------
+
+``make signoff RECORD=--record`` ran from a clone of dad85b6 beside the
+project, so that the lock check ran too, with an empty build folder and eight
+threads for the flow and for sign-off. It built the 937.5 MHz revision
+(9 minutes, the same layouts as before), applied the ECO rounds of the
+975 MHz revision, signed off all six configurations whole and ran the own
+checks on both revisions, and ended with ``make signoff exit 0 after
+202 min``, beside other runs on the machine.
+
+::
+
+   SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_chunk: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mre_slice_975: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_chunk_975: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_top_975: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The 975 MHz runs add the frozen check against the 937.5 MHz layouts (ports,
+logic, pins, pin order, outline and clock tree). The own checks:
+
+::
+
+   XCHECK PASS
+   vt-share PASS mre_slice SLVT 9.2% of 28958 cells (limit 28%), RVT 22758, LVT 3536, SLVT 2664, other 0
+   vt-share PASS mre_slice_975 SLVT 9.2% of 28958 cells (limit 28%), RVT 22749, LVT 3542, SLVT 2667, other 0
+   vt-share PASS mre_chunk_975 SLVT 7.3% of 11633 cells (limit 28%), RVT 9853, LVT 932, SLVT 848, other 0
+   vt-share PASS mre_top_975 SLVT 4.3% of 15399 cells (limit 28%), RVT 13863, LVT 873, SLVT 663, other 0
+   scan mre_top PASS 24 chains, ... 1122/1122/1123/87 flops (from mre_top final, mre_slice final, mre_chunk final)
+   flat setup SS PASS WNS 0.011 ns TNS 0.000 ns, 0 failing endpoints, worst iss_ready -> u_issue_queue.valid[0]$_SDFF_PP0_/D (937.5 MHz)
+   flat setup SS PASS WNS 0.011 ns TNS 0.000 ns, 0 failing endpoints, worst iss_ready -> u_issue_queue.g_gate[0].u_clock_gate.u_icg/ENA (975 MHz)
+   flat hold FF PASS WNS 0.005 ns TNS 0.000 ns, 0 failing endpoints (both revisions)
+   Floorplan check: all passed (each level of each revision)
+   eco-budget mre_slice PASS 12 of 28965 instances changed, fill, decap and taps aside (0.04%, limit 4%): added 0, removed 0, resized 0, threshold 12, moved 0
+   eco-budget mre_chunk PASS 44 of 11636 instances changed, fill, decap and taps aside (0.38%, limit 4%): added 0, removed 0, resized 7, threshold 37, moved 0
+   eco-budget mre_top PASS 4 of 15404 instances changed, fill, decap and taps aside (0.03%, limit 4%): added 0, removed 0, resized 0, threshold 4, moved 0
+   grid-frozen mre_top PASS: VDD 61332 shapes, VSS 61623 shapes, the same in both layouts
+   Verdict: EQUIVALENT (exit 0) for slice round 1, chunk rounds 1 and 2 and top round 1
+
+Each refusing case failed as it should: the unreset valid (80 unknown
+control outputs), the SLVT-heavy layout, the cut scan chain, the slowed
+chunk netlist in flat timing, the bad floorplan (6 checks), the 5% threshold
+change (4.24%) and the moved VDD strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice 937.5 / 975
+     - Chunk partition 937.5 / 975
+     - Top 937.5 / 975
+   * - setup, SS
+     - +20.2 / +7.9 ps
+     - +1.6 / +1.0 ps
+     - +16.4 / +18.7 ps
+   * - hold, worst corner
+     - +6.9 / +6.9 ps
+     - +9.7 / +9.7 ps
+     - +3.6 / +3.6 ps
+   * - static IR drop
+     - 0.33 / 0.35%
+     - 0.31 / 0.32%
+     - 1.48 / 1.50%
+   * - power, workload at TT
+     - 21.04 / 21.38 mW
+     - 12.46 / 12.73 mW
+     - 98.97 / 100.65 mW
+   * - cells changed by the ECO (sign-off's frozen figures)
+     - 12 resized
+     - 44 resized, 2 moved
+     - 4 resized
+
+The figures are estimates where they rest on the SRAMs' typical-only timing
+views. The 937.5 MHz figures equal those of the earlier runs. Sign-off
+counts a threshold swap as a resize, and the chunk's two moved cells are two
+of its seven resized ones, which the legalizer placed anew.
+
+This run used the testbench of dad85b6. The testbench of 7f8e4f8 (the slot
+return bound and three new cases) came after it, and its function checks
+(``--only design,bench,gatesim,coverage,mutants``) passed on all six
+configurations in the working tree on the same layouts, with mutants caught
+27 of 30 (16 of 20 in control logic) on the slice, 28 of 30 (16 of 20) on
+the slice's 975 MHz configuration, 29 of 30 (19 of 20) on the chunk partition
+and 27 of 30 (19 of 20) on the top. Not run: ``signoff run --release`` on
+any configuration.

@@ -15,6 +15,22 @@ mre_chunk,setup_slack_ns,0.001644
 mre_chunk,synth_cells,9870
 mre_chunk,timed_endpoints,10096
 mre_chunk,wire_length_um,70880.8
+mre_chunk_975,bench_issue_utilization_pct,96.31
+mre_chunk_975,bench_retx_latency_cycles,10
+mre_chunk_975,bench_single_slice_utilization_pct,84.42
+mre_chunk_975,cell_area_um2,1722.95
+mre_chunk_975,core_area_um2,5235.97
+mre_chunk_975,die_area_um2,5553.23
+mre_chunk_975,excepted_endpoints,8
+mre_chunk_975,exceptions,3
+mre_chunk_975,hold_slack_ns,0.009738
+mre_chunk_975,max_delays_ns,11.0256
+mre_chunk_975,period_ns,1.0256
+mre_chunk_975,power_mw,12.7299
+mre_chunk_975,setup_slack_ns,0.000994
+mre_chunk_975,synth_cells,9870
+mre_chunk_975,timed_endpoints,10096
+mre_chunk_975,wire_length_um,70883.2
 mre_slice,bench_issue_utilization_pct,96.31
 mre_slice,bench_retx_latency_cycles,10
 mre_slice,bench_single_slice_utilization_pct,84.42
@@ -31,6 +47,22 @@ mre_slice,setup_slack_ns,0.020182
 mre_slice,synth_cells,25353
 mre_slice,timed_endpoints,18802
 mre_slice,wire_length_um,228015
+mre_slice_975,bench_issue_utilization_pct,96.31
+mre_slice_975,bench_retx_latency_cycles,10
+mre_slice_975,bench_single_slice_utilization_pct,84.42
+mre_slice_975,cell_area_um2,4145.02
+mre_slice_975,core_area_um2,12982
+mre_slice_975,die_area_um2,13478.9
+mre_slice_975,excepted_endpoints,8
+mre_slice_975,exceptions,3
+mre_slice_975,hold_slack_ns,0.006854
+mre_slice_975,max_delays_ns,11.0256
+mre_slice_975,period_ns,1.0256
+mre_slice_975,power_mw,21.3768
+mre_slice_975,setup_slack_ns,0.007852
+mre_slice_975,synth_cells,25353
+mre_slice_975,timed_endpoints,18802
+mre_slice_975,wire_length_um,228015
 mre_top,bench_issue_utilization_pct,96.31
 mre_top,bench_retx_latency_cycles,10
 mre_top,bench_single_slice_utilization_pct,84.42
@@ -47,3 +79,19 @@ mre_top,setup_slack_ns,0.016374
 mre_top,synth_cells,8114
 mre_top,timed_endpoints,16350
 mre_top,wire_length_um,242080
+mre_top_975,bench_issue_utilization_pct,96.31
+mre_top_975,bench_retx_latency_cycles,10
+mre_top_975,bench_single_slice_utilization_pct,84.42
+mre_top_975,cell_area_um2,2368.75
+mre_top_975,core_area_um2,100014
+mre_top_975,die_area_um2,101397
+mre_top_975,excepted_endpoints,392
+mre_top_975,exceptions,11
+mre_top_975,hold_slack_ns,0.003572
+mre_top_975,max_delays_ns,27.564
+mre_top_975,period_ns,1.0256
+mre_top_975,power_mw,100.645
+mre_top_975,setup_slack_ns,0.018679
+mre_top_975,synth_cells,8114
+mre_top_975,timed_endpoints,16350
+mre_top_975,wire_length_um,242080
