@@ -113,8 +113,11 @@ level's routed database and extraction, into `build/handoff/937p5/LEVEL/`
 (packet clock 1066.7 ps) and `build/handoff/975/LEVEL/` (1025.6 ps). A
 revision whose database is missing stops the target. Every level's set is
 read back: the abstract against each corner's Liberty, both netlists linked,
-and the functional SDC timed on the netlist and SPEF, which gave sign-off's
-slack at every level of the 937.5 MHz revision.
+and the functional SDC timed on the netlist and SPEF. In the clean checkout
+of dad85b6, after its `make signoff`, `make handoff` built and read back
+both revisions' sets, and the handed-off setup slack matched sign-off's at
+every level (slice +20.2 / +7.9 ps, chunk +1.6 / +1.0 ps, top +16.7 /
++19.0 ps against sign-off's +16.4 / +18.7 ps).
 
 | Integration step | View |
 |---|---|
