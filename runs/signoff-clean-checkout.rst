@@ -211,5 +211,15 @@ return bound and three new cases) came after it, and its function checks
 configurations in the working tree on the same layouts, with mutants caught
 27 of 30 (16 of 20 in control logic) on the slice, 28 of 30 (16 of 20) on
 the slice's 975 MHz configuration, 29 of 30 (19 of 20) on the chunk partition
-and 27 of 30 (19 of 20) on the top. Not run: ``signoff run --release`` on
-any configuration.
+and 27 of 30 (19 of 20) on the top.
+
+``signoff run --release`` then ran in the same clean checkout on the two
+975 MHz partitions, comparing with the record that the run had just written:
+
+::
+
+   SIGNOFF PASS mre_chunk_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_slice_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Nothing was open in either. Not run: ``--release`` on the other four
+configurations, each top taking about an hour.

@@ -65,9 +65,11 @@ coverage figures above are from those runs. Open:
   and one on the chunk partition. Each is listed in `doc/verification.rst`
   with its cause, and slice mutant 92, argued equivalent, got no answer
   from the equivalence tool within 600 s.
-- Release 1.0 is not declared. No `signoff run --release` has been run,
-  and the clean-checkout run behind these figures used the testbench of
-  dad85b6, from before the testbench commit 7f8e4f8. A release needs one
+- Release 1.0 is not declared. `signoff run --release` passed, with
+  nothing open, on `mre_chunk_975` and `mre_slice_975` in the clean checkout
+  of dad85b6, and was not run on the other four configurations. That run
+  also used the testbench of dad85b6, from before the testbench commit
+  7f8e4f8. A release needs one
   clean-checkout `make signoff RECORD=--record` of the final commit, then
   `signoff run --release` on each of the six configurations.
 
