@@ -21,6 +21,7 @@ help:
 	@echo "make signoff     both revisions of every level built to GDS and signed off, then the own checks"
 	@echo "make eco         the 975 MHz revision's ECO rounds on the routed 937.5 MHz databases"
 	@echo "make handoff     hand-off views of both revisions into build/handoff"
+	@echo "make release     the release bars on every configuration, after make signoff"
 	@echo "make model       protocol and pipeline models (outside CI)"
 
 # FUNCTION
@@ -61,12 +62,14 @@ place: flow-place
 # SIGN-OFF OF EVERY LEVEL
 # Every level of the 937.5 MHz revision is built to GDS from the committed files, the partitions first, and the timing
 # ECO rounds of the 975 MHz revision follow on its routed databases. Each of the six configurations is then signed off
-# whole, one run at a time because a run takes most of the machine's memory, and the project's own checks follow on
-# both revisions.
+# whole, SIGNOFF_JOBS runs side by side with SIGNOFF_CORES threads each (the tops first, as they take longest), and the
+# project's own checks follow on both revisions.
 REVISIONS = 937p5 975
 CONFIGS_937p5 = $(PARTITIONS) mre_top
 CONFIGS_975 = $(foreach level,$(PARTITIONS) mre_top,$(level)$(ECO_SUFFIX))
-.PHONY: signoff signoff-runs
+CONFIGS = mre_top mre_top$(ECO_SUFFIX) $(PARTITIONS) $(foreach level,$(PARTITIONS),$(level)$(ECO_SUFFIX))
+SIGNOFF_JOBS ?= 1
+.PHONY: signoff signoff-runs release $(addprefix signoff-run-,$(CONFIGS)) $(addprefix release-run-,$(CONFIGS))
 signoff:
 	$(MAKE) mre_slice-final mre_slice-views mre_chunk-final mre_chunk-views
 	$(MAKE) mre_top-final
@@ -76,9 +79,25 @@ signoff:
 # RECORD=--record writes each level's figures to runs/signoff.csv in place of comparing them, after a change that moves them.
 RECORD ?=
 signoff-runs:
-	status=0; for config in $(CONFIGS_937p5) $(CONFIGS_975); do \
-	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD_DIR)/signoff/$$config || status=1; \
-	done; exit $$status
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(CONFIGS))
+
+$(addprefix signoff-run-,$(CONFIGS)): signoff-run-%:
+	mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD_DIR)/signoff/$* > $(BUILD_DIR)/signoff/$*.log 2>&1; \
+	  status=$$?; tail -n 1 $(BUILD_DIR)/signoff/$*.log; exit $$status
+
+# RELEASE BARS
+# After make signoff, each configuration runs again with the release bars, where nothing may be open, into a folder of
+# its own. The summary lists each verdict and every check that is not passed.
+release:
+	status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix release-run-,$(CONFIGS)) || status=1; \
+	  for config in $(CONFIGS); do grep -vE '^(PASS|N/A) ' $(BUILD_DIR)/signoff/release-$$config.log | grep -E '^[A-Z]+ +[a-z_]+ '  | sed "s/^/$$config: /"; \
+	  tail -n 1 $(BUILD_DIR)/signoff/release-$$config.log; done; exit $$status
+
+$(addprefix release-run-,$(CONFIGS)): release-run-%:
+	mkdir -p $(BUILD_DIR)/signoff
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --release --out $(BUILD_DIR)/signoff/release-$* \
+	  > $(BUILD_DIR)/signoff/release-$*.log 2>&1
 
 # EQUIVALENCE OF THE PLACED SLICE
 .PHONY: mre_slice-equiv
