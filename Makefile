@@ -62,8 +62,8 @@ place: flow-place
 # SIGN-OFF OF EVERY LEVEL
 # Every level of the 937.5 MHz revision is built to GDS from the committed files, the partitions first, and the timing
 # ECO rounds of the 975 MHz revision follow on its routed databases. Each of the six configurations is then signed off
-# whole, SIGNOFF_JOBS runs side by side with SIGNOFF_CORES threads each (the tops first, as they take longest), and the
-# project's own checks follow on both revisions.
+# whole, SIGNOFF_JOBS runs side by side with SIGNOFF_CORES threads each (each top once its partitions' runs have ended),
+# and the project's own checks follow on both revisions.
 REVISIONS = 937p5 975
 CONFIGS_937p5 = $(PARTITIONS) mre_top
 CONFIGS_975 = $(foreach level,$(PARTITIONS) mre_top,$(level)$(ECO_SUFFIX))
@@ -81,6 +81,10 @@ RECORD ?=
 signoff-runs:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(CONFIGS))
 
+# A top's run reads its partitions' runs (their verdicts on the same GDS, and their power), so it waits for them.
+signoff-run-mre_top: $(addprefix signoff-run-,$(PARTITIONS))
+signoff-run-mre_top$(ECO_SUFFIX): $(addprefix signoff-run-,$(CONFIGS_975:mre_top$(ECO_SUFFIX)=))
+
 $(addprefix signoff-run-,$(CONFIGS)): signoff-run-%:
 	mkdir -p $(BUILD_DIR)/signoff
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD_DIR)/signoff/$* > $(BUILD_DIR)/signoff/$*.log 2>&1; \
@@ -88,7 +92,8 @@ $(addprefix signoff-run-,$(CONFIGS)): signoff-run-%:
 
 # RELEASE BARS
 # After make signoff, each configuration runs again with the release bars, where nothing may be open, into a folder of
-# its own. The summary lists each verdict and every check that is not passed.
+# its own; a top reads its partitions' runs of make signoff. The summary lists each verdict and every check that is not
+# passed.
 release:
 	status=0; $(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix release-run-,$(CONFIGS)) || status=1; \
 	  for config in $(CONFIGS); do grep -vE '^(PASS|N/A) ' $(BUILD_DIR)/signoff/release-$$config.log | grep -E '^[A-Z]+ +[a-z_]+ '  | sed "s/^/$$config: /"; \
