@@ -566,8 +566,12 @@ What was run
    * - Whole sign-off of each level, ``func`` and ``shift``, SS, TT and FF,
        extracted wires
      - PASS at every level
-     - clean-checkout runs of 5645382 and dad85b6
-     - PASS at every level, with the frozen check (dad85b6)
+     - clean-checkout runs of 5645382, dad85b6 and release 1.0 (e663d8a)
+     - PASS at every level, with the frozen check (dad85b6 and release 1.0)
+   * - Release bars (``signoff run --release``), nothing open
+     - PASS at every level
+     - release 1.0, in the clean checkout of its sign-off run
+     - PASS at every level
    * - Flat timing of the hierarchy, SS setup and FF hold
      - PASS, +11 ps and +5 ps
      - own checks of the clean-checkout runs
@@ -591,7 +595,7 @@ What was run
      - PASS on the routed layouts, the placed utilization aside
    * - Testbench, eleven runs on the RTL and at gate level in sign-off
      - PASS
-     - clean-checkout runs, and the function checks of 7f8e4f8
+     - clean-checkout runs (release 1.0 with the testbench of 7f8e4f8)
      - PASS
 
 Not run, or not judged:
@@ -607,4 +611,3 @@ Not run, or not judged:
   and vias to the cells' pins without extracting devices.
 * Real SRAM views. Every figure that rests on the placeholder macros is an
   estimate.
-* ``signoff run --release`` on any configuration.

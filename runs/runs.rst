@@ -329,9 +329,30 @@ cell area (taps, fill and macros left out).
      - 0
      - 0
      - 4,145.0 / 1,723.1 / 2,368.8; 975: 4,145.0 / 1,722.9 / 2,368.8
+   * - make signoff of both revisions from a clean checkout, runs side by side
+     - 6117927
+     - slice, chunk, top, each at 937.5 and 975 MHz
+     - sign-off, PASS at both partitions of both revisions; FAIL at both tops (levels, and power and IR at 975 MHz: the tops' runs started before their partitions' runs had ended)
+     - +20.2 / +1.6 / +16.4; at 1025.6: +7.9 / +1.0 / +18.7 (sign-off)
+     - 0
+     - +6.9 / +9.7 / +3.6 in both
+     - 0
+     - 0
+     - 4,145.0 / 1,723.1 / 2,368.8; 975: 4,145.0 / 1,722.9 / 2,368.8
+   * - release 1.0: make signoff of both revisions from a clean checkout, then the release bars on all six
+     - e663d8a
+     - slice, chunk, top, each at 937.5 and 975 MHz
+     - sign-off PASS at every level of both revisions, own checks PASS; release bars PASS at every level, nothing open
+     - +20.2 / +1.6 / +16.4; at 1025.6: +7.9 / +1.0 / +18.7 (sign-off)
+     - 0
+     - +6.9 / +9.7 / +3.6 in both
+     - 0
+     - 0
+     - 4,145.0 / 1,723.1 / 2,368.8; 975: 4,145.0 / 1,722.9 / 2,368.8
 
 Records: the first synthesis and slice sizing, the first placement of every
 level, the first testbench runs, the chunk partition's TX store window, the
 slice's global-route overflow, the top's routing, the sign-off runs, the
 utilization targets with the top's APB scan chain, and the make signoff runs
-from a clean checkout, and the timing ECO rounds of the 975 MHz revision.
+from a clean checkout, the timing ECO rounds of the 975 MHz revision, and
+release 1.0.

@@ -223,3 +223,128 @@ and 27 of 30 (19 of 20) on the top.
 
 Nothing was open in either. Not run: ``--release`` on the other four
 configurations, each top taking about an hour.
+
+Commit 6117927, runs side by side
+---------------------------------
+
+``make signoff RECORD=--record SIGNOFF_JOBS=3 SIGNOFF_CORES=4`` ran from a
+clone of 6117927 beside the project, with an empty build folder. It built the
+937.5 MHz revision and applied the ECO rounds of the 975 MHz revision in
+25 minutes, and then ran the six sign-off runs three at a time. The four
+partitions passed. Both tops failed:
+
+::
+
+   SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_chunk: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_slice_975: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_chunk_975: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  levels       0 of 2 items passed, 0 s
+         fail mre_chunk: no run of its own has judged this GDS; see 'signoff help levels'
+         fail mre_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL mre_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF FAIL mre_top_975 (not signed off): 27 passed; failed: power, ir, levels; not applicable: antenna, rebuilt, faults, record
+
+A top's run reads its partitions' runs: the levels check needs each to have
+passed on the same GDS, and the top's power counts each partition copy at its
+own run's power. The side-by-side runs had started each top with its
+partitions, so the levels check found no finished run, and the 975 MHz top
+counted its partitions at no power (the 937.5 MHz top recorded 2.34 mW).
+Commit e663d8a makes each top's run wait for its partitions' runs; it
+changes nothing else. The own checks of both revisions passed in the same
+run. In that checkout at e663d8a, with nothing rebuilt, both tops' runs were
+then repeated and gave SIGNOFF PASS with the figures below, and
+``--release`` passed on the four partitions. The tops' release runs of that
+checkout were cut off by a stop of the machine, which also emptied its build
+folder, so the release rests on the run below.
+
+Commit e663d8a, release 1.0
+---------------------------
+
+``make signoff RECORD=--record SIGNOFF_JOBS=3 SIGNOFF_CORES=5`` ran from a
+clone of e663d8a beside the project, with an empty build folder. It built the
+937.5 MHz revision and applied the ECO rounds of the 975 MHz revision in
+11 minutes (13:34 to 13:45). The sign-off runs went three at a time, each top
+once its partitions' runs had ended: the partitions took 17 to 28 minutes
+each, the tops two hours each (14:13 to 16:15 and 14:19 to 16:22, most of it
+in the mutant runs), and the own checks of both revisions 46 minutes after
+them. The whole command ended at 17:08 with no error. The record left
+``runs/signoff.csv`` unchanged, and the layout pictures are byte for byte
+those committed in ``runs/``.
+
+::
+
+   SIGNOFF PASS mre_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_chunk: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_slice_975: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_chunk_975: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS mre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS mre_top_975: 30 passed; not applicable: antenna, rebuilt, faults, record
+   mre_top     PASS  levels       2 of 2 items passed, 0 s
+   mre_top     figures: power_mw=98.973 setup_slack_ns=0.016374 hold_slack_ns=0.003602
+   mre_top_975 figures: power_mw=100.65 setup_slack_ns=0.018679 hold_slack_ns=0.003572
+   mre_slice   figures: power_mw=21.044 setup_slack_ns=0.020182 hold_slack_ns=0.006854
+   mre_chunk   figures: power_mw=12.456 setup_slack_ns=0.001644 hold_slack_ns=0.009736
+   mre_slice_975 figures: power_mw=21.377 setup_slack_ns=0.007852 hold_slack_ns=0.006854
+   mre_chunk_975 figures: power_mw=12.73 setup_slack_ns=0.000994 hold_slack_ns=0.009738
+
+Mutants caught: 90% (control 80%) on the slice, 93.3% (80%) on its 975 MHz
+configuration, 96.7% (95%) on the chunk partition at both periods, and 90%
+(95%) on the top at both periods. The survivors named by the runs are those
+listed in the verification notes, "Survivors".
+
+The own checks, from the same command:
+
+::
+
+   XCHECK PASS
+   vt-share PASS mre_slice SLVT 9.2% of 28958 cells (limit 28%), RVT 22758, LVT 3536, SLVT 2664, other 0
+   vt-share PASS mre_chunk SLVT 7.1% of 11633 cells (limit 28%), RVT 9873, LVT 929, SLVT 831, other 0
+   vt-share PASS mre_top SLVT 4.3% of 15399 cells (limit 28%), RVT 13867, LVT 869, SLVT 663, other 0
+   vt-share PASS mre_slice_975 SLVT 9.2% of 28958 cells (limit 28%), RVT 22749, LVT 3542, SLVT 2667, other 0
+   vt-share PASS mre_chunk_975 SLVT 7.3% of 11633 cells (limit 28%), RVT 9853, LVT 932, SLVT 848, other 0
+   vt-share PASS mre_top_975 SLVT 4.3% of 15399 cells (limit 28%), RVT 13863, LVT 873, SLVT 663, other 0
+   scan mre_top PASS 24 chains, ... 1122/1122/1123/87 flops (from mre_top final, mre_slice final, mre_chunk final), both revisions
+   flat setup SS PASS WNS 0.011 ns TNS 0.000 ns, 0 failing endpoints, worst iss_ready -> u_issue_queue.valid[0]$_SDFF_PP0_/D (937.5 MHz)
+   flat setup SS PASS WNS 0.011 ns TNS 0.000 ns, 0 failing endpoints, worst iss_ready -> u_issue_queue.g_gate[0].u_clock_gate.u_icg/ENA (975 MHz)
+   flat hold FF PASS WNS 0.005 ns TNS 0.000 ns, 0 failing endpoints (both revisions)
+   Floorplan check: all passed (each level of each revision)
+   eco-budget mre_slice PASS 12 of 28965 instances changed, fill, decap and taps aside (0.04%, limit 4%): added 0, removed 0, resized 0, threshold 12, moved 0
+   eco-budget mre_chunk PASS 44 of 11636 instances changed, fill, decap and taps aside (0.38%, limit 4%): added 0, removed 0, resized 7, threshold 37, moved 0
+   eco-budget mre_top PASS 4 of 15404 instances changed, fill, decap and taps aside (0.03%, limit 4%): added 0, removed 0, resized 0, threshold 4, moved 0
+   grid-frozen mre_slice PASS: VDD 16121 shapes, VSS 16277 shapes, the same in both layouts
+   grid-frozen mre_chunk PASS: VDD 6696 shapes, VSS 6795 shapes, the same in both layouts
+   grid-frozen mre_top PASS: VDD 61332 shapes, VSS 61623 shapes, the same in both layouts
+   Verdict: EQUIVALENT (exit 0) for slice round 1, chunk rounds 1 and 2 and top round 1
+
+Each refusing case failed as it should: the unreset valid (80 unknown
+control outputs), the SLVT-heavy layout (75.0%), the cut scan chain (chain 2
+broken after 429 flops), the slowed chunk netlist in flat timing (WNS
+-1.270 ns), the bad floorplan (6 checks), the 5% threshold change (4.24%) and
+the moved VDD strap.
+
+``signoff run --release`` then ran on all six configurations
+(``make release-run-CONFIG``, five threads each, into
+``build/signoff/release-CONFIG``), comparing with the record of the run
+above: the partitions one after another while the tops' sign-off ran
+(14:26 to 16:09), the tops after it (16:15 to 18:28 and 16:22 to 18:41).
+
+::
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_slice_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mre_top_975: 31 passed; not applicable: antenna, rebuilt, faults
+
+Nothing was open in any configuration: no check other than PASS and N/A,
+and each report marks the run as a release run with no check left unrun.
+``make handoff`` then built and read back both revisions' views in the same
+checkout, with the handed-off setup slack of the dad85b6 run (top +16.7 and
++19.0 ps). CI (``.ci/run``) passed in a fresh clone of e663d8a with an empty
+``HOME`` in 36 minutes, beside the two tops' release runs.
+
+Peak memory in use on the machine was 44 GB (of 47) in the run of 6117927,
+with both tops, a partition's release run and the own checks running at
+once.

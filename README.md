@@ -11,23 +11,33 @@ over one chunk partition (`mre_chunk`) and four slice partitions
 board build, and 975 MHz, made from it by timing ECO rounds on every level's
 routed database.
 
+**Release 1.0** is commit e663d8a (git tag `release-1.0`). Its figures come
+from one clean-checkout sign-off of both revisions, with the release bars run
+on every configuration (see "Release 1.0" below).
+
 ![Top level layout](runs/mre_top.png)
+
+The picture is the routed 937.5 MHz top of that run, with its four slices and
+the chunk partition (the 975 MHz layout differs only in cell thresholds).
 
 ## Targets and results
 
-Figures come from `make signoff RECORD=--record` in a clean checkout of
-commit dad85b6, which built every level of the 937.5 MHz revision to GDS,
-applied the ECO rounds of the 975 MHz revision, ran the whole sign-off of all
-six configurations and the project's own checks on both revisions. Its
-excerpts are in `runs/signoff-clean-checkout.rst` and its figures in
-`runs/signoff.csv`. Slack is sign-off's, at the slow corner (0.63 V, 100 C)
-with 5% OCV and the specification's uncertainty, and hold the worst of the
-slow and fast corners. Each cell gives the 937.5 MHz figure, then the 975 MHz
-one. Figures that rest on the SRAMs' typical-only views are estimates.
+Figures come from `make signoff RECORD=--record SIGNOFF_JOBS=3
+SIGNOFF_CORES=5` in a clean checkout of commit e663d8a, with an empty build
+folder, which built every level of the 937.5 MHz revision to GDS, applied the
+ECO rounds of the 975 MHz revision, ran the whole sign-off of all six
+configurations and the project's own checks on both revisions. The record
+left `runs/signoff.csv` unchanged, so its figures are those of that run. Its
+excerpts are in `runs/signoff-clean-checkout.rst`. Slack is sign-off's, at
+the slow corner (0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty, and hold the worst of the slow and fast corners. Each cell gives
+the 937.5 MHz figure, then the 975 MHz one. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | Target (specification) | Slice | Chunk partition | Top | Status |
 |---|---|---|---|---|
 | Sign-off (`signoff run`, whole) | PASS / PASS | PASS / PASS | PASS / PASS | met: SIGNOFF PASS at every level, both revisions |
+| Release bars (`signoff run --release`) | PASS / PASS | PASS / PASS | PASS / PASS | met: nothing open in any configuration |
 | Setup, slack >= 0 (1066.7 / 1025.6 ps) | +20.2 / +7.9 ps | +1.6 / +1.0 ps | +16.4 / +18.7 ps | met; flat over the hierarchy +11 / +11 ps |
 | Hold at SS and FF, slack >= 0 | +6.9 / +6.9 ps | +9.7 / +9.7 ps | +3.6 / +3.6 ps | met; flat +5 / +5 ps |
 | ECO: at most 4% of instances changed | / 0.04% | / 0.38% | / 0.03% | met (12, 44 and 4 instances) |
@@ -38,22 +48,21 @@ one. Figures that rest on the SRAMs' typical-only views are estimates.
 | Utilization: slice 52%, chunk 54% | 52.2% | 53.9% | | met |
 | Channels <= 12 um, top near 1.3:1 | | | 12.0 um, 364.6 x 278.1 um (1.31:1) | met |
 | Static IR drop: top 2.5%, partitions 0.5% | 0.33 / 0.35% | 0.31 / 0.32% | 1.48 / 1.50% | met (estimates, SRAMs at 1.5 mW, partitions at their own runs' power) |
+| Power, workload at TT (no limit) | 21.04 / 21.38 mW | 12.46 / 12.73 mW | 98.97 / 100.65 mW | estimates (SRAMs' typical-only views) |
 | Routing layers: partitions M1-M6, top M1-M7 | M6 | M6 | M7 | met |
 | Cells, about 110,000 in all | 28,958 each | 11,633 | 15,399 | 142,864 placed; see the plan |
 | SRAM macros | 7 each | 3 | | 31 |
-| Mutants caught >= 85% (control >= 70%), bench of 7f8e4f8 | 90 / 93% (80 / 80%) | 97 / 97% (95 / 95%) | 90 / 90% (95 / 95%) | met |
+| Mutants caught >= 85% (control >= 70%) | 90 / 93% (80 / 80%) | 97 / 97% (95 / 95%) | 90 / 90% (95 / 95%) | met |
 | Coverage >= 90% of lines and branches | 99.7%, 99.4% | 100%, 100% | 99.5%, 99.1% | met |
 
 ## Status
 
-The RTL is frozen at commit 8502f9d. Both revisions are signed off:
-`make signoff` from a clean checkout of dad85b6 gave SIGNOFF PASS for all six
-configurations (`mre_slice`, `mre_chunk`, `mre_top` and the same three with
-`_975`), and the project's own checks passed on both revisions. The pending
-list is empty. The testbench of commit 7f8e4f8, which came after that run,
-passed the function checks (design, bench, gate-level simulation, coverage
-and mutants) of all six configurations on the same layouts; the mutant and
-coverage figures above are from those runs. Open:
+Closed: both revisions are signed off at every level and released as 1.0.
+The RTL is frozen at commit 8502f9d. In the clean checkout, sign-off gave
+SIGNOFF PASS for all six configurations (`mre_slice`, `mre_chunk`,
+`mre_top` and the same three with `_975`), the project's own checks passed
+on both revisions, and `signoff run --release` passed on all six with
+nothing open. The pending list is empty. Open:
 
 - The chunk partition closes 1025.6 ps with 1.0 ps to spare. Its last paths
   run from `ack_valid` and `cmpl_ready` through one wide enable stage that is
@@ -65,13 +74,8 @@ coverage figures above are from those runs. Open:
   and one on the chunk partition. Each is listed in `doc/verification.rst`
   with its cause, and slice mutant 92, argued equivalent, got no answer
   from the equivalence tool within 600 s.
-- Release 1.0 is not declared. `signoff run --release` passed, with
-  nothing open, on `mre_chunk_975` and `mre_slice_975` in the clean checkout
-  of dad85b6, and was not run on the other four configurations. That run
-  also used the testbench of dad85b6, from before the testbench commit
-  7f8e4f8. A release needs one
-  clean-checkout `make signoff RECORD=--record` of the final commit, then
-  `signoff run --release` on each of the six configurations.
+- Power and IR drop rest on the SRAMs' typical-only views and are
+  estimates.
 
 The project's own checks (`make checks` and `make checks-975`) pass on both
 revisions of that run: no unknown control output after reset, SLVT share,
@@ -79,6 +83,25 @@ scan shift through all 24 chains, flat timing of the whole hierarchy at each
 revision's period, the floorplan check of each level, and for the ECO its
 instance budget, the unchanged supply shapes and the equivalence of every
 round's netlist with the RTL.
+
+## Release 1.0
+
+Release 1.0 is commit e663d8a: the RTL of 8502f9d, the testbench of
+7f8e4f8, the 937.5 MHz layouts and the 975 MHz ECO rounds. Its record, in one
+clean checkout of e663d8a with an empty build folder:
+
+1. `make signoff RECORD=--record SIGNOFF_JOBS=3 SIGNOFF_CORES=5` built both
+   revisions, gave SIGNOFF PASS on all six configurations, and the own checks
+   of both revisions passed. Make reported no error.
+2. `signoff run --release` (`make release-run-CONFIG`, five threads each) then
+   passed on all six configurations with nothing open: the partitions' runs
+   while the tops' sign-off ran, the tops' runs after it.
+3. `make handoff` built and read back the views of both revisions.
+
+The verdicts and excerpts are in `runs/signoff-clean-checkout.rst`. An
+earlier run of the same steps at 6117927 had failed both tops, which had
+started beside their partitions' runs; commit e663d8a makes each top wait
+for them.
 
 ## Building and testing
 
@@ -90,8 +113,8 @@ It runs the sign-off command's lock, design, bench and mutant checks on every
 level, reads the 975 MHz configurations, takes the slice through global
 placement with its constraint, supply and floorplan checks, proves that
 placed netlist equal to the RTL, and runs the early sign-off of every level.
-In a fresh clone of commit e74f9c3 with an empty `HOME` it passed in 29
-minutes, beside two sign-off runs. Other targets:
+In a fresh clone of commit e663d8a with an empty `HOME` it passed in 36
+minutes, beside two sign-off runs of five threads each. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -100,13 +123,15 @@ minutes, beside two sign-off runs. Other targets:
 | `make -f flow/flow.mk LEVEL-final` | one level of the 937.5 MHz revision through routing, fill, GDS and its timing views |
 | `make eco` | the ECO rounds of the 975 MHz revision on the routed 937.5 MHz databases, with their GDS and views |
 | `make checks`, `make checks-975` | the project's own checks on each revision |
-| `make signoff` | both revisions built from the checkout, all six configurations signed off whole, then the own checks; `RECORD=--record` writes `runs/signoff.csv` |
+| `make signoff` | both revisions built from the checkout, all six configurations signed off whole, then the own checks; `RECORD=--record` writes `runs/signoff.csv`, `SIGNOFF_JOBS` runs side by side |
+| `make release` | after `make signoff`, every configuration with the release bars, and a list of what each leaves open |
 | `make handoff` | the hand-off views of every level of both revisions into `build/handoff/REVISION/LEVEL/`, read back and checked |
 | `make power-sources` | rewrites the top's feed-point tables from the routed top and the bump plan |
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
 
 `build/` holds every result and is not committed; make it a link to a
-folder with room (a routed top needs several GB).
+folder with room (a routed top needs several GB). Three sign-off runs side
+by side (`SIGNOFF_JOBS=3`) used up to 44 GB of memory.
 
 ## Hand-off views
 
@@ -115,9 +140,9 @@ level's routed database and extraction, into `build/handoff/937p5/LEVEL/`
 (packet clock 1066.7 ps) and `build/handoff/975/LEVEL/` (1025.6 ps). A
 revision whose database is missing stops the target. Every level's set is
 read back: the abstract against each corner's Liberty, both netlists linked,
-and the functional SDC timed on the netlist and SPEF. In the clean checkout
-of dad85b6, after its `make signoff`, `make handoff` built and read back
-both revisions' sets, and the handed-off setup slack matched sign-off's at
+and the functional SDC timed on the netlist and SPEF. In the clean checkouts
+of dad85b6 and of release 1.0 (e663d8a), after their `make signoff`,
+`make handoff` built and read back both revisions' sets, and the handed-off setup slack matched sign-off's at
 every level (slice +20.2 / +7.9 ps, chunk +1.6 / +1.0 ps, top +16.7 /
 +19.0 ps against sign-off's +16.4 / +18.7 ps).
 
