@@ -301,6 +301,24 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
+# BLOCK PICTURE
+# The README's picture (runs/mre_top.png): the top's outline with each partition instance in place and named, and every
+# level's SRAM macros and placed logic cells, from the routed DEFs. make readme-picture copies it into runs/.
+# The labels need Qt, so KLayout runs with -z on the offscreen platform, where -b has no text drawing.
+BLOCK_PICTURE = $(BUILD_DIR)/mre_top/block.png
+BLOCK_PICTURE_LEFS = $(sort $(foreach level,$(LEVELS),$(filter-out $(BUILD_DIR)/%,$(call level_lefs,$(level)))))
+$(BLOCK_PICTURE): $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def) $(FLOW_DIR)/block_picture.py
+	env QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r $(FLOW_DIR)/block_picture.py -rd top_def=$(BUILD_DIR)/mre_top/final.def \
+	  -rd part_defs="$(foreach level,$(PARTITIONS),$(BUILD_DIR)/$(level)/final.def)" -rd lefs="$(BLOCK_PICTURE_LEFS)" \
+	  -rd period_ps=$(PKT_PERIOD_PS) -rd out=$@ > $(BUILD_DIR)/mre_top/block_picture.log 2>&1
+	cat $(BUILD_DIR)/mre_top/block_picture.log
+
+mre_top-final: $(BLOCK_PICTURE)
+
+.PHONY: readme-picture
+readme-picture: $(BLOCK_PICTURE)
+	cp $(BLOCK_PICTURE) $(PROJECT_DIR)/runs/mre_top.png
+
 # A hand-made floorplan with faults of every kind, which the check must refuse.
 # CLOCK REPORT
 # Skew and insertion delay at the port registers of each routed level, one line a level.

@@ -17,8 +17,13 @@ on every configuration (see "Release 1.0" below).
 
 ![Top level layout](runs/mre_top.png)
 
-The picture is the routed 937.5 MHz top of that run, with its four slices and
-the chunk partition (the 975 MHz layout differs only in cell thresholds).
+The picture is the block's floorplan, drawn by `make readme-picture`
+(`flow/block_picture.py`) from the routed DEFs of the 937.5 MHz top and its
+partitions: the top's outline with the four slice instances (`u_slice0` to
+`u_slice3`) and the chunk partition (`u_chunk`) in place, the 31 SRAM macros
+in grey, and each level's placed logic cells in its own colour, brighter where
+denser. Wires, the power grid and fill, decap and tap cells are not drawn. The
+975 MHz layout differs only in cell thresholds.
 
 ## Targets and results
 
