@@ -62,8 +62,8 @@ place: flow-place
 # SIGN-OFF OF EVERY LEVEL
 # Every level of the 937.5 MHz revision is built to GDS from the committed files, the partitions first, and the timing
 # ECO rounds of the 975 MHz revision follow on its routed databases. Each of the six configurations is then signed off
-# whole, SIGNOFF_JOBS runs side by side with SIGNOFF_CORES threads each (each top once its partitions' runs have ended),
-# and the project's own checks follow on both revisions.
+# whole, SIGNOFF_JOBS runs side by side with SIGNOFF_CORES threads each (each top once its partitions' runs have ended).
+# The project's own checks of both revisions take a job of their own once the partitions' runs have ended, beside the tops.
 REVISIONS = 937p5 975
 CONFIGS_937p5 = $(PARTITIONS) mre_top
 CONFIGS_975 = $(foreach level,$(PARTITIONS) mre_top,$(level)$(ECO_SUFFIX))
@@ -74,12 +74,17 @@ signoff:
 	$(MAKE) mre_slice-final mre_slice-views mre_chunk-final mre_chunk-views
 	$(MAKE) mre_top-final
 	$(MAKE) eco
-	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) checks checks-975 || status=1; exit $$status
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-runs own-checks
 
 # RECORD=--record writes each level's figures to runs/signoff.csv in place of comparing them, after a change that moves them.
+# RELEASE=--release applies the release bars in the same runs, where nothing may be open.
 RECORD ?=
-signoff-runs:
-	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(CONFIGS))
+RELEASE ?=
+signoff-runs: $(addprefix signoff-run-,$(CONFIGS))
+
+.PHONY: own-checks
+own-checks: $(addprefix signoff-run-,$(CONFIGS_937p5:mre_top=) $(CONFIGS_975:mre_top$(ECO_SUFFIX)=))
+	status=0; $(MAKE) checks || status=1; $(MAKE) checks-975 || status=1; exit $$status
 
 # A top's run reads its partitions' runs (their verdicts on the same GDS, and their power), so it waits for them.
 signoff-run-mre_top: $(addprefix signoff-run-,$(PARTITIONS))
@@ -87,7 +92,7 @@ signoff-run-mre_top$(ECO_SUFFIX): $(addprefix signoff-run-,$(CONFIGS_975:mre_top
 
 $(addprefix signoff-run-,$(CONFIGS)): signoff-run-%:
 	mkdir -p $(BUILD_DIR)/signoff
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD_DIR)/signoff/$* > $(BUILD_DIR)/signoff/$*.log 2>&1; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(RECORD) $(RELEASE) --out $(BUILD_DIR)/signoff/$* > $(BUILD_DIR)/signoff/$*.log 2>&1; \
 	  status=$$?; tail -n 1 $(BUILD_DIR)/signoff/$*.log; exit $$status
 
 # RELEASE BARS
