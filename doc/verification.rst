@@ -84,6 +84,9 @@ transfer at the edge at which the port accepts it.
   member must have acknowledged the chunk first. The failure bit of a slice
   must be set when a member that never acknowledges (a failing destination)
   was in the group, and clear when every member of the slice is healthy.
+  A failing destination that took a replica of the chunk has failed by the
+  time the chunk completes, so any later replica of it is an error until it
+  is configured again.
 * Liveness. A healthy destination with PSNs outstanding must see a
   retransmission or an ack in time, and a chunk that every member has
   acknowledged must complete. Every test ends by draining the engine and
@@ -245,7 +248,9 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        slots. The slot walk then frees them one at a time by rising slot, with
        each chunk's two acks 24 cycles apart and one post after each
        completion. Seven slot return trials place a post 2 to 6 edges before
-       a completion.
+       a completion. Last, four packet resets, each followed by a fill of all
+       128 slots with chunks of one member, in slice 0 after the first reset,
+       slice 1 after the second, and so on.
      - DR-1, DR-4, DR-15
    * - ``+test=loss_recovery``
      - ``TIMEOUT`` 1. First a full ring at all 192 built destinations,
@@ -291,7 +296,11 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        acknowledged in successive cycles while announces wait, in different
        banks, one bank and two slices. One loss reported by a SACK after every
        later packet. Acks placed from 4 cycles after to 18 cycles before a
-       timeout of the same destination.
+       timeout of the same destination. Then, at ``TIMEOUT`` 1, a timeout in
+       every slice while first sends of another destination of that slice
+       hold all its replica credits behind a stalled issue port, and first
+       sends at nine failing destinations picked around the lookup of the
+       timeout that fails them.
      - DR-3, DR-5, DR-11, DR-12, DR-17
    * - ``+test=issue_stall``
      - three stalls of ``iss_ready`` in mid-traffic, each longer than twice
@@ -482,10 +491,59 @@ named. The cases sit inside the existing runs.
        failing members in that slice, or after the last packet reset (see
        Timers).
      - Timeouts and failure
+   * - first send at a failing timeout (``first_send_at_failure``)
+     - hazards
+     - Five destinations of slice 0 and four of slice 2, each alone in its
+       group, have one entry sent to a receiver that never answers, with
+       ``TIMEOUT`` 1 and ``RETRY_LIMIT`` 2. The first timeout's
+       retransmission gives the phase of the timer, and the second timeout,
+       which fails the destination, comes two sweeps later. A post is placed
+       from the post-to-replica latency measured on the first entry, so that
+       its first send is picked at one of the edges from one before to three
+       after the edge that loads the failing timeout's lookup. A first send
+       picked up to that edge leaves, and the timeout is then ignored. One
+       picked later must not leave. Each slice must show both outcomes. The
+       destination is the only failing member of its chunks, so the failure
+       timing check applies to their completions.
+     - Timeouts and failure (a destination fails on a timeout, which comes
+       no earlier than 512T cycles after its last replica, and its entries
+       then retire with the failure flag)
+   * - timeouts beside held replicas (``timeout_beside_held_replicas``)
+     - hazards
+     - In every slice a destination with one entry outstanding and a
+       receiver that stays quiet times out once. Its retransmission re-arms
+       the timer, so the second timeout comes two sweeps later. Around that
+       edge ``iss_ready`` is held low for 90 to 146 cycles while 12 posts to
+       a group of the four destinations 32 local indices away, which differ
+       in the top index bit alone, take all eight replica credits of every
+       slice. The second
+       timeout must count, and its retransmission must leave within 60
+       cycles of the release.
+     - Timeouts and failure (a timeout is ignored only while a replica of
+       its own destination is queued inside the engine)
+   * - retire maps after a packet reset (``retire_maps_after_reset``)
+     - backpressure
+     - Four packet resets. After the k-th, eight destinations of slice k
+       and eight groups of one member each are configured, and 128 posts
+       fill every slot from the idle engine. QP, first PSN and ``GRP_LO``
+       keep their reset value of 0, and the other slices have no destination
+       configured, so the rows of those slices are not written. Each chunk
+       must complete only after its member's ack, which comes after the fill,
+       and every slot must be taken by a chunk of each slice.
+     - * Resets (a packet reset clears every chunk and slot)
+       * Replication (completion once every counted member has acknowledged)
+   * - failed destinations (model)
+     - all runs
+     - No replica of a failing destination may follow a completion without
+       its ack of a chunk that it took, until it is configured again.
+     - Replication, Timeouts and failure
 
 The timers case kills top 3, the reconfiguration case slice 102 and the slot
-walk chunk 4 (see Survivors). The slot return trials and the failure timing
-check kill no drawn mutant. The trials are there to check the slot bound.
+walk chunk 4. The first send at a failing timeout kills top 5 and 97 through
+the failure timing check, the timeouts beside held replicas kill slice 17, and
+the retire maps after a packet reset kill chunk 29 (see Survivors). The slot
+return trials and the check of failed destinations kill no drawn mutant. The
+trials are there to check the slot bound.
 
 Running
 -------
@@ -509,14 +567,19 @@ Results
 
 We run the bench on the RTL as it stands, with 48 destinations per slice and
 eight replica credits. Every run passes in Verilator and in the four-state
-simulator, with the same cycle counts and figures. The seconds are
-the Verilator CPU times of the top level's sign-off run in
-``build/signoff/tbw-mre_top``, four runs at a time on a machine that other
-sign-off runs loaded to about 20 processes on 15 cores. The eleven runs take
-30.9 s of CPU together there (44.6 s of wall time under that load). Before
-the cases for the slot bound and the survivors, they took 32.8 s in
-``tbm-top`` under a lighter load, for 448,755 cycles against 463,563 now
-(3.3% more).
+simulator, at ``+period_ns`` 1.0667 and at 1.0256, with the same cycle counts
+and figures in both simulators. The table gives the cycles at 1.0667 ns.
+
+The seconds are Verilator CPU times of our own runs outside sign-off, four
+runs at a time, as the mean of two passes on a machine that other work loaded
+to a load average of 10 to 12 on 15 cores. The eleven runs take 46.3 s of CPU
+together there. The bench before the cases for top 5, top 97, slice 17 and
+chunk 29 took 45.1 s in the same two passes, for 463,563 cycles against
+482,897 now (4.2% more). One pass varies by up to 10% under that load, so
+the seconds do not resolve the difference. At 1.0256 ns the runs take 495,275
+cycles against 475,372 before (4.2% more). The last sign-off run of the bench
+before these cases (``build/signoff/tbw-mre_top``, 463,563 cycles) took
+30.9 s under a lighter load.
 
 .. list-table::
    :header-rows: 1
@@ -529,62 +592,66 @@ the cases for the slot bound and the survivors, they took 32.8 s in
    * - workload
      - pass
      - 57,323
-     - 4.5
+     - 6.3
      - ``issue_utilization_pct`` 96.31, mean group 41.0 members (bound 97.62)
    * - sack_latency
      - pass
      - 23,715
-     - 1.7
+     - 2.2
      - ``retx_latency_cycles`` 10 over 24 holes
    * - packet_reset
      - pass
      - 45,308
-     - 2.7
+     - 4.2
      - accesses during the reset end with ``apb_pslverr`` after 6 wait
        states, and after the last reset the destinations without credit fail
        4,720 cycles after the release (timer length 4,608)
    * - apb_reset
      - pass
      - 17,229
-     - 1.4
+     - 1.6
      - every cut write left the new value
    * - backpressure
      - pass
-     - 61,569
-     - 3.5
+     - 73,696
+     - 6.6
      - 4 queued retransmissions, one per slice, carry their own chunk. All
        511 posts of the slot case take the expected slots, and the slot
-       return trials decide the pick at 3 edges (twice) and 4 edges (twice)
+       return trials decide the pick at 3 edges (twice) and 4 edges (twice).
+       After each of the four packet resets the 128 posts take every slot
    * - loss_recovery
      - pass
      - 102,853
-     - 7.1
+     - 9.8
      - 643 retransmissions, 213 timeouts, 136 slots before and after
    * - registers
      - pass
      - 35,402
-     - 1.9
+     - 3.7
      -
    * - ack_rules
      - pass
      - 41,812
-     - 3.0
+     - 3.7
      - 15 retransmissions, one per hole. Each destination configured again
        under acks of its previous configuration sends once
    * - hazards
      - pass
-     - 30,219
-     - 2.1
-     - 27 timeouts
+     - 37,426
+     - 3.4
+     - 44 timeouts. Beside held replicas, each retransmission leaves 38 or
+       39 cycles after the release. At the failing timeouts, the first
+       sends picked one edge before and at the lookup's edge leave and the
+       destination survives, and the later ones do not leave
    * - issue_stall
      - pass
      - 30,163
-     - 1.6
+     - 2.8
      - no retransmission and no failure
    * - single_slice
      - pass
      - 17,970
-     - 1.5
+     - 1.8
      - ``single_slice_utilization_pct`` 84.42
 
 Timeouts leave at least 21 cycles after the timer length has passed since the
@@ -626,8 +693,10 @@ bench, the slice level in all four ``mre_slice`` instances at once and the
 chunk level in ``u_chunk``. The bars are 90% of lines and of branches, 26 of
 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
 
-The runs below were made with the present bench, which includes the cases
-for the slot bound and the survivors, on the RTL as it stands. Each level was
+The runs below were made with the bench that includes the cases for the slot
+bound and for top 3, slice 102 and chunk 4, on the RTL as it stands. The
+cases for top 5, top 97, slice 17 and chunk 29 came later and are checked on
+mutated copies (see Survivors). Each level was
 run with ``signoff run signoff/NAME.toml --only
 lock,design,bench,coverage,mutants -j 4 --out build/signoff/tbw-NAME``, and
 every check passed at every level.
@@ -763,9 +832,14 @@ Survivors
 
 The RTL is frozen, so the draws are the same as in the runs above. The cases
 in "Cases added for the slot bound and the survivors" kill top 3, slice 102
-and chunk 4. Every other survivor was checked again. None is proved
-equivalent, and each is listed below with its cause. The causes given before
-for chunk 4 and chunk 104 were wrong and are corrected below.
+and chunk 4 in sign-off. They also kill top 5, top 97, slice 17 and chunk 29
+on mutated copies of the RTL, which we built with Verilator outside sign-off,
+one build per mutant, and ran with all eleven runs at 1.0667 ns and the
+failing run again at 1.0256 ns. In each copy exactly one run fails, and
+the other ten pass. Sign-off's mutant runs were not repeated with these
+cases. Every other survivor was checked again. None is proved equivalent,
+and each is listed below with its cause. The causes given before for
+chunk 4, chunk 104 and top 97 were wrong and are corrected below.
 
 Top level:
 
@@ -778,19 +852,22 @@ Top level:
   since the release have not all failed 5676 cycles after it", the latest
   time that the specification allows.
 * 5 and 97 (slice 0 and slice 2), the issue stage no longer drops a picked
-  replica of a destination that has failed. Not equivalent, and not shown to
-  be unreachable. The lookup of a destination's last counted timeout sees no
-  replica of it in flight, but a first-send pick of the same destination can
-  be loaded at the next edge, before the failure is written. The RTL drops
-  that replica at its fetch, and the mutant sends it to the failed
-  destination (97 loses only that forwarding of the failure written at the
-  same edge, 5 the whole flag). A completion with the failure bit then follows
-  a replica of the failed destination by less than a timer length. The
-  model's failure timing check rejects this when that destination is the
-  chunk's only failing member in its slice, but no run shows it, because
-  either no pick meets that cycle or other failing members hide it. The ports
-  do not show the cycle of the timeout's lookup, so a case would have to be
-  shaped for this spot alone, and none was added.
+  replica of a destination that has failed. 97 holds the whole value of the
+  flag at 0 in slice 2, which is the change of 5 in slice 0. The earlier note
+  that 97 loses only the forwarding of a failure written at the same edge was
+  wrong. Killed in ``hazards`` by the first send at a failing timeout. The
+  lookup of a destination's last counted timeout sees no replica of it in
+  flight, but a first send picked at either of the next two edges is loaded
+  before the failure reaches the pick, and the RTL drops it at its fetch. The
+  mutants send it at both edges, and the completions of the destination's
+  chunks follow that replica by less than a timer length: "chunk 362
+  completed with the failure bit of slice 0 at cycle 36419, but none of its
+  failing members can have timed out before cycle 36924" (top 5) and "chunk
+  367 completed with the failure bit of slice 2 at cycle 36701, but none of
+  its failing members can have timed out before cycle 37207" (top 97). Each
+  mutant gives four such errors, for the two chunks of each of the two
+  destinations. The check of failed destinations stays silent, because the
+  replica leaves before the completion that shows the failure.
 * 7, the walker of slice 1 takes destinations in another round-robin order.
   Not equivalent, because acknowledged entries retire a few cycles earlier or
   later. Completions may leave in any order and the specification bounds no
@@ -812,10 +889,16 @@ Slice level (every instance carries the mutant):
 * 17, the arrival filter of a timeout compares a wrong bit of in-flight entry
   5 (the fourth tracked replica). A timeout of local destination d is then
   dropped as it arrives while a replica of d + 32 or d - 32 is held in that
-  entry, and the destination's next timeout comes one timer length later,
-  which the liveness check would report. It is reachable only by that
-  coincidence, and no run meets it. A timeout of the destination in that
-  entry itself is still dropped at its lookup.
+  entry, and the destination's next timeout comes one timer length later. A
+  timeout of the destination in that entry itself is still dropped at its
+  lookup. Killed in ``hazards`` by the timeouts beside held replicas, where
+  every tracked entry of the slice holds the other destination when the
+  timeout arrives. All four destinations retransmit 445 to 578 cycles after
+  the release instead of 38 or 39. The liveness check reports "destination 38
+  has PSN 000404 outstanding with no retransmission or ack for 1077 cycles",
+  and the case's own check "destination 38: no retransmission within 60
+  cycles of the stall from cycle 31778 to 31868, in which its timeout was
+  due".
 * 23, the PSN context is written after every ack. The extra writes carry empty
   bit masks, so only the macro's write pins change. As for 8, no proof at the
   pins is possible and no port shows it.
@@ -858,14 +941,12 @@ Chunk level:
   the pick after the post of cycle 58818 had slot 99 as the lowest free
   one"), and one of the two chunks in slot 98 never completes after its acks.
 * 29, bit 126 of the reset value of slice 2's retire map, which marks slot 126
-  as retired in slice 2 until it is first picked. Not equivalent, and
-  reachable. The first use of slot 126 after a packet reset by a chunk whose
-  slice 2 member acknowledges after its members in the other slices completes
-  before that ack. In the bench the first uses of slot 126 after a reset
-  carry no slice 2 member (the capacity measurement of ``loss_recovery`` posts
-  to the empty group, and the slot walk places a chunk of slice 3 members
-  there), so it is not reached. A case aimed at slot 126 and slice 2 would be
-  shaped to this place alone, so none was added.
+  as retired in slice 2 until it is first picked. The first use of slot 126
+  after a packet reset by a chunk whose slice 2 member acknowledges last
+  completes before that ack. Killed in ``backpressure`` by the retire maps
+  after a packet reset. In the round for slice 2 the chunk in slot 126
+  completes 11 cycles after its first send and before its ack: "chunk 1493
+  completed before destination 166 acknowledged it".
 * 104, the chunk's ack input drops ``ack_ready`` as soon as its head waits for
   a slice credit, one ack earlier than the RTL, which still takes one ack into
   its skid entry. The earlier cause, an ack lost under a full backlog, was

@@ -117,6 +117,8 @@ package mre_ref_model;
     longint         last_first_send;
     longint         previous_round;
     bit             deadline_reported;
+    longint         failed_seen;    // completion that showed the failure, -1 before
+    int             failed_chunk;
     int             timeout_rounds;
     int             first_sends;
     int             retransmits;
@@ -153,6 +155,8 @@ package mre_ref_model;
       last_first_send = 0;
       previous_round = -1;
       deadline_reported = 0;
+      failed_seen = -1;
+      failed_chunk = -1;
       timeout_rounds = 0;
       first_sends = 0;
       retransmits = 0;
@@ -389,6 +393,9 @@ package mre_ref_model;
       end
       c = chunk[chunk_of_tx[tx]];
       if (c.discarded) error($sformatf("replica of chunk %0d, which the packet reset dropped", c.id));
+      if (s.failed_seen >= 0)
+        error($sformatf("replica of chunk %0d to destination %0d, which had failed by the completion of chunk %0d at cycle %0d",
+                        c.id, d, s.failed_chunk, s.failed_seen));
       if (c.slot < 0) begin
         c.slot = slot;
         c.first_replica_at = now;
@@ -645,6 +652,12 @@ package mre_ref_model;
           if (destination[d].kind == KIND_FAILING) begin
             one = 1;
             zero = 0;
+            // A member that took the chunk and never acknowledged it has failed by now (interface
+            // specification, Replication and Timeouts and failure).
+            if (c.sent[d] && destination[d].failed_seen < 0) begin
+              destination[d].failed_seen = now;
+              destination[d].failed_chunk = c.id;
+            end
             // earliest timeout (interface specification, Timeouts and failure)
             due = destination[d].rearm_at + shortest_timer_since(destination[d].rearm_at);
             if (earliest < 0 || due < earliest) earliest = due;

@@ -32,6 +32,10 @@ module mre_tb;
   localparam int EMPTY_GROUP    = 255;
   localparam int DENSE_OFFSET = 14;         // start of an ack stream in bursts, ahead of the same write
   localparam int ACK_QUEUE_OFFSET = 12;     // cycles from a DST_CTRL write to its first ack; the slice write lands 21 to 26 cycles in
+  localparam int TIMEOUT_TO_PORT = 9;       // edges from a timeout reaching its slice to its retransmission at an idle port
+  localparam int HELD_LEAD = 70;            // stall before a timeout that held replicas meet
+  localparam int HELD_TAIL = 20;            // and after it
+  localparam int RETIRE_GROUP = 160;        // eight groups of one member for the retire maps
 
   // CLOCKS
   real  period_ns = 1.0667;
@@ -1204,7 +1208,7 @@ module mre_tb;
     int          queued [$];
     bit [255:0]  filler;
     int unsigned posts_before;
-    watchdog_limit = 80000;
+    watchdog_limit = 90000;
     setup_registers(8, 4);
     traffic_setup(16, 6, 300, 16);
     foreach (rx[d]) begin
@@ -1252,6 +1256,8 @@ module mre_tb;
     foreach (queued[k]) queued_retransmission(queued[k], 40 + k, 44 + k);
     slot_order();
     drain(4000);
+    check_counters();
+    retire_maps_after_reset();
     check_counters();
   endtask
 
@@ -1489,6 +1495,60 @@ module mre_tb;
       foreach (dests[i]) manual_ack(2'd0, dests[i], psn_add(first[i], posted[i]), 16'h0, 16, i);
       wait_idle(2000, "slot return");
     end
+  endtask
+
+  // RETIRE MAPS AFTER A PACKET RESET
+  // A packet reset clears every chunk and slot (interface specification, Resets), and a chunk
+  // completes only once every counted member has acknowledged it (Replication). Each of four packet
+  // resets is followed by a fill of all 128 slots from the idle engine with chunks of one member, so
+  // every slot is used for the first time since the reset by a chunk that only slice k acknowledges
+  // in round k. Eight destinations of that slice hold sixteen chunks each and acknowledge them after
+  // the fill.
+  task automatic retire_maps_after_reset();
+    int unsigned covered [128];
+    int          first;
+    int          d;
+    int          slot;
+    string       missing;
+    foreach (covered[s]) covered[s] = 0;
+    for (int k = 0; k < 4; k++) begin
+      assert_packet_reset();
+      cycles(20);
+      release_packet_reset();
+      cycles(READY_RISE);
+
+      // QP, first PSN and GRP_LO keep their reset value of 0, so each destination and row takes two
+      // writes. No destination of the other slices is configured, so their rows need no write.
+      for (int j = 0; j < 8; j++) begin
+        d = k * 64 + 32 + j;
+        reg_write(REG_DST_SEL, d);
+        reg_write(REG_DST_CTRL, (16 << 8) | 1);
+        model.configure(d, 0, 0, 16, 1, KIND_HEALTHY);
+        rx[d].restart(0);
+        set_manual(d);
+        reg_write(REG_GRP_SEL, (k << 8) | (RETIRE_GROUP + j));
+        model.row_begin(RETIRE_GROUP + j, k, 64'd1 << (32 + j));
+        reg_write(REG_GRP_HI, 32'd1 << j);
+        model.row_end(RETIRE_GROUP + j, k, 64'd1 << (32 + j));
+        row_shadow[RETIRE_GROUP + j][k] = 64'd1 << (32 + j);
+        row_valid[RETIRE_GROUP + j][k] = 1;
+        group_rows[RETIRE_GROUP + j] = single_member(d);
+      end
+      set_enable(1);
+      first = model.chunk.size();
+      for (int n = 0; n < 128; n++) post_to(RETIRE_GROUP + n % 8, 1);
+      for (int j = 0; j < 8; j++) wait_sent(k * 64 + 32 + j, 16, 2000);
+      for (int id = first; id < first + 128 && id < model.chunk.size(); id++) begin
+        slot = model.chunk[id].slot;
+        if (slot >= 0) covered[slot] |= 1 << k;
+      end
+      for (int j = 0; j < 8; j++) manual_ack(2'd0, k * 64 + 32 + j, 16, 16'h0, 16, 3 * j);
+      wait_idle(2000, $sformatf("retire maps, round %0d", k));
+    end
+    missing = "";
+    foreach (covered[s]) if (covered[s] != 4'hF) missing = {missing, $sformatf(" %0d", s)};
+    if (missing != "")
+      model.error($sformatf("retire maps after a packet reset: slots not taken after every reset by a chunk of each slice:%s", missing));
   endtask
 
   // A chunk whose last ack was taken at least ACK_LAG cycles before another's had finished before
@@ -2424,6 +2484,8 @@ module mre_tb;
     end
     while (timed_running != 0) cycles(16);
     drain(6000);
+    timeout_beside_held_replicas(timed);
+    first_send_at_failure();
     check_counters();
   endtask
 
@@ -2454,6 +2516,200 @@ module mre_tb;
     rx[d].restart(psn_add(24'h000400, 2));
     post_to(group, 2);
     timed_running--;
+  endtask
+
+  // TIMEOUT BESIDE HELD REPLICAS
+  // A timeout is ignored only while a replica of its own destination is queued in the engine
+  // (interface specification, Timeouts and failure). In every slice a destination with one entry
+  // outstanding times out a second time while iss_ready is low and the slice's eight replica
+  // credits are held by first sends of the destination 32 local indices away, which differs from it
+  // in the top index bit alone. The timeout must still mark its retransmission, which leaves as the
+  // port opens. The second timeout comes two sweeps after the first, because its retransmission
+  // re-arms the timer, so each stall is placed around that edge.
+  task automatic timeout_beside_held_replicas(input int timed [$]);
+    int          chosen [4] = '{8, 9, 2, 3};       // local indices 38, 2, 36 and 0
+    int          targets [4];
+    int          partners [4];
+    int          resent [4];
+    longint      due [4];
+    longint      window_start [$];
+    longint      window_end [$];
+    int          window_of [4];
+    longint      released [$];
+    longint      retransmitted;
+    bit [255:0]  members;
+    int          done;
+    int          waited;
+    int          group;
+    group = 119;
+    members = '0;
+    foreach (chosen[s]) begin
+      targets[s] = timed[chosen[s]];
+      partners[s] = targets[s] ^ 32;
+      configure_destination(partners[s], 24'h000800, 16, 1, KIND_HEALTHY);
+      members[partners[s]] = 1'b1;
+      set_manual(targets[s]);
+      resent[s] = model.destination[targets[s]].retransmits;
+      post_to(100 + chosen[s], 1);
+    end
+    write_group(group, members);
+
+    // first timeouts
+    waited = 0;
+    do begin
+      cycles(8);
+      waited += 8;
+      done = 0;
+      foreach (targets[s]) if (model.destination[targets[s]].retransmits > resent[s]) done++;
+    end while (done != 4 && waited < 3 * SWEEP);
+    foreach (targets[s]) begin
+      if (model.destination[targets[s]].retransmits != resent[s] + 1) begin
+        model.error($sformatf("destination %0d: no first timeout, so the held replica case was not reached", targets[s]));
+        return;
+      end
+      // the second timeout reaches the slice
+      due[s] = model.destination[targets[s]].last_round + 2 * SWEEP - TIMEOUT_TO_PORT;
+    end
+
+    // stalls, merged where they meet
+    foreach (window_of[s]) window_of[s] = -1;
+    for (int n = 0; n < 4; n++) begin
+      int first;
+      first = -1;
+      foreach (due[s]) if (window_of[s] < 0 && (first < 0 || due[s] < due[first])) first = s;
+      if (window_end.size() != 0 && due[first] - HELD_LEAD <= window_end[$]) begin
+        window_end[$] = due[first] + HELD_TAIL;
+      end else begin
+        window_start.push_back(due[first] - HELD_LEAD);
+        window_end.push_back(due[first] + HELD_TAIL);
+      end
+      window_of[first] = window_end.size() - 1;
+    end
+    foreach (window_start[w]) begin
+      while (cycle < window_start[w]) cycles(1);
+      issue_mode = READY_LOW;
+      post_to(group, 12);
+      while (cycle < window_end[w]) cycles(1);
+      issue_mode = READY_HIGH;
+      released.push_back(cycle);
+    end
+
+    // second timeouts, and a lost one shows as a late retransmission
+    waited = 0;
+    do begin
+      cycles(8);
+      waited += 8;
+      done = 0;
+      foreach (targets[s]) if (model.destination[targets[s]].retransmits > resent[s] + 1) done++;
+    end while (done != 4 && waited < 3 * SWEEP);
+    foreach (targets[s]) begin
+      retransmitted = model.destination[targets[s]].last_round;
+      $display("timeout beside held replicas: destination %0d retransmitted %0d cycles after the stall beside destination %0d ended",
+               targets[s], retransmitted - released[window_of[s]], partners[s]);
+      if (model.destination[targets[s]].retransmits != resent[s] + 2 || retransmitted < released[window_of[s]] ||
+          retransmitted > released[window_of[s]] + HELD_TAIL + TIMEOUT_LATE)
+        model.error($sformatf("destination %0d: no retransmission within %0d cycles of the stall from cycle %0d to %0d, in which its timeout was due",
+                              targets[s], HELD_TAIL + TIMEOUT_LATE, window_start[window_of[s]], released[window_of[s]]));
+      manual_ack(2'd0, targets[s], model.destination[targets[s]].sent, 16'h0, 16, 0);
+    end
+    wait_idle(2000, "timeouts beside held replicas");
+  endtask
+
+  // FIRST SEND AT A FAILING TIMEOUT
+  // A failed destination gets no replica after the timeout that failed it (interface specification,
+  // Timeouts and failure). The slice judges a timeout against the replicas in flight, so a first
+  // send picked at the two edges after that lookup must be dropped as it is fetched. Nine
+  // destinations in slices 0 and 2 with groups of their own each have one entry sent and never
+  // acknowledged, with RETRY_LIMIT 2. The first timeout's retransmission gives the timer's phase, and
+  // the second timeout comes two sweeps later. A post is then placed so that its first send is
+  // picked from one edge before to three edges after the edge that loads the lookup of the failing
+  // timeout. The post-to-replica latency is measured on each destination's first entry.
+  task automatic first_send_at_failure();
+    int          groups [9] = '{90, 94, 100, 104, 108, 92, 102, 106, 110};
+    int          after_lookup [9] = '{-1, 0, 1, 2, 3, 0, 1, 2, 3};   // edges from the lookup to the first send's pick
+    int          targets [9];
+    int          first_chunk [9];
+    int          second_chunk [9];
+    longint      latency [9];
+    longint      queue_at [9];
+    int          first;
+    int          resent;
+    int          waited;
+    int          sent [4];
+    int          held [4];
+    int          d;
+    string       outcome;
+    string       first_outcome;
+    reg_write(REG_RETRY_LIMIT, 2);
+    model.retry_limit = 2;
+    foreach (groups[i]) begin
+      for (int b = 0; b < 256; b++) if (group_rows[groups[i]][b]) targets[i] = b;
+      configure_destination(targets[i], 24'h000600, 16, 1, KIND_FAILING);
+      rx[targets[i]].silent = 1;
+    end
+
+    // one entry each, posted alone so that each gives the latency of an idle engine
+    foreach (groups[i]) begin
+      d = targets[i];
+      first_chunk[i] = model.chunk.size();
+      post_to(groups[i], 1);
+      wait_sent(d, psn_add(24'h000600, 1), 200);
+      latency[i] = model.destination[d].last_first_send - model.chunk[first_chunk[i]].post_time;
+      cycles(8);
+    end
+    waited = 0;
+    do begin
+      cycles(8);
+      waited += 8;
+      resent = 0;
+      foreach (targets[i]) if (model.destination[targets[i]].retransmits != 0) resent++;
+    end while (resent != 9 && waited < 3 * SWEEP);
+
+    // The retransmission is picked two edges after its lookup, and a post is queued two edges before
+    // it is accepted.
+    foreach (targets[i]) begin
+      if (model.destination[targets[i]].retransmits == 0) begin
+        model.error($sformatf("destination %0d: no first timeout, so the failing timeout case was not reached", targets[i]));
+        return;
+      end
+      queue_at[i] = model.destination[targets[i]].last_round + 2 * SWEEP + after_lookup[i] - 2 - latency[i] - 2;
+    end
+    first = model.chunk.size();
+    for (int n = 0; n < 9; n++) begin
+      int next;
+      next = -1;
+      foreach (queue_at[i]) if (queue_at[i] >= 0 && (next < 0 || queue_at[i] < queue_at[next])) next = i;
+      while (cycle < queue_at[next]) cycles(1);
+      second_chunk[next] = first + n;
+      post_to(groups[next], 1);
+      queue_at[next] = -1;
+    end
+    cycles(SWEEP / 4);
+
+    // A destination whose first send went out before the lookup survives that timeout and is
+    // acknowledged instead.
+    sent = '{0, 0, 0, 0};
+    held = '{0, 0, 0, 0};
+    foreach (targets[i]) begin
+      d = targets[i];
+      if (model.chunk[second_chunk[i]].sent[d]) sent[d / 64]++;
+      else held[d / 64]++;
+      outcome = model.chunk[second_chunk[i]].sent[d] ? "left" : "did not leave";
+      first_outcome = model.chunk[first_chunk[i]].completed ? "failed" : "survived";
+      $display("first send at a failing timeout: destination %0d, first send picked %0d edges after the lookup %s, and the destination %s",
+               d, after_lookup[i], outcome, first_outcome);
+      if (!model.chunk[first_chunk[i]].completed) begin
+        model.set_kind(d, KIND_HEALTHY);
+        manual_ack(2'd0, d, model.destination[d].sent, 16'h0, 16, 0);
+      end
+    end
+    wait_idle(2000, "first send at a failing timeout");
+    foreach (sent[s])
+      if ((s == 0 || s == 2) && (sent[s] == 0 || held[s] == 0))
+        model.error($sformatf("first send at a failing timeout: in slice %0d, %0d first sends left and %0d did not, so the picks did not straddle the timeout's lookup",
+                              s, sent[s], held[s]));
+    reg_write(REG_RETRY_LIMIT, 4);
+    model.retry_limit = 4;
   endtask
 
   // LONG ISSUE STALL
