@@ -181,9 +181,9 @@ consecutive and increase by one per chunk, modulo 2^24. Replicas of different
 destinations may leave in any order.
 
 A destination may have a first send issued only while its PSN is below the
-credit limit, which is ``cum_psn + credit`` of the latest ack that raised it
-(or the configured first PSN plus the initial credit). At most 16 entries of
-one destination are in its ring, sent or not.
+credit limit held (see Acks), which a configuration sets to the first PSN plus
+the initial credit, capped at 16. At most 16 entries of one destination are in
+its ring, sent or not.
 
 The completion of a chunk is posted once every member counted at expansion has
 acknowledged it or has been failed. A chunk whose group has no enabled,
@@ -241,8 +241,15 @@ PSN arithmetic is modulo 2^24. For an ack of destination d, the advance is
 * Every well-formed message offers the limit ``cum_psn + credit``. It is taken
   only if it lies after the limit held (by the modular rule, within 2^23 of
   it), so an old ack that arrives late never raises or withdraws credit.
-  The stored limit is capped at ``head + 16``, and an offer that moves only
-  the part above the cap does not raise the limit.
+* The limit held is capped when it is taken. It becomes
+  ``min(offer, head + 16)``, with ``head`` as this message leaves it, and a
+  later offer is compared with that capped value. An offer that lies after
+  the limit held but moves only the part above the cap is not taken and
+  changes nothing. The limit is held as a pointer into the 16-entry ring, so
+  it cannot lie further ahead. The cap also means that a receiver that only
+  repeats credit updates without acknowledging re-arms the timer at most
+  until the limit reaches ``head + 16``, so a lost packet still times out and
+  is retransmitted.
 * A message of type 3, or one for a destination that is not configured in
   hardware (local index at or above the slice's size), is dropped.
 
@@ -257,18 +264,26 @@ Timeouts and failure
 
 Each destination has a retransmit timer. The register ``TIMEOUT`` gives its
 length in sweeps of 512 cycles (0 acts as 1). A destination times out between
-512T and 512(T+1)+4 cycles after the last replica of it accepted at the issue
-port or the last ack that advanced it or raised its credit, and again every T
-sweeps while it stays idle. No timeout fires in the first 512 cycles after a packet reset, while the
-timer RAM is cleared, and every timer runs from the end of that sweep, so a
-destination with no activity at all times out too. A timeout is ignored when the destination has nothing
+512T and 512(T+1)+4 cycles after its last re-arming event, and again every T
+sweeps while it stays idle. The re-arming events are a replica of the
+destination accepted at the issue port, an ack that advances ``head`` or
+raises the credit limit held (see Acks), and the release of ``pkt_rst_n``,
+which re-arms every destination. Cycles after the release are counted in
+edges of ``pkt_clk`` from the first edge after it (see Resets). No timeout
+fires in the first 512 cycles after the release, while the timer RAM is
+cleared. A destination with no other re-arming event since the release, such
+as one configured with no initial credit, therefore times out between 512T
+and 512(T+1)+4 cycles after the release. Software sees only the release at
+the pin, so this gives every destination at least one full timer length from
+an event that software controls, and the same window as every other
+re-arming event. A timeout is ignored when the destination has nothing
 outstanding and no unsent entry waiting without credit, and also while any
 replica of it is still queued inside the engine (from its pick to a few cycles
 after the issue port accepts it) or a retransmission of it is already
 marked. Otherwise a timeout marks every outstanding entry that is not
 SACKed for retransmission (when any is outstanding) and counts one retry.
 The retry count is cleared when an ack advances ``head`` or raises the credit
-limit.
+limit held.
 
 When the retry count reaches ``RETRY_LIMIT``, the destination is failed. All
 entries in its ring, sent or not, are retired with the failure flag. Posts
@@ -379,9 +394,9 @@ and up to two posts already inside the top still complete.
      - completions with any ``failed`` bit set
 
 Configuring a destination sets its QP, first PSN, credit limit (first PSN
-plus initial credit) and enable bit, and clears its failed state and retry
-count. It must be done while the destination's ring is empty, which holds
-after reset and once every chunk that included it has completed. A disabled
+plus the initial credit, capped at 16) and enable bit, and clears its failed
+state and retry count. It must be done while the destination's ring is empty,
+which holds after reset and once every chunk that included it has completed. A disabled
 destination is skipped by later posts, and entries already in its ring are
 still sent and acknowledged.
 
@@ -418,33 +433,78 @@ Resets
 ------
 
 ``pkt_rst_n`` and ``apb_presetn`` may be asserted at any time, alone or
-together, and are released synchronously inside the block.
+together, and are released synchronously inside the block. Every domain takes
+a reset through a synchronizer of four flops, of which the assertion clears the
+first two at once. Edges are counted from the first rising edge of the
+domain's clock after the pin changes, and a signal is high at an edge when that
+edge samples it high. The first flop may take a release one edge late when the
+release comes just before an edge, and the rules below allow for that.
 
 A packet-domain reset clears every chunk, slot, destination and timer, the
 control registers (``CTRL``, ``TIMEOUT``, ``RETRY_LIMIT``, the select and data
 registers) and the counters. Destinations are then unconfigured, and group
 rows in RAM are kept but are valid only once software writes them again.
 
-The reset reaches the logic through a synchronizer, so ``post_ready``,
-``ack_ready``, ``iss_valid`` and ``cmpl_valid`` fall within three edges of
-``pkt_clk`` after ``pkt_rst_n`` asserts, and a transfer accepted at those
-edges is discarded by the reset. ``ack_ready`` rises about five edges after
-the release, and ``post_ready`` once ``CTRL.enable`` has been written to 1.
+``post_ready``, ``ack_ready``, ``iss_valid`` and ``cmpl_valid`` may still be
+high at the first three edges of ``pkt_clk`` after ``pkt_rst_n`` asserts, so
+a transfer can take place at each of them. The reset discards every such
+transfer. A post taken there gets no completion, an ack changes nothing, and a
+replica or completion taken there belongs to state that the reset clears.
+From the fourth edge on, the four outputs are low until the release. The host
+and the network logic thus have a fixed window after which no handshake can
+happen.
 
-An APB access that starts while the packet domain is in reset ends with
-``apb_pslverr`` after at most six wait states and has no effect. The APB side
-sees the packet reset through a synchronizer, so an access is served
-normally instead when ``pkt_rst_n`` rises no later than two ``apb_pclk``
-cycles after the access starts. An access
-pending when the packet reset asserts also ends with ``apb_pslverr`` and has
-no effect. The first access after the release is served normally.
+After the release, ``ack_ready`` is low at the first five edges and high at
+the sixth, or at the seventh when the release is taken one edge late. An edge
+that is also one of the first three after the assertion follows the rule
+above. ``CTRL.enable`` is 0 after the reset, so ``post_ready`` stays low until
+a write of ``CTRL.enable`` = 1 takes effect. Let S be the edge of
+``apb_pclk`` that samples that write's setup phase. ``post_ready`` is low at
+the first five edges of ``pkt_clk`` after edge S+1, and can be high from the
+sixth. With the engine empty, as after a reset, it is high at every edge of
+``pkt_clk`` from the edge at which the write completes (``apb_pready`` and
+``apb_penable`` high) until a post arrives. The host may therefore post as
+soon as its enable write has completed, and never before it has started.
 
-An APB-domain reset ends any access in progress on the APB side and leaves
-traffic running on the last configuration. An access pending in the packet
-domain when the APB reset asserts is completed there or discarded, and its
-effect is not reported. Because the APB reset also reaches the APB side
-through a synchronizer, a write whose setup edge comes less than three
-``apb_pclk`` edges after ``apb_presetn`` asserts may still take effect. It
-then stores the value written, never a partly reset one. The first access after the release is served
-normally. ``apb_pready`` is low from the third ``apb_pclk`` edge after
-``apb_presetn`` asserts until the release.
+The APB side sees ``pkt_rst_n`` through a synchronizer of its own. Let S be
+the edge of ``apb_pclk`` that samples the setup phase (``apb_psel`` high,
+``apb_penable`` low) of an access that starts while ``pkt_rst_n`` is low, at
+the third or a later edge after the assertion.
+
+* If ``pkt_rst_n`` rises before edge S+1, the access is served normally.
+* If it rises at or after edge S+2, or is still low, the access ends with
+  ``apb_pslverr`` after exactly six wait states (``apb_pready`` high at edge
+  S+7) and has no effect.
+* A release between edges S+1 and S+2 falls within the synchronizer's first
+  stage, and either outcome may come.
+
+The host thus gets a bounded answer, and a fixed outcome on both sides of a
+one-cycle band, which is the least that an asynchronous release allows.
+
+An access that is pending when the packet reset asserts, or whose setup edge
+is one of the first two edges after the assertion, ends with ``apb_pslverr``
+and has no effect that outlasts the reset. The exception is an access that the
+packet domain performed before the assertion. Its normal answer may still
+come, with ``apb_pready`` high at one of the first three edges of
+``apb_pclk`` after the assertion, and it is valid. The reset then clears what
+the access wrote to a register. The first access after the release is served
+normally.
+
+An APB-domain reset leaves traffic running on the last configuration.
+``apb_pready`` may still be high at the first three edges of ``apb_pclk``
+after ``apb_presetn`` asserts. An access that completes at one of them
+(``apb_pready`` and ``apb_penable`` high there) has taken its effect, and its
+answer is valid. The reset ends any other access in progress on the APB side.
+From the fourth edge on, ``apb_pready`` is low until the first access after
+the release is answered. An access pending in the packet domain when the APB
+reset asserts is completed there or discarded, and its effect is not
+reported. A write whose setup edge comes less than three edges after
+``apb_presetn`` asserts may still take effect. It then stores the value
+written, never a partly reset one.
+
+The APB side leaves reset at the fourth edge after ``apb_presetn`` rises, or
+at the fifth when the release is taken one edge late, and takes an access
+from the next edge. An access that starts earlier is held, because
+``apb_psel`` alone starts it, and is served as if its setup edge were the edge
+at which it is taken. The master thus sees a fixed window, and no access is
+lost after the release.

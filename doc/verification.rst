@@ -67,10 +67,11 @@ transfer at the edge at which the port accepts it.
   that may fail, may or may not be counted. A write to a destination at or
   above the slice size configures nothing, so such a member is never expected.
 * First sends. Each chunk reaches a member once, with the destination's QP and
-  the next PSN of that destination, below ``min(limit, head + 16)``, where the
-  limit follows the later-limit rule over every well-formed ack accepted so
-  far. The order of chunks at one destination is free, and so is the order
-  between destinations. Every replica of a chunk carries one slot.
+  the next PSN of that destination, below the credit limit held. The model
+  holds the limit as the specification does (Acks), capped at ``head + 16``
+  when an offer is taken by the later-limit rule. The order of chunks at one
+  destination is free, and so is the order between destinations. Every
+  replica of a chunk carries one slot.
 * Acks. An ACK or SACK with an advance from 1 to ``sent - head`` acknowledges
   the PSNs below ``cum_psn``. A SACK with an advance from 0 marks the holes
   above the highest PSN SACKed before. Malformed, stale and beyond-window
@@ -116,28 +117,27 @@ transfer at the edge at which the port accepts it.
 Timers
 ~~~~~~
 
-The model keeps two times per destination. The re-arm time is the last edge
-that surely restarted its timer: a replica of it accepted at the issue port,
-an ack that advanced ``head``, or an ack that raised the credit bound
-``min(limit, head + 16)``. The progress time is the last edge that may have
-restarted it, which also counts an ack that raised the limit beyond the cap.
-The specification caps the limit without saying whether the stored limit or
-only the send bound is capped, and the two times cover both readings.
+The model keeps one re-arm time per destination, the last edge that restarted
+its timer. The re-arming events are a replica of it accepted at the issue
+port, an ack that advanced ``head``, an ack that raised the capped credit
+limit held, and the release of the last packet reset, which re-arms every
+timer. An offer that moves only the part of the limit above the cap re-arms
+nothing, since the model holds the capped limit. The release is taken as the
+edge before the first edge that samples ``pkt_rst_n`` high, so that the cycles
+after it are counted as the specification counts them. A configuration leaves
+the timer running and does not count.
 
 With a timer length of L = 512 T cycles (T = 0 acts as 1), a timeout
 retransmission is accepted from L cycles after the re-arm time on, with no
 allowance, because the engine sees every re-arming event at or after the edge
 at which the port took it. The retransmission must then leave within
-L + 512 + 4 cycles of the progress time, plus the late-timeout tolerance and
+L + 512 + 4 cycles of the re-arm time, plus the late-timeout tolerance and
 the cycles in which ``iss_ready`` was low.
 
 A failure also comes on a timeout. A completion with the failure bit of a
-slice set must therefore come at least L after the last sure re-arming event
-of one of the chunk's failing members in that slice, where L is the shortest
-timer length that the bench has set since that event. The re-arming events
-are a replica, an ack that advanced ``head``, an ack that raised the capped
-credit bound, and the last packet reset, which restarts every timer. A
-configuration leaves the timer running and does not count.
+slice set must therefore come at least L after the last re-arming event of
+one of the chunk's failing members in that slice, where L is the shortest
+timer length that the bench has set since that event.
 
 Tolerances
 ~~~~~~~~~~
@@ -158,7 +158,8 @@ was low where the wait depends on them.
      - a retransmission may leave this long after the ack that covered it
    * - late timeout
      - 40
-     - added to L + 516 for the liveness check
+     - added to L + 516 for the liveness check and for the first failure
+       after a packet reset
    * - late completion
      - 400
      - a chunk acknowledged by every member completes within this
@@ -178,16 +179,35 @@ was low where the wait depends on them.
 Resets
 ~~~~~~
 
-A packet reset reaches the port flops through the reset synchronizer and two
-more flops, so a transfer at the first three edges after its assertion is
-dropped with the reset and printed as a note. From the fourth edge on,
-``post_ready``, ``ack_ready``, ``iss_valid`` and ``cmpl_valid`` must be low,
-and ``ack_ready`` must be high again by the eighth edge after the release.
-``apb_pready`` is held to the same three-edge rule during an APB reset. An
-APB access that starts during a packet reset must end with ``apb_pslverr``
-after at most six wait states, or be served, and its effect must match its
-answer. A control output that is unknown outside reset is an error, which only
-a four-state simulator can see.
+The bench holds every packet and APB reset of every run to the rules of the
+interface specification (Resets), with edges counted as the specification
+counts them. A transfer at the first three edges after a packet reset asserts
+is discarded with the reset, printed as a note and not given to the model.
+From the fourth edge on, ``post_ready``, ``ack_ready``, ``iss_valid`` and
+``cmpl_valid`` must be low until the release. After the release, ``ack_ready``
+must be low at the first five edges and high at the sixth or the seventh. An
+edge that is also one of the first three after the assertion is left free,
+which only the shortest resets of ``packet_reset`` reach.
+
+``post_ready`` must stay low after the release until the sixth edge after edge
+S+1 of the first ``CTRL.enable`` write, and a write that ends with
+``apb_pslverr`` leaves it low. Once that write is answered, ``post_ready`` must
+be high at every edge until a post is taken, or until ``CTRL.enable`` is
+written to 0. An APB access that starts during a packet reset must be served
+when ``pkt_rst_n`` rises before edge S+1, and must end with ``apb_pslverr``
+after exactly six wait states when it rises at or after edge S+2 or not at
+all. In between the bench accepts either answer, and in every case the effect
+must match the answer.
+
+``apb_pready`` may be high at the first three edges of an APB reset and must
+be low from the fourth until the first access after the release is answered.
+The APB master takes an answer at the first edge of the reset as complete, and
+a write answered there must have taken effect. The first access after each
+release in ``apb_reset`` starts before the APB side leaves reset. It must take
+the wait states of the same access made before the reset, plus the edges from
+its setup edge to the fifth edge after the release, or one edge more for a
+release taken one edge late. A control output that is unknown outside reset
+is an error, which only a four-state simulator can see.
 
 Runs
 ----
@@ -216,26 +236,31 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
      - DR-10, R1
    * - ``+test=packet_reset``
      - packet reset in mid-traffic with an APB write pending. Reads and writes
-       during the reset end with ``apb_pslverr`` after at most six wait
+       during the reset end with ``apb_pslverr`` after exactly six wait
        states and leave no trace after the release. A post, an ack and an APB
        access wait for the first cycle after the release. Packet resets of 2
        to 14 cycles while a write is pending, so that the packet side leaves
-       reset before the APB side has dropped the request. Eight writes start
-       0 to 7 ``apb_pclk`` cycles before a release. Each of these writes must
-       have an answer that matches its effect. A last reset with
-       ``iss_ready`` toggling and a write as the first access after it. Four
-       destinations that were idle before that reset are then configured with
-       no credit and a retry limit of 1. They must fail on their first
-       timeout, no earlier than the timer length after the release and no
-       later than a timer length and a sweep after the end of the first
-       sweep, plus the late-timeout tolerance.
+       reset before the APB side has dropped the request. 33 writes that
+       start in a reset, with ``pkt_rst_n`` rising from 0.97 cycles before to
+       7.03 cycles after the setup edge S in steps of a quarter cycle, four of
+       them between S+1 and S+2. Each of these writes must have the answer
+       that the release gives and an effect that matches it. A last reset
+       with ``iss_ready`` toggling and a write as the first access after it.
+       Four destinations that were idle before that reset are then
+       configured with no credit and a retry limit of 1. They must fail on
+       their first timeout, no earlier than the timer length after the
+       release and no later than a timer length, a sweep and 4 cycles after
+       it, plus the late-timeout tolerance.
      - DR-9
    * - ``+test=apb_reset``
      - eight APB resets in mid-traffic at different points of a write to
        ``TIMEOUT``, ``RETRY_LIMIT``, ``DST_QP`` and ``GRP_LO``, and one during
        a row write. The register holds the old or the new value, the row the
-       old or the new members, traffic goes on, and the first access after the
-       release is served.
+       old or the new members, and the new one when the write was answered
+       at the first edge of the reset. Traffic goes on. The first access
+       after each release, a read of the register or of ``GRP_LO``, starts
+       before the APB side leaves reset and is served with the wait states
+       that the release gives.
      - R5
    * - ``+test=backpressure``
      - random and bursty ``iss_ready`` and ``cmpl_ready``, ``cmpl_ready`` held
@@ -465,12 +490,12 @@ named. The cases sit inside the existing runs.
        timer entries still hold idle counts from before the reset. They wait
        without credit and must fail on their first timeout. The chunk's
        completion must come no earlier than the timer length after the
-       release (4,608 cycles, and it comes at 4,720), and no later than one
-       sweep, the timer length, one sweep and the late-timeout tolerance
-       after it.
+       release (4,608 cycles, and it comes at 4,720), and no later than the
+       timer length, one sweep, 4 cycles and the late-timeout tolerance after
+       it (5,164 cycles).
      - * Resets (a packet reset clears every timer)
-       * Timeouts and failure (no timeout in the first sweep, timers run from
-         that sweep, T sweeps)
+       * Timeouts and failure (the release re-arms every destination, no
+         timeout in the first sweep, T sweeps)
    * - reconfiguration under acks (``reconfigure_under_acks``)
      - ack_rules
      - In every slice, a destination is configured with a credit of 1, and
@@ -680,11 +705,6 @@ packet reset of 10 or 14 cycles ends with ``apb_pslverr``, and across one of 2
 or 6 cycles it is answered because the write was made before the reset, which
 then clears it.
 
-The interface specification allows six cycles for the release but does not
-say whether this means the pin or the release seen inside the block, which
-comes about four cycles later. The bench holds only the part that both
-readings share.
-
 Mutants and coverage
 --------------------
 
@@ -846,11 +866,12 @@ Top level:
 * 3, the timer scan index is not reset. Killed in ``packet_reset`` by the
   timers after the last packet reset. The first sweep then starts where the
   reset found the index and leaves the entries below it with their idle
-  counts from before the reset, so those timers do not run from the sweep. A
-  stale count that expires before the chunk is posted restarts that
-  destination's timer late. The run fails with "destinations with no activity
-  since the release have not all failed 5676 cycles after it", the latest
-  time that the specification allows.
+  counts from before the reset, so those timers do not run from the release.
+  With the bound from the release, a stale count makes a destination fail
+  early. On a mutated copy of the RTL the run fails with "timers after the
+  packet reset: a destination with no activity since the release failed on a
+  timeout 3948 cycles after it, before the timer length of 4608", and the
+  failure timing check also fires.
 * 5 and 97 (slice 0 and slice 2), the issue stage no longer drops a picked
   replica of a destination that has failed. 97 holds the whole value of the
   flag at 0 in slice 2, which is the change of 5 in slice 0. The earlier note
@@ -970,35 +991,95 @@ Not covered
 * The order of completions that finish within 40 cycles of each other. The
   completion order check leaves them free, because the engine may have
   chosen one of them before the other finished.
-* The pin-level reading of the six-cycle release window for an access that
-  starts in a packet reset (see Results).
+* An answer at the second or third edge of an APB reset. The bench's master
+  drops its access at the first edge of the reset unless it is answered
+  there.
+* The edge at which an APB access pending at a packet reset assertion gets a
+  normal answer. The bench checks only that its answer matches its effect.
 * Power, the macro models, the floorplan and utilization (DR-13, DR-18, DR-19
   and DR-20), beyond the workload's activity and the gate-level runs.
 * Scan shift, which the bench holds off (``scan_en`` is 0).
 
-Open points in the specification
---------------------------------
+Settled points
+--------------
 
-* The six ``apb_pclk`` cycles for a release during an APB access are not tied
-  to the pin or to the release seen inside the block. The RTL serves the
-  access when ``pkt_rst_n`` rises up to two cycles after the access starts.
-* The Resets section says that ``post_ready`` rises about five edges after a
-  packet reset release, but ``CTRL.enable`` is 0 after the reset and posts
-  are refused until it is written. The bench checks only ``ack_ready``.
-* ``iss_valid`` and the ready outputs fall at the third edge after the
-  assertion, so transfers at the first three edges are dropped, where the
-  text names the two edges before the third.
-* ``apb_pready`` must be low while ``apb_presetn`` is asserted, with no
-  allowance for the synchronizer. The bench allows three edges, as for the
-  packet reset.
-* A destination configured with no initial credit has no re-arming event
-  before its first timeout. The specification says that every timer runs
-  from the end of the first sweep after a packet reset, but the RTL clears a
-  destination's entry at its own place in that sweep. Its first timeout
-  therefore comes a timer length after that place, which is before a timer
-  length after the end of the sweep (4,720 cycles after the release in
-  ``packet_reset``, against 512 + 4,608). The bench holds such a failure to
-  at least a timer length after the release, and to at most a sweep, a timer
-  length and a sweep after the release plus the late-timeout tolerance.
-* Whether the cap at ``head + 16`` applies to the stored credit limit or only
-  to the sends changes which acks re-arm the timer. The model accepts both.
+Seven points that the interface specification left open or stated wrongly
+are settled. Each rule below is given once in the specification, in the
+section named, with the reason that it is what the NIC needs. The RTL meets
+every one of them, and the bench checks each as written, with the one-edge
+band where a release is taken by a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Rule (specification section)
+     - Reason
+     - Check
+   * - packet reset release during an APB access
+     - served when ``pkt_rst_n`` rises before edge S+1, ``apb_pslverr`` after
+       exactly six wait states and no effect when it rises at or after S+2,
+       either between (Resets)
+     - a bounded answer and a fixed outcome on both sides of a one-cycle band
+     - ``packet_reset``, the 33 writes of the release sweep and the accesses
+       made during the reset
+   * - ``post_ready`` and ``ack_ready`` after a packet reset release
+     - ``ack_ready`` low at the first five edges, high at the sixth or
+       seventh. ``post_ready`` low until the sixth edge after edge S+1 of the
+       ``CTRL.enable`` write, and high from the write's answer until a post
+       arrives (Resets)
+     - the host may post once its enable write has completed, never before
+       it has started
+     - every packet reset in every run, and the posts that wait for the
+       write in ``registers``
+   * - transfers after a packet reset assertion
+     - the four handshake outputs may be high at the first three edges, and
+       transfers there are discarded, low from the fourth edge to the release
+       (Resets)
+     - a fixed window after which no handshake can happen
+     - every packet reset in every run
+   * - ``apb_pready`` during an APB reset
+     - may be high at the first three edges, and an access answered there
+       has taken effect, low from the fourth until the first access after the
+       release is answered. The APB side takes accesses from the fifth edge
+       after the release, or the sixth, and holds one that starts earlier
+       (Resets)
+     - a fixed window for the master, and no access lost after the release
+     - every APB reset of every run, and the held first access after each
+       release in ``apb_reset``
+   * - first timeout with no re-arming event since a packet reset
+     - the release re-arms every destination, which then times out between
+       512T and 512(T+1)+4 cycles after it (Timeouts and failure)
+     - software sees only the release, and gets the same window as after any
+       other re-arming event
+     - the model's failure timing in all runs, and ``timers_after_reset`` in
+       ``packet_reset``
+   * - the cap at ``head + 16``
+     - the limit held is ``min(offer, head + 16)``, later offers are compared
+       with it, and only an ack that advances ``head`` or raises it re-arms
+       the timer (Acks)
+     - the limit fits the ring, and repeated credit updates cannot keep a
+       lost packet from timing out
+     - the model's first-send bound and timer times in all runs
+   * - an APB access pending when the packet reset asserts
+     - ends with ``apb_pslverr`` and has no effect that outlasts the reset,
+       unless the packet domain performed it before the assertion, whose
+       normal answer may still come at one of the first three edges (Resets)
+     - the answer never claims an effect that the reset has not cleared, and
+       an access already performed is not reported as lost
+     - ``packet_reset``, the writes pending across packet resets of 2 to 14
+       cycles, whose answer must match their effect. The edge of a normal
+       answer is not checked
+
+The timer RAM's first sweep after a release clears entry d at edge 2d + 6, so
+its first timeout fires at edge 512T + 2d + 6 after the release. The last
+built entry at 48 destinations per slice (global index 239) times out at
+512(T+1) - 28. At 64 destinations per slice, entry 255 reaches 512(T+1)+4
+exactly, and one cycle later when the release is taken one edge late.
+
+No run tells a model that holds the uncapped limit from the settled one. The
+receivers offer at most 16 beyond ``cum_psn``, so offers beyond ``head + 16``
+come only in ``ack_rules``, from four beyond-window acks and from the last
+credit-only messages of the reconfiguration under acks (``head + 17``). No
+first send or timeout there is judged differently by the two readings, and
+every run passes with either model.

@@ -97,7 +97,7 @@ package mre_ref_model;
     int unsigned    qp;
     int unsigned    head;
     int unsigned    sent;
-    int unsigned    limit;            // later-limit rule, before the ring cap
+    int unsigned    limit;            // later-limit rule, capped at head + 16 when taken
     bit             waiting [int];    // chunks expanded to it and not yet sent
     int             chunk_at [int unsigned];
     longint         acked_at [int unsigned];
@@ -109,9 +109,8 @@ package mre_ref_model;
     bit             latency_sample [int unsigned];
     bit             sack_valid;
     int unsigned    sack_high;
-    longint         last_activity;  // last event that surely re-armed the timer
+    longint         last_activity;  // last event that re-armed the timer
     longint         rearm_at;       // same, without configurations
-    longint         last_progress;  // last event that may have re-armed it
     longint         progress_stall;
     longint         last_round;
     longint         last_first_send;
@@ -149,7 +148,6 @@ package mre_ref_model;
       sack_valid = 0;
       sack_high = 0;
       last_activity = 0;
-      last_progress = 0;
       progress_stall = 0;
       last_round = -1;
       last_first_send = 0;
@@ -162,10 +160,10 @@ package mre_ref_model;
       retransmits = 0;
     endfunction
 
-    function int unsigned credit_bound();
+    function int unsigned capped(int unsigned offer);
       int unsigned cap;
       cap = psn_add(head, RING);
-      return psn_after(limit, cap) ? cap : limit;
+      return psn_after(offer, cap) ? cap : offer;
     endfunction
 
     function bit outstanding(int unsigned psn);
@@ -285,13 +283,12 @@ package mre_ref_model;
       if (s.configured && (s.head != s.sent || s.waiting.size() != 0) && s.kind == KIND_HEALTHY)
         error($sformatf("bench configures destination %0d while its ring holds entries", d));
       s.clear(first_psn & PSN_MASK);
-      s.limit = psn_add(first_psn, credit);
+      s.limit = s.capped(psn_add(first_psn, credit));
       s.configured = 1;
       s.enabled = enable;
       s.kind = kind;
       s.qp = qp & PSN_MASK;
       s.last_activity = now;
-      s.last_progress = now;
       s.progress_stall = stall_cycles;
     endfunction
 
@@ -405,13 +402,11 @@ package mre_ref_model;
       else first_send(s, c, psn);
       s.last_activity = now;
       s.rearm_at = now;
-      s.last_progress = now;
       s.progress_stall = stall_cycles;
       s.deadline_reported = 0;
     endfunction
 
     function void first_send(destination_state s, chunk_record c, int unsigned psn);
-      int unsigned bound;
       int          d;
       d = s.index;
       if (!s.waiting.exists(c.id)) begin
@@ -421,10 +416,9 @@ package mre_ref_model;
       end
       if (c.completed) error($sformatf("first send of chunk %0d to destination %0d after its completion", c.id, d));
       if (psn != s.sent) error($sformatf("destination %0d first send PSN %06h, expected %06h", d, psn, s.sent));
-      bound = s.credit_bound();
-      if (!psn_after(bound, s.sent))
+      if (!psn_after(s.limit, s.sent))
         error($sformatf("destination %0d first send PSN %06h beyond the credit limit %06h (head %06h)",
-                        d, s.sent, bound, s.head));
+                        d, s.sent, s.limit, s.head));
       foreach (s.marked[q]) begin
         if (now - stall_cycles - s.marked_ready[q] > PRIORITY_LAG)
           error($sformatf("destination %0d first send while its retransmission of PSN %06h waits for %0d cycles",
@@ -477,8 +471,8 @@ package mre_ref_model;
         timeout_count++;
         if (now - s.last_activity - timer_length() < earliest_timeout)
           earliest_timeout = now - s.last_activity - timer_length();
-        if (now - s.last_progress - (stall_cycles - s.progress_stall) - timer_length() - SWEEP > latest_timeout)
-          latest_timeout = now - s.last_progress - (stall_cycles - s.progress_stall) - timer_length() - SWEEP;
+        if (now - s.last_activity - (stall_cycles - s.progress_stall) - timer_length() - SWEEP > latest_timeout)
+          latest_timeout = now - s.last_activity - (stall_cycles - s.progress_stall) - timer_length() - SWEEP;
         s.timeout_rounds++;
         s.previous_round = s.last_round;
         s.last_round = now;
@@ -507,7 +501,6 @@ package mre_ref_model;
       int unsigned      advance;
       int unsigned      window;
       int unsigned      offer;
-      int unsigned      bound;
       destination_state s;
       kind = message[63:62];
       d = message[61:54];
@@ -520,21 +513,17 @@ package mre_ref_model;
       if (d == traced)
         $display("trace cycle %0d: ack destination %0d type %0d cum %06h sack %04h credit %0d", now, d, kind, cum, sack, credit);
       if (!s.configured) return;
-      bound = s.credit_bound();
       advance = psn_sub(cum, s.head);
       window = psn_sub(s.sent, s.head);
       if (kind != 2'd2 && advance >= 1 && advance <= window) acknowledge(s, cum);
       if (kind == 2'd1 && advance <= window) holes(s, cum, sack);
-      // A raise re-arms the timer for sure only when the capped bound moves as well, because the
-      // cap may be applied to the stored limit or only to the sends.
+      // An offer later than the held limit is capped at the new head + 16, and it re-arms the timer
+      // only when that raises the held limit.
       offer = psn_add(cum, credit);
-      if (psn_after(offer, s.limit)) begin
-        s.limit = offer;
-        if (psn_after(s.credit_bound(), bound)) begin
-          s.last_activity = now;
-          s.rearm_at = now;
-        end
-        s.last_progress = now;
+      if (psn_after(offer, s.limit) && psn_after(s.capped(offer), s.limit)) begin
+        s.limit = s.capped(offer);
+        s.last_activity = now;
+        s.rearm_at = now;
         s.progress_stall = stall_cycles;
         s.deadline_reported = 0;
       end
@@ -566,7 +555,6 @@ package mre_ref_model;
       s.head = cum;
       s.last_activity = now;
       s.rearm_at = now;
-      s.last_progress = now;
       s.progress_stall = stall_cycles;
       s.deadline_reported = 0;
     endfunction
@@ -684,7 +672,6 @@ package mre_ref_model;
         destination[d].clear(0);
         destination[d].configured = 0;
         destination[d].enabled = 0;
-        destination[d].rearm_at = now;
       end
       foreach (row[g]) begin
         row_changing[g] = row[g];
@@ -693,6 +680,16 @@ package mre_ref_model;
       timeout_sweeps = 64;
       retry_limit = 4;
       clear_counts();
+    endfunction
+
+    // The release re-arms every timer. Its cycles count from the first edge after it, so the edge
+    // before is taken as the event.
+    function void packet_release();
+      foreach (destination[d]) begin
+        destination[d].last_activity = now - 1;
+        destination[d].rearm_at = now - 1;
+        destination[d].progress_stall = stall_cycles;
+      end
     endfunction
 
     // PERIODIC CHECKS
@@ -707,7 +704,7 @@ package mre_ref_model;
       foreach (destination[d]) begin
         s = destination[d];
         if (!s.configured || s.kind != KIND_HEALTHY || s.head == s.sent || s.deadline_reported) continue;
-        elapsed = now - s.last_progress - (stall_cycles - s.progress_stall);
+        elapsed = now - s.last_activity - (stall_cycles - s.progress_stall);
         if (elapsed > allowed) begin
           error($sformatf("destination %0d has PSN %06h outstanding with no retransmission or ack for %0d cycles",
                           d, s.head, elapsed));

@@ -27,8 +27,11 @@ module mre_tb;
 
   localparam int APB_WAIT_LIMIT = 3000;     // group writes wait for free cycles under full traffic
   localparam int RESET_SETTLE   = 3;        // edges before a reset reaches the port flops
-  localparam int READY_RISE     = 8;        // edges after a packet reset release by which ack_ready is high
-  localparam int RELEASE_WAITS  = 6;        // apb_pclk cycles an access in packet reset waits for the release
+  localparam int ACK_READY_RISE = 6;        // edge after a packet reset release at which ack_ready rises
+  localparam int ENABLE_RISE    = 6;        // packet edge after S + 1 of a CTRL.enable write from which post_ready may rise
+  localparam int APB_RESET_LEAVE = 4;       // apb_pclk edge after the APB reset release at which the APB side leaves reset
+  localparam int RELEASE_WAITS  = 6;        // wait states of an access that starts in packet reset and is not released in time
+  localparam real APB_PERIOD_NS = 10.0;
   localparam int EMPTY_GROUP    = 255;
   localparam int DENSE_OFFSET = 14;         // start of an ack stream in bursts, ahead of the same write
   localparam int ACK_QUEUE_OFFSET = 12;     // cycles from a DST_CTRL write to its first ack; the slice write lands 21 to 26 cycles in
@@ -61,7 +64,7 @@ module mre_tb;
   // The APB clock starts at an offset that no multiple of the packet period meets.
   initial begin
     #3.71;
-    forever #5.0 apb_pclk = ~apb_pclk;
+    forever #(APB_PERIOD_NS / 2.0) apb_pclk = ~apb_pclk;
   end
 
   // DUT
@@ -130,7 +133,16 @@ module mre_tb;
   longint         watchdog_limit = 100000;
   int             reset_edges = 0;
   int             release_edges = 0;
+  int             reset_length = 0;        // edges sampled in the last packet reset
+  bit             ack_ready_risen = 1'b0;
+  int             enable_state = 0;        // since the packet reset: 0 no CTRL.enable write, 1 one pending, 2 answered, 3 done
+  realtime        enable_request_at = 0;   // edge S + 1 of the pending write
+  int             enable_edges = 0;        // packet edges after it
   int             apb_reset_edges = 0;
+  int             apb_release_edges = 0;
+  bit             apb_answer_due = 1'b0;   // no access answered since the APB reset release
+  realtime        apb_setup_at = 0;        // last setup edge
+  int             apb_setup_release_edge = 0;
   bit             checking = 1'b0;
   int             post_permission = 0;     // 0 posts refused, 1 accepted, 2 CTRL write in flight
   ready_mode_e    issue_mode = READY_HIGH;
@@ -175,13 +187,26 @@ module mre_tb;
       model.now = cycle;
       if (!iss_ready) model.stall_cycles++;
       if (!cmpl_ready) model.hold_cycles++;
-      if (!pkt_rst_n) release_edges = 0;
-      else if (reset_edges != 0) release_edges = 1;
-      else if (release_edges != 0 && release_edges <= READY_RISE) release_edges++;
+      if (!pkt_rst_n) begin
+        release_edges = 0;
+      end else if (reset_edges != 0) begin
+        release_edges = 1;
+        reset_length = reset_edges;
+        model.packet_release();
+      end else if (release_edges != 0 && release_edges <= ACK_READY_RISE + 1) begin
+        release_edges++;
+      end
       reset_edges = pkt_rst_n ? 0 : reset_edges + 1;
-      if (checking && release_edges == READY_RISE && ack_ready !== 1'b1)
-        model.error($sformatf("ack_ready is still low %0d edges after the packet reset release", READY_RISE));
+      // The first three edges after the assertion may still show the old outputs, also after a short reset.
+      if (checking && release_edges != 0 && reset_length + release_edges > RESET_SETTLE) begin
+        if (release_edges < ACK_READY_RISE && ack_ready !== 1'b0)
+          model.error($sformatf("ack_ready is high %0d edges after the packet reset release", release_edges));
+        if (release_edges == ACK_READY_RISE) ack_ready_risen = ack_ready === 1'b1;
+        if (release_edges == ACK_READY_RISE + 1 && !ack_ready_risen && ack_ready !== 1'b1)
+          model.error($sformatf("ack_ready is still low %0d edges after the packet reset release", release_edges));
+      end
       post_taken = post_valid && post_ready;
+      if (checking && release_edges != 0 && reset_length + release_edges > RESET_SETTLE) check_post_ready(post_taken);
       ack_taken = ack_valid && ack_ready;
       issue_taken = iss_valid && iss_ready;
       completion_taken = cmpl_valid && cmpl_ready;
@@ -217,9 +242,52 @@ module mre_tb;
 
   always @(posedge apb_pclk) begin : apb_edge
     apb_reset_edges = apb_presetn ? 0 : apb_reset_edges + 1;
+    if (!apb_presetn) begin
+      apb_release_edges = 0;
+      apb_answer_due = checking;
+    end else if (apb_release_edges <= APB_RESET_LEAVE + 1) begin
+      apb_release_edges++;
+    end
     if (checking && apb_reset_edges > RESET_SETTLE && apb_pready !== 1'b0)
       model.error("apb_pready is not low while apb_presetn is asserted");
+    if (checking && apb_presetn && apb_answer_due && apb_pready !== 1'b0 && !(apb_psel && apb_penable))
+      model.error("apb_pready is high after the APB reset release before an access was answered");
+    if (apb_presetn && apb_psel && apb_penable && apb_pready === 1'b1) apb_answer_due = 0;
+    if (apb_psel && !apb_penable) begin
+      apb_setup_at = $realtime;
+      apb_setup_release_edge = apb_release_edges;
+    end
+    watch_enable_write();
   end
+
+  // CTRL.ENABLE AFTER A PACKET RESET
+  // A write that ends with apb_pslverr has no effect, so post_ready must stay low after it.
+  function automatic void watch_enable_write();
+    if (apb_psel && !apb_penable && apb_pwrite && apb_paddr == REG_CTRL) begin
+      if (apb_pwdata[0] && enable_state == 0) begin
+        enable_state = 1;
+        enable_request_at = $realtime + APB_PERIOD_NS;
+        enable_edges = 0;
+      end else if (!apb_pwdata[0] && enable_state != 0) begin
+        enable_state = 3;
+      end
+    end
+    if (enable_state == 1 && apb_psel && apb_penable && apb_pready === 1'b1 && apb_paddr == REG_CTRL)
+      enable_state = apb_pslverr ? 0 : 2;
+  endfunction
+
+  function automatic void check_post_ready(bit taken);
+    if (enable_state == 1 && $realtime > enable_request_at) enable_edges++;
+    if (enable_state == 0 || (enable_state == 1 && enable_edges < ENABLE_RISE)) begin
+      if (post_ready !== 1'b0)
+        model.error(enable_state == 0 ? "post_ready is high after the packet reset before CTRL.enable was written"
+                                      : $sformatf("post_ready is high at packet edge %0d after edge S + 1 of the CTRL.enable write",
+                                                  enable_edges));
+    end else if (enable_state == 2 && post_ready !== 1'b1) begin
+      model.error("post_ready is low after the CTRL.enable write was answered, with no post taken");
+    end
+    if (taken && enable_state != 0) enable_state = 3;
+  endfunction
 
   always @(negedge pkt_clk) begin : feeder
     if (feeding && feed_groups.size() != 0 && post_queue.size() < feed_depth)
@@ -302,6 +370,7 @@ module mre_tb;
 
   function automatic void packet_reset_seen();
     model.packet_reset();
+    enable_state = 0;
     network.clear();
     owed.delete();
     repeating.delete();
@@ -389,10 +458,11 @@ module mre_tb;
       if (!apb_answer_aborted) apb_penable = 1'b1;
       while (!apb_answer_aborted) begin
         @(posedge apb_pclk);
-        if (!apb_presetn) begin
-          apb_answer_aborted = 1;
-        end else if (apb_pready === 1'b1) begin
+        // an answer at the first edge of an APB reset still counts
+        if (apb_pready === 1'b1) begin
           break;
+        end else if (!apb_presetn) begin
+          apb_answer_aborted = 1;
         end else begin
           apb_answer_waits++;
           if (apb_answer_waits > APB_WAIT_LIMIT) begin
@@ -901,37 +971,42 @@ module mre_tb;
     end
   endtask
 
-  // An access that starts in reset is served when the release comes soon enough, and otherwise ends
-  // with an error. Either way its effect must match its answer.
+  // The release steps by a quarter cycle from S - 1 to S + 7. Between S + 1 and S + 2 the
+  // synchronizer's first stage decides, so either answer is taken.
   task automatic release_window();
     logic [31:0] data;
     logic [31:0] value;
     bit          slave_error;
     bit          aborted;
     int          waits;
+    realtime     released_at;
+    real         offset;
     string       outcome;
-    for (int lead = 0; lead <= RELEASE_WAITS + 1; lead++) begin
+    for (int step = 0; step <= 32; step++) begin
       assert_packet_reset();
       cycles(30);
+      @(posedge apb_pclk);
       fork
-        apb_transfer(1, REG_TIMEOUT, 32'd100 + lead, data, slave_error, waits, aborted);
+        apb_transfer(1, REG_TIMEOUT, 32'd100 + step, data, slave_error, waits, aborted);
         begin
-          @(posedge apb_psel);
-          repeat (lead) @(posedge apb_pclk);
-          #(real'(random.range(500, 9000)) / 1000.0);
+          #(0.3 + APB_PERIOD_NS * real'(step) / 4.0);
           pkt_rst_n = 1'b1;
+          released_at = $realtime;
         end
       join
+      offset = (released_at - apb_setup_at) / APB_PERIOD_NS;
       reg_read(REG_TIMEOUT, value);
       outcome = slave_error ? "ends with apb_pslverr" : "is served";
-      $display("APB write %0d apb_pclk cycles before the packet reset release %s after %0d wait states, TIMEOUT %0d",
-               lead, outcome, waits, value[15:0]);
-      if (aborted || (slave_error && value[15:0] != 16'd64) || (!slave_error && value[15:0] != 16'd100 + lead))
-        model.error($sformatf("APB write %0d cycles before the packet reset release: apb_pslverr %b but TIMEOUT reads %0d",
-                              lead, slave_error, value[15:0]));
-      if (slave_error && waits > RELEASE_WAITS)
-        model.error($sformatf("APB write %0d cycles before the packet reset release ended with apb_pslverr after %0d wait states",
-                              lead, waits));
+      $display("APB write with pkt_rst_n rising %0.2f cycles after S %s after %0d wait states, TIMEOUT %0d", offset, outcome,
+               waits, value[15:0]);
+      if (aborted || (slave_error && value[15:0] != 16'd64) || (!slave_error && value[15:0] != 16'd100 + step))
+        model.error($sformatf("APB write with pkt_rst_n rising %0.2f cycles after S: apb_pslverr %b but TIMEOUT reads %0d",
+                              offset, slave_error, value[15:0]));
+      if (offset < 1.0 && slave_error)
+        model.error($sformatf("APB write with pkt_rst_n rising %0.2f cycles after S, before S + 1, ended with apb_pslverr", offset));
+      if (offset > 2.0 && (!slave_error || waits != RELEASE_WAITS))
+        model.error($sformatf("APB write with pkt_rst_n rising %0.2f cycles after S, after S + 2: apb_pslverr %b after %0d wait states (%0d expected)",
+                              offset, slave_error, waits, RELEASE_WAITS));
       cycles(20);
     end
   endtask
@@ -966,16 +1041,16 @@ module mre_tb;
       apb_transfer(0, REG_ID, 32'h0, data, slave_error, waits, aborted);
       $display("APB read during the packet reset, %0d cycles in: apb_pslverr %b after %0d wait states",
                cycle - reset_cycle, slave_error, waits);
-      if (!slave_error || waits > RELEASE_WAITS)
+      if (!slave_error || waits != RELEASE_WAITS)
         model.error($sformatf("APB read during the packet reset: apb_pslverr %b after %0d wait states", slave_error, waits));
     end
 
     // writes during the reset end with an error and must leave nothing behind after the release
     apb_transfer(1, REG_TIMEOUT, 32'h0077, data, slave_error, waits, aborted);
-    if (!slave_error || waits > RELEASE_WAITS)
+    if (!slave_error || waits != RELEASE_WAITS)
       model.error($sformatf("APB write during the packet reset: apb_pslverr %b after %0d wait states", slave_error, waits));
     apb_transfer(1, REG_CTRL, 32'h1, data, slave_error, waits, aborted);
-    if (!slave_error || waits > RELEASE_WAITS)
+    if (!slave_error || waits != RELEASE_WAITS)
       model.error($sformatf("APB write during the packet reset: apb_pslverr %b after %0d wait states", slave_error, waits));
     cycles(20);
 
@@ -1022,10 +1097,10 @@ module mre_tb;
   endtask
 
   // TIMERS AFTER A PACKET RESET
-  // Destinations that stayed idle before the reset hold stale idle counts in their timer entries. A
-  // packet reset clears every timer (interface specification, Resets), so their first timeout must
-  // come no earlier than T sweeps after the release and no later than T + 1 sweeps after the end of
-  // the first sweep, plus the liveness tolerance (interface specification, Timeouts and failure).
+  // Destinations that stayed idle before the reset hold stale idle counts in their timer entries. The
+  // release re-arms every timer (interface specification, Timeouts and failure), so their first
+  // timeout must come no earlier than T sweeps after it and no later than T + 1 sweeps and 4 cycles
+  // after it, plus the late-timeout tolerance.
   task automatic timers_after_reset();
     bit [255:0] members;
     int         group;
@@ -1046,8 +1121,7 @@ module mre_tb;
     set_enable(1);
     post_to(group, 1);
     chunk_id = model.chunk.size();
-    // latest failure, from the end of the first sweep
-    latest = SWEEP + model.timer_length() + SWEEP + TIMEOUT_SLACK + TIMEOUT_LATE;
+    latest = model.timer_length() + SWEEP + TIMEOUT_SLACK + TIMEOUT_LATE;
     while (model.chunk.size() <= chunk_id || !model.chunk[chunk_id].completed) begin
       cycles(1);
       if (cycle > released_at + latest) break;
@@ -1062,11 +1136,30 @@ module mre_tb;
       if (elapsed < model.timer_length())
         model.error($sformatf("timers after the packet reset: a destination with no activity since the release failed on a timeout %0d cycles after it, before the timer length of %0d",
                               elapsed, model.timer_length()));
+      if (elapsed > latest)
+        model.error($sformatf("timers after the packet reset: the destinations without credit failed %0d cycles after the release, later than %0d",
+                              elapsed, latest));
     end
     set_enable(0);
   endtask
 
   // APB RESET
+  // An access that starts before the APB side leaves reset is answered as if its setup edge were
+  // the first edge after that, or one edge later for a release taken late.
+  task automatic check_held_access(input int normal_waits, input string what);
+    int held;
+    int band;
+    held = APB_RESET_LEAVE + 1 - apb_setup_release_edge;
+    band = held + 1;
+    if (held <= 0) begin
+      model.error($sformatf("%s after the APB reset release started at edge %0d, after the APB side had left reset",
+                            what, apb_setup_release_edge));
+    end else if (apb_answer_waits != normal_waits + held && apb_answer_waits != normal_waits + band) begin
+      model.error($sformatf("%s with its setup edge %0d edges after the APB reset release took %0d wait states, %0d or %0d expected",
+                            what, apb_setup_release_edge, apb_answer_waits, normal_waits + held, normal_waits + band));
+    end
+  endtask
+
   task automatic test_apb_reset();
     logic [11:0] address;
     logic [31:0] mask;
@@ -1084,6 +1177,8 @@ module mre_tb;
     int          last_chunk;
     bit [63:0]   got;
     string       outcome;
+    string       answer;
+    int          normal_waits;
     watchdog_limit = 60000;
     setup_registers(8, 4);
     traffic_setup(8, 4, 350, 8);
@@ -1101,6 +1196,7 @@ module mre_tb;
         default: begin address = REG_GRP_LO; mask = 32'hFFFF_FFFF; end
       endcase
       reg_read(address, old_value);
+      normal_waits = apb_answer_waits;
       old_value &= mask;
       case (round % 4)
         0: new_value = (old_value == 8) ? 12 : 8;
@@ -1123,12 +1219,18 @@ module mre_tb;
       #(real'(random.range(500, 9000)) / 1000.0);
       apb_presetn = 1'b1;
       reg_read(address, value);
+      check_held_access(normal_waits, "the first read");
       value &= mask;
       outcome = (value == new_value) ? "the new" : "the old";
-      $display("APB reset in round %0d: register %03h holds %s value %h", round, address, outcome, value);
+      answer = aborted ? "was cut" : "was answered";
+      $display("APB reset in round %0d: the write %s, register %03h holds %s value %h", round, answer, address, outcome,
+               value);
       if (value != old_value && value != new_value)
         model.error($sformatf("APB reset during a write left register %03h at %h, neither the old %h nor the new %h",
                               address, value, old_value, new_value));
+      if (!aborted && (slave_error || value != new_value))
+        model.error($sformatf("write to %03h answered at the first edge of the APB reset (apb_pslverr %b) left %h, not %h",
+                              address, slave_error, value, new_value));
       if (address == REG_TIMEOUT) model.timeout_sweeps = value;
       if (address == REG_RETRY_LIMIT) model.retry_limit = value;
       if (model.replicas == replicas_before) model.error("no replica left the engine during the APB reset");
@@ -1146,6 +1248,8 @@ module mre_tb;
     write_group(30, old_row);
     reg_write(REG_GRP_SEL, (1 << 8) | 30);
     reg_write(REG_GRP_LO, new_row[95:64]);
+    reg_expect(REG_GRP_LO, 32'hFFFF_FFFF, new_row[95:64], "GRP_LO");
+    normal_waits = apb_answer_waits;
     model.row_begin(30, 1, new_row[127:64]);
     fork
       apb_transfer(1, REG_GRP_HI, new_row[127:96], data, slave_error, waits, aborted);
@@ -1156,7 +1260,10 @@ module mre_tb;
       end
     join
     repeat (3) @(posedge apb_pclk);
+    #1.0;
     apb_presetn = 1'b1;
+    reg_expect(REG_GRP_LO, 32'hFFFF_FFFF, new_row[95:64], "GRP_LO");
+    check_held_access(normal_waits, "the first read");
     feeding = 0;
     wait_idle(10000, "traffic old_value the row check");
     post_to(30, 1);
@@ -1168,6 +1275,9 @@ module mre_tb;
     if (got != old_row[127:64] && got != new_row[127:64])
       model.error($sformatf("row written during the APB reset expands to %h, neither the old %h nor the new %h",
                             got, old_row[127:64], new_row[127:64]));
+    if (!aborted && got != new_row[127:64])
+      model.error($sformatf("row write answered at the first edge of the APB reset expands to %h, not %h", got,
+                            new_row[127:64]));
     model.row_end(30, 1, got);
     row_shadow[30][1] = got;
     drain(10000);
@@ -1515,7 +1625,7 @@ module mre_tb;
       assert_packet_reset();
       cycles(20);
       release_packet_reset();
-      cycles(READY_RISE);
+      cycles(ACK_READY_RISE + 2);
 
       // QP, first PSN and GRP_LO keep their reset value of 0, so each destination and row takes two
       // writes. No destination of the other slices is configured, so their rows need no write.
