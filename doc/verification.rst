@@ -33,7 +33,9 @@ at 10 ns, started 3.71 ns after time zero, so the two clocks drift against each
 other. Both resets are asserted at time zero. The packet-side ports are sampled
 at the rising edge of ``pkt_clk`` and driven at the same edge with nonblocking
 assignments. One process owns the APB bus. It drives at the falling edge of
-``apb_pclk`` and samples at the rising edge.
+``apb_pclk`` and samples at the rising edge. It leaves one idle cycle between
+accesses, except in a chain, where each setup phase is driven at the falling
+edge right after the previous answer, back to back as APB allows.
 
 The slice size is taken from ``DESTS_PER_SLICE`` in ``mre_pkg``, so the bench
 follows the RTL from 48 to 64 destinations per slice. Global destination d
@@ -209,6 +211,13 @@ its setup edge to the fifth edge after the release, or one edge more for a
 release taken one edge late. A control output that is unknown outside reset
 is an error, which only a four-state simulator can see.
 
+A configuration write cut by an APB reset is not reported, so the model does
+not know which configuration the engine holds. For a ``DST_CTRL`` write the
+bench looks at the destination's first replica afterwards. When it carries the
+new QP and PSN, the model takes the new configuration, and the chunks already
+expanded to the destination stay counted. For a row write the changed members
+may or may not be counted until a post shows which row the group holds.
+
 Runs
 ----
 
@@ -260,7 +269,12 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        at the first edge of the reset. Traffic goes on. The first access
        after each release, a read of the register or of ``GRP_LO``, starts
        before the APB side leaves reset and is served with the wait states
-       that the release gives.
+       that the release gives. Then five resets just before the setup edge of
+       a ``DST_CTRL`` write while acks keep its slice busy, and four around the
+       setup edge of a ``GRP_HI`` write under posts. The destination must hold
+       exactly the old or the new QP, PSN and credit, and the row exactly the
+       old or the new members. The first access after each release is a read
+       of the register just written or a new configuration write.
      - R5
    * - ``+test=backpressure``
      - random and bursty ``iss_ready`` and ``cmpl_ready``, ``cmpl_ready`` held
@@ -298,7 +312,10 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        registers, unmapped addresses and an unaligned address in every mapped
        word, posts held while ``CTRL.enable`` is 0, group rows rewritten
        under traffic, a disabled member, destinations at local indices 48 to
-       63, ``TIMEOUT`` 0 and ``RETRY_LIMIT`` 0 acting as 1, counters.
+       63, ``TIMEOUT`` 0 and ``RETRY_LIMIT`` 0 acting as 1, counters. Then
+       three chains of accesses back to back: every kind of register and
+       error access right after another at idle, configuration writes right
+       after each other under traffic, and counter reads under traffic.
      - DR-7
    * - ``+test=ack_rules``
      - malformed, stale, beyond-window, duplicate and reordered acks, an old
@@ -563,12 +580,79 @@ named. The cases sit inside the existing runs.
        its ack of a chunk that it took, until it is configured again.
      - Replication, Timeouts and failure
 
+   * - accesses back to back at idle (``back_to_back_accesses``)
+     - registers
+     - A chain of 22 accesses, each starting at the edge after the previous
+       answer. ``TIMEOUT``, ``RETRY_LIMIT``, ``CTRL`` and ``DST_SEL`` are each
+       read right after their write and must return the new value, and
+       ``TIMEOUT`` is also read right before it. ``ID`` is read right after a
+       write to it, and ``GRP_HI`` and ``DST_CTRL`` must read 0. Unmapped and
+       unaligned reads and writes come right before and after good accesses
+       and right after each other. Each must end with ``apb_pslverr``, every
+       good access must end without it, and ``GRP_SEL`` must still hold its
+       value when read after an unaligned write. The bench fails when an
+       access of a chain does not start at the edge after the previous
+       answer.
+     - Registers (read-only and write-only registers, errors)
+   * - configuration writes back to back (``back_to_back_accesses``)
+     - registers
+     - Under traffic, a chain of 28 accesses configures two destinations and
+       the four rows of a group. ``DST_CTRL`` follows ``DST_CTRL`` (disabled,
+       then a credit of 3), ``GRP_HI`` follows ``GRP_HI`` (every upper member,
+       then the row), ``GRP_HI`` follows ``DST_CTRL`` and the reverse, and
+       reads of ``GRP_LO``, ``DST_QP``, ``DST_PSN`` and ``DST_CTRL`` follow
+       writes. Six posts to the group must then reach exactly the two
+       destinations, with their QP and PSN and within credits of 3 and 2.
+     - * Registers (configuring a destination, ``GRP_HI`` stores the row)
+       * Requests that meet (a configuration write waits for a free cycle)
+   * - counters back to back (``back_to_back_accesses``)
+     - registers
+     - Under traffic, a chain of 12 accesses reads the five counters, a
+       counter right after a write to it and right after an error access, and
+       ``TIMEOUT`` after its write and an error access. A counter read must lie
+       between the model's counts at its setup edge and at its answer, because
+       the packet side reads it in between.
+     - Registers (counters, writes to read-only registers)
+   * - ``DST_CTRL`` writes cut by an APB reset (``cut_destination_writes``)
+     - apb_reset
+     - Five rounds in mid-traffic. The reset asserts 0.5 to 4.5 ns before the
+       setup edge, so the write still reaches the packet domain and its
+       request is withdrawn one ``apb_pclk`` cycle later. Credit-only messages
+       of the old configuration, which change nothing, arrive whenever the ack
+       port takes them, starting 0 to 4 cycles apart from round to round, and
+       the write waits for a free cycle among them. The write changes the QP,
+       moves the first PSN by 2^20 and sets a credit of 1. The first replica
+       afterwards must carry the old QP and PSN or both new ones, and two
+       posts must bring two first sends on the old configuration or one on
+       the new. The first access after the release is a read of ``DST_CTRL``
+       (0 with no error) in three rounds, and in two a ``GRP_HI`` write that
+       adds or removes a member, whose row the next posts must follow.
+     - * Resets (an access pending in the packet domain is completed or
+         discarded, traffic goes on, the first access after the release is
+         served normally)
+       * Requests that meet
+       * Registers (configuring sets the QP, PSN and credit limit)
+   * - row writes cut by an APB reset (``cut_row_writes``)
+     - apb_reset
+     - Four rounds under posts, with the reset 4 ns and 1 ns before and 2 ns
+       and 7 ns after the setup edge of a ``GRP_HI`` write. Both words of the
+       slice 1 row change, so a row that kept one old word shows as a mix. A
+       post after the release must reach exactly the old or the new members.
+       The first access after the release is a read of ``GRP_HI`` (0 with no
+       error) in two rounds, and in the other two a ``DST_CTRL`` write that
+       configures the group's slice 3 member, whose next replica must carry
+       its new PSN.
+     - * Resets
+       * Registers (``GRP_HI`` stores ``{GRP_HI, GRP_LO}``)
+       * Requests that meet (the expansion goes first)
+
 The timers case kills top 3, the reconfiguration case slice 102 and the slot
 walk chunk 4. The first send at a failing timeout kills top 5 and 97 through
 the failure timing check, the timeouts beside held replicas kill slice 17, and
 the retire maps after a packet reset kill chunk 29 (see Survivors). The slot
 return trials and the check of failed destinations kill no drawn mutant. The
-trials are there to check the slot bound.
+trials are there to check the slot bound. The back-to-back and cut-write
+cases were added for the rules they check, not for a drawn mutant.
 
 Running
 -------
@@ -633,9 +717,9 @@ before these cases (``build/signoff/tbw-mre_top``, 463,563 cycles) took
        4,720 cycles after the release (timer length 4,608)
    * - apb_reset
      - pass
-     - 17,229
+     - 24,090
      - 1.6
-     - every cut write left the new value
+     - every cut write left the new value, in all 18 rounds
    * - backpressure
      - pass
      - 73,696
@@ -651,9 +735,9 @@ before these cases (``build/signoff/tbw-mre_top``, 463,563 cycles) took
      - 643 retransmissions, 213 timeouts, 136 slots before and after
    * - registers
      - pass
-     - 35,402
+     - 39,666
      - 3.7
-     -
+     - 59 accesses back to back, each answered after 4 or 5 wait states
    * - ack_rules
      - pass
      - 41,812
@@ -705,6 +789,26 @@ packet reset of 10 or 14 cycles ends with ``apb_pslverr``, and across one of 2
 or 6 cycles it is answered because the write was made before the reset, which
 then clears it.
 
+Accesses back to back take as many wait states as accesses with an idle cycle
+before them, 4 or 5. The specification gives no bound for a served access, so
+only the bench's limit of 3,000 wait states applies. Every read returned the
+value written right before it, and every counter read lay within the model's
+counts.
+
+Every ``DST_CTRL`` and row write cut by an APB reset left the new value, at
+both periods, and every first access after a release was served normally. We
+also ran ``apb_reset`` in a scratch copy with probes inside the register block,
+not kept. The packet side had taken the ``DST_CTRL`` write and was still
+completing it when the withdrawn request reached it in 4 of the 5 rounds at
+1.0667 ns and in 2 of 5 at 1.0256 ns. It then completed the write without an
+answer, and served the first access after the release once the write was done.
+In the other rounds, and in all four row rounds, the write had ended first. In
+every round the write had already found its free cycle, 0 to 4 cycles after it
+reached the slice. A slice's ack credits leave one cycle in five without an
+ack, and a row write waits for one bitmap read at most. The request stays up
+for at least one ``apb_pclk`` cycle, about nine packet cycles, so no traffic
+at the ports keeps a configuration write waiting until the withdrawal arrives.
+
 Mutants and coverage
 --------------------
 
@@ -714,12 +818,11 @@ chunk level in ``u_chunk``. The bars are 90% of lines and of branches, 26 of
 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
 
 The runs below were made with the bench that includes the cases for the slot
-bound and for top 3, slice 102 and chunk 4, on the RTL as it stands. The
-cases for top 5, top 97, slice 17 and chunk 29 came later and are checked on
-mutated copies (see Survivors). Each level was
-run with ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants -j 4 --out build/signoff/tbw-NAME``, and
-every check passed at every level.
+bound and the survivors, before the cases for top 5, top 97, slice 17 and
+chunk 29, the settled points and the back-to-back and cut-write cases, on the
+RTL as it stands. Each level was run with ``signoff run signoff/NAME.toml
+--only lock,design,bench,coverage,mutants -j 4 --out build/signoff/tbw-NAME``,
+and every check passed at every level.
 
 .. list-table::
    :header-rows: 1
@@ -983,11 +1086,10 @@ Not covered
   15) in ``mre_slice_ack``, the ``inflight[4]`` arm in ``mre_slice_issue``
   (a 4-bit offset is always inside a window of 16), and the ``default`` arm
   of the register state machine in ``mre_top_regs``.
-* A new APB access in the cycle after the previous one ends. The bench's
-  master leaves one idle cycle between accesses, so the APB side never starts
-  an access while the previous acknowledge is still high.
-* An APB reset while the packet side still holds a row or destination write
-  in its wait for a free cycle.
+* An APB reset whose withdrawn request reaches the packet side while a
+  configuration write still waits there for a free cycle. The bench reaches a
+  ``DST_CTRL`` write only while the packet side completes it, and a row write
+  not at all (see Results).
 * The order of completions that finish within 40 cycles of each other. The
   completion order check leaves them free, because the engine may have
   chosen one of them before the other finished.

@@ -439,14 +439,35 @@ module mre_tb;
   int          apb_fewest_waits = 1000000;
   int          apb_most_waits = 0;
 
+  // BACK-TO-BACK ACCESSES
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+  } apb_access_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+  } apb_answer_t;
+
+  apb_access_t apb_chain [$];       // driven right after the current access, with no idle cycle
+  bit          apb_chaining = 1'b0;
+  apb_answer_t apb_chain_answers [$];
+
   initial begin : apb_master
+    bit          chained;
+    apb_access_t next;
+    chained = 0;
     forever begin
-      wait (apb_requests != apb_answers);
+      if (!chained) wait (apb_requests != apb_answers);
       apb_answer_data = '0;
       apb_answer_error = 0;
       apb_answer_waits = 0;
       apb_answer_aborted = 0;
-      @(negedge apb_pclk);
+      if (!chained) @(negedge apb_pclk);
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = apb_request_write;
@@ -484,8 +505,18 @@ module mre_tb;
           model.error($sformatf("APB read of %03h returned unknown bits %h", apb_request_address, apb_answer_data));
       end
       @(negedge apb_pclk);
-      apb_psel = 1'b0;
-      apb_penable = 1'b0;
+      if (apb_chaining)
+        apb_chain_answers.push_back('{apb_answer_data, apb_answer_error, apb_answer_waits, apb_answer_aborted});
+      chained = apb_chain.size() != 0;
+      if (chained) begin
+        next = apb_chain.pop_front();
+        apb_request_write = next.write;
+        apb_request_address = next.address;
+        apb_request_data = next.data;
+      end else begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+      end
       apb_answers++;
     end
   end
@@ -502,6 +533,21 @@ module mre_tb;
     slave_error = apb_answer_error;
     waits = apb_answer_waits;
     aborted = apb_answer_aborted;
+  endtask
+
+  // The first access starts like any other, and each later one takes the bus at the falling edge
+  // after the previous answer.
+  task automatic apb_back_to_back(input apb_access_t accesses [$], output apb_answer_t answers [$]);
+    apb_chain_answers.delete();
+    apb_chaining = 1;
+    apb_chain = accesses[1:$];
+    apb_request_write = accesses[0].write;
+    apb_request_address = accesses[0].address;
+    apb_request_data = accesses[0].data;
+    apb_requests += accesses.size();
+    wait (apb_answers == apb_requests);
+    apb_chaining = 0;
+    answers = apb_chain_answers;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
@@ -1280,8 +1326,283 @@ module mre_tb;
                             new_row[127:64]));
     model.row_end(30, 1, got);
     row_shadow[30][1] = got;
+    group_rows[30][127:64] = got;
+    cut_destination_writes(30);
+    cut_row_writes(30);
     drain(10000);
     check_counters();
+  endtask
+
+  // CONFIGURATION WRITES CUT BY AN APB RESET
+  // An APB reset that asserts just before the setup edge still lets the write reach the packet
+  // domain (interface specification, Resets) and withdraws the request one apb_pclk cycle later,
+  // while traffic makes the write wait there for a free cycle: acks that change nothing for a
+  // DST_CTRL write, and the expansions of the running posts for a row write. The write is completed
+  // or discarded, and the traffic after it must see exactly the old or exactly the new value.
+  localparam int HOLD_STREAM = 60;          // credit-only messages around a DST_CTRL write
+
+  task automatic cut_by_apb_reset(input logic [11:0] address, input logic [31:0] data, input real offset,
+                                  output bit aborted);
+    logic [31:0] unused;
+    bit          slave_error;
+    int          waits;
+    fork
+      apb_transfer(1, address, data, unused, slave_error, waits, aborted);
+      begin
+        @(posedge apb_psel);
+        #(5.0 + offset);
+        apb_presetn = 1'b0;
+      end
+    join
+    @(negedge apb_pclk);
+    apb_paddr = random.next();
+    apb_pwdata = random.next();
+    repeat (3) @(posedge apb_pclk);
+    #(real'(random.range(500, 9000)) / 1000.0);
+    apb_presetn = 1'b1;
+    if (!aborted)
+      model.error($sformatf("APB write of %08h to %03h was answered before the APB reset placed %0.1f ns from its setup edge",
+                            data, address, offset));
+  endtask
+
+  task automatic wait_group_done(input int group, input int first, input int count, input string what);
+    int done;
+    int waited;
+    waited = 0;
+    forever begin
+      done = 0;
+      for (int id = first; id < model.chunk.size(); id++)
+        if (model.chunk[id].group == group && model.chunk[id].completed) done++;
+      if (done >= count || waited >= 2000) break;
+      cycles(4);
+      waited += 4;
+    end
+    if (done < count) model.error($sformatf("%s: %0d of %0d chunks of group %0d completed", what, done, count, group));
+  endtask
+
+  // The first replica of d shows which configuration the engine holds. When it is the new one,
+  // the model is configured again with the chunks already expanded to d kept.
+  task automatic resolve_destination(input int d, input int unsigned qp [2], input int unsigned psn [2],
+                                     input int credit [2], output int outcome);
+    bit          waiting [int];
+    int unsigned seen_qp;
+    int unsigned seen_psn;
+    outcome = -1;
+    for (int waited = 0; waited < 2000 && outcome < 0; waited++) begin
+      @(negedge pkt_clk);
+      if (iss_valid === 1'b1 && iss_desc[120:113] == d) begin
+        seen_qp = iss_desc[87:64];
+        seen_psn = iss_desc[112:89];
+        if (seen_qp == qp[0] && seen_psn == psn[0]) outcome = 0;
+        else if (seen_qp == qp[1] && seen_psn == psn[1]) outcome = 1;
+        else outcome = 2;
+      end
+    end
+    if (outcome < 0) begin
+      model.error($sformatf("destination %0d: no replica after the cut DST_CTRL write", d));
+    end else if (outcome == 2) begin
+      model.error($sformatf("destination %0d: replica with QP %06h PSN %06h after the cut DST_CTRL write, neither the old configuration (QP %06h PSN %06h) nor the new one (QP %06h PSN %06h)",
+                            d, seen_qp, seen_psn, qp[0], psn[0], qp[1], psn[1]));
+    end else if (outcome == 1) begin
+      waiting = model.destination[d].waiting;
+      model.destination[d].waiting.delete();
+      model.configure(d, qp[1], psn[1], credit[1], 1, KIND_HEALTHY);
+      model.destination[d].waiting = waiting;
+      rx[d].restart(psn[1]);
+    end
+  endtask
+
+  // Group 30 carries both cases, beside the slice 1 members that the row case above left in it.
+  // The first access after the release is a read of DST_CTRL in even rounds, and a row write that
+  // adds or removes a second member of slice 2 in odd ones. The acks that keep the slice busy are
+  // credit-only messages of the old configuration, which change nothing in either. Two posts then
+  // bring exactly as many first sends as the credit of the configuration that the first replica
+  // shows.
+  task automatic cut_destination_writes(input int group);
+    int          slice;
+    int          d;
+    int          member;
+    real         placement [$];
+    int unsigned qp [2];
+    int unsigned psn [2];
+    int          credit [2];
+    int          outcome;
+    int          expected;
+    int          first_chunk;
+    int unsigned replicas_before;
+    bit [63:0]   part;
+    bit          aborted;
+    bit          slave_error;
+    int          waits;
+    logic [31:0] data;
+    longint      stream_start;
+    longint      answered;
+    string       held;
+    slice = 2;
+    placement = '{-4.5, -3.5, -2.5, -1.5, -0.5};
+    d = free_destination(slice, 8);
+    configure_destination(d, 24'h300000, 16, 1, KIND_HEALTHY);
+    set_manual(d);
+    member = -1;
+    foreach (active[i]) if (active[i] / 64 == slice) member = active[i];
+    write_group(group, group_rows[group] | single_member(d));
+    feeding = 1;
+    for (int round = 0; round < placement.size(); round++) begin
+      qp[0] = model.destination[d].qp;
+      psn[0] = model.destination[d].sent;
+      credit[0] = psn_sub(model.destination[d].limit, psn[0]);
+      qp[1] = qp[0] ^ 24'h5A5A5A;
+      psn[1] = psn_add(psn[0], 24'h100000);
+      credit[1] = 1;
+      reg_write(REG_DST_QP, qp[1]);
+      reg_write(REG_DST_PSN, psn[1]);
+      psn_shadow = psn[1];
+      part = row_shadow[group][slice];
+      part[member % 64] = ~part[member % 64];
+      if (round % 2 == 1) begin
+        reg_write(REG_GRP_SEL, (slice << 8) | group);
+        reg_write(REG_GRP_LO, part[31:0]);
+      end
+
+      // The acks start 0 to 4 cycles into an apb_pclk cycle, so the free cycle that the write takes
+      // falls at a different point of its wait in each round. A due time of 0 puts them ahead of
+      // every ack already in the network.
+      @(posedge apb_pclk);
+      cycles(round);
+      stream_start = cycle;
+      repeat (HOLD_STREAM) network.send(ack_message(2'd2, d, psn[0], 16'h0, credit[0]), 0);
+      replicas_before = model.replicas;
+      cut_by_apb_reset(REG_DST_CTRL, (credit[1] << 8) | 1, placement[round], aborted);
+      if (round % 2 == 0) begin
+        apb_transfer(0, REG_DST_CTRL, 32'h0, data, slave_error, waits, aborted);
+        if (slave_error || aborted || data !== 32'h0)
+          model.error($sformatf("first access after the APB reset, a read of DST_CTRL: apb_pslverr %b, aborted %b, data %08h",
+                                slave_error, aborted, data));
+      end else begin
+        model.row_begin(group, slice, part);
+        apb_transfer(1, REG_GRP_HI, part[63:32], data, slave_error, waits, aborted);
+        if (slave_error || aborted)
+          model.error($sformatf("first access after the APB reset, a GRP_HI write: apb_pslverr %b, aborted %b",
+                                slave_error, aborted));
+        model.row_end(group, slice, part);
+        row_shadow[group][slice] = part;
+        group_rows[group][member] = part[member % 64];
+      end
+      answered = cycle;
+      if (model.replicas == replicas_before) model.error("no replica left the engine during the APB reset");
+
+      // the configuration that the traffic sees
+      first_chunk = model.chunk.size();
+      post_to(group, 2);
+      resolve_destination(d, qp, psn, credit, outcome);
+      held = (outcome == 1) ? "new" : ((outcome == 0) ? "old" : "neither");
+      $display("APB reset %0.1f ns from the setup edge of a DST_CTRL write under acks: first access after the release answered %0d cycles after the acks started, the destination holds the %s configuration",
+               placement[round], answered - stream_start, held);
+      if (outcome == 0 || outcome == 1) begin
+        expected = credit[outcome] < 2 ? credit[outcome] : 2;
+        wait_sent(d, psn_add(psn[outcome], expected), 500);
+        cycles(24);
+        if (model.destination[d].sent != psn_add(psn[outcome], expected))
+          model.error($sformatf("destination %0d: %0d first sends on the %s configuration with a credit of %0d, expected %0d",
+                                d, psn_sub(model.destination[d].sent, psn[outcome]), held, credit[outcome], expected));
+        send_now(rx[d].message(random));
+        wait_sent(d, psn_add(psn[outcome], 2), 500);
+        send_now(rx[d].message(random));
+      end
+      wait_group_done(group, first_chunk, 2, "posts after the cut DST_CTRL write");
+    end
+    rx[d].manual = 0;
+  endtask
+
+  // Both halves of the slice 1 row change, so a row that kept one old half shows as a mix. The first
+  // access after the release is a read of GRP_HI in even rounds, and in odd ones a DST_CTRL write
+  // that configures the group's slice 3 member with a new first PSN.
+  task automatic cut_row_writes(input int group);
+    int          slice;
+    int          spare;
+    real         placement [$];
+    int          low [$];
+    int          high [$];
+    bit [255:0]  members;
+    bit [63:0]   rows [2];
+    bit [63:0]   got;
+    int          first_chunk;
+    int          id;
+    int unsigned spare_psn;
+    int unsigned replicas_before;
+    bit          aborted;
+    bit          slave_error;
+    int          waits;
+    logic [31:0] data;
+    string       outcome;
+    slice = 1;
+    placement = '{-4.0, -1.0, 2.0, 7.0};
+    foreach (active[i]) begin
+      if (active[i] / 64 != slice) continue;
+      if (active[i] % 64 < 32) low.push_back(active[i]);
+      else high.push_back(active[i]);
+    end
+    if (low.size() < 2 || high.size() < 2) begin
+      model.error("row writes cut by an APB reset: fewer than two members in a half of slice 1");
+      return;
+    end
+    spare = free_destination(3, 8);
+    rows[0] = '0;
+    rows[0][low[0] % 64] = 1'b1;
+    rows[0][high[0] % 64] = 1'b1;
+    members = group_rows[group];
+    members[slice * 64 +: 64] = rows[0];
+    members[spare] = 1'b1;
+    write_group(group, members);
+    reg_write(REG_GRP_SEL, (slice << 8) | group);
+    for (int round = 0; round < placement.size(); round++) begin
+      rows[1] = '0;
+      rows[1][low[(round + 1) % 2] % 64] = 1'b1;
+      rows[1][high[(round + 1) % 2] % 64] = 1'b1;
+      reg_write(REG_GRP_LO, rows[1][31:0]);
+      spare_psn = 24'h320000 + 24'h000100 * round;
+      if (round % 2 == 1) begin
+        reg_write(REG_DST_SEL, spare);
+        reg_write(REG_DST_QP, qp_of(spare));
+        reg_write(REG_DST_PSN, spare_psn);
+        psn_shadow = spare_psn;
+      end
+      model.row_begin(group, slice, rows[1]);
+      replicas_before = model.replicas;
+      cut_by_apb_reset(REG_GRP_HI, rows[1][63:32], placement[round], aborted);
+      if (round % 2 == 0) begin
+        apb_transfer(0, REG_GRP_HI, 32'h0, data, slave_error, waits, aborted);
+        if (slave_error || aborted || data !== 32'h0)
+          model.error($sformatf("first access after the APB reset, a read of GRP_HI: apb_pslverr %b, aborted %b, data %08h",
+                                slave_error, aborted, data));
+      end else begin
+        apb_transfer(1, REG_DST_CTRL, (16 << 8) | 1, data, slave_error, waits, aborted);
+        if (slave_error || aborted)
+          model.error($sformatf("first access after the APB reset, a DST_CTRL write: apb_pslverr %b, aborted %b",
+                                slave_error, aborted));
+        model.configure(spare, qp_of(spare), spare_psn, 16, 1, KIND_HEALTHY);
+        rx[spare].restart(spare_psn);
+      end
+      if (model.replicas == replicas_before) model.error("no replica left the engine during the APB reset");
+
+      // the row that the traffic sees
+      first_chunk = model.chunk.size();
+      post_to(group, 1);
+      wait_group_done(group, first_chunk, 1, "post after the cut row write");
+      id = -1;
+      for (int i = first_chunk; i < model.chunk.size() && id < 0; i++) if (model.chunk[i].group == group) id = i;
+      got = (id < 0) ? rows[0] : model.chunk[id].sent[slice * 64 +: 64];
+      outcome = (got == rows[1]) ? "new" : "old";
+      $display("APB reset %0.1f ns from the setup edge of a GRP_HI write: the row holds the %s members", placement[round],
+               outcome);
+      if (got != rows[0] && got != rows[1])
+        model.error($sformatf("row written during the APB reset expands to %h, neither the old %h nor the new %h",
+                              got, rows[0], rows[1]));
+      model.row_end(group, slice, got);
+      row_shadow[group][slice] = got;
+      group_rows[group][slice * 64 +: 64] = got;
+      rows[0] = got;
+    end
   endtask
 
   // BACKPRESSURE
@@ -2056,6 +2377,241 @@ module mre_tb;
     drain(8000);
   endtask
 
+  // BACK-TO-BACK CHECKS
+  // Each access of a chain starts at the falling edge after the previous answer, while the packet
+  // side may still hold the acknowledge of the previous one. A counter read must lie between the
+  // model's counts at its setup edge and at its answer, because the packet side reads it in between.
+  typedef struct {
+    apb_access_t access;
+    logic [31:0] mask;                // read bits compared
+    logic [31:0] value;
+    bit          error;               // apb_pslverr expected
+    int          counter;             // 0 to 4 for a counter read, -1 otherwise
+  } chain_step_t;
+
+  chain_step_t chain [$];
+  int          chain_fewest_waits = 1000000;
+  int          chain_most_waits = 0;
+  int          chain_accesses = 0;
+
+  function automatic void chain_write(logic [11:0] address, logic [31:0] data, bit error = 0);
+    chain.push_back('{'{1'b1, address, data}, 32'h0, 32'h0, error, -1});
+  endfunction
+
+  function automatic void chain_read(logic [11:0] address, logic [31:0] mask, logic [31:0] value, bit error = 0);
+    chain.push_back('{'{1'b0, address, 32'h0}, mask, value, error, -1});
+  endfunction
+
+  function automatic void chain_counter(int counter);
+    chain.push_back('{'{1'b0, REG_POSTS + 12'(4 * counter), 32'h0}, 32'h0, 32'h0, 1'b0, counter});
+  endfunction
+
+  function automatic int unsigned model_count(int counter);
+    case (counter)
+      0: return model.posts;
+      1: return model.replicas;
+      2: return model.retransmits;
+      3: return model.completions;
+      default: return model.failed_completions;
+    endcase
+  endfunction
+
+  function automatic string access_text(apb_access_t access);
+    if (access.write) return $sformatf("write of %08h to %03h", access.data, access.address);
+    return $sformatf("read of %03h", access.address);
+  endfunction
+
+  task automatic run_chain(input string name);
+    apb_access_t accesses [$];
+    apb_answer_t answers [$];
+    int unsigned low [int];
+    int unsigned high [int];
+    int unsigned value;
+    bit          running;
+    bit          answered;
+    int          current;
+    string       after;
+    foreach (chain[i]) accesses.push_back(chain[i].access);
+    running = 1;
+    answered = 0;
+    current = 0;
+    fork
+      begin
+        apb_back_to_back(accesses, answers);
+        running = 0;
+      end
+      while (running) begin
+        @(posedge apb_pclk);
+        if (answered && current < chain.size() && !(apb_psel === 1'b1 && apb_penable === 1'b0))
+          model.error($sformatf("%s: the %s did not start at the edge after the previous answer", name,
+                                access_text(chain[current].access)));
+        answered = 0;
+        if (current < chain.size() && chain[current].counter >= 0 && apb_psel === 1'b1 && apb_penable === 1'b0)
+          low[current] = model_count(chain[current].counter);
+        if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+          if (chain[current].counter >= 0) high[current] = model_count(chain[current].counter);
+          current++;
+          answered = 1;
+        end
+      end
+    join
+    foreach (chain[i]) begin
+      after = (i == 0) ? "as the first access" : {"right after the ", access_text(chain[i - 1].access)};
+      if (answers[i].aborted) begin
+        model.error($sformatf("%s: %s %s was not answered", name, access_text(chain[i].access), after));
+        continue;
+      end
+      if (i != 0) begin
+        chain_accesses++;
+        if (answers[i].waits < chain_fewest_waits) chain_fewest_waits = answers[i].waits;
+        if (answers[i].waits > chain_most_waits) chain_most_waits = answers[i].waits;
+      end
+      if (answers[i].error !== chain[i].error) begin
+        model.error($sformatf("%s: %s %s ended with apb_pslverr %b, expected %b", name, access_text(chain[i].access),
+                              after, answers[i].error, chain[i].error));
+        continue;
+      end
+      if (chain[i].access.write || chain[i].error) continue;
+      if (chain[i].counter >= 0) begin
+        value = answers[i].data;
+        if (!low.exists(i) || !high.exists(i) || value - low[i] > high[i] - low[i])
+          model.error($sformatf("%s: %s %s returned %0d, outside the counts %0d to %0d from its setup edge to its answer",
+                                name, access_text(chain[i].access), after, value, low[i], high[i]));
+      end else if ((answers[i].data & chain[i].mask) !== (chain[i].value & chain[i].mask)) begin
+        model.error($sformatf("%s: %s %s returned %08h, expected %08h (mask %08h)", name, access_text(chain[i].access),
+                              after, answers[i].data, chain[i].value, chain[i].mask));
+      end
+    end
+    chain.delete();
+  endtask
+
+  // Picks a destination that is neither configured nor in any row, from the i-th of the slice on.
+  function automatic int free_destination(int slice, int i);
+    int  d;
+    bit  used;
+    for (; i < DESTS_PER_SLICE; i++) begin
+      d = destination_of(slice, i);
+      used = model.destination[d].configured;
+      foreach (group_rows[g]) used |= group_rows[g][d];
+      if (!used) return d;
+    end
+    model.error($sformatf("no free destination left in slice %0d", slice));
+    return destination_of(slice, 0);
+  endfunction
+
+  task automatic back_to_back_accesses();
+    int          dests [2];
+    int unsigned first [2];
+    int unsigned qp [2];
+    bit [63:0]   part [2];
+    int          group;
+
+    // control, read-only, write-only and error accesses at idle
+    post_permission = 2;
+    chain_read(REG_TIMEOUT, 32'h0000_FFFF, 32'd0);
+    chain_write(REG_TIMEOUT, 32'd8);
+    chain_read(REG_TIMEOUT, 32'h0000_FFFF, 32'd8);
+    chain_write(REG_RETRY_LIMIT, 32'd4);
+    chain_read(REG_RETRY_LIMIT, 32'h0000_000F, 32'd4);
+    chain_write(REG_CTRL, 32'd0);
+    chain_read(REG_CTRL, 32'h0000_0001, 32'd0);
+    chain_write(REG_CTRL, 32'd1);
+    chain_read(REG_CTRL, 32'h0000_0001, 32'd1);
+    chain_write(REG_ID, 32'hFFFF_FFFF);
+    chain_read(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
+    chain_read(REG_GRP_HI, 32'hFFFF_FFFF, 32'h0);
+    chain_write(12'h030, 32'hFFFF_FFFF, 1);
+    chain_read(REG_DST_CTRL, 32'hFFFF_FFFF, 32'h0);
+    chain_read(12'h00A, 32'h0, 32'h0, 1);
+    chain_write(12'h026, 32'hFFFF_FFFF, 1);
+    chain_read(REG_TIMEOUT, 32'h0000_FFFF, 32'd8);
+    chain_write(REG_GRP_SEL, 32'h0000_01A5);
+    chain_write(12'h029, 32'hFFFF_FFFF, 1);
+    chain_read(REG_GRP_SEL, 32'h0000_03FF, 32'h0000_01A5);
+    chain_write(REG_DST_SEL, 32'h0000_0077);
+    chain_read(REG_DST_SEL, 32'h0000_00FF, 32'h0000_0077);
+    run_chain("accesses at idle");
+    model.timeout_sweeps = 8;
+    model.retry_limit = 4;
+    post_permission = 1;
+
+    // Configuration writes under traffic, each right after another. Destination 0 is first
+    // configured disabled and at once again with a credit of 3, and destination 1 ends with a
+    // credit of 2, so a lost write shows as a skipped member or a send beyond the credit. The
+    // first row write of slice 0 sets every upper member and is replaced at once.
+    feed_groups = '{5, 6};
+    feeding = 1;
+    cycles(64);
+    group = 20;
+    for (int slice = 0; slice < 2; slice++) begin
+      dests[slice] = free_destination(slice, DESTS_PER_SLICE / 2);
+      first[slice] = 24'hFFFFF8 + slice;
+      qp[slice] = qp_of(dests[slice]) ^ 24'h00F00F;
+      part[slice] = '0;
+      part[slice][dests[slice] % 64] = 1'b1;
+      model.row_begin(group, slice, part[slice]);
+    end
+    chain_write(REG_GRP_SEL, group);
+    chain_write(REG_GRP_LO, 32'hFFFF_FFFF);
+    chain_write(REG_GRP_LO, part[0][31:0]);
+    chain_read(REG_GRP_LO, 32'hFFFF_FFFF, part[0][31:0]);
+    chain_write(REG_DST_SEL, dests[0]);
+    chain_write(REG_DST_QP, qp[0]);
+    chain_read(REG_DST_QP, 32'h00FF_FFFF, qp[0]);
+    chain_write(REG_DST_PSN, first[0]);
+    chain_read(REG_DST_PSN, 32'h00FF_FFFF, first[0]);
+    chain_write(REG_DST_CTRL, 32'h0);
+    chain_write(REG_DST_CTRL, (3 << 8) | 1);
+    chain_write(REG_GRP_HI, 32'hFFFF_FFFF);
+    chain_write(REG_GRP_HI, part[0][63:32]);
+    chain_read(REG_GRP_LO, 32'hFFFF_FFFF, part[0][31:0]);
+    chain_write(REG_DST_SEL, dests[1]);
+    chain_write(REG_DST_QP, qp[1]);
+    chain_write(REG_DST_PSN, first[1]);
+    chain_write(REG_GRP_SEL, (1 << 8) | group);
+    chain_write(REG_GRP_LO, part[1][31:0]);
+    chain_write(REG_DST_CTRL, (16 << 8) | 1);
+    chain_write(REG_GRP_HI, part[1][63:32]);
+    chain_write(REG_DST_CTRL, (2 << 8) | 1);
+    chain_read(REG_DST_CTRL, 32'hFFFF_FFFF, 32'h0);
+    chain_write(REG_GRP_SEL, (2 << 8) | group);
+    chain_write(REG_GRP_LO, 32'h0);
+    chain_write(REG_GRP_HI, 32'h0);
+    chain_write(REG_GRP_SEL, (3 << 8) | group);
+    chain_write(REG_GRP_HI, 32'h0);
+    run_chain("configuration writes under traffic");
+    model.configure(dests[0], qp[0], first[0], 3, 1, KIND_HEALTHY);
+    model.configure(dests[1], qp[1], first[1], 2, 1, KIND_HEALTHY);
+    psn_shadow = first[1];
+    psn_shadow_valid = 1;
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice < 2) begin
+        rx[dests[slice]].restart(first[slice]);
+        model.row_end(group, slice, part[slice]);
+        group_rows[group][dests[slice]] = 1'b1;
+      end
+      row_shadow[group][slice] = (slice < 2) ? part[slice] : 64'h0;
+      row_valid[group][slice] = 1;
+    end
+    post_to(group, 6);
+
+    // counters, read-only writes and error accesses under traffic
+    for (int counter = 0; counter < 5; counter++) chain_counter(counter);
+    chain_write(REG_REPLICAS, 32'h0);
+    chain_counter(1);
+    chain_write(12'h041, 32'hFFFF_FFFF, 1);
+    chain_counter(3);
+    chain_write(REG_TIMEOUT, 32'd9);
+    chain_read(12'h0AC, 32'h0, 32'h0, 1);
+    chain_read(REG_TIMEOUT, 32'h0000_FFFF, 32'd9);
+    run_chain("counters and errors under traffic");
+    model.timeout_sweeps = 9;
+    drain(8000);
+    check_counters();
+    $display("back-to-back accesses: %0d answered, %0d to %0d wait states", chain_accesses, chain_fewest_waits,
+             chain_most_waits);
+  endtask
+
   task automatic test_registers();
     logic [11:0] unmapped [$];
     logic [11:0] read_only [$];
@@ -2191,6 +2747,7 @@ module mre_tb;
     check_counters();
     foreach (read_only[i]) reg_write(read_only[i], 32'h0);
     check_counters();
+    back_to_back_accesses();
   endtask
 
   // ACK RULES
