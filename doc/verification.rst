@@ -615,9 +615,11 @@ named. The cases sit inside the existing runs.
      - Registers (counters, writes to read-only registers)
    * - ``DST_CTRL`` writes cut by an APB reset (``cut_destination_writes``)
      - apb_reset
-     - Five rounds in mid-traffic. The reset asserts 0.5 to 4.5 ns before the
-       setup edge, so the write still reaches the packet domain and its
-       request is withdrawn one ``apb_pclk`` cycle later. Credit-only messages
+     - Nine rounds in mid-traffic. In five the reset asserts 0.5 to 4.5 ns
+       before the setup edge, so the write still reaches the packet domain
+       and its request is withdrawn one ``apb_pclk`` cycle later. In four it
+       asserts 13.5 to 18 ns after the setup edge, when the packet side has
+       taken the write or holds it in its wait for a free cycle. Credit-only messages
        of the old configuration, which change nothing, arrive whenever the ack
        port takes them, starting 0 to 4 cycles apart from round to round, and
        the write waits for a free cycle among them. The write changes the QP,
@@ -634,8 +636,8 @@ named. The cases sit inside the existing runs.
        * Registers (configuring sets the QP, PSN and credit limit)
    * - row writes cut by an APB reset (``cut_row_writes``)
      - apb_reset
-     - Four rounds under posts, with the reset 4 ns and 1 ns before and 2 ns
-       and 7 ns after the setup edge of a ``GRP_HI`` write. Both words of the
+     - Seven rounds under posts, with the reset 4 ns and 1 ns before and 2,
+       7, 13.5, 14.5 and 16 ns after the setup edge of a ``GRP_HI`` write. Both words of the
        slice 1 row change, so a row that kept one old word shows as a mix. A
        post after the release must reach exactly the old or the new members.
        The first access after the release is a read of ``GRP_HI`` (0 with no
@@ -808,6 +810,15 @@ reached the slice. A slice's ack credits leave one cycle in five without an
 ack, and a row write waits for one bitmap read at most. The request stays up
 for at least one ``apb_pclk`` cycle, about nine packet cycles, so no traffic
 at the ports keeps a configuration write waiting until the withdrawal arrives.
+
+The reset's assertion can still land in that wait. The rounds with the reset
+13.5 to 18 ns after the setup edge were added for it, and the same probe, run
+on them and not kept, showed the register block in its configuration state,
+holding the write for the slice, at the assertion in three of the four
+``DST_CTRL`` rounds and two of the three row rounds at both periods (three
+times with the write request to the slice still raised), and in the state
+before it in the other round. Every such write left the new value, and the first access
+after the release was served normally.
 
 Mutants and coverage
 --------------------

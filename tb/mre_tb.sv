@@ -1439,7 +1439,8 @@ module mre_tb;
     longint      answered;
     string       held;
     slice = 2;
-    placement = '{-4.5, -3.5, -2.5, -1.5, -0.5};
+    // The last placements assert the reset while the packet side still holds the write in its wait.
+    placement = '{-4.5, -3.5, -2.5, -1.5, -0.5, 13.5, 14.5, 16.0, 18.0};
     d = free_destination(slice, 8);
     configure_destination(d, 24'h300000, 16, 1, KIND_HEALTHY);
     set_manual(d);
@@ -1536,7 +1537,8 @@ module mre_tb;
     logic [31:0] data;
     string       outcome;
     slice = 1;
-    placement = '{-4.0, -1.0, 2.0, 7.0};
+    // The last placements assert the reset while the packet side still holds the write in its wait.
+    placement = '{-4.0, -1.0, 2.0, 7.0, 13.5, 14.5, 16.0};
     foreach (active[i]) begin
       if (active[i] / 64 != slice) continue;
       if (active[i] % 64 < 32) low.push_back(active[i]);
