@@ -330,7 +330,10 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        second cycle in six writes and in bursts of four in two, so the ack
        queue holds one ack or a run of them. In every slice, a destination is
        configured again while credit-only messages of its previous
-       configuration arrive every second cycle across the write.
+       configuration arrive every second cycle across the write. In every
+       slice, offers beyond ``head + 16`` at a destination with 24 posts
+       waiting, with its first sends counted after each message, and then
+       rising offers above the cap that must not delay its failure.
      - DR-6, DR-11, R1, R4
    * - ``+test=hazards``
      - single-entry destinations, also with a credit of 1. A cumulative ack 1
@@ -526,6 +529,30 @@ named. The cases sit inside the existing runs.
        * Requests that meet (a configuration write waits for a free cycle)
        * Acks (a message is judged against the state that the earlier
          request left, and an older offered limit is not taken)
+   * - offers above the cap (``offers_above_cap``)
+     - ack_rules
+     - In every slice, a destination with its limit held at ``head + 16``
+       gets 24 posts, and the first sends are counted at the issue port
+       80 cycles after each message (280 after the posts), with
+       ``iss_ready`` high. The posts must
+       bring 16. An ACK that advances ``head`` by 4 with no credit must bring
+       none. A credit-only message at ``head`` offering 40 more is taken as
+       ``head + 16`` and must bring 4. An ACK that advances ``head`` by 4
+       more and offers ``head + 1`` lies below the limit held and must bring
+       none, where the uncapped reading would bring 4. A credit-only offer
+       of ``head + 16`` must bring the last 4. Each count must equal the one
+       that the capped limit gives, and the model must hold that limit. Then,
+       with ``TIMEOUT`` 1, ``RETRY_LIMIT`` 1 and 16 PSNs outstanding, each
+       destination gets a credit-only message every 64 cycles whose offer
+       rises from 40 beyond ``head``, above the uncapped limit, and it must
+       fail on its first timeout. Its first completion with the failure bit
+       must come within L + 516 cycles and the late-timeout tolerance of its
+       last replica, and the model must hold that replica as its last
+       re-arming event.
+     - * Acks (the limit held is capped when it is taken, and an offer that
+         moves only the part above the cap is not taken)
+       * Timeouts and failure (only an ack that advances ``head`` or raises
+         the limit held re-arms the timer)
    * - failure timing (model)
      - all runs
      - A completion with a slice's failure bit must come no earlier than a
@@ -653,8 +680,9 @@ walk chunk 4. The first send at a failing timeout kills top 5 and 97 through
 the failure timing check, the timeouts beside held replicas kill slice 17, and
 the retire maps after a packet reset kill chunk 29 (see Survivors). The slot
 return trials and the check of failed destinations kill no drawn mutant. The
-trials are there to check the slot bound. The back-to-back and cut-write
-cases were added for the rules they check, not for a drawn mutant.
+trials are there to check the slot bound. The back-to-back, cut-write and
+offers-above-the-cap cases were added for the rules they check, not for a
+drawn mutant.
 
 Running
 -------
@@ -742,10 +770,12 @@ before these cases (``build/signoff/tbw-mre_top``, 463,563 cycles) took
      - 59 accesses back to back, each answered after 4 or 5 wait states
    * - ack_rules
      - pass
-     - 41,812
+     - 43,677
      - 3.7
      - 15 retransmissions, one per hole. Each destination configured again
-       under acks of its previous configuration sends once
+       under acks of its previous configuration sends once. The destinations
+       that get only offers above the cap fail 589 to 950 cycles after their
+       last replica (577 to 1,030 at 1.0256 ns), against a bound of 1,068
    * - hazards
      - pass
      - 37,426
@@ -764,6 +794,10 @@ before these cases (``build/signoff/tbw-mre_top``, 463,563 cycles) took
      - 17,970
      - 1.8
      - ``single_slice_utilization_pct`` 84.42
+
+The cycles of ``ack_rules`` include the offers above the cap, which add 1,865
+cycles at 1.0667 ns and 1,959 at 1.0256 ns (44,877 cycles there). Its seconds
+are from before that case and were not measured again under the same load.
 
 Timeouts leave at least 21 cycles after the timer length has passed since the
 re-arm, and at most 14 cycles after L + 512 from the last possible re-arm, so
@@ -1173,7 +1207,8 @@ band where a release is taken by a synchronizer.
        the timer (Acks)
      - the limit fits the ring, and repeated credit updates cannot keep a
        lost packet from timing out
-     - the model's first-send bound and timer times in all runs
+     - the model's first-send bound and timer times in all runs, and
+       ``offers_above_cap`` in ``ack_rules``
    * - an APB access pending when the packet reset asserts
      - ends with ``apb_pslverr`` and has no effect that outlasts the reset,
        unless the packet domain performed it before the assertion, whose
@@ -1190,9 +1225,27 @@ built entry at 48 destinations per slice (global index 239) times out at
 512(T+1) - 28. At 64 destinations per slice, entry 255 reaches 512(T+1)+4
 exactly, and one cycle later when the release is taken one edge late.
 
-No run tells a model that holds the uncapped limit from the settled one. The
-receivers offer at most 16 beyond ``cum_psn``, so offers beyond ``head + 16``
-come only in ``ack_rules``, from four beyond-window acks and from the last
-credit-only messages of the reconfiguration under acks (``head + 17``). No
-first send or timeout there is judged differently by the two readings, and
-every run passes with either model.
+The offers above the cap in ``ack_rules`` tell the settled reading from one
+that holds the offer uncapped and applies the cap only to the sends. After
+the credit-only offer 40 beyond ``head``, the settled limit held is
+``head + 16`` and the uncapped one ``head + 40``. The ACK that then advances
+``head`` by 4 offers less than either, so the settled rule allows no first
+send after it, and the uncapped reading allows four more at each of the four
+destinations. The bench counts the first sends at the issue port and compares
+them with the count that the capped limit gives, so an engine that sends fewer
+than the model allows fails as well. The rising offers that follow lie above
+the uncapped limit, so under that reading each would re-arm the timer and the
+destinations would not fail in time.
+
+We checked both halves on scratch copies of the bench, which were not kept.
+With the expected count taken from the uncapped reading, ``ack_rules`` fails
+at 1.0667 ns with "offers above the cap, ACK of 4 with an offer below the
+limit held: destination 6 made 20 first sends, the capped limit 100134 allows
+24", once for each of the four destinations. With the model holding the
+uncapped limit, it fails with "the model holds limit 100134 for destination
+6, the rule gives 10011c", and the model's failure timing check then reports
+"chunk 254 completed with the failure bit of slice 3 at cycle 37887, but none
+of its failing members can have timed out before cycle 38374". The other runs
+were not repeated with either copy. The case does not check that a taken
+offer clears the retry count, because with a retry limit of 1 the first
+counted timeout fails the destination.

@@ -2870,6 +2870,143 @@ module mre_tb;
     wait_idle(1000, "reconfiguration under acks");
   endtask
 
+  // OFFERS ABOVE THE CAP
+  localparam int CAP_WINDOW = 80;          // cycles from a message to the count of its first sends
+
+  longint port_edges = 0;
+  int     port_first_sends [256];
+  longint port_last_replica [256];
+  longint port_failure_at [256];           // by group, first completion with a failure bit
+
+  always @(posedge pkt_clk) begin : port_counts
+    port_edges++;
+    if (checking && pkt_rst_n && reset_edges == 0) begin
+      if (iss_valid === 1'b1 && iss_ready === 1'b1) begin
+        port_last_replica[iss_desc[120:113]] = port_edges;
+        if (!iss_desc[88]) port_first_sends[iss_desc[120:113]]++;
+      end
+      if (cmpl_valid === 1'b1 && cmpl_ready === 1'b1 && cmpl_data[63:60] != 0 && port_failure_at[cmpl_data[59:52]] < 0)
+        port_failure_at[cmpl_data[59:52]] = port_edges;
+    end
+  end
+
+  function automatic int unsigned limit_taken(int unsigned held, int unsigned head, int unsigned offer);
+    int unsigned cap;
+    cap = psn_add(head, 16);
+    if (psn_after(offer, cap)) offer = cap;
+    return psn_after(offer, held) ? offer : held;
+  endfunction
+
+  task automatic expect_first_sends(input int dests [4], input int start [4], input int unsigned first [4],
+                                    input int unsigned limit [4], input string what);
+    int sent;
+    int allowed;
+    cycles(CAP_WINDOW);
+    foreach (dests[s]) begin
+      sent = port_first_sends[dests[s]] - start[s];
+      allowed = psn_sub(limit[s], first[s]);
+      if (sent != allowed)
+        model.error($sformatf("offers above the cap, %s: destination %0d made %0d first sends, the capped limit %06h allows %0d",
+                              what, dests[s], sent, limit[s], allowed));
+      if (model.destination[dests[s]].limit != limit[s])
+        model.error($sformatf("offers above the cap, %s: the model holds limit %06h for destination %0d, the rule gives %06h",
+                              what, model.destination[dests[s]].limit, dests[s], limit[s]));
+    end
+  endtask
+
+  // A credit-only offer 40 beyond head is taken as head + 16. An ACK that then moves head by 4 and
+  // offers less leaves that limit in place, so no first send may follow until a later offer is taken.
+  // An engine that held the offer uncapped would send four more.
+  task automatic offers_above_cap(input int dests [4], input int group);
+    int unsigned head [4];
+    int unsigned first [4];
+    int unsigned limit [4];
+    int          start [4];
+    longint      rearm [4];
+    longint      deadline [4];
+    int          offers [4];
+    bit          waiting;
+    wait_idle(1000, "offers above the cap");
+    issue_mode = READY_HIGH;
+    foreach (dests[s]) begin
+      head[s] = model.destination[dests[s]].sent;
+      first[s] = head[s];
+      limit[s] = psn_add(head[s], 16);
+      start[s] = port_first_sends[dests[s]];
+      port_failure_at[group + s] = -1;
+      offers[s] = 0;
+      send_now(ack_message(2'd2, dests[s], head[s], 16'h0, 16));
+    end
+    cycles(20);
+    for (int i = 0; i < 24; i++) foreach (dests[s]) post_to(group + s, 1);
+    cycles(200);
+    expect_first_sends(dests, start, first, limit, "24 posts");
+
+    foreach (dests[s]) begin
+      head[s] = psn_add(head[s], 4);
+      limit[s] = limit_taken(limit[s], head[s], head[s]);
+      send_now(ack_message(2'd0, dests[s], head[s], 16'h0, 0));
+    end
+    expect_first_sends(dests, start, first, limit, "ACK of 4 with no credit");
+
+    foreach (dests[s]) begin
+      limit[s] = limit_taken(limit[s], head[s], psn_add(head[s], 40));
+      send_now(ack_message(2'd2, dests[s], head[s], 16'h0, 40));
+    end
+    expect_first_sends(dests, start, first, limit, "credit-only offer of head + 40");
+
+    foreach (dests[s]) begin
+      head[s] = psn_add(head[s], 4);
+      limit[s] = limit_taken(limit[s], head[s], psn_add(head[s], 1));
+      send_now(ack_message(2'd0, dests[s], head[s], 16'h0, 1));
+    end
+    expect_first_sends(dests, start, first, limit, "ACK of 4 with an offer below the limit held");
+
+    foreach (dests[s]) begin
+      limit[s] = limit_taken(limit[s], head[s], psn_add(head[s], 16));
+      send_now(ack_message(2'd2, dests[s], head[s], 16'h0, 16));
+    end
+    expect_first_sends(dests, start, first, limit, "credit-only offer of head + 16");
+
+    // The limit now sits at the cap with 16 PSNs outstanding. Rising offers above it must not re-arm
+    // the timer, so each destination fails on its first timeout counted from its last replica.
+    reg_write(REG_TIMEOUT, 1);
+    model.timeout_sweeps = 1;
+    reg_write(REG_RETRY_LIMIT, 1);
+    model.retry_limit = 1;
+    foreach (dests[s]) begin
+      model.set_kind(dests[s], KIND_FAILING);
+      rearm[s] = port_last_replica[dests[s]];
+      deadline[s] = rearm[s] + model.timer_length() + SWEEP + TIMEOUT_SLACK + TIMEOUT_LATE;
+    end
+    do begin
+      waiting = 0;
+      foreach (dests[s]) begin
+        if (port_failure_at[group + s] >= 0 || port_edges > deadline[s]) continue;
+        waiting = 1;
+        send_now(ack_message(2'd2, dests[s], head[s], 16'h0, 40 + offers[s]));
+        offers[s]++;
+      end
+      cycles(64);
+    end while (waiting);
+    foreach (dests[s]) begin
+      if (port_failure_at[group + s] < 0 || port_failure_at[group + s] > deadline[s])
+        model.error($sformatf("offers above the cap: destination %0d had not failed by cycle %0d, %0d cycles after its last replica, with only offers above the cap since",
+                              dests[s], deadline[s], deadline[s] - rearm[s]));
+      else
+        $display("offers above the cap: destination %0d failed %0d cycles after its last replica, %0d offers above the cap",
+                 dests[s], port_failure_at[group + s] - rearm[s], offers[s]);
+      if (model.destination[dests[s]].rearm_at != rearm[s])
+        model.error($sformatf("offers above the cap: the model re-armed destination %0d at cycle %0d, its last replica left at cycle %0d",
+                              dests[s], model.destination[dests[s]].rearm_at, rearm[s]));
+    end
+    wait_idle(600, "offers above the cap");
+    reg_write(REG_TIMEOUT, 64);
+    model.timeout_sweeps = 64;
+    reg_write(REG_RETRY_LIMIT, 4);
+    model.retry_limit = 4;
+  endtask
+
   task automatic test_ack_rules();
     int          a;
     int          b;
@@ -3020,6 +3157,9 @@ module mre_tb;
 
     // old acks across a reconfiguration
     for (int s = 0; s < 4; s++) reconfigure_under_acks(late[s], 60 + s);
+
+    // offers beyond head + 16
+    offers_above_cap(late, 60);
 
     // acks of four tight-credit receivers overtake each other
     feed_groups = '{5};
