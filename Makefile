@@ -30,30 +30,109 @@ bench:
 	$(SIGNOFF) run signoff/mre_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
 # CONTINUOUS INTEGRATION
-# Function checks on every level, the slice through global placement with its checks and equivalence, and the early sign-off of every level.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
-.PHONY: ci ci-function ci-flow ci-early
+# Function checks on every level, the 975 MHz configurations read, the slice through global placement with its checks
+# and equivalence, and the early sign-off of every level. One make runs the steps side by side within 15 threads, the
+# longest first, and builds each netlist once. The top's function checks hold 6 threads throughout. Beside them the
+# flow first holds 8 for the netlists, the chunk's early run and the slice's global placement (the flow's NUM_CORES).
+# Two lanes follow: the slice's function checks (4), then the top's early run; and the checks and equivalence of the
+# placement, the 975 MHz configurations and the slice's early run (4), then the chunk's function checks (5).
+# Each step ends on a line with its verdict and seconds, which the summary lists again; if one fails, make fails once
+# the others have run. .WAIT, which orders the steps, needs GNU make 4.4.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+CI_CORES_mre_top ?= 6
+CI_CORES_mre_slice ?= 4
+CI_CORES_mre_chunk ?= 5
+CI_CORES_975 ?= 1
+CI_CHECKS_975 = lock,design
+CI_EARLY_CORES ?= 4
+CI_JOBS ?= 6
+CI_DIR = $(BUILD_DIR)/ci
+CI_CONFIGS_975 = $(foreach level,$(LEVELS),$(level)$(ECO_SUFFIX))
+# The top's synthesis and early run go without the partitions' views, which only routed partitions give.
+CI_TOP_ALONE = BLOCK_LIBS_mre_top= BLOCK_LEFS_mre_top=
+CI_STEPS = mre_top-function mre_slice-function mre_chunk-function $(foreach level,$(LEVELS),$(level)-synth) \
+  mre_slice-gpl mre_slice-gpl-check mre_slice-equiv check-floorplan-refuses \
+  $(foreach config,$(CI_CONFIGS_975),$(config)-design) $(foreach level,$(LEVELS),$(level)-early)
+.PHONY: ci ci-steps ci-lanes ci-netlists ci-netlists-more ci-lane-slice ci-lane-flow ci-function ci-flow \
+  ci-configs-975 ci-early $(addprefix ci-,$(CI_STEPS))
+
+# $(call ci_step,step,command): the command, then a line with the step's verdict and seconds, and its start and end
+# in seconds after the start of make ci
+ci_step = mkdir -p $(CI_DIR); begin=$$(date +%s); $(2); status=$$?; end=$$(date +%s); \
+  verdict=$$(test $$status -eq 0 && echo PASS || echo FAIL); zero=$${CI_START:-$$begin}; \
+  echo "$$verdict $$((end - begin)) $$((begin - zero)) $$((end - zero))" > $(CI_DIR)/$(1).step; \
+  echo "ci step $(1): $$verdict, $$((end - begin)) s (+$$((begin - zero)) to +$$((end - zero)) s)"; exit $$status
+
 ci:
-	$(MAKE) -j 3 ci-function
-	$(MAKE) ci-flow ci-early
-	@echo "ci: 3 passed, 0 failed"
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@export CI_START=$$(date +%s); status=0; $(MAKE) -k -j $(CI_JOBS) --output-sync=target ci-steps || status=1; \
+	  passed=0; failed=0; echo "ci: verdict, step, seconds, start and end in seconds after the start"; \
+	  for step in $(CI_STEPS); do \
+	    if [ -f $(CI_DIR)/$$step.step ]; then read verdict seconds from to < $(CI_DIR)/$$step.step; \
+	    else verdict="NOT RUN" seconds=- from=- to=-; fi; \
+	    printf '  %-7s %-24s %5s s  +%s to +%s\n' "$$verdict" $$step $$seconds $$from $$to; \
+	    if [ "$$verdict" = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); status=1; fi; done; \
+	  echo "ci: $$passed passed, $$failed failed or not run, $$(( $$(date +%s) - CI_START )) s"; exit $$status
 
-# The three levels' function checks run side by side, four threads each.
-ci-function: $(foreach level,$(LEVELS),$(level)-ci-function)
+# Longest first: the top's function checks beside all the rest
+ci-steps: ci-mre_top-function ci-lanes
 
-$(foreach level,$(LEVELS),$(level)-ci-function): %-ci-function:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-$*
+# The netlists and the slice's global placement, then the two lanes
+ci-lanes: ci-netlists .WAIT ci-mre_slice-gpl .WAIT ci-lane-slice ci-lane-flow
+ci-netlists: ci-mre_slice-synth ci-netlists-more
+ci-netlists-more: ci-mre_chunk-synth .WAIT ci-mre_top-synth .WAIT ci-mre_chunk-early
+ci-lane-slice: ci-mre_slice-function .WAIT ci-mre_top-early
+ci-lane-flow: ci-flow .WAIT ci-mre_slice-early .WAIT ci-mre_chunk-function
 
-ci-flow: mre_slice-gpl-check mre_slice-equiv check-floorplan-refuses ci-configs-975
+# Function checks, one run a level
+ci-function: $(foreach level,$(LEVELS),ci-$(level)-function)
+
+$(foreach level,$(LEVELS),ci-$(level)-function): ci-%-function:
+	@$(call ci_step,$*-function,$(SIGNOFF) run signoff/$*.toml -j $(CI_CORES_$*) --only $(CI_FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/ci-$*)
+
+# Netlists and the slice's global placement
+ci-mre_slice-synth:
+	@$(call ci_step,mre_slice-synth,$(MAKE) mre_slice-synth)
+
+ci-mre_chunk-synth:
+	@$(call ci_step,mre_chunk-synth,$(MAKE) mre_chunk-synth)
+
+ci-mre_top-synth:
+	@$(call ci_step,mre_top-synth,$(MAKE) mre_top-synth $(CI_TOP_ALONE))
+
+ci-mre_slice-gpl:
+	@$(call ci_step,mre_slice-gpl,$(MAKE) $(BUILD_DIR)/mre_slice/gpl.def)
+
+# The placement's checks and equivalence beside the 975 MHz configurations; the slice's steps one after another, so
+# that no two makes judge its keys at once
+ci-flow: ci-mre_slice-gpl-check ci-configs-975 .WAIT ci-check-floorplan-refuses .WAIT ci-mre_slice-equiv
+
+ci-mre_slice-gpl-check:
+	@$(call ci_step,mre_slice-gpl-check,$(MAKE) mre_slice-gpl-check)
+
+ci-mre_slice-equiv:
+	@$(call ci_step,mre_slice-equiv,$(MAKE) mre_slice-equiv)
+
+ci-check-floorplan-refuses:
+	@$(call ci_step,check-floorplan-refuses,$(MAKE) check-floorplan-refuses)
 
 # The 975 MHz configurations share the RTL and bench, so CI reads them and checks their lock and design entries only.
-.PHONY: ci-configs-975
-ci-configs-975:
-	$(foreach config,$(CONFIGS_975),$(SIGNOFF) run signoff/$(config).toml --only lock,design --out $(BUILD_DIR)/signoff/ci-$(config) &&) true
+ci-configs-975: $(foreach config,$(CI_CONFIGS_975),ci-$(config)-design)
 
-# The top's early run takes its netlist from a synthesis without the partitions' views, which only routed partitions give.
-ci-early: $(foreach level,$(PARTITIONS),$(level)-early)
-	$(MAKE) mre_top-early BLOCK_LIBS_mre_top= BLOCK_LEFS_mre_top=
+$(foreach config,$(CI_CONFIGS_975),ci-$(config)-design): ci-%-design:
+	@$(call ci_step,$*-design,$(SIGNOFF) run signoff/$*.toml -j $(CI_CORES_975) --only $(CI_CHECKS_975) --out $(BUILD_DIR)/signoff/ci-$*)
+
+# Early sign-off of every level
+ci-early: ci-mre_slice-early .WAIT ci-mre_chunk-early .WAIT ci-mre_top-early
+
+ci-mre_slice-early:
+	@$(call ci_step,mre_slice-early,$(MAKE) mre_slice-early EARLY_CORES=$(CI_EARLY_CORES))
+
+ci-mre_chunk-early:
+	@$(call ci_step,mre_chunk-early,$(MAKE) mre_chunk-early EARLY_CORES=$(CI_EARLY_CORES))
+
+ci-mre_top-early:
+	@$(call ci_step,mre_top-early,$(MAKE) mre_top-early EARLY_CORES=$(CI_EARLY_CORES) $(CI_TOP_ALONE))
 
 # PLACEMENT OF EVERY LEVEL
 .PHONY: place

@@ -21,6 +21,8 @@ SIGNOFF ?= signoff
 EARLY_INPUT_mre_slice ?= $(BUILD_DIR)/mre_slice/gpl.def
 EARLY_INPUT_mre_chunk ?= $(BUILD_DIR)/mre_chunk/synth/mre_chunk.v
 EARLY_INPUT_mre_top ?= $(BUILD_DIR)/mre_top/synth/mre_top.v
+# Threads of an early run; signoff's own default is every core of the machine.
+EARLY_CORES ?= $(shell nproc)
 PARTITIONS = mre_slice mre_chunk
 
 # SOURCES AND MACROS BY LEVEL
@@ -137,7 +139,7 @@ $(1)-gpl-check: $(BUILD_DIR)/$(1)/gpl.def
 # EARLY SIGN-OFF
 .PHONY: $(1)-early
 $(1)-early: $$(EARLY_INPUT_$(1))
-	$$(SIGNOFF) run signoff/$(1).toml --early $$(EARLY_INPUT_$(1))
+	$$(SIGNOFF) run signoff/$(1).toml -j $$(EARLY_CORES) --early $$(EARLY_INPUT_$(1))
 
 # CLOCK TREE
 $(BUILD_DIR)/$(1)/cts.key: FORCE $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.sdc

@@ -354,5 +354,5 @@ Records: the first synthesis and slice sizing, the first placement of every
 level, the first testbench runs, the chunk partition's TX store window, the
 slice's global-route overflow, the top's routing, the sign-off runs, the
 utilization targets with the top's APB scan chain, and the make signoff runs
-from a clean checkout, the timing ECO rounds of the 975 MHz revision, and
-release 1.0.
+from a clean checkout, the timing ECO rounds of the 975 MHz revision,
+release 1.0, and the time of CI.

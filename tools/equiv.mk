@@ -29,7 +29,7 @@ define equivalence
 	  echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(call equiv_clocks,$(1)),'$(clock)'))]"; \
 	  $(if $(word 2,$(call equiv_clocks,$(1))),echo "control_rule: off";) \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['$(BUILD_DIR)/$(1)/synth/stages']"; \
+	  echo "hints: ['$(realpath $(BUILD_DIR))/$(1)/synth/stages']"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: out/report.json"; \
