@@ -9,7 +9,7 @@ step after another, although that part does not depend on the function
 checks. The early runs and the 975 MHz reads had no ``-j`` and each took
 every core.
 
-The working tree of this change runs every step in one make
+Commit 49455b0 runs every step in one make
 (``make -k -j 6 --output-sync=target``), the longest first and within
 15 threads. The top's function checks hold 6 threads throughout. Beside them
 the flow first holds 8 for the three netlists, the chunk's early run and the
@@ -26,18 +26,14 @@ fails once all the others have run if one fails, and a summary lists every
 step's verdict and time.
 
 Before: ``time make ci`` of e663d8a (the Makefile of 25d9470) in a fresh
-clone, from its log and the ``seconds`` of its
-``report.json`` files, with other step times from the dates of the files it
-wrote. That run had two sign-off runs of five threads each beside it, on the
-15-core machine. After: one ``time make ci CI_CORES_mre_chunk=4`` of the
-working tree of this change from an empty build folder with an empty
-``HOME``. The chunk's function checks had 4 threads, not the default 5, so
-that the run held 14 threads at most. ``uptime`` gave a load of 2.45 at the
-start (23:18) and 7.75 at the end (23:35). Other work ran beside it: from
-30-second samples of ``/proc``, other sessions' bench builds and simulations
-took 3.6 cores on average (0.8 to 6.0), and the machine was fully busy for
-about 10 minutes in the middle. A quiet run should therefore be a little
-faster. All 16 steps passed, in 16 minutes 43 seconds.
+clone, from its log and the ``seconds`` of its ``report.json`` files, with
+other step times from the dates of the files it wrote. That run had two
+sign-off runs of five threads each beside it, on the 15-core machine. After:
+``.ci/run`` of commit 49455b0 in a fresh clone, with an empty ``HOME`` and an
+empty build folder, on a quiet machine (load 1.5 at the start, nothing else
+running). That commit also holds the larger bench of release 1.0.1 (505,934
+cycles against 463,563). All 16 steps passed. ``make ci`` took 892 s and the
+whole ``.ci/run``, with its package step, 14 minutes 56 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -48,75 +44,75 @@ faster. All 16 steps passed, in 16 minutes 43 seconds.
      - After: from, to (s)
    * - ``mre_top`` function (lock, design, bench, mutants; now also coverage)
      - 4, 1686 (bench 225, mutants 1686)
-     - 6, 936 (bench 135, coverage 152, mutants 932)
-     - 0, 936
+     - 6, 820 (bench 153, coverage 174, mutants 817)
+     - 0, 820
    * - ``mre_slice`` function
      - 4, 1184 (bench 212, mutants 1184)
-     - 4, 756 (bench 288, coverage 293, mutants 753)
-     - 122, 878
+     - 4, 716 (bench 251, coverage 317, mutants 713)
+     - 112, 828
    * - ``mre_chunk`` function
      - 4, 937 (bench 385, mutants 937)
-     - 4, 573 (bench 292, coverage 311, mutants 570)
-     - 430, 1003
+     - 5, 416 (bench 218, coverage 219, mutants 413)
+     - 378, 794
    * - ``mre_slice`` synthesis
      - 4, 61
-     - 4, 62
-     - 0, 62
+     - 4, 58
+     - 0, 58
    * - ``mre_chunk`` synthesis
      - 4, 15
-     - 4, 22
-     - 0, 22
+     - 4, 14
+     - 0, 14
    * - ``mre_top`` synthesis (no partition views)
      - 4, 10
-     - 4, 10
-     - 22, 32
+     - 4, 8
+     - 14, 22
    * - ``mre_slice`` floorplan and global placement
      - 8, 38
-     - 8, 36
-     - 86, 122
+     - 8, 39
+     - 73, 112
    * - ``mre_slice-gpl-check``
      - 1, 34
-     - 1, 41
-     - 122, 163
+     - 1, 46
+     - 112, 158
    * - ``mre_slice-equiv``
      - 4, 19
-     - 4, 59
-     - 163, 222
+     - 4, 17
+     - 159, 176
    * - ``check-floorplan-refuses``
      - 1, 1
-     - 1, 0
-     - 163, 163
+     - 1, 1
+     - 158, 159
    * - 975 MHz lock and design (slice, chunk, top)
      - 15 each, 19 + 9 + 11 one after another
-     - 1 each, 21, 25, 24 side by side
-     - 122, 147
+     - 1 each, 25, 22, 26 side by side
+     - 112, 138
    * - ``mre_slice`` early
      - 15, 134
-     - 4, 208
-     - 222, 430
+     - 4, 202
+     - 176, 378
    * - ``mre_chunk`` early
      - 15, 40
-     - 4, 54
-     - 32, 86
+     - 4, 51
+     - 22, 73
    * - ``mre_top`` early
      - 15, 56
-     - 4, 66
-     - 878, 944
+     - 4, 64
+     - 828, 892
    * - whole ``make ci``
      - 2145 (35:45): function checks 1690, then the flow 455
-     - 1003 (16:43)
+     - 892 (14:52); 14:56 with the package step
      -
 
-The function checks decide the time, and mostly their mutants. Alone on a
-quiet machine (load 0.15), the top's function checks with coverage took
-747 s at ``-j 8`` and 73 minutes of processor time (bench 108 s, coverage
-129 s, mutants 744 s). The slice's took 774 s and the chunk's 580 s at
-``-j 4``, side by side with other work, using 42 and 31 minutes of processor
-time. In the run above the chunk's function checks end last, 67 s after the
-top's. With the default 5 threads they should end with the top's. Each
-early run now has 4 threads, not every core, so the slice's took 208 s
-instead of 134 s. The slice's equivalence took 59 s instead of 19 s because
-in this clone ``build/`` is a link, and the equivalence tool refuses
-synthesis hints whose path holds one. It then used 114 s of processor time
-instead of 40 s. The hints path is now resolved before the job is written
-(tools/), so a linked build folder no longer slows it.
+The function checks decide the time, and mostly their mutants: the top's
+end at 820 s and the slice's at 828 s, and the top's early run follows in
+64 s. Each early run has 4 threads, not every core, so the slice's took
+202 s instead of 134 s, beside the function checks.
+
+An earlier run of the same Makefile with the bench of 25d9470, on a machine
+that other work loaded with about four cores on average (load 2.5 at the
+start and 7.8 at the end), with the chunk's function checks at 4 threads,
+took 16 minutes 43 seconds (1,003 s of ``make ci``). In that clone
+``build/`` was a link, and the equivalence tool refuses synthesis hints
+whose path holds one, so the slice's proof took 59 s. The hints path is now
+resolved before the job is written (tools/), and the quiet run above took
+17 s.
