@@ -740,16 +740,16 @@ before these cases (``build/signoff/tbw-mre_top``, 463,563 cycles) took
      - ``retx_latency_cycles`` 10 over 24 holes
    * - packet_reset
      - pass
-     - 45,308
+     - 50,491
      - 4.2
      - accesses during the reset end with ``apb_pslverr`` after 6 wait
        states, and after the last reset the destinations without credit fail
        4,720 cycles after the release (timer length 4,608)
    * - apb_reset
      - pass
-     - 24,090
+     - 28,954
      - 1.6
-     - every cut write left the new value, in all 18 rounds
+     - every cut write left the new value, in all 25 rounds
    * - backpressure
      - pass
      - 73,696
@@ -817,10 +817,11 @@ The trials met distances of 4, 3, 6, 2, 4 and 3 edges between K and B's
 completion. At 2 and 3 edges the post after K took B's slot, and at 4 and 6
 edges it took the next free one.
 
-A write that starts in a packet reset is served when ``pkt_rst_n`` rises up to
-2 ``apb_pclk`` cycles after the access starts (7 to 9 wait states), and ends
-with ``apb_pslverr`` after 6 wait states when it rises 3 to 7 cycles after.
-In every case the register agrees with the answer. A write pending across a
+In the release sweep, a write that starts in a packet reset is served when
+``pkt_rst_n`` rises up to 1.78 ``apb_pclk`` cycles after its setup edge (7 to
+9 wait states), and ends with ``apb_pslverr`` after exactly 6 wait states when
+it rises from 2.03 to 7.03 cycles after it. In every case the register agrees
+with the answer. A write pending across a
 packet reset of 10 or 14 cycles ends with ``apb_pslverr``, and across one of 2
 or 6 cycles it is answered because the write was made before the reset, which
 then clears it.
@@ -1129,8 +1130,13 @@ Not covered
 * Lines and branches that no input reaches: the saturation of the retry count
   at 15 (a destination fails when the count reaches ``RETRY_LIMIT``, at most
   15) in ``mre_slice_ack``, the ``inflight[4]`` arm in ``mre_slice_issue``
-  (a 4-bit offset is always inside a window of 16), and the ``default`` arm
-  of the register state machine in ``mre_top_regs``.
+  (a 4-bit offset is always inside a window of 16), the ``default`` arm
+  of the register state machine in ``mre_top_regs``, and the wait in
+  ``mre_top_apb`` for the previous acknowledge to fall before a new request
+  rises. Even back to back, a new access reaches that check three
+  ``apb_pclk`` edges after the previous request fell, and by then the packet
+  side, a few ``pkt_clk`` cycles later, has dropped its acknowledge and the
+  synchronizer has passed the fall.
 * An APB reset whose withdrawn request reaches the packet side while a
   configuration write still waits there for a free cycle. The bench reaches a
   ``DST_CTRL`` write only while the packet side completes it, and a row write
