@@ -963,6 +963,12 @@ We also ran the following checks.
   ``make mutant-equiv-slice92``, also kept in tools/. The unchanged copy of
   ``mre_slice_ack`` proves equivalent in 6 s (exit 0), and the mutant ends
   with no answer (exit 2) in 600 s (see Survivors).
+* The equivalence checks over the whole top, ``make mutant-equiv-top-control``,
+  ``make mutant-equiv-top14`` and ``make mutant-equiv-top-slice104``, kept in
+  tools/, on a machine loaded to about 10 by other work. The unchanged top
+  proves equivalent in 101 s of search (exit 0), top 14 ends with a
+  difference at a macro pin (exit 1, 223 s), and slice 104 with no answer
+  (exit 2, 1,718 s of its 1,800 s budget).
 
 The new cases catch the following.
 
@@ -1046,9 +1052,16 @@ Top level:
   leaves reset one edge before the other partitions. Not equivalent at the
   slice, whose outputs change one edge earlier after a release. In the top
   the chunk partition and the top's own synchronizer release every interface
-  into slice 3 several edges later, so no port sequence reaches the
-  difference. Proving that needs the whole top from reset, which was not
-  tried.
+  into slice 3 several edges later, so we argue that no port sequence reaches
+  the difference. The equivalence check of the whole top against the mutated
+  copy (``make mutant-equiv-top14``, kept in tools/, both resets held for 10
+  cycles) found a difference (exit 1) after 223 s. Five ``pkt_clk`` edges
+  after the release, the write-data pin of slice 3's SACK context register
+  file differs while its write enable is low, so nothing is written. The
+  check compares macros at their pins and cannot carry the question to the
+  ports, so the mutant stays a survivor, argued and not proved. The unchanged
+  top proves equivalent to itself through the same job
+  (``make mutant-equiv-top-control``) in 101 s.
 
 Slice level (every instance carries the mutant):
 
@@ -1095,11 +1108,16 @@ Slice level (every instance carries the mutant):
   credit-only message of the previous configuration is judged against the
   state before the write and writes its raised limit over the configured one,
   so the destination sends beyond the configured credit.
-* 104, the configuration select register is loaded in every cycle. Equivalent
-  in the top, whose register block holds ``cfg_wr_sel`` from the request to
-  ``cfg_wr_done``, but not at the slice's own ports, where ``cfg_wr_sel`` is
-  free, so no slice-level proof exists. A proof over the whole top was not
-  tried.
+* 104, the configuration select register is loaded in every cycle. Not
+  equivalent at the slice's own ports, where ``cfg_wr_sel`` is free. In the
+  top the register block holds ``cfg_wr_sel`` from the request to
+  ``cfg_wr_done``, so we argue that it is equivalent there. The equivalence
+  check of the whole top against the mutated copy
+  (``make mutant-equiv-top-slice104``, kept in tools/) ended with no answer
+  (exit 2) when its 1800 s budget ran out. The two ``config_select``
+  registers agree only while ``config_valid`` is set, and the check found no
+  relation between the registers. The mutant stays a survivor, argued and not
+  proved.
 
 Chunk level:
 
