@@ -147,32 +147,41 @@ The table follows the interface specification, Resets.
        only once written again.
      - the APB side only. Traffic goes on with the last configuration.
    * - Ports
-     - ``post_ready``, ``ack_ready``, ``iss_valid`` and ``cmpl_valid`` fall
-       within three ``pkt_clk`` edges of the assertion. A transfer accepted
-       at those edges is discarded.
-     - ``apb_pready`` is low from the third ``apb_pclk`` edge after the
-       assertion until the release.
+     - ``post_ready``, ``ack_ready``, ``iss_valid`` and ``cmpl_valid`` may
+       still be high at the first three ``pkt_clk`` edges after the
+       assertion, and a transfer there is discarded. From the fourth edge
+       they are low until the release.
+     - ``apb_pready`` may still be high at the first three ``apb_pclk``
+       edges after the assertion, and an access answered there has taken
+       effect. From the fourth edge it is low until the first access after
+       the release is answered.
    * - APB access during the reset
-     - An access that starts during the reset ends with ``apb_pslverr``
-       after at most six wait states and has no effect. It is served
-       instead when ``pkt_rst_n`` rises no later than two ``apb_pclk``
-       cycles after it starts. An access pending when the reset asserts
-       also ends with ``apb_pslverr``.
+     - With S the edge that samples the access's setup phase, it is served
+       when ``pkt_rst_n`` rises before edge S+1, and ends with
+       ``apb_pslverr`` after exactly six wait states, with no effect, when
+       it rises at or after S+2. Between, either may come. An access pending
+       when the reset asserts ends with ``apb_pslverr``, unless the packet
+       domain had already performed it.
      - An access in progress ends. One pending in the packet domain is
        completed there or discarded, and its effect is not reported. A write
        whose setup edge comes less than three ``apb_pclk`` edges after the
        assertion may still take effect, with the value written.
    * - After the release
-     - ``ack_ready`` rises about five edges after the release. The first
-       APB access is served normally. ``post_ready`` rises only once
-       ``CTRL.enable`` has been written to 1.
-     - The first APB access is served normally.
+     - ``ack_ready`` is high from the sixth edge after the release (the
+       seventh when the release is taken one edge late). The first APB
+       access is served normally. ``post_ready`` rises from the sixth
+       ``pkt_clk`` edge after edge S+1 of a write of ``CTRL.enable`` = 1, and
+       is high once that write has completed.
+     - The APB side takes accesses from the fifth edge after the release
+       (or the sixth). An access started earlier is held and served.
 
 After a packet reset the destinations are unconfigured and ``TIMEOUT`` and
 ``RETRY_LIMIT`` are back at 64 and 4. Software configures each destination
 again (``DST_SEL``, ``DST_QP``, ``DST_PSN``, then ``DST_CTRL``), writes every
 group row it uses, and sets ``CTRL.enable`` last. No timeout fires in the
-first 512 cycles, while the timer RAM is cleared (interface specification,
+first 512 cycles, while the timer RAM is cleared, and the release counts as
+a re-arming event of every destination, so one that gets no credit times out
+between 512T and 512(T+1)+4 cycles after it (interface specification,
 Timeouts and failure). After an APB reset alone nothing has to be configured
 again, but software should repeat a write that the reset may have cut,
 because its effect is not reported.
