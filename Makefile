@@ -156,7 +156,8 @@ signoff:
 	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-runs own-checks
 
 # RECORD=--record writes each level's figures to runs/signoff.csv in place of comparing them, after a change that moves them.
-# RELEASE=--release applies the release bars in the same runs, where nothing may be open.
+# RELEASE=--release applies the release bars in the same runs, where nothing may be open. It compares the figures
+# with the record, so it is refused together with RECORD=--record.
 RECORD ?=
 RELEASE ?=
 signoff-runs: $(addprefix signoff-run-,$(CONFIGS))
