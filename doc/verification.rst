@@ -709,16 +709,14 @@ eight replica credits. Every run passes in Verilator and in the four-state
 simulator, at ``+period_ns`` 1.0667 and at 1.0256, with the same cycle counts
 and figures in both simulators. The table gives the cycles at 1.0667 ns.
 
-The seconds are Verilator CPU times of our own runs outside sign-off, four
-runs at a time, as the mean of two passes on a machine that other work loaded
-to a load average of 10 to 12 on 15 cores. The eleven runs take 46.3 s of CPU
-together there. The bench before the cases for top 5, top 97, slice 17 and
-chunk 29 took 45.1 s in the same two passes, for 463,563 cycles against
-482,897 now (4.2% more). One pass varies by up to 10% under that load, so
-the seconds do not resolve the difference. At 1.0256 ns the runs take 495,275
-cycles against 475,372 before (4.2% more). The last sign-off run of the bench
-before these cases (``build/signoff/tbw-mre_top``, 463,563 cycles) took
-30.9 s under a lighter load.
+The seconds are the Verilator CPU times of the top level's sign-off run of
+release 1.0.1, which ran beside two other sign-off runs on 15 cores. The
+eleven runs take 505,934 cycles and 36.2 s of CPU together there, against
+463,563 cycles and 30.9 s in the last run before the cases for top 5, top
+97, slice 17 and chunk 29, the settled points and the APB cases
+(``tbw-mre_top``, under a heavier load). At 1.0256 ns they take 518,901
+cycles. The partitions' runs of the same bench took 36.3 to 41.0 s, near
+the 40 s that sign-off advises for all runs together.
 
 .. list-table::
    :header-rows: 1
@@ -731,29 +729,29 @@ before these cases (``build/signoff/tbw-mre_top``, 463,563 cycles) took
    * - workload
      - pass
      - 57,323
-     - 6.3
+     - 4.4
      - ``issue_utilization_pct`` 96.31, mean group 41.0 members (bound 97.62)
    * - sack_latency
      - pass
      - 23,715
-     - 2.2
+     - 1.6
      - ``retx_latency_cycles`` 10 over 24 holes
    * - packet_reset
      - pass
      - 50,491
-     - 4.2
+     - 3.7
      - accesses during the reset end with ``apb_pslverr`` after 6 wait
        states, and after the last reset the destinations without credit fail
        4,720 cycles after the release (timer length 4,608)
    * - apb_reset
      - pass
      - 28,954
-     - 1.6
+     - 1.9
      - every cut write left the new value, in all 25 rounds
    * - backpressure
      - pass
      - 73,696
-     - 6.6
+     - 5.7
      - 4 queued retransmissions, one per slice, carry their own chunk. All
        511 posts of the slot case take the expected slots, and the slot
        return trials decide the pick at 3 edges (twice) and 4 edges (twice).
@@ -761,17 +759,17 @@ before these cases (``build/signoff/tbw-mre_top``, 463,563 cycles) took
    * - loss_recovery
      - pass
      - 102,853
-     - 9.8
+     - 7.7
      - 643 retransmissions, 213 timeouts, 136 slots before and after
    * - registers
      - pass
      - 39,666
-     - 3.7
+     - 2.5
      - 59 accesses back to back, each answered after 4 or 5 wait states
    * - ack_rules
      - pass
      - 43,677
-     - 3.7
+     - 2.6
      - 15 retransmissions, one per hole. Each destination configured again
        under acks of its previous configuration sends once. The destinations
        that get only offers above the cap fail 589 to 950 cycles after their
@@ -779,7 +777,7 @@ before these cases (``build/signoff/tbw-mre_top``, 463,563 cycles) took
    * - hazards
      - pass
      - 37,426
-     - 3.4
+     - 2.8
      - 44 timeouts. Beside held replicas, each retransmission leaves 38 or
        39 cycles after the release. At the failing timeouts, the first
        sends picked one edge before and at the lookup's edge leave and the
@@ -787,17 +785,16 @@ before these cases (``build/signoff/tbw-mre_top``, 463,563 cycles) took
    * - issue_stall
      - pass
      - 30,163
-     - 2.8
+     - 1.7
      - no retransmission and no failure
    * - single_slice
      - pass
      - 17,970
-     - 1.8
+     - 1.6
      - ``single_slice_utilization_pct`` 84.42
 
 The cycles of ``ack_rules`` include the offers above the cap, which add 1,865
-cycles at 1.0667 ns and 1,959 at 1.0256 ns (44,877 cycles there). Its seconds
-are from before that case and were not measured again under the same load.
+cycles at 1.0667 ns and 1,959 at 1.0256 ns (44,877 cycles there).
 
 Timeouts leave at least 21 cycles after the timer length has passed since the
 re-arm, and at most 14 cycles after L + 512 from the last possible re-arm, so
@@ -863,46 +860,42 @@ bench, the slice level in all four ``mre_slice`` instances at once and the
 chunk level in ``u_chunk``. The bars are 90% of lines and of branches, 26 of
 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
 
-The runs below were made with the bench that includes the cases for the slot
-bound and the survivors, before the cases for top 5, top 97, slice 17 and
-chunk 29, the settled points and the back-to-back and cut-write cases, on the
-RTL as it stands. Each level was run with ``signoff run signoff/NAME.toml
---only lock,design,bench,coverage,mutants -j 4 --out build/signoff/tbw-NAME``,
-and every check passed at every level.
+The figures below come from the sign-off runs of release 1.0.1 (commit
+2ec224c, in a clean checkout with the release bars), with the present bench,
+on the RTL as it stands. Every check passed at every level. The draws are
+those of the earlier runs, because the RTL is frozen.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Out folder
      - Lines
      - Branches
      - Mutants, all
      - Mutants, control
    * - top
-     - ``build/signoff/tbw-mre_top``
-     - 99.54% (1,309 of 1,315)
-     - 99.06% (526 of 531)
-     - 27 of 30 (3 equivalent, 2 set aside)
-     - 19 of 20 (1 equivalent)
+     - 99.70% (1,311 of 1,315)
+     - 99.25% (527 of 531)
+     - 28 of 30 (3 equivalent, 2 set aside)
+     - 20 of 20 (1 equivalent)
    * - slice
-     - ``build/signoff/tbw-mre_slice``
      - 99.72% (721 of 723)
      - 99.36% (310 of 312)
-     - 27 of 30 (2 equivalent)
+     - 28 of 30 (2 equivalent)
      - 16 of 20
    * - chunk
-     - ``build/signoff/tbw-mre_chunk``
      - 100% (318 of 318)
      - 100% (98 of 98)
-     - 29 of 30 (2 equivalent)
+     - 30 of 30 (2 equivalent)
      - 19 of 20 (2 equivalent)
 
-Coverage and both mutant bars pass at every level, and the top level now
-meets the bar over all modules with one mutant to spare. The draws are the
-same as in the earlier runs, which gave the figures below. The first runs are
-``tb3-top``, ``tb-slice`` and ``tb-chunk``, and the previous ones
-``tbm-top``, ``tbm-slice`` and ``tbm-chunk``.
+Against the runs of release 1.0, the first send at a failing timeout kills
+top 5 (all) and top 97 (control), the timeouts beside held replicas kill
+slice 17, and the retire maps after a packet reset kill chunk 29. No other
+verdict changed. Earlier runs of the same draws gave the figures below. The
+first runs are ``tb3-top``, ``tb-slice`` and ``tb-chunk``, the previous ones
+``tbm-top``, ``tbm-slice`` and ``tbm-chunk``, and those of release 1.0 its
+sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -910,31 +903,42 @@ same as in the earlier runs, which gave the figures below. The first runs are
    * - Level
      - All, first runs
      - All, previous runs
+     - All, release 1.0
      - All, now
      - Control, first runs
      - Control, previous runs
+     - Control, release 1.0
      - Control, now
    * - top
      - 25 of 30
      - 26 of 30
      - 27 of 30
+     - 28 of 30
      - 17 of 20
      - 19 of 20
      - 19 of 20
+     - 20 of 20
    * - slice
      - 24 of 30
      - 27 of 30
      - 27 of 30
+     - 28 of 30
      - 14 of 20
      - 15 of 20
+     - 16 of 20
      - 16 of 20
    * - chunk
      - 22 of 30
      - 28 of 30
      - 29 of 30
+     - 30 of 30
      - 19 of 20
      - 19 of 20
      - 19 of 20
+     - 19 of 20
+
+The 975 MHz configurations run the same bench at ``+period_ns`` 1.0256, and
+their figures are in the README.
 
 We also ran the following checks.
 
@@ -1011,10 +1015,11 @@ and chunk 4 in sign-off. They also kill top 5, top 97, slice 17 and chunk 29
 on mutated copies of the RTL, which we built with Verilator outside sign-off,
 one build per mutant, and ran with all eleven runs at 1.0667 ns and the
 failing run again at 1.0256 ns. In each copy exactly one run fails, and
-the other ten pass. Sign-off's mutant runs were not repeated with these
-cases. Every other survivor was checked again. None is proved equivalent,
-and each is listed below with its cause. The causes given before for
-chunk 4, chunk 104 and top 97 were wrong and are corrected below.
+the other ten pass. The sign-off runs of release 1.0.1 confirm these four
+kills (see Mutants and coverage). Every other survivor was checked again.
+None is proved equivalent, and each is listed below with its cause. The
+causes given before for chunk 4, chunk 104 and top 97 were wrong and are
+corrected below.
 
 Top level:
 

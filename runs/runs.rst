@@ -355,4 +355,4 @@ level, the first testbench runs, the chunk partition's TX store window, the
 slice's global-route overflow, the top's routing, the sign-off runs, the
 utilization targets with the top's APB scan chain, and the make signoff runs
 from a clean checkout, the timing ECO rounds of the 975 MHz revision,
-release 1.0, and the time of CI.
+release 1.0, the time of CI, and release 1.0.1.

@@ -282,11 +282,11 @@ those committed in ``runs/``.
    SIGNOFF PASS mre_top_975: 30 passed; not applicable: antenna, rebuilt, faults, record
    mre_top     PASS  levels       2 of 2 items passed, 0 s
    mre_top     figures: power_mw=98.973 setup_slack_ns=0.016374 hold_slack_ns=0.003602
-   mre_top_975 figures: power_mw=100.65 setup_slack_ns=0.018679 hold_slack_ns=0.003572
+   mre_top_975 figures: power_mw=100.650 setup_slack_ns=0.018679 hold_slack_ns=0.003572
    mre_slice   figures: power_mw=21.044 setup_slack_ns=0.020182 hold_slack_ns=0.006854
    mre_chunk   figures: power_mw=12.456 setup_slack_ns=0.001644 hold_slack_ns=0.009736
    mre_slice_975 figures: power_mw=21.377 setup_slack_ns=0.007852 hold_slack_ns=0.006854
-   mre_chunk_975 figures: power_mw=12.73 setup_slack_ns=0.000994 hold_slack_ns=0.009738
+   mre_chunk_975 figures: power_mw=12.730 setup_slack_ns=0.000994 hold_slack_ns=0.009738
 
 Mutants caught: 90% (control 80%) on the slice, 93.3% (80%) on its 975 MHz
 configuration, 96.7% (95%) on the chunk partition at both periods, and 90%
@@ -348,3 +348,55 @@ checkout, with the handed-off setup slack of the dad85b6 run (top +16.7 and
 Peak memory in use on the machine was 44 GB (of 47) in the run of 6117927,
 with both tops, a partition's release run and the own checks running at
 once.
+
+Commit 2ec224c, release 1.0.1
+-----------------------------
+
+``make signoff RELEASE=--release SIGNOFF_JOBS=3 SIGNOFF_CORES=5`` ran from a
+clone of 2ec224c beside the project, with an empty build folder, so that the
+lock check ran. A first try of the same command with ``RECORD=--record`` as
+well had stopped each run at once ("CI and releases compare figures with the
+record; write it in a run of your own"), after its build. The second try
+found the build up to date. The build of the 937.5 MHz revision and the ECO
+rounds of the 975 MHz revision took 16 minutes (00:05 to 00:21), and every
+DEF, and the block picture, came out byte for byte equal to those of release
+1.0. The sign-off runs then went three at a time with the release bars, each
+top once its partitions' runs had ended, and the own checks of both
+revisions took the third job beside the tops: the partitions from 00:23 to
+01:10, the own checks until 01:56, the tops from 01:02 and 01:10 to 03:20 and 03:23, most of it in their DRC windows. The whole command
+ended at 03:23 with no error.
+
+::
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_slice_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mre_top_975: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every run compared its figures with ``runs/signoff.csv`` and found each
+within the record's bounds, so the record of release 1.0 stands. All are
+printed equal to the record, apart from the slice's wire length (2.2801e+05
+against 2.2802e+05 um, in both revisions) and the 975 MHz chunk's cell area
+(1722.9 against 1723 um2), which differ in the last digit printed.
+Nothing was open in any configuration. Mutant and coverage figures, which the
+record does not hold:
+
+::
+
+   mre_top       figures: power_mw=98.973 setup_slack_ns=0.016374 hold_slack_ns=0.003602 mutants=93.3% control=100.0% lines=99.7% branches=99.25% bench_cpu_s=36.2
+   mre_top_975   figures: power_mw=100.645 setup_slack_ns=0.018679 hold_slack_ns=0.003572 mutants=93.3% control=100.0% lines=99.7% branches=99.25% bench_cpu_s=37.5
+   mre_slice     figures: power_mw=21.044 setup_slack_ns=0.020182 hold_slack_ns=0.006854 mutants=93.3% control=80.0% lines=99.72% branches=99.36% bench_cpu_s=36.8
+   mre_chunk     figures: power_mw=12.456 setup_slack_ns=0.001644 hold_slack_ns=0.009736 mutants=100.0% control=95.0% lines=100.0% branches=100.0% bench_cpu_s=36.3
+   mre_slice_975 figures: power_mw=21.377 setup_slack_ns=0.007852 hold_slack_ns=0.006854 mutants=93.3% control=80.0% lines=99.72% branches=99.36% bench_cpu_s=41.0
+   mre_chunk_975 figures: power_mw=12.730 setup_slack_ns=0.000994 hold_slack_ns=0.009738 mutants=100.0% control=95.0% lines=100.0% branches=100.0% bench_cpu_s=35.5
+
+The own checks, from the same command, gave the lines of release 1.0 above,
+for both revisions, and each refusing case failed as it should.
+
+``make handoff`` then built and read back the views of both revisions in the
+same checkout (02:03 to 02:16, beside the tops' runs), with the handed-off
+setup slack of release 1.0 at every level. Its LEF, Liberty, netlist and SDC
+files are byte for byte those of release 1.0, and its SPEF files differ only
+in their date line.
