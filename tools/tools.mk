@@ -4,10 +4,10 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 GATESYN ?= gatesyn
 SYNTH_THREADS ?= 4
 
-# $(call synthesize,level,sources,sdc,macros,block libs,black boxes,folder)
+# $(call synthesize,level,sources,sdc,macros,block libs,black boxes,folder[,constraint variables])
 define synthesize
 	mkdir -p $(7)
-	env TMPDIR=/tmp SYNTH_LEVEL=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_MACROS="$(4)" \
+	env TMPDIR=/tmp $(8) SYNTH_LEVEL=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_MACROS="$(4)" \
 	  SYNTH_BLOCK_LIBS="$(5)" SYNTH_BLACKBOXES="$(6)" SYNTH_OUT_DIR=$(7) SYNTH_THREADS=$(SYNTH_THREADS) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(GATESYN) $(TOOLS_DIR)/synth.tcl > $(7)/synth.log 2>&1
