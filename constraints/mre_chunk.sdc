@@ -61,10 +61,21 @@ if {$mode eq "shift"} {
   set ack_hold_share 0.005
 }
 
+# A floorplan with a shorter ack wire or completion-ready wire in the top gives this partition more of the period there
+set completion_ready_share $registered_share
+if {$mode eq "func" && [info exists ::env(ACK_SHARE)]} {
+  set edge_share $::env(ACK_SHARE)
+}
+if {$mode eq "func" && [info exists ::env(COMPLETION_READY_SHARE)]} {
+  set completion_ready_share $::env(COMPLETION_READY_SHARE)
+}
+
 # Post, completion, retire, progress, credits, configuration
-set registered_inputs [get_ports {post_valid post_desc* cmpl_ready ann_credit* dack_free* ret_valid* ret_slot* ret_failed* prg_valid* prg_dest* act_valid act_dest* cfg_timeout*}]
+set registered_inputs [get_ports {post_valid post_desc* ann_credit* dack_free* ret_valid* ret_slot* ret_failed* prg_valid* prg_dest* act_valid act_dest* cfg_timeout*}]
 set_input_delay {*}$outside -max [expr {$registered_share * $pkt_period}] $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
+set_input_delay {*}$outside -max [expr {$completion_ready_share * $pkt_period}] [get_ports cmpl_ready]
+set_input_delay {*}$outside -min 0 [get_ports cmpl_ready]
 
 set registered_outputs [get_ports {post_ready cmpl_valid cmpl_data* ann_valid ann_slot* ann_group* dack_valid dack_dest* dack_type* dack_psn* dack_sack* dack_credit* tmo_valid tmo_dest*}]
 set_output_delay {*}$outside -max [expr {$registered_share * $pkt_period}] $registered_outputs

@@ -21,9 +21,36 @@ SIGNOFF ?= signoff
 EARLY_INPUT_mre_slice ?= $(BUILD_DIR)/mre_slice/gpl.def
 EARLY_INPUT_mre_chunk ?= $(BUILD_DIR)/mre_chunk/synth/mre_chunk.v
 EARLY_INPUT_mre_top ?= $(BUILD_DIR)/mre_top/synth/mre_top.v
+EARLY_INPUT_mre_slice$(COMPACT_SUFFIX) ?= $(BUILD_DIR)/mre_slice$(COMPACT_SUFFIX)/synth/mre_slice.v
+EARLY_INPUT_mre_chunk$(COMPACT_SUFFIX) ?= $(BUILD_DIR)/mre_chunk$(COMPACT_SUFFIX)/synth/mre_chunk.v
+EARLY_INPUT_mre_top$(COMPACT_SUFFIX) ?= $(BUILD_DIR)/mre_top$(COMPACT_SUFFIX)/synth/mre_top.v
 # Threads of an early run; signoff's own default is every core of the machine.
 EARLY_CORES ?= $(shell nproc)
 PARTITIONS = mre_slice mre_chunk
+
+# COMPACT DERIVATIVE
+# The derivative builds the same modules from synthesis on at its own period, in build folders, flow settings and
+# partition views of its own, so that none of its stages reads or writes a released one. Each level's period, module
+# and settings go to every tool by that level's own variables, never by the environment that make was started in.
+COMPACT_SUFFIX = _compact
+COMPACT_PERIOD_PS ?= 1025.6
+COMPACT_LEVELS = $(addsuffix $(COMPACT_SUFFIX),$(LEVELS))
+COMPACT_PARTITIONS = $(addsuffix $(COMPACT_SUFFIX),$(PARTITIONS))
+$(foreach level,$(LEVELS),$(eval MODULE_$(level) = $(level))$(eval MODULE_$(level)$(COMPACT_SUFFIX) = $(level)))
+$(foreach level,$(LEVELS),$(eval PERIOD_PS_$(level) = $$(PKT_PERIOD_PS))$(eval PERIOD_PS_$(level)$(COMPACT_SUFFIX) = $$(COMPACT_PERIOD_PS)))
+PARTITION_LEVELS_mre_top = $(PARTITIONS)
+PARTITION_LEVELS_mre_top$(COMPACT_SUFFIX) = $(COMPACT_PARTITIONS)
+
+# A released level's flow settings are its own folder. A derivative level reads its module's folder, then its own,
+# which holds the settings that reshape it.
+$(foreach level,$(LEVELS),$(eval FLOW_FILES_$(level) = $$(filter-out %/pins.tcl,$$(wildcard $$(FLOW_DIR)/$(level)/*))))
+$(foreach level,$(COMPACT_LEVELS),$(eval FLOW_FILES_$(level) = $$(filter-out %/pins.tcl,$$(wildcard $$(FLOW_DIR)/$$(MODULE_$(level))/*)) $$(wildcard $$(FLOW_DIR)/$(level)/*)))
+
+# The compact floorplan's budgets for the chunk partition's ack port and completion ready (the plan's timing budgets)
+SDC_VARIABLES_mre_chunk$(COMPACT_SUFFIX) = ACK_SHARE=0.65 COMPLETION_READY_SHARE=0.65
+
+# Environment of every tool that reads a level's constraints. The released levels take the constraints' defaults.
+$(foreach level,$(COMPACT_LEVELS),$(eval LEVEL_ENV_$(level) = PKT_PERIOD_PS=$$(COMPACT_PERIOD_PS) $$(SDC_VARIABLES_$(level))))
 
 # SOURCES AND MACROS BY LEVEL
 # A level reads the shared modules and its own. The top sees the partitions' declarations only, as black boxes.
@@ -33,6 +60,7 @@ RTL_SHARED = $(PROJECT_DIR)/rtl/mre_pkg.sv $(filter-out %/mre_pkg.sv $(foreach l
 RTL_mre_slice ?= $(RTL_SHARED) $(call RTL_OWN,mre_slice)
 RTL_mre_chunk ?= $(RTL_SHARED) $(call RTL_OWN,mre_chunk)
 RTL_mre_top ?= $(RTL_SHARED) $(call RTL_OWN,mre_top) $(PROJECT_DIR)/rtl/mre_slice.sv $(PROJECT_DIR)/rtl/mre_chunk.sv
+$(foreach level,$(LEVELS),$(eval RTL_$(level)$(COMPACT_SUFFIX) = $$(RTL_$(level))))
 MACROS_mre_slice = fakeram_256x64 fakeregfile_64x64 fakeram7_256x32
 MACROS_mre_chunk = fakeram7_128x64 fakeram7_256x32
 MACROS_mre_top =
@@ -41,13 +69,21 @@ BLACKBOXES_mre_chunk =
 BLACKBOXES_mre_top = $(PARTITIONS)
 BLOCK_LIBS_mre_slice =
 BLOCK_LIBS_mre_chunk =
-BLOCK_LIBS_mre_top = $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/views/$(block)_slow.lib $(BUILD_DIR)/$(block)/views/$(block)_fast.lib)
-BLOCK_LEFS_mre_top = $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/views/$(block).lef)
-BLOCK_GDS_mre_top = $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/final.gds)
+$(foreach level,$(LEVELS),$(eval MACROS_$(level)$(COMPACT_SUFFIX) = $$(MACROS_$(level)))$(eval BLACKBOXES_$(level)$(COMPACT_SUFFIX) = $$(BLACKBOXES_$(level))))
+BLOCK_LIBS_mre_slice$(COMPACT_SUFFIX) =
+BLOCK_LIBS_mre_chunk$(COMPACT_SUFFIX) =
+# $(call block_views,top level): the partitions' slow and fast timing views
+block_views = $(foreach block,$(PARTITION_LEVELS_$(1)),$(BUILD_DIR)/$(block)/views/$(MODULE_$(block))_slow.lib $(BUILD_DIR)/$(block)/views/$(MODULE_$(block))_fast.lib)
+BLOCK_LIBS_mre_top = $(call block_views,mre_top)
+BLOCK_LEFS_mre_top = $(foreach block,$(PARTITION_LEVELS_mre_top),$(BUILD_DIR)/$(block)/views/$(MODULE_$(block)).lef)
+BLOCK_GDS_mre_top = $(foreach block,$(PARTITION_LEVELS_mre_top),$(BUILD_DIR)/$(block)/final.gds)
+BLOCK_LIBS_mre_top$(COMPACT_SUFFIX) = $(call block_views,mre_top$(COMPACT_SUFFIX))
+BLOCK_LEFS_mre_top$(COMPACT_SUFFIX) = $(foreach block,$(PARTITION_LEVELS_mre_top$(COMPACT_SUFFIX)),$(BUILD_DIR)/$(block)/views/$(MODULE_$(block)).lef)
+BLOCK_GDS_mre_top$(COMPACT_SUFFIX) = $(foreach block,$(PARTITION_LEVELS_mre_top$(COMPACT_SUFFIX)),$(BUILD_DIR)/$(block)/final.gds)
 
 # The partitions' views come from their routed databases and extracted wires. VIEW_STAGE=place gives early views from placement.
 VIEW_STAGE ?= final
-$(foreach level,$(LEVELS),$(eval VIEW_SPEF_$(level) = $(if $(filter final,$(VIEW_STAGE)),$(BUILD_DIR)/$(level)/final.spef)))
+$(foreach level,$(LEVELS) $(COMPACT_LEVELS),$(eval VIEW_SPEF_$(level) = $(if $(filter final,$(VIEW_STAGE)),$(BUILD_DIR)/$(level)/final.spef)))
 
 # CONTENT KEYS
 # A stage runs again only when the key of its inputs changes. The key file is rewritten only then, so make sees a new date only on new content.
@@ -58,8 +94,10 @@ define content_key
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "Key changed: $(1)"; fi
 endef
 
-ORFS_VARIABLES = PROJECT_DIR=$(PROJECT_DIR) PKT_PERIOD_PS=$(PKT_PERIOD_PS) NUM_CORES=$(NUM_CORES) \
+# $(call orfs_variables,period)
+orfs_variables = PROJECT_DIR=$(PROJECT_DIR) PKT_PERIOD_PS=$(1) NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*' SKIP_REPORT_METRICS=1 $(ORFS_TOOL_VARS) $(ORFS_EXTRA)
+ORFS_VARIABLES = $(call orfs_variables,$(PKT_PERIOD_PS))
 
 .PHONY: FORCE
 FORCE:
@@ -67,25 +105,25 @@ FORCE:
 # $(call level_rules,level)
 define level_rules
 $(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
-  WORK_HOME=$(BUILD_DIR)/$(1)/orfs LEVEL_BUILD_DIR=$(BUILD_DIR)/$(1) $(ORFS_VARIABLES)
-$(1)_RESULTS = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(1)/base
-$(1)_FLOORPLAN_INPUTS = $(BUILD_DIR)/$(1)/synth/$(1).v $(PROJECT_DIR)/constraints/$(1).sdc \
-  $(filter-out %/pins.tcl,$(wildcard $(FLOW_DIR)/$(1)/*)) $(FLOW_DIR)/floorplan_size.tcl $(FLOW_DIR)/scan_swap.tcl \
+  WORK_HOME=$(BUILD_DIR)/$(1)/orfs LEVEL_BUILD_DIR=$(BUILD_DIR)/$(1) $(ORFS_VARIABLES_$(1))
+$(1)_RESULTS = $(BUILD_DIR)/$(1)/orfs/results/asap7/$(MODULE_$(1))/base
+$(1)_FLOORPLAN_INPUTS = $(BUILD_DIR)/$(1)/synth/$(MODULE_$(1)).v $(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc \
+  $(FLOW_FILES_$(1)) $(FLOW_DIR)/floorplan_size.tcl $(FLOW_DIR)/scan_swap.tcl \
   $(wildcard $(FLOW_DIR)/pdn_*.tcl) $$(BLOCK_LIBS_$(1)) $$(BLOCK_LEFS_$(1))
-$(1)_PLACE_INPUTS = $(BUILD_DIR)/$(1)/floorplan.odb $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc \
-  $(FLOW_DIR)/$(1)/pins.tcl $(FLOW_DIR)/scan_stitch.tcl
+$(1)_PLACE_INPUTS = $(BUILD_DIR)/$(1)/floorplan.odb $(FLOW_CONFIGS_$(1)) $(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc \
+  $(FLOW_DIR)/$(MODULE_$(1))/pins.tcl $(FLOW_DIR)/scan_stitch.tcl
 
 # SYNTHESIS
 $(BUILD_DIR)/$(1)/synth.key: FORCE $$(BLOCK_LIBS_$(1))
-	$$(call content_key,$$@,$$(RTL_$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl $$(BLOCK_LIBS_$(1)),$(PKT_PERIOD_PS) $$(MACROS_$(1)))
+	$$(call content_key,$$@,$$(RTL_$(1)) $(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc $(TOOLS_DIR)/synth.tcl $$(BLOCK_LIBS_$(1)),$(PERIOD_PS_$(1)) $$(MACROS_$(1))$(if $(LEVEL_ENV_$(1)), $(LEVEL_ENV_$(1))))
 
-$(BUILD_DIR)/$(1)/synth/$(1).v: $(BUILD_DIR)/$(1)/synth.key
-	$$(call synthesize,$(1),$$(RTL_$(1)),$(PROJECT_DIR)/constraints/$(1).sdc,$$(MACROS_$(1)),$$(filter %_slow.lib,$$(BLOCK_LIBS_$(1))),$$(BLACKBOXES_$(1)),$(BUILD_DIR)/$(1)/synth)
+$(BUILD_DIR)/$(1)/synth/$(MODULE_$(1)).v: $(BUILD_DIR)/$(1)/synth.key
+	$$(call synthesize,$(MODULE_$(1)),$$(RTL_$(1)),$(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc,$$(MACROS_$(1)),$$(filter %_slow.lib,$$(BLOCK_LIBS_$(1))),$$(BLACKBOXES_$(1)),$(BUILD_DIR)/$(1)/synth,$(LEVEL_ENV_$(1)))
 	grep -E '^(cells|registers|area|worst slack)' $(BUILD_DIR)/$(1)/synth/results.txt
 
 # FLOORPLAN
-$(BUILD_DIR)/$(1)/floorplan.key: FORCE $(BUILD_DIR)/$(1)/synth/$(1).v
-	$$(call content_key,$$@,$$($(1)_FLOORPLAN_INPUTS),$(PKT_PERIOD_PS) $(ORFS_VARIABLES))
+$(BUILD_DIR)/$(1)/floorplan.key: FORCE $(BUILD_DIR)/$(1)/synth/$(MODULE_$(1)).v
+	$$(call content_key,$$@,$$($(1)_FLOORPLAN_INPUTS),$(PERIOD_PS_$(1)) $(ORFS_VARIABLES_$(1)))
 
 $(BUILD_DIR)/$(1)/floorplan.odb $(BUILD_DIR)/$(1)/floorplan.sdc &: $(BUILD_DIR)/$(1)/floorplan.key
 	rm -rf $(BUILD_DIR)/$(1)/orfs
@@ -95,7 +133,7 @@ $(BUILD_DIR)/$(1)/floorplan.odb $(BUILD_DIR)/$(1)/floorplan.sdc &: $(BUILD_DIR)/
 
 # PLACEMENT
 $(BUILD_DIR)/$(1)/place.key: FORCE $(BUILD_DIR)/$(1)/floorplan.odb $(BUILD_DIR)/$(1)/floorplan.sdc
-	$$(call content_key,$$@,$$($(1)_PLACE_INPUTS) $(FLOW_DIR)/report_place.tcl,$(PKT_PERIOD_PS) $(ECO_PERIOD_PS) $(ORFS_VARIABLES))
+	$$(call content_key,$$@,$$($(1)_PLACE_INPUTS) $(FLOW_DIR)/report_place.tcl,$(PERIOD_PS_$(1)) $(ECO_PERIOD_PS) $(ORFS_VARIABLES_$(1)))
 
 $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.sdc &: $(BUILD_DIR)/$(1)/place.key
 	mkdir -p $$($(1)_RESULTS)
@@ -104,9 +142,9 @@ $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.sdc &: $(BUILD_DIR)/$(1)/pla
 	$$($(1)_ORFS) do-place
 	cp $$($(1)_RESULTS)/3_place.odb $$@
 	cp $$($(1)_RESULTS)/3_place.sdc $(BUILD_DIR)/$(1)/place.sdc
-	env PLACED_DB=$$@ PLACED_DEF=$(BUILD_DIR)/$(1)/place.def LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	env $(LEVEL_ENV_$(1)) PLACED_DB=$$@ PLACED_DEF=$(BUILD_DIR)/$(1)/place.def LEVEL_SDC=$(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc \
 	  REPORT=$(BUILD_DIR)/$(1)/place_timing.txt LIBS_SLOW="$$(call level_libs,$(1),SS)" \
-	  PERIODS="$(PKT_PERIOD_PS) $(ECO_PERIOD_PS)" $(PNR_RUN) $(FLOW_DIR)/report_place.tcl > $(BUILD_DIR)/$(1)/place_report.log 2>&1
+	  PERIODS="$(PERIOD_PS_$(1)) $(ECO_PERIOD_PS)" $(PNR_RUN) $(FLOW_DIR)/report_place.tcl > $(BUILD_DIR)/$(1)/place_report.log 2>&1
 	cat $(BUILD_DIR)/$(1)/place_timing.txt
 
 $(BUILD_DIR)/$(1)/picture.key: FORCE $(BUILD_DIR)/$(1)/place.odb
@@ -119,7 +157,7 @@ $(BUILD_DIR)/$(1)/place.png: $(BUILD_DIR)/$(1)/picture.key
 # GLOBAL PLACEMENT AND ITS CHECKS
 # The quick path for every landing: floorplan, scan, pins and timing-driven global placement, held to the constraints and the floorplan targets.
 $(BUILD_DIR)/$(1)/gpl.key: FORCE $(BUILD_DIR)/$(1)/floorplan.odb $(BUILD_DIR)/$(1)/floorplan.sdc
-	$$(call content_key,$$@,$$($(1)_PLACE_INPUTS),$(PKT_PERIOD_PS) $(ORFS_VARIABLES))
+	$$(call content_key,$$@,$$($(1)_PLACE_INPUTS),$(PERIOD_PS_$(1)) $(ORFS_VARIABLES_$(1)))
 
 $(BUILD_DIR)/$(1)/gpl.odb $(BUILD_DIR)/$(1)/gpl.def &: $(BUILD_DIR)/$(1)/gpl.key
 	mkdir -p $$($(1)_RESULTS)
@@ -131,8 +169,8 @@ $(BUILD_DIR)/$(1)/gpl.odb $(BUILD_DIR)/$(1)/gpl.def &: $(BUILD_DIR)/$(1)/gpl.key
 
 .PHONY: $(1)-gpl-check
 $(1)-gpl-check: $(BUILD_DIR)/$(1)/gpl.def
-	env CHECK_DEF=$(BUILD_DIR)/$(1)/gpl.def CHECK_LEFS="$$(call level_lefs,$(1))" CHECK_LIBS="$$(call level_libs,$(1),SS)" \
-	  CHECK_SDC=$(PROJECT_DIR)/constraints/$(1).sdc $(OPENROAD) -exit -no_init $(FLOW_DIR)/check_gpl.tcl > $(BUILD_DIR)/$(1)/gpl_check.log 2>&1
+	env $(LEVEL_ENV_$(1)) CHECK_DEF=$(BUILD_DIR)/$(1)/gpl.def CHECK_LEFS="$$(call level_lefs,$(1))" CHECK_LIBS="$$(call level_libs,$(1),SS)" \
+	  CHECK_SDC=$(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc $(OPENROAD) -exit -no_init $(FLOW_DIR)/check_gpl.tcl > $(BUILD_DIR)/$(1)/gpl_check.log 2>&1
 	! grep -E '^Warning: There (is|are) [0-9]+|not found|Error' $(BUILD_DIR)/$(1)/gpl_check.log
 	$$(call check_floorplan,$(1),$(BUILD_DIR)/$(1)/gpl.def,0)
 
@@ -143,8 +181,8 @@ $(1)-early: $$(EARLY_INPUT_$(1))
 
 # CLOCK TREE
 $(BUILD_DIR)/$(1)/cts.key: FORCE $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.sdc
-	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.sdc $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc \
-	  $(FLOW_DIR)/cts_macro_clocks.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/report_stage.tcl $$(BLOCK_LIBS_$(1)),$(PKT_PERIOD_PS) $(ECO_PERIOD_PS) $(ORFS_VARIABLES))
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.sdc $(FLOW_CONFIGS_$(1)) $(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc \
+	  $(FLOW_DIR)/cts_macro_clocks.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/report_stage.tcl $$(BLOCK_LIBS_$(1)),$(PERIOD_PS_$(1)) $(ECO_PERIOD_PS) $(ORFS_VARIABLES_$(1)))
 
 $(BUILD_DIR)/$(1)/cts.odb $(BUILD_DIR)/$(1)/cts.sdc $(BUILD_DIR)/$(1)/cts.def &: $(BUILD_DIR)/$(1)/cts.key
 	mkdir -p $$($(1)_RESULTS)
@@ -159,8 +197,8 @@ $(BUILD_DIR)/$(1)/cts.odb $(BUILD_DIR)/$(1)/cts.sdc $(BUILD_DIR)/$(1)/cts.def &:
 # GLOBAL ROUTE
 # Overflow stops the flow here, ahead of the detailed router.
 $(BUILD_DIR)/$(1)/grt.key: FORCE $(BUILD_DIR)/$(1)/cts.odb
-	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/cts.odb $(BUILD_DIR)/$(1)/cts.sdc $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc \
-	  $(FLOW_DIR)/grt_layers.tcl $(FLOW_DIR)/report_stage.tcl $$(BLOCK_LIBS_$(1)),$(PKT_PERIOD_PS) $(ECO_PERIOD_PS) $(ORFS_VARIABLES))
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/cts.odb $(BUILD_DIR)/$(1)/cts.sdc $(FLOW_CONFIGS_$(1)) $(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc \
+	  $(FLOW_DIR)/grt_layers.tcl $(FLOW_DIR)/report_stage.tcl $$(BLOCK_LIBS_$(1)),$(PERIOD_PS_$(1)) $(ECO_PERIOD_PS) $(ORFS_VARIABLES_$(1)))
 
 $(BUILD_DIR)/$(1)/grt.odb $(BUILD_DIR)/$(1)/grt.sdc $(BUILD_DIR)/$(1)/grt.def &: $(BUILD_DIR)/$(1)/grt.key
 	mkdir -p $$($(1)_RESULTS)
@@ -177,7 +215,7 @@ $(BUILD_DIR)/$(1)/grt.odb $(BUILD_DIR)/$(1)/grt.sdc $(BUILD_DIR)/$(1)/grt.def &:
 
 # DETAILED ROUTE AND FILL CELLS
 $(BUILD_DIR)/$(1)/route.key: FORCE $(BUILD_DIR)/$(1)/grt.odb
-	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/grt.odb $(BUILD_DIR)/$(1)/grt.sdc $(FLOW_DIR)/$(1)/config.mk,$(ORFS_VARIABLES))
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/grt.odb $(BUILD_DIR)/$(1)/grt.sdc $(FLOW_CONFIGS_$(1)),$(ORFS_VARIABLES_$(1)))
 
 $(BUILD_DIR)/$(1)/route.odb $(BUILD_DIR)/$(1)/route.sdc $(BUILD_DIR)/$(1)/route.def &: $(BUILD_DIR)/$(1)/route.key
 	mkdir -p $$($(1)_RESULTS)
@@ -193,8 +231,8 @@ $(BUILD_DIR)/$(1)/route.odb $(BUILD_DIR)/$(1)/route.sdc $(BUILD_DIR)/$(1)/route.
 # FINAL DATABASE, EXTRACTION AND SLACK
 # The final step writes the database and the DEF before it extracts parasitics.
 $(BUILD_DIR)/$(1)/final.key: FORCE $(BUILD_DIR)/$(1)/route.odb
-	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/route.odb $(BUILD_DIR)/$(1)/route.sdc $(FLOW_DIR)/$(1)/config.mk $(PROJECT_DIR)/constraints/$(1).sdc \
-	  $(FLOW_DIR)/report_stage.tcl $(FLOW_DIR)/report_routed.tcl $$(BLOCK_LIBS_$(1)),$(PKT_PERIOD_PS) $(ECO_PERIOD_PS) $(ORFS_VARIABLES))
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/route.odb $(BUILD_DIR)/$(1)/route.sdc $(FLOW_CONFIGS_$(1)) $(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc \
+	  $(FLOW_DIR)/report_stage.tcl $(FLOW_DIR)/report_routed.tcl $$(BLOCK_LIBS_$(1)),$(PERIOD_PS_$(1)) $(ECO_PERIOD_PS) $(ORFS_VARIABLES_$(1)))
 
 $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.spef &: $(BUILD_DIR)/$(1)/final.key
 	mkdir -p $$($(1)_RESULTS)
@@ -204,9 +242,9 @@ $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.
 	cp $$($(1)_RESULTS)/6_final.odb $(BUILD_DIR)/$(1)/final.odb
 	cp $$($(1)_RESULTS)/6_final.def $(BUILD_DIR)/$(1)/final.def
 	cp $$($(1)_RESULTS)/6_final.spef $(BUILD_DIR)/$(1)/final.spef
-	env ROUTED_DB=$(BUILD_DIR)/$(1)/final.odb ROUTED_SPEF=$(BUILD_DIR)/$(1)/final.spef LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+	env $(LEVEL_ENV_$(1)) ROUTED_DB=$(BUILD_DIR)/$(1)/final.odb ROUTED_SPEF=$(BUILD_DIR)/$(1)/final.spef LEVEL_SDC=$(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc \
 	  LIBS_SLOW="$$(call level_libs,$(1),SS)" LIBS_FAST="$$(call level_libs,$(1),FF)" STAGE_REPORT=$(BUILD_DIR)/$(1)/final_timing.txt \
-	  REPORT_PERIODS="$(PKT_PERIOD_PS) $(ECO_PERIOD_PS)" FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(PROJECT_DIR) \
+	  REPORT_PERIODS="$(PERIOD_PS_$(1)) $(ECO_PERIOD_PS)" FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(PROJECT_DIR) \
 	  $(PNR_RUN) $(FLOW_DIR)/report_routed.tcl > $(BUILD_DIR)/$(1)/final_report.log 2>&1
 	cat $(BUILD_DIR)/$(1)/final_timing.txt
 
@@ -224,18 +262,18 @@ $(BUILD_DIR)/$(1)/final.png: $(BUILD_DIR)/$(1)/final.def $(FLOW_DIR)/picture.tcl
 
 # PARTITION VIEWS
 $(BUILD_DIR)/$(1)/views.key: FORCE $(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb
-	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $$(VIEW_SPEF_$(1)) $(PROJECT_DIR)/constraints/$(1).sdc $(FLOW_DIR)/write_views.tcl,slow typical fast)
+	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb $$(VIEW_SPEF_$(1)) $(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc $(FLOW_DIR)/write_views.tcl,slow typical fast$(if $(LEVEL_ENV_$(1)), $(LEVEL_ENV_$(1))))
 
-$(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1)_slow.lib $(BUILD_DIR)/$(1)/views/$(1)_typ.lib $(BUILD_DIR)/$(1)/views/$(1)_fast.lib &: $(BUILD_DIR)/$(1)/views.key
+$(BUILD_DIR)/$(1)/views/$(MODULE_$(1)).lef $(BUILD_DIR)/$(1)/views/$(MODULE_$(1))_slow.lib $(BUILD_DIR)/$(1)/views/$(MODULE_$(1))_typ.lib $(BUILD_DIR)/$(1)/views/$(MODULE_$(1))_fast.lib &: $(BUILD_DIR)/$(1)/views.key
 	mkdir -p $(BUILD_DIR)/$(1)/views
-	env PLACED_DB=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb VIEW_SPEF="$$(VIEW_SPEF_$(1))" LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=slow \
-	  VIEW_LIBS="$$(call level_libs,$(1),SS)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(1)_slow.lib VIEW_LEF=$(BUILD_DIR)/$(1)/views/$(1).lef \
+	env $(LEVEL_ENV_$(1)) PLACED_DB=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb VIEW_SPEF="$$(VIEW_SPEF_$(1))" LEVEL_SDC=$(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc VIEW_CORNER=slow \
+	  VIEW_LIBS="$$(call level_libs,$(1),SS)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(MODULE_$(1))_slow.lib VIEW_LEF=$(BUILD_DIR)/$(1)/views/$(MODULE_$(1)).lef \
 	  $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(BUILD_DIR)/$(1)/views/slow.log 2>&1
-	env PLACED_DB=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb VIEW_SPEF="$$(VIEW_SPEF_$(1))" LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=fast \
-	  VIEW_LIBS="$$(call level_libs,$(1),FF)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(1)_fast.lib \
+	env $(LEVEL_ENV_$(1)) PLACED_DB=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb VIEW_SPEF="$$(VIEW_SPEF_$(1))" LEVEL_SDC=$(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc VIEW_CORNER=fast \
+	  VIEW_LIBS="$$(call level_libs,$(1),FF)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(MODULE_$(1))_fast.lib \
 	  $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(BUILD_DIR)/$(1)/views/fast.log 2>&1
-	env PLACED_DB=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb VIEW_SPEF="$$(VIEW_SPEF_$(1))" LEVEL_SDC=$(PROJECT_DIR)/constraints/$(1).sdc VIEW_CORNER=typical \
-	  VIEW_LIBS="$$(call level_libs,$(1),TT)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(1)_typ.lib \
+	env $(LEVEL_ENV_$(1)) PLACED_DB=$(BUILD_DIR)/$(1)/$(VIEW_STAGE).odb VIEW_SPEF="$$(VIEW_SPEF_$(1))" LEVEL_SDC=$(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc VIEW_CORNER=typical \
+	  VIEW_LIBS="$$(call level_libs,$(1),TT)" VIEW_LIB=$(BUILD_DIR)/$(1)/views/$(MODULE_$(1))_typ.lib \
 	  $(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(BUILD_DIR)/$(1)/views/typical.log 2>&1
 
 # FLOORPLAN CHECK
@@ -248,8 +286,8 @@ $(1)-cts: $(BUILD_DIR)/$(1)/cts.odb
 $(1)-grt: $(BUILD_DIR)/$(1)/grt.odb
 $(1)-route: $(BUILD_DIR)/$(1)/route.odb
 $(1)-final: $(BUILD_DIR)/$(1)/final.gds $(BUILD_DIR)/$(1)/final.png
-$(1)-views: $(BUILD_DIR)/$(1)/views/$(1).lef
-$(1)-synth: $(BUILD_DIR)/$(1)/synth/$(1).v
+$(1)-views: $(BUILD_DIR)/$(1)/views/$(MODULE_$(1)).lef
+$(1)-synth: $(BUILD_DIR)/$(1)/synth/$(MODULE_$(1)).v
 $(1)-floorplan: $(BUILD_DIR)/$(1)/floorplan.odb
 $(1)-place: $(BUILD_DIR)/$(1)/place.odb $(BUILD_DIR)/$(1)/place.png
 endef
@@ -271,12 +309,12 @@ VIEW_NAME_FF = fast
 # $(call level_libs,level,corner)
 level_libs = $(filter-out %_FAKE.lib %_250407.lib.gz,$(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(2)_nldm_*.lib*))) \
   $(foreach macro,$(MACROS_$(1)),$(PLATFORM_LIB_DIR)/$(macro).lib) \
-  $(foreach block,$(BLACKBOXES_$(1)),$(BUILD_DIR)/$(block)/views/$(block)_$(VIEW_NAME_$(2)).lib)
+  $(foreach block,$(PARTITION_LEVELS_$(1)),$(BUILD_DIR)/$(block)/views/$(MODULE_$(block))_$(VIEW_NAME_$(2)).lib)
 # $(call level_lefs,level)
 level_lefs = $(PLATFORM_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS_$(1)),$(PLATFORM_LEF_DIR)/$(macro).lef) \
-  $(foreach block,$(BLACKBOXES_$(1)),$(BUILD_DIR)/$(block)/views/$(block).lef)
+  $(foreach block,$(PARTITION_LEVELS_$(1)),$(BUILD_DIR)/$(block)/views/$(MODULE_$(block)).lef)
 
 # FLOORPLAN TARGETS
 # Utilization in percent of the core after placement, allowed down to UTILIZATION_SPAN points below the routed target.
@@ -288,20 +326,27 @@ PIN_SIDES_mre_chunk = * left
 PIN_SIDES_mre_top = iss_* right ack_* right * left
 ASPECT_mre_top = 1.3
 CHANNEL_mre_top = 12
+$(foreach level,$(LEVELS),$(eval UTILIZATION_$(level)$(COMPACT_SUFFIX) = $$(UTILIZATION_$(level)))$(eval PIN_SIDES_$(level)$(COMPACT_SUFFIX) = $$(PIN_SIDES_$(level))))
+ASPECT_mre_top$(COMPACT_SUFFIX) = 1.3
+CHANNEL_mre_top$(COMPACT_SUFFIX) = 12
 PIN_CHANNEL = 4
 
 # The utilization rule judges a placement, whose figure must leave the tree and repair their share, so a routed layout
 # (fourth argument: routed) is held to every rule but that one.
 # $(call check_floorplan,level,def[,legalized: 1 or 0][,routed])
 define check_floorplan
-	env CHECK_DEF=$(2) CHECK_LEGALIZED=$(if $(3),$(3),1) CHECK_LEFS="$(call level_lefs,$(1))" CHECK_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	env CHECK_DEF=$(2) CHECK_LEGALIZED=$(if $(3),$(3),1) CHECK_LEFS="$(call level_lefs,$(1))" CHECK_CONFIG="$(FLOW_CONFIGS_$(1))" \
 	  CHECK_LIMITS=$(PROJECT_DIR)/signoff/$(1).limits.toml CHECK_UTILIZATION="$(if $(4),,$(UTILIZATION_$(1)))" \
 	  CHECK_UTILIZATION_SPAN=$(UTILIZATION_SPAN) CHECK_PIN_SIDES="$(PIN_SIDES_$(1))" CHECK_PIN_CHANNEL=$(PIN_CHANNEL) \
 	  CHECK_ORIENTED='fake*' CHECK_ASPECT="$(ASPECT_$(1))" CHECK_CHANNEL="$(CHANNEL_$(1))" \
 	  $(OPENROAD) -exit -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval ORFS_VARIABLES_$(level) = $$(ORFS_VARIABLES))$(eval FLOW_CONFIGS_$(level) = $$(FLOW_DIR)/$(level)/config.mk))
+$(foreach level,$(COMPACT_LEVELS),$(eval ORFS_VARIABLES_$(level) = $$(call orfs_variables,$$(COMPACT_PERIOD_PS)) $$(SDC_VARIABLES_$(level))) \
+  $(eval FLOW_CONFIGS_$(level) = $$(FLOW_DIR)/$$(MODULE_$(level))/config.mk $$(FLOW_DIR)/$(level)/config.mk))
+
+$(foreach level,$(LEVELS) $(COMPACT_LEVELS),$(eval $(call level_rules,$(level))))
 
 # BLOCK PICTURE
 # The README's picture (runs/mre_top.png): the top's outline with each partition instance in place and named, and every

@@ -9,15 +9,18 @@ set tech [ord::get_db_tech]
 set failures 0
 
 # FLOW SETTINGS AND LIMITS
-# Settings come from the level's flow configuration, and the layer limits from its locked limits file.
+# Settings come from the level's flow configuration, and the layer limits from its locked limits file. A later file's
+# setting overrides an earlier one's, as in the flow.
 set settings {}
-set config [open $::env(CHECK_CONFIG)]
-foreach line [split [read $config] \n] {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
+foreach config_file $::env(CHECK_CONFIG) {
+  set config [open $config_file]
+  foreach line [split [read $config] \n] {
+    if {[regexp {^export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
   }
+  close $config
 }
-close $config
 set limits {}
 set limits_file [open $::env(CHECK_LIMITS)]
 foreach line [split [read $limits_file] \n] {

@@ -57,7 +57,17 @@ put_macro $tx_store [expr {$core_left + $channel}] [expr {($core_bottom + $core_
 
 # EAST EDGE
 # The timer RAM and the completion store stand flush with the east edge, away from the spine, with their pins toward the logic.
+# A core too low to stack them puts them side by side instead (EAST_MACRO_CHANNEL), the timer RAM on the edge and the
+# completion store west of it, with the timer RAM's pins facing the store's back across that channel.
 lassign [macro_size $timer_ram] width height
-put_macro $timer_ram [expr {$core_right - $width}] [expr {$core_top - $height}] R0
-lassign [macro_size $completion_store] width height
-put_macro $completion_store [expr {$core_right - $width}] $core_bottom R0
+if {[info exists ::env(EAST_MACRO_CHANNEL)]} {
+  set core_middle [expr {($core_bottom + $core_top) / 2}]
+  put_macro $timer_ram [expr {$core_right - $width}] [expr {$core_middle - $height / 2}] R0
+  set store_right [expr {$core_right - $width - $::env(EAST_MACRO_CHANNEL)}]
+  lassign [macro_size $completion_store] width height
+  put_macro $completion_store [expr {$store_right - $width}] [expr {$core_middle - $height / 2}] R0
+} else {
+  put_macro $timer_ram [expr {$core_right - $width}] [expr {$core_top - $height}] R0
+  lassign [macro_size $completion_store] width height
+  put_macro $completion_store [expr {$core_right - $width}] $core_bottom R0
+}

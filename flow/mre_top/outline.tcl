@@ -15,10 +15,18 @@ lassign [dict get $sizes mre_chunk] chunk_width chunk_height
 
 # OUTLINE
 # Two slices and the chunk partition side by side across, two slice rows and the spine up. The core stands a little inside the die, so that only the M9 straps reach its edge as supply pins.
+# With TOP_SIDE_CHANNEL set, the chunk partition stands in the spine instead, under the east slices, and the spine is
+# its height and a channel on each side.
 set channel $::env(TOP_CHANNEL)
 set margin $::env(CORE_EDGE_MARGIN)
-set core_width [expr {$::env(TOP_WEST_BAND) + 2 * $slice_width + 2 * $channel + $chunk_width + $::env(TOP_EAST_BAND)}]
-set core_height [expr {2 * $::env(TOP_EDGE) + 2 * $slice_height + $::env(TOP_SPINE)}]
+if {[info exists ::env(TOP_SIDE_CHANNEL)]} {
+  set core_width [expr {$::env(TOP_WEST_BAND) + 2 * $slice_width + $channel + $::env(TOP_EDGE)}]
+  set spine [expr {$chunk_height + 2 * $::env(TOP_SIDE_CHANNEL)}]
+} else {
+  set core_width [expr {$::env(TOP_WEST_BAND) + 2 * $slice_width + 2 * $channel + $chunk_width + $::env(TOP_EAST_BAND)}]
+  set spine $::env(TOP_SPINE)
+}
+set core_height [expr {2 * $::env(TOP_EDGE) + 2 * $slice_height + $spine}]
 set core_width [expr {ceil($core_width / 0.432) * 0.432}]
 set core_height [expr {ceil($core_height / 0.54) * 0.54}]
 set width [expr {$core_width + 2 * $margin}]

@@ -32,11 +32,23 @@ set south [expr {$core_bottom + $::env(TOP_EDGE)}]
 set north [expr {$core_top - $::env(TOP_EDGE) - $slice_height}]
 set spine_middle [expr {($core_bottom + $core_top) / 2}]
 
-put_partition [partition u_slice0] $west $north R0
-put_partition [partition u_slice1] [expr {$west + $slice_width + $channel}] $north R0
-put_partition [partition u_slice2] $west $south MX
-put_partition [partition u_slice3] [expr {$west + $slice_width + $channel}] $south MX
-put_partition [partition u_chunk] [expr {$west + 2 * ($slice_width + $channel)}] [expr {$spine_middle - $chunk_height / 2}] R0
+# With TOP_SIDE_CHANNEL set, the chunk partition stands at the spine's east end under slices 1 and 3, with the issue
+# queue's band east of it, and those slices are mirrored east to west as well, so that the pins of all four slices meet
+# in the middle of the die, beside open spine.
+if {[info exists ::env(TOP_SIDE_CHANNEL)]} {
+  set core_right [ord::dbu_to_microns [$core xMax]]
+  put_partition [partition u_slice0] $west $north R0
+  put_partition [partition u_slice1] [expr {$west + $slice_width + $channel}] $north MY
+  put_partition [partition u_slice2] $west $south MX
+  put_partition [partition u_slice3] [expr {$west + $slice_width + $channel}] $south R180
+  put_partition [partition u_chunk] [expr {$core_right - $::env(TOP_EAST_BAND) - $chunk_width}] [expr {$spine_middle - $chunk_height / 2}] R0
+} else {
+  put_partition [partition u_slice0] $west $north R0
+  put_partition [partition u_slice1] [expr {$west + $slice_width + $channel}] $north R0
+  put_partition [partition u_slice2] $west $south MX
+  put_partition [partition u_slice3] [expr {$west + $slice_width + $channel}] $south MX
+  put_partition [partition u_chunk] [expr {$west + 2 * ($slice_width + $channel)}] [expr {$spine_middle - $chunk_height / 2}] R0
+}
 
 # EAST BAND
 # The issue output queue reads the TX store on the chunk partition's west side but drives the east pins within a third of the period. Its registers are held to the band between the chunk partition and the east edge, and its logic follows them.

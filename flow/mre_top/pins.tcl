@@ -20,6 +20,10 @@ set chunk_box [[$block findInst u_chunk] getBBox]
 # Post, completion, APB, test, clocks and resets enter the spine from the west, within its height, since nothing crosses a slice below M7.
 set spine_bottom [expr {($die_height - $::env(TOP_SPINE)) / 2}]
 set spine_top [expr {($die_height + $::env(TOP_SPINE)) / 2}]
+if {[info exists ::env(TOP_SIDE_CHANNEL)]} {
+  set spine_bottom [expr {[ord::dbu_to_microns [$chunk_box yMin]] - $::env(TOP_SIDE_CHANNEL)}]
+  set spine_top [expr {[ord::dbu_to_microns [$chunk_box yMax]] + $::env(TOP_SIDE_CHANNEL)}]
+}
 set west_ports [ports_like {post_* cmpl_* apb_* scan_* pkt_clk pkt_rst_n}]
 set_io_pin_constraint -pin_names $west_ports -region [format "left:%.2f-%.2f" $spine_bottom $spine_top]
 foreach interface {{post_*} {cmpl_*} {apb_*} {scan_*}} {

@@ -1,0 +1,10 @@
+include $(PROJECT_DIR)/flow/mre_chunk/config.mk
+
+# FLOORPLAN
+# The partition closes the spine's east end, so it is as wide as the open spine allows and only as high as its macros
+# need. The timer RAM is too tall to stand over a store, so the two stand side by side on the east edge.
+export CORE_ASPECT = 1.80
+export EAST_MACRO_CHANNEL = 10.0
+
+# PLACEMENT
+export SPINE_PIN_SPAN = 30.0
