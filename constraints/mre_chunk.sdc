@@ -61,8 +61,11 @@ if {$mode eq "shift"} {
   set ack_hold_share 0.005
 }
 
-# A floorplan with a shorter ack wire or completion-ready wire in the top gives this partition more of the period there
+# A floorplan with a shorter ack, completion-ready or scan wire in the top gives this partition more of the period there
 set completion_ready_share $registered_share
+if {$mode eq "func" && [info exists ::env(TEST_SHARE)]} {
+  set test_share $::env(TEST_SHARE)
+}
 if {$mode eq "func" && [info exists ::env(ACK_SHARE)]} {
   set edge_share $::env(ACK_SHARE)
 }

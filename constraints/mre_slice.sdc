@@ -53,6 +53,14 @@ if {$mode eq "shift"} {
   set replica_share 0.50
 }
 
+# A floorplan with a shorter replica or scan wire in the top gives this partition more of the period there
+if {$mode eq "func" && [info exists ::env(REPLICA_SHARE)]} {
+  set replica_share $::env(REPLICA_SHARE)
+}
+if {$mode eq "func" && [info exists ::env(TEST_SHARE)]} {
+  set test_share $::env(TEST_SHARE)
+}
+
 # Announce, decoded ack, timeout, credit return, configuration
 set registered_inputs [get_ports {slice_id* ann_valid ann_slot* ann_group* dack_valid dack_dest* dack_type* dack_psn* dack_sack* dack_credit* tmo_valid tmo_dest* rcr_valid cfg_retry_limit* cfg_wr_valid cfg_wr_sel* cfg_wr_addr* cfg_wr_data*}]
 set_input_delay {*}$outside -max [expr {$registered_share * $pkt_period}] $registered_inputs

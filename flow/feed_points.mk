@@ -10,3 +10,8 @@ BUILD_DIR ?= $(PROJECT_DIR)/build
 power-sources:
 	python3 $(PROJECT_DIR)/scripts/feed_points.py --def $(BUILD_DIR)/mre_top/final.def \
 	  $(PROJECT_DIR)/signoff/mre_top.toml $(PROJECT_DIR)/signoff/mre_top_975.toml
+
+# The derivative's die takes the same bump plan, cut to its outline.
+.PHONY: power-sources-compact
+power-sources-compact:
+	python3 $(PROJECT_DIR)/scripts/feed_points.py --def $(BUILD_DIR)/mre_top_compact/final.def $(PROJECT_DIR)/signoff/mre_top_compact.toml

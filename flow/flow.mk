@@ -46,8 +46,10 @@ PARTITION_LEVELS_mre_top$(COMPACT_SUFFIX) = $(COMPACT_PARTITIONS)
 $(foreach level,$(LEVELS),$(eval FLOW_FILES_$(level) = $$(filter-out %/pins.tcl,$$(wildcard $$(FLOW_DIR)/$(level)/*))))
 $(foreach level,$(COMPACT_LEVELS),$(eval FLOW_FILES_$(level) = $$(filter-out %/pins.tcl,$$(wildcard $$(FLOW_DIR)/$$(MODULE_$(level))/*)) $$(wildcard $$(FLOW_DIR)/$(level)/*)))
 
-# The compact floorplan's budgets for the chunk partition's ack port and completion ready (the plan's timing budgets)
-SDC_VARIABLES_mre_chunk$(COMPACT_SUFFIX) = ACK_SHARE=0.65 COMPLETION_READY_SHARE=0.65
+# The compact floorplan's budgets for the slice's replica port, the chunk partition's ack port and completion ready, and
+# both partitions' scan ports in functional mode (the plan's timing budgets)
+SDC_VARIABLES_mre_slice$(COMPACT_SUFFIX) = REPLICA_SHARE=0.75 TEST_SHARE=0.70
+SDC_VARIABLES_mre_chunk$(COMPACT_SUFFIX) = ACK_SHARE=0.65 COMPLETION_READY_SHARE=0.65 TEST_SHARE=0.70
 
 # Environment of every tool that reads a level's constraints. The released levels take the constraints' defaults.
 $(foreach level,$(COMPACT_LEVELS),$(eval LEVEL_ENV_$(level) = PKT_PERIOD_PS=$$(COMPACT_PERIOD_PS) $$(SDC_VARIABLES_$(level))))
@@ -207,9 +209,9 @@ $(BUILD_DIR)/$(1)/grt.odb $(BUILD_DIR)/$(1)/grt.sdc $(BUILD_DIR)/$(1)/grt.def &:
 	env STAGE_REPORT=$(BUILD_DIR)/$(1)/grt_timing.txt $$($(1)_ORFS) do-grt
 	cp $$($(1)_RESULTS)/5_1_grt.odb $(BUILD_DIR)/$(1)/grt.odb
 	cp $$($(1)_RESULTS)/5_1_grt.sdc $(BUILD_DIR)/$(1)/grt.sdc
-	cp $(BUILD_DIR)/$(1)/orfs/reports/asap7/$(1)/base/congestion.rpt $(BUILD_DIR)/$(1)/grt_congestion.rpt 2>/dev/null || : > $(BUILD_DIR)/$(1)/grt_congestion.rpt
+	cp $(BUILD_DIR)/$(1)/orfs/reports/asap7/$(MODULE_$(1))/base/congestion.rpt $(BUILD_DIR)/$(1)/grt_congestion.rpt 2>/dev/null || : > $(BUILD_DIR)/$(1)/grt_congestion.rpt
 	$$(call write_def,$(1),grt)
-	grep -E '^Total|^M[0-9]' $(BUILD_DIR)/$(1)/orfs/logs/asap7/$(1)/base/5_1_grt.log | tail -12 > $(BUILD_DIR)/$(1)/grt_overflow.txt
+	grep -E '^Total|^M[0-9]' $(BUILD_DIR)/$(1)/orfs/logs/asap7/$(MODULE_$(1))/base/5_1_grt.log | tail -12 > $(BUILD_DIR)/$(1)/grt_overflow.txt
 	cat $(BUILD_DIR)/$(1)/grt_timing.txt $(BUILD_DIR)/$(1)/grt_overflow.txt
 	! test -s $(BUILD_DIR)/$(1)/grt_congestion.rpt
 
@@ -225,7 +227,7 @@ $(BUILD_DIR)/$(1)/route.odb $(BUILD_DIR)/$(1)/route.sdc $(BUILD_DIR)/$(1)/route.
 	cp $$($(1)_RESULTS)/5_route.odb $(BUILD_DIR)/$(1)/route.odb
 	cp $$($(1)_RESULTS)/5_route.sdc $(BUILD_DIR)/$(1)/route.sdc
 	$$(call write_def,$(1),route)
-	grep 'Number of violations' $(BUILD_DIR)/$(1)/orfs/logs/asap7/$(1)/base/5_2_route.log | tail -1 | sed 's/.*= *//; s/\.$$$$//' > $(BUILD_DIR)/$(1)/route_drc.txt
+	grep 'Number of violations' $(BUILD_DIR)/$(1)/orfs/logs/asap7/$(MODULE_$(1))/base/5_2_route.log | tail -1 | sed 's/.*= *//; s/\.$$$$//' > $(BUILD_DIR)/$(1)/route_drc.txt
 	echo "Router violations: $$$$(cat $(BUILD_DIR)/$(1)/route_drc.txt)"
 
 # FINAL DATABASE, EXTRACTION AND SLACK
@@ -362,9 +364,20 @@ $(BLOCK_PICTURE): $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/final.def) $(F
 
 mre_top-final: $(BLOCK_PICTURE)
 
+# The derivative's picture, drawn the same way from its own routed DEFs
+COMPACT_PICTURE = $(BUILD_DIR)/mre_top$(COMPACT_SUFFIX)/block.png
+$(COMPACT_PICTURE): $(foreach level,$(COMPACT_LEVELS),$(BUILD_DIR)/$(level)/final.def) $(FLOW_DIR)/block_picture.py
+	env QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r $(FLOW_DIR)/block_picture.py -rd top_def=$(BUILD_DIR)/mre_top$(COMPACT_SUFFIX)/final.def \
+	  -rd part_defs="$(foreach level,$(COMPACT_PARTITIONS),$(BUILD_DIR)/$(level)/final.def)" -rd lefs="$(BLOCK_PICTURE_LEFS)" \
+	  -rd period_ps=$(COMPACT_PERIOD_PS) -rd out=$@ > $(BUILD_DIR)/mre_top$(COMPACT_SUFFIX)/block_picture.log 2>&1
+	cat $(BUILD_DIR)/mre_top$(COMPACT_SUFFIX)/block_picture.log
+
+mre_top$(COMPACT_SUFFIX)-final: $(COMPACT_PICTURE)
+
 .PHONY: readme-picture
-readme-picture: $(BLOCK_PICTURE)
+readme-picture: $(BLOCK_PICTURE) $(COMPACT_PICTURE)
 	cp $(BLOCK_PICTURE) $(PROJECT_DIR)/runs/mre_top.png
+	cp $(COMPACT_PICTURE) $(PROJECT_DIR)/runs/mre_top_compact.png
 
 # A hand-made floorplan with faults of every kind, which the check must refuse.
 # CLOCK REPORT
@@ -378,6 +391,13 @@ clock-report:
 	  CLOCK_LIBS="$(call level_libs,$(level),SS)" FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init $(PROJECT_DIR)/scripts/report_clocks.tcl \
 	  2>&1 | grep '^$(level) ' >> $(BUILD_DIR)/clock_report.txt;)
 	cat $(BUILD_DIR)/clock_report.txt
+
+# SIDE CHANNELS OF THE COMPACT TOP
+# The nets that run in the channels beside the chunk partition, counted from the routed DEF for the plan's channel budget.
+.PHONY: channel-report
+channel-report:
+	python3 $(PROJECT_DIR)/scripts/channel_nets.py --def $(BUILD_DIR)/mre_top$(COMPACT_SUFFIX)/final.def \
+	  --lefs $(foreach block,$(COMPACT_PARTITIONS),$(BUILD_DIR)/$(block)/views/$(MODULE_$(block)).lef)
 
 .PHONY: check-floorplan-refuses
 check-floorplan-refuses:

@@ -11,7 +11,7 @@ gds = "build/mre_chunk_compact/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/mre_chunk.sdc"]
-vars = { SIGNOFF_MODE = "func", PKT_PERIOD_PS = "1025.6", ACK_SHARE = "0.65", COMPLETION_READY_SHARE = "0.65" }
+vars = { SIGNOFF_MODE = "func", PKT_PERIOD_PS = "1025.6", ACK_SHARE = "0.65", COMPLETION_READY_SHARE = "0.65", TEST_SHARE = "0.70" }
 
 [[mode]]
 name = "shift"
@@ -54,8 +54,8 @@ output_pct = [0, 65]
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 80]
-output_pct = [0, 80]
+input_pct = [0, 70]
+output_pct = [0, 70]
 
 [[timing.port]]
 name = "*"

@@ -10,7 +10,7 @@ gds = "build/mre_slice_compact/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/mre_slice.sdc"]
-vars = { SIGNOFF_MODE = "func", PKT_PERIOD_PS = "1025.6" }
+vars = { SIGNOFF_MODE = "func", PKT_PERIOD_PS = "1025.6", REPLICA_SHARE = "0.75", TEST_SHARE = "0.70" }
 
 [[mode]]
 name = "shift"
@@ -22,13 +22,13 @@ vars = { SIGNOFF_MODE = "shift", PKT_PERIOD_PS = "1025.6" }
 [[timing.port]]
 name = ["rep_valid", "rep_desc*"]
 modes = ["func"]
-output_pct = [0, 80]
+output_pct = [0, 75]
 
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0, 80]
-output_pct = [0, 80]
+input_pct = [0, 70]
+output_pct = [0, 70]
 
 [[timing.port]]
 name = "*"

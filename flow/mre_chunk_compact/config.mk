@@ -4,6 +4,8 @@ include $(PROJECT_DIR)/flow/mre_chunk/config.mk
 # The partition closes the spine's east end, so it is as wide as the open spine allows and only as high as its macros
 # need. The timer RAM is too tall to stand over a store, so the two stand side by side on the east edge.
 export CORE_ASPECT = 1.80
+# Scan, the tree and hold repair grew the 1025.6 ps netlist by 24% to the routed layout (taps included).
+export CELL_AREA_GROWTH = 1.24
 export EAST_MACRO_CHANNEL = 10.0
 
 # PLACEMENT

@@ -24,6 +24,35 @@ proc put_partition {inst x y orient} {
   $inst setPlacementStatus LOCKED
 }
 
+# place_macro cannot put the pins of a copy mirrored east to west on the tracks (MPL-0005), so such a copy is placed
+# through the database, at the first x from the one asked for that lands its vertical pins on the top's tracks.
+proc put_mirrored_partition {inst x y orient} {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getDirection] eq "VERTICAL"} {
+          set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+          break
+        }
+      }
+      if {[info exists pin_x]} break
+    }
+    if {[info exists pin_x]} break
+  }
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set offset [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set mirrored_pin [expr {[$master getWidth] - $pin_x}]
+  set wanted [ord::microns_to_dbu $x]
+  set origin [expr {$offset - $mirrored_pin + int(ceil(double($wanted + $mirrored_pin - $offset) / $pitch)) * $pitch}]
+  $inst setOrient $orient
+  $inst setLocation $origin [ord::microns_to_dbu $y]
+  $inst setPlacementStatus LOCKED
+}
+
 lassign [size_of [partition u_slice0]] slice_width slice_height
 lassign [size_of [partition u_chunk]] chunk_width chunk_height
 set channel $::env(TOP_CHANNEL)
@@ -38,9 +67,9 @@ set spine_middle [expr {($core_bottom + $core_top) / 2}]
 if {[info exists ::env(TOP_SIDE_CHANNEL)]} {
   set core_right [ord::dbu_to_microns [$core xMax]]
   put_partition [partition u_slice0] $west $north R0
-  put_partition [partition u_slice1] [expr {$west + $slice_width + $channel}] $north MY
+  put_mirrored_partition [partition u_slice1] [expr {$west + $slice_width + $channel}] $north MY
   put_partition [partition u_slice2] $west $south MX
-  put_partition [partition u_slice3] [expr {$west + $slice_width + $channel}] $south R180
+  put_mirrored_partition [partition u_slice3] [expr {$west + $slice_width + $channel}] $south R180
   put_partition [partition u_chunk] [expr {$core_right - $::env(TOP_EAST_BAND) - $chunk_width}] [expr {$spine_middle - $chunk_height / 2}] R0
 } else {
   put_partition [partition u_slice0] $west $north R0

@@ -9,4 +9,13 @@ export ADDITIONAL_GDS = $(foreach block,$(PARTITION_NAMES),$(LEVEL_BUILD_DIR)/..
 
 # FLOORPLAN
 # The chunk partition stands in the spine under slices 1 and 3, with a channel on each side for the nets that pass it.
+# The channel between the slices of a row carries only the grid, so it keeps the side channels' width.
 export TOP_SIDE_CHANNEL = 8.0
+export TOP_CHANNEL = 8.0
+
+# CLOCK TREE
+# Built for 1025.6 ps, the issue queue's first clock gate missed its enable from iss_ready by 24.8 ps after the tree,
+# and the register behind it missed iss_desc by 2.5 ps, so a later gate clock alone cannot close both. The SLVT gate's
+# enable setup is about 22 ps shorter than the RVT one's (35 against 57 ps at the slow corner), and it clocks its
+# registers earlier.
+export LATE_CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_SL
