@@ -143,17 +143,29 @@ place: flow-place
 # ECO rounds of the 975 MHz revision follow on its routed databases. Each of the six configurations is then signed off
 # whole, SIGNOFF_JOBS runs side by side with SIGNOFF_CORES threads each (each top once its partitions' runs have ended).
 # The project's own checks of both revisions take a job of their own once the partitions' runs have ended, beside the tops.
-REVISIONS = 937p5 975
+# The compact derivative is built from synthesis on in build folders of its own, after the released revisions, and its
+# three configurations and own checks join the same runs. make signoff-compact builds and signs off the derivative alone.
+REVISIONS = 937p5 975 compact
 CONFIGS_937p5 = $(PARTITIONS) mre_top
 CONFIGS_975 = $(foreach level,$(PARTITIONS) mre_top,$(level)$(ECO_SUFFIX))
-CONFIGS = mre_top mre_top$(ECO_SUFFIX) $(PARTITIONS) $(foreach level,$(PARTITIONS),$(level)$(ECO_SUFFIX))
+CONFIGS_compact = $(COMPACT_LEVELS)
+CONFIGS = mre_top mre_top$(ECO_SUFFIX) mre_top$(COMPACT_SUFFIX) $(PARTITIONS) $(foreach level,$(PARTITIONS),$(level)$(ECO_SUFFIX)) \
+  $(COMPACT_PARTITIONS)
 SIGNOFF_JOBS ?= 1
-.PHONY: signoff signoff-runs release $(addprefix signoff-run-,$(CONFIGS)) $(addprefix release-run-,$(CONFIGS))
+.PHONY: signoff signoff-runs release compact signoff-compact $(addprefix signoff-run-,$(CONFIGS)) $(addprefix release-run-,$(CONFIGS))
 signoff:
 	$(MAKE) mre_slice-final mre_slice-views mre_chunk-final mre_chunk-views
 	$(MAKE) mre_top-final
 	$(MAKE) eco
-	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-runs own-checks
+	$(MAKE) compact
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-runs own-checks own-checks-compact
+
+compact:
+	$(MAKE) $(foreach level,$(COMPACT_PARTITIONS),$(level)-final $(level)-views)
+	$(MAKE) mre_top$(COMPACT_SUFFIX)-final
+
+signoff-compact: compact
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(CONFIGS_compact)) own-checks-compact
 
 # RECORD=--record writes each level's figures to runs/signoff.csv in place of comparing them, after a change that moves them.
 # RELEASE=--release applies the release bars in the same runs, where nothing may be open. It compares the figures
@@ -169,6 +181,11 @@ own-checks: $(addprefix signoff-run-,$(CONFIGS_937p5:mre_top=) $(CONFIGS_975:mre
 # A top's run reads its partitions' runs (their verdicts on the same GDS, and their power), so it waits for them.
 signoff-run-mre_top: $(addprefix signoff-run-,$(PARTITIONS))
 signoff-run-mre_top$(ECO_SUFFIX): $(addprefix signoff-run-,$(CONFIGS_975:mre_top$(ECO_SUFFIX)=))
+signoff-run-mre_top$(COMPACT_SUFFIX): $(addprefix signoff-run-,$(COMPACT_PARTITIONS))
+
+.PHONY: own-checks-compact
+own-checks-compact: $(addprefix signoff-run-,$(COMPACT_PARTITIONS))
+	$(MAKE) checks-compact
 
 $(addprefix signoff-run-,$(CONFIGS)): signoff-run-%:
 	mkdir -p $(BUILD_DIR)/signoff

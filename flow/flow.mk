@@ -21,9 +21,6 @@ SIGNOFF ?= signoff
 EARLY_INPUT_mre_slice ?= $(BUILD_DIR)/mre_slice/gpl.def
 EARLY_INPUT_mre_chunk ?= $(BUILD_DIR)/mre_chunk/synth/mre_chunk.v
 EARLY_INPUT_mre_top ?= $(BUILD_DIR)/mre_top/synth/mre_top.v
-EARLY_INPUT_mre_slice$(COMPACT_SUFFIX) ?= $(BUILD_DIR)/mre_slice$(COMPACT_SUFFIX)/synth/mre_slice.v
-EARLY_INPUT_mre_chunk$(COMPACT_SUFFIX) ?= $(BUILD_DIR)/mre_chunk$(COMPACT_SUFFIX)/synth/mre_chunk.v
-EARLY_INPUT_mre_top$(COMPACT_SUFFIX) ?= $(BUILD_DIR)/mre_top$(COMPACT_SUFFIX)/synth/mre_top.v
 # Threads of an early run; signoff's own default is every core of the machine.
 EARLY_CORES ?= $(shell nproc)
 PARTITIONS = mre_slice mre_chunk
@@ -36,6 +33,9 @@ COMPACT_SUFFIX = _compact
 COMPACT_PERIOD_PS ?= 1025.6
 COMPACT_LEVELS = $(addsuffix $(COMPACT_SUFFIX),$(LEVELS))
 COMPACT_PARTITIONS = $(addsuffix $(COMPACT_SUFFIX),$(PARTITIONS))
+EARLY_INPUT_mre_slice$(COMPACT_SUFFIX) ?= $(BUILD_DIR)/mre_slice$(COMPACT_SUFFIX)/synth/mre_slice.v
+EARLY_INPUT_mre_chunk$(COMPACT_SUFFIX) ?= $(BUILD_DIR)/mre_chunk$(COMPACT_SUFFIX)/synth/mre_chunk.v
+EARLY_INPUT_mre_top$(COMPACT_SUFFIX) ?= $(BUILD_DIR)/mre_top$(COMPACT_SUFFIX)/synth/mre_top.v
 $(foreach level,$(LEVELS),$(eval MODULE_$(level) = $(level))$(eval MODULE_$(level)$(COMPACT_SUFFIX) = $(level)))
 $(foreach level,$(LEVELS),$(eval PERIOD_PS_$(level) = $$(PKT_PERIOD_PS))$(eval PERIOD_PS_$(level)$(COMPACT_SUFFIX) = $$(COMPACT_PERIOD_PS)))
 PARTITION_LEVELS_mre_top = $(PARTITIONS)
