@@ -30,12 +30,15 @@ bench:
 	$(SIGNOFF) run signoff/mre_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
 # CONTINUOUS INTEGRATION
-# Function checks on every level, the 975 MHz configurations read, the slice through global placement with its checks
-# and equivalence, and the early sign-off of every level. One make runs the steps side by side within 15 threads, the
-# longest first, and builds each netlist once. The top's function checks hold 6 threads throughout. Beside them the
-# flow first holds 8 for the netlists, the chunk's early run and the slice's global placement (the flow's NUM_CORES).
-# Two lanes follow: the slice's function checks (4), then the top's early run; and the checks and equivalence of the
-# placement, the 975 MHz configurations and the slice's early run (4), then the chunk's function checks (5).
+# Function checks on every level, the 975 MHz and compact configurations read, the slice through global placement with
+# its checks and equivalence, and the early sign-off of every level, the compact derivative's on its netlists. One make
+# runs the steps side by side within 15 threads, the longest first, and builds each netlist once. The top's function
+# checks hold 6 threads, then the compact top's early run takes 4. Beside them the flow first holds 8 for the netlists,
+# the chunk's early run and the slice's global placement (the flow's NUM_CORES). Two lanes follow: the slice's function
+# checks (4), then the top's early run; and the checks and equivalence of the placement, the 975 MHz configurations and
+# the slice's early run (4), then the chunk's function checks (5) and the compact slice's early run (4). The compact
+# lane takes the one thread left from the start: the compact configurations, netlists and chunk's early run, one after
+# another, which end before the chunk's function checks start.
 # Each step ends on a line with its verdict and seconds, which the summary lists again; if one fails, make fails once
 # the others have run. .WAIT, which orders the steps, needs GNU make 4.4.
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
@@ -45,16 +48,22 @@ CI_CORES_mre_chunk ?= 5
 CI_CORES_975 ?= 1
 CI_CHECKS_975 = lock,design
 CI_EARLY_CORES ?= 4
-CI_JOBS ?= 6
+CI_CORES_COMPACT ?= 1
+CI_CHECKS_COMPACT = lock,design
+CI_JOBS ?= 7
 CI_DIR = $(BUILD_DIR)/ci
 CI_CONFIGS_975 = $(foreach level,$(LEVELS),$(level)$(ECO_SUFFIX))
 # The top's synthesis and early run go without the partitions' views, which only routed partitions give.
 CI_TOP_ALONE = BLOCK_LIBS_mre_top= BLOCK_LEFS_mre_top=
+CI_TOP_ALONE_COMPACT = BLOCK_LIBS_mre_top$(COMPACT_SUFFIX)= BLOCK_LEFS_mre_top$(COMPACT_SUFFIX)=
 CI_STEPS = mre_top-function mre_slice-function mre_chunk-function $(foreach level,$(LEVELS),$(level)-synth) \
   mre_slice-gpl mre_slice-gpl-check mre_slice-equiv check-floorplan-refuses \
-  $(foreach config,$(CI_CONFIGS_975),$(config)-design) $(foreach level,$(LEVELS),$(level)-early)
+  $(foreach config,$(CI_CONFIGS_975),$(config)-design) $(foreach level,$(LEVELS),$(level)-early) \
+  $(foreach level,$(COMPACT_LEVELS),$(level)-design) $(foreach level,$(COMPACT_LEVELS),$(level)-synth) \
+  $(foreach level,$(COMPACT_LEVELS),$(level)-early)
 .PHONY: ci ci-steps ci-lanes ci-netlists ci-netlists-more ci-lane-slice ci-lane-flow ci-function ci-flow \
-  ci-configs-975 ci-early $(addprefix ci-,$(CI_STEPS))
+  ci-configs-975 ci-early ci-lane-top ci-lane-compact ci-configs-compact ci-netlists-compact \
+  $(addprefix ci-,$(CI_STEPS))
 
 # $(call ci_step,step,command): the command, then a line with the step's verdict and seconds, and its start and end
 # in seconds after the start of make ci
@@ -75,14 +84,16 @@ ci:
 	  echo "ci: $$passed passed, $$failed failed or not run, $$(( $$(date +%s) - CI_START )) s"; exit $$status
 
 # Longest first: the top's function checks beside all the rest
-ci-steps: ci-mre_top-function ci-lanes
+ci-steps: ci-lane-top ci-lanes ci-lane-compact
+ci-lane-top: ci-mre_top-function .WAIT ci-netlists-compact .WAIT ci-mre_top$(COMPACT_SUFFIX)-early
 
 # The netlists and the slice's global placement, then the two lanes
 ci-lanes: ci-netlists .WAIT ci-mre_slice-gpl .WAIT ci-lane-slice ci-lane-flow
 ci-netlists: ci-mre_slice-synth ci-netlists-more
 ci-netlists-more: ci-mre_chunk-synth .WAIT ci-mre_top-synth .WAIT ci-mre_chunk-early
 ci-lane-slice: ci-mre_slice-function .WAIT ci-mre_top-early
-ci-lane-flow: ci-flow .WAIT ci-mre_slice-early .WAIT ci-mre_chunk-function
+ci-lane-flow: ci-flow .WAIT ci-mre_slice-early .WAIT ci-mre_chunk-function .WAIT ci-netlists-compact .WAIT \
+  ci-mre_slice$(COMPACT_SUFFIX)-early
 
 # Function checks, one run a level
 ci-function: $(foreach level,$(LEVELS),ci-$(level)-function)
@@ -133,6 +144,34 @@ ci-mre_chunk-early:
 
 ci-mre_top-early:
 	@$(call ci_step,mre_top-early,$(MAKE) mre_top-early EARLY_CORES=$(CI_EARLY_CORES) $(CI_TOP_ALONE))
+
+# COMPACT DERIVATIVE
+# Its configurations are read like the 975 MHz ones. The netlists are built one at a time on one thread, and the
+# chunk's early run follows on the same thread. The slice's and the top's early runs take the lanes that end first,
+# which name the netlists too, so that they wait for them; make builds them once. Synthesis writes the same netlist on
+# one thread as on four, in about the same time.
+ci-lane-compact: ci-configs-compact .WAIT ci-netlists-compact .WAIT ci-mre_chunk$(COMPACT_SUFFIX)-early
+ci-configs-compact: $(foreach config,$(COMPACT_LEVELS),.WAIT ci-$(config)-design)
+ci-netlists-compact: $(foreach level,$(COMPACT_LEVELS),.WAIT ci-$(level)-synth)
+
+$(foreach config,$(COMPACT_LEVELS),ci-$(config)-design): ci-%-design:
+	@$(call ci_step,$*-design,$(SIGNOFF) run signoff/$*.toml -j $(CI_CORES_COMPACT) --only $(CI_CHECKS_COMPACT) --out $(BUILD_DIR)/signoff/ci-$*)
+
+$(foreach level,$(COMPACT_PARTITIONS),ci-$(level)-synth): ci-%-synth:
+	@$(call ci_step,$*-synth,$(MAKE) $*-synth SYNTH_THREADS=$(CI_CORES_COMPACT))
+
+ci-mre_top$(COMPACT_SUFFIX)-synth:
+	@$(call ci_step,mre_top$(COMPACT_SUFFIX)-synth,$(MAKE) mre_top$(COMPACT_SUFFIX)-synth SYNTH_THREADS=$(CI_CORES_COMPACT) \
+	  $(CI_TOP_ALONE_COMPACT))
+
+CI_EARLY_CORES_mre_chunk$(COMPACT_SUFFIX) = $(CI_CORES_COMPACT)
+
+$(foreach level,$(COMPACT_PARTITIONS),ci-$(level)-early): ci-%-early:
+	@$(call ci_step,$*-early,$(MAKE) $*-early EARLY_CORES=$(or $(CI_EARLY_CORES_$*),$(CI_EARLY_CORES)))
+
+ci-mre_top$(COMPACT_SUFFIX)-early:
+	@$(call ci_step,mre_top$(COMPACT_SUFFIX)-early,$(MAKE) mre_top$(COMPACT_SUFFIX)-early EARLY_CORES=$(CI_EARLY_CORES) \
+	  $(CI_TOP_ALONE_COMPACT))
 
 # PLACEMENT OF EVERY LEVEL
 .PHONY: place

@@ -2,11 +2,13 @@
 # Each revision is handed off from its own routed databases, into one folder a revision and level. Keys, logs and the
 # extraction's scratch file stay under work/.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
-HANDOFF_REVISIONS = 937p5 975
+HANDOFF_REVISIONS = 937p5 975 compact
 HANDOFF_PERIOD_937p5 = $(PKT_PERIOD_PS)
 HANDOFF_PERIOD_975 = $(ECO_PERIOD_PS)
+HANDOFF_PERIOD_compact = $(COMPACT_PERIOD_PS)
 HANDOFF_SUFFIX_937p5 =
 HANDOFF_SUFFIX_975 = _975
+HANDOFF_SUFFIX_compact = $(COMPACT_SUFFIX)
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS TT FF
 HANDOFF_LIBRARY_SS = slow
@@ -23,6 +25,13 @@ handoff_blocks = $(foreach block,$(BLACKBOXES_$(2)),$(HANDOFF_DIR)/$(1)/$(block)
 handoff_libs = $(filter-out $(BUILD_DIR)/%,$(call level_libs,$(2),$(3))) $(call handoff_blocks,$(1),$(2),_$(VIEW_NAME_$(3)).lib)
 # $(call handoff_lefs,revision,level)
 handoff_lefs = $(filter-out $(BUILD_DIR)/%,$(call level_lefs,$(2))) $(call handoff_blocks,$(1),$(2),.lef)
+
+# A derivative level's tools read its constraints with the level's own variables, its period among them, which its
+# written SDC then holds resolved. A released level takes the revision's period alone.
+# $(call handoff_level_env,revision,level)
+handoff_level_env = $(strip $(LEVEL_ENV_$(2)$(HANDOFF_SUFFIX_$(1))))
+handoff_env = $(or $(call handoff_level_env,$(1),$(2)),PKT_PERIOD_PS=$(HANDOFF_PERIOD_$(1)))
+handoff_key = $(HANDOFF_PERIOD_$(1))$(if $(call handoff_level_env,$(1),$(2)), $(call handoff_level_env,$(1),$(2)))
 
 # $(call handoff_require,revision,source folder,files)
 # Nothing is handed off without the revision's database. A DEF, SPEF or GDS older than the database is left from an
@@ -113,11 +122,11 @@ define handoff_liberty
 $(5)/lib_$(6).key: FORCE $(call handoff_blocks,$(1),$(2),_$(VIEW_NAME_$(6)).lib)
 	$$(call handoff_require,$(1),$(3),$(3)/final.spef)
 	$$(call content_key,$$@,$(3)/final.odb $(3)/final.spef $(PROJECT_DIR)/constraints/$(2).sdc $(FLOW_DIR)/write_views.tcl \
-	  $(call handoff_libs,$(1),$(2),$(6)),$(HANDOFF_PERIOD_$(1)) $(HANDOFF_LIBRARY_$(6)))
+	  $(call handoff_libs,$(1),$(2),$(6)),$(call handoff_key,$(1),$(2)) $(HANDOFF_LIBRARY_$(6)))
 
 $(4)/$(2)_$(VIEW_NAME_$(6)).lib: $(5)/lib_$(6).key
 	mkdir -p $(4)
-	env -u SIGNOFF_MODE PKT_PERIOD_PS=$(HANDOFF_PERIOD_$(1)) FLOW_HOME=$(FLOW_HOME) PLACED_DB=$(3)/final.odb VIEW_SPEF=$(3)/final.spef \
+	env -u SIGNOFF_MODE $(call handoff_env,$(1),$(2)) FLOW_HOME=$(FLOW_HOME) PLACED_DB=$(3)/final.odb VIEW_SPEF=$(3)/final.spef \
 	  LEVEL_SDC=$(PROJECT_DIR)/constraints/$(2).sdc VIEW_CORNER=$(HANDOFF_LIBRARY_$(6)) VIEW_LIBS="$(call handoff_libs,$(1),$(2),$(6))" \
 	  VIEW_LIB=$$@ $$(PNR_RUN) $(FLOW_DIR)/write_views.tcl > $(5)/lib_$(6).log 2>&1
 endef
@@ -127,10 +136,10 @@ define handoff_constraints
 $(5)/sdc_$(6).key: FORCE $(4)/$(2)_SS.spef $(call handoff_blocks,$(1),$(2),_slow.lib)
 	$$(call handoff_require,$(1),$(3),)
 	$$(call content_key,$$@,$(3)/final.odb $(4)/$(2)_SS.spef $(PROJECT_DIR)/constraints/$(2).sdc $(FLOW_DIR)/write_handoff.tcl \
-	  $(call handoff_libs,$(1),$(2),SS),$(HANDOFF_PERIOD_$(1)) $(6))
+	  $(call handoff_libs,$(1),$(2),SS),$(call handoff_key,$(1),$(2)) $(6))
 
 $(4)/$(2)_$(6).sdc: $(5)/sdc_$(6).key
-	env SIGNOFF_MODE=$(6) PKT_PERIOD_PS=$(HANDOFF_PERIOD_$(1)) HANDOFF_DB=$(3)/final.odb HANDOFF_LIBS="$(call handoff_libs,$(1),$(2),SS)" \
+	env SIGNOFF_MODE=$(6) $(call handoff_env,$(1),$(2)) HANDOFF_DB=$(3)/final.odb HANDOFF_LIBS="$(call handoff_libs,$(1),$(2),SS)" \
 	  HANDOFF_SPEF=$(4)/$(2)_SS.spef HANDOFF_SDC=$(PROJECT_DIR)/constraints/$(2).sdc HANDOFF_CONSTRAINTS=$$@ \
 	  $$(PNR_RUN) $(FLOW_DIR)/write_handoff.tcl > $(5)/sdc_$(6).log 2>&1
 endef

@@ -155,10 +155,11 @@ The test command, which CI runs (`.ci/run`), is
     make ci
 
 It runs the sign-off command's lock, design, bench, mutant and coverage
-checks on every level, reads the 975 MHz configurations, takes the slice
-through global placement with its constraint, supply and floorplan checks,
-proves that placed netlist equal to the RTL, and runs the early sign-off of
-every level, side by side within 15 threads. Each step prints its verdict and
+checks on every level, reads the 975 MHz and compact derivative
+configurations, takes the slice through global placement with its
+constraint, supply and floorplan checks, proves that placed netlist equal to
+the RTL, and runs the early sign-off of every level, the derivative's on its
+netlists, side by side within 15 threads. Each step prints its verdict and
 seconds. In a fresh clone of commit 49455b0 with an empty `HOME`, on a quiet
 machine, `.ci/run` passed in 14 minutes 56 seconds (`runs/ci-time.rst`).
 Other targets:
@@ -186,7 +187,12 @@ by side (`SIGNOFF_JOBS=3`) used up to 44 GB of memory.
 
 `make handoff` writes the views that chip integration takes from each
 level's routed database and extraction, into `build/handoff/937p5/LEVEL/`
-(packet clock 1066.7 ps) and `build/handoff/975/LEVEL/` (1025.6 ps). A
+(packet clock 1066.7 ps), `build/handoff/975/LEVEL/` (1025.6 ps) and, for
+the compact derivative, `build/handoff/compact/LEVEL/` (1025.6 ps, from
+`build/LEVEL_compact`). `make handoff-compact` writes the derivative's set
+alone. Its top is read back on the derivative's partition views, and the
+functional SDC of its chunk partition holds the ack and completion-ready
+budgets of the compact floorplan. A
 revision whose database is missing stops the target. Every level's set is
 read back: the abstract against each corner's Liberty, both netlists linked,
 and the functional SDC timed on the netlist and SPEF. In the clean checkouts
