@@ -191,17 +191,24 @@ CONFIGS_compact = $(COMPACT_LEVELS)
 CONFIGS = mre_top mre_top$(ECO_SUFFIX) mre_top$(COMPACT_SUFFIX) $(PARTITIONS) $(foreach level,$(PARTITIONS),$(level)$(ECO_SUFFIX)) \
   $(COMPACT_PARTITIONS)
 SIGNOFF_JOBS ?= 1
-.PHONY: signoff signoff-runs release compact signoff-compact $(addprefix signoff-run-,$(CONFIGS)) $(addprefix release-run-,$(CONFIGS))
+.PHONY: signoff signoff-runs release released compact signoff-released signoff-compact $(addprefix signoff-run-,$(CONFIGS)) $(addprefix release-run-,$(CONFIGS))
 signoff:
+	$(MAKE) released
+	$(MAKE) compact
+	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-runs own-checks own-checks-compact
+
+released:
 	$(MAKE) mre_slice-final mre_slice-views mre_chunk-final mre_chunk-views
 	$(MAKE) mre_top-final
 	$(MAKE) eco
-	$(MAKE) compact
-	$(MAKE) -k -j $(SIGNOFF_JOBS) signoff-runs own-checks own-checks-compact
 
 compact:
 	$(MAKE) $(foreach level,$(COMPACT_PARTITIONS),$(level)-final $(level)-views)
 	$(MAKE) mre_top$(COMPACT_SUFFIX)-final
+
+# The same runs split in two, which can go side by side in one checkout: the released revisions, and the derivative
+signoff-released: released
+	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(CONFIGS_937p5) $(CONFIGS_975)) own-checks
 
 signoff-compact: compact
 	$(MAKE) -k -j $(SIGNOFF_JOBS) $(addprefix signoff-run-,$(CONFIGS_compact)) own-checks-compact

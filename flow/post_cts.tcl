@@ -137,6 +137,14 @@ if {[info exists ::env(LATE_CLOCK_GATES)]} {
         insert_buffer -buffer_cell $::env(LATE_CLOCK_GATE_CELL) -load_pins [get_pins [string map {[ \\[ ] \\]} $gate_name]/CLK] \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $late_name -net_name $late_name
         puts "Clock tree: $gate_name behind $::env(LATE_CLOCK_GATE_CELL)"
+        # LATE_CLOCK_GATE_STAGES puts further buffers in series, where the registers behind the gate can launch later still.
+        if {[info exists ::env(LATE_CLOCK_GATE_STAGES)]} {
+          for {set stage 2} {$stage <= $::env(LATE_CLOCK_GATE_STAGES)} {incr stage} {
+            insert_buffer -buffer_cell $::env(LATE_CLOCK_GATE_CELL) -load_pins [get_pins [string map {[ \\[ ] \\]} $gate_name]/CLK] \
+              -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $late_name$stage -net_name $late_name$stage
+            puts "Clock tree: $gate_name behind $::env(LATE_CLOCK_GATE_CELL), stage $stage"
+          }
+        }
         # A faster gate (LATE_CLOCK_GATE_MASTER) takes off part of the enable's setup time and clocks its registers earlier.
         if {[info exists ::env(LATE_CLOCK_GATE_MASTER)]} {
           $inst swapMaster [[ord::get_db] findMaster $::env(LATE_CLOCK_GATE_MASTER)]

@@ -19,3 +19,11 @@ export TOP_CHANNEL = 8.0
 # enable setup is about 22 ps shorter than the RVT one's (35 against 57 ps at the slow corner), and it clocks its
 # registers earlier.
 export LATE_CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_SL
+# With the SLVT gates the registers behind them had 73 ps at iss_desc, so each gate takes a second late buffer, about
+# 28 ps more for its enable.
+export LATE_CLOCK_GATE_STAGES = 2
+
+# TIMING REPAIR
+# Repair removed the buffer between iss_ready and its logic to gain that path's 20 ps, and sign-off wants a buffer at
+# every port, so buffers are never removed at this level. Repair still sizes them.
+export SKIP_BUFFER_REMOVAL = 1
