@@ -299,12 +299,50 @@ grid-frozen-refuses:
 
 eco-equiv: $(foreach level,$(LEVELS),$(foreach round,$(ECO_ROUNDS_$(level)),$(level)-eco-equiv-round$(round)))
 
+# COMPACT DERIVATIVE
+# The derivative's routed layouts take the same layout checks at its own period, the same RTL its own four-state reset
+# check (in a folder of its own, since the released checks may run beside it), and each level's floorplan check
+# with the derivative's targets: the routed utilization of the partitions, the top's aspect span and the minimum
+# width of a channel of top logic. Every check runs, and any failure fails the target.
+.PHONY: checks-compact check-channel-refuses check-utilization-refuses $(foreach level,$(COMPACT_LEVELS),$(level)-routed-check)
+checks-compact:
+	status=0; $(MAKE) -k REV=$(COMPACT_SUFFIX) RESET_X_DIR=$(BUILD_DIR)/checks/reset_x$(COMPACT_SUFFIX) reset-x vt-share scan-shift flat-timing || status=1; \
+	  $(MAKE) -k $(foreach level,$(COMPACT_LEVELS),$(level)-routed-check) check-channel-refuses check-utilization-refuses || status=1; \
+	  exit $$status
+
+$(foreach level,$(COMPACT_LEVELS),$(level)-routed-check): %-routed-check:
+	$(call check_floorplan,$*,$(BUILD_DIR)/$*/final.def,1,routed)
+
+# The routed top with the chunk partition moved north until the channel above it is two halos wide. Cells are not
+# judged in the halos, which the move lays over, so the outline line is the one failure.
+COMPACT_REFUSED_DIR = $(BUILD_DIR)/checks/compact
+check-channel-refuses:
+	mkdir -p $(COMPACT_REFUSED_DIR)
+	python3 $(PROJECT_DIR)/tests/cases/narrow_channel.py --lefs "$(call level_lefs,mre_top$(COMPACT_SUFFIX))" --instance u_chunk --side north --channel 4.32 \
+	  $(BUILD_DIR)/mre_top$(COMPACT_SUFFIX)/final.def $(COMPACT_REFUSED_DIR)/narrow_channel.def
+	$(call check_floorplan,mre_top$(COMPACT_SUFFIX),$(COMPACT_REFUSED_DIR)/narrow_channel.def,0,routed) > $(COMPACT_REFUSED_DIR)/channel.log; \
+	  status=$$?; grep -E ' (PASS|FAIL) |^Floorplan' $(COMPACT_REFUSED_DIR)/channel.log; test $$status -ne 0
+	grep -qE '^outline +FAIL .*narrowest 4\.32 um' $(COMPACT_REFUSED_DIR)/channel.log
+	test $$(grep -c ' FAIL ' $(COMPACT_REFUSED_DIR)/channel.log) -eq 1
+
+# The routed slice with its lowest rows taken off, so that the core is 5% smaller and the routed utilization too high
+check-utilization-refuses:
+	mkdir -p $(COMPACT_REFUSED_DIR)
+	python3 $(PROJECT_DIR)/tests/cases/shrunk_core.py --share 0.05 $(BUILD_DIR)/mre_slice$(COMPACT_SUFFIX)/final.def \
+	  $(COMPACT_REFUSED_DIR)/shrunk_core.def
+	$(call check_floorplan,mre_slice$(COMPACT_SUFFIX),$(COMPACT_REFUSED_DIR)/shrunk_core.def,1,routed) > $(COMPACT_REFUSED_DIR)/utilization.log; \
+	  status=$$?; grep -E ' (PASS|FAIL) |^Floorplan' $(COMPACT_REFUSED_DIR)/utilization.log; test $$status -ne 0
+	grep -qE '^utilization +FAIL .* routed' $(COMPACT_REFUSED_DIR)/utilization.log
+	test $$(grep -c ' FAIL ' $(COMPACT_REFUSED_DIR)/utilization.log) -eq 1
+
 # REVISION OF THE LAYOUT CHECKS
 # REV=_975 points the layout checks below at the 975 MHz revision's layouts, its period and its own result folders.
+# REV=_compact points them at the compact derivative's, whose levels have LEFs and partition views of their own.
 REV ?=
 rev_dir = $(BUILD_DIR)/$(1)$(REV)
-REV_PERIOD_PS = $(if $(REV),$(ECO_PERIOD_PS),$(PKT_PERIOD_PS))
-rev_lefs = $(if $(REV),$(call eco_lefs,$(1)),$(call level_lefs,$(1)))
+rev_compact = $(filter $(COMPACT_SUFFIX),$(REV))
+REV_PERIOD_PS = $(if $(rev_compact),$(COMPACT_PERIOD_PS),$(if $(REV),$(ECO_PERIOD_PS),$(PKT_PERIOD_PS)))
+rev_lefs = $(if $(rev_compact),$(call level_lefs,$(1)$(REV)),$(if $(REV),$(call eco_lefs,$(1)),$(call level_lefs,$(1))))
 
 reset-x:
 	mkdir -p $(RESET_X_DIR)

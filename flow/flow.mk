@@ -330,19 +330,32 @@ ASPECT_mre_top = 1.3
 CHANNEL_mre_top = 12
 $(foreach level,$(LEVELS),$(eval UTILIZATION_$(level)$(COMPACT_SUFFIX) = $$(UTILIZATION_$(level)))$(eval PIN_SIDES_$(level)$(COMPACT_SUFFIX) = $$(PIN_SIDES_$(level))))
 ASPECT_mre_top$(COMPACT_SUFFIX) = 1.3
+ASPECT_SPAN_mre_top$(COMPACT_SUFFIX) = 0.05
 CHANNEL_mre_top$(COMPACT_SUFFIX) = 12
+# A side channel of the chunk partition carries repeaters, so it must hold rows of cells between the two 2.16 um halos.
+CHANNEL_MIN_mre_top$(COMPACT_SUFFIX) = 6.48
 PIN_CHANNEL = 4
 
+# The derivative's routed partitions are held to their utilization within half a point either way.
+$(foreach level,$(COMPACT_PARTITIONS),$(eval UTILIZATION_ROUTED_$(level) = $$(UTILIZATION_$(level))))
+UTILIZATION_ROUTED_SPAN = 0.5
+
 # The utilization rule judges a placement, whose figure must leave the tree and repair their share, so a routed layout
-# (fourth argument: routed) is held to every rule but that one.
+# (fourth argument: routed) is held to every rule but that one, or to its routed target where the level has one.
 # $(call check_floorplan,level,def[,legalized: 1 or 0][,routed])
 define check_floorplan
 	env CHECK_DEF=$(2) CHECK_LEGALIZED=$(if $(3),$(3),1) CHECK_LEFS="$(call level_lefs,$(1))" CHECK_CONFIG="$(FLOW_CONFIGS_$(1))" \
 	  CHECK_LIMITS=$(PROJECT_DIR)/signoff/$(1).limits.toml CHECK_UTILIZATION="$(if $(4),,$(UTILIZATION_$(1)))" \
 	  CHECK_UTILIZATION_SPAN=$(UTILIZATION_SPAN) CHECK_PIN_SIDES="$(PIN_SIDES_$(1))" CHECK_PIN_CHANNEL=$(PIN_CHANNEL) \
-	  CHECK_ORIENTED='fake*' CHECK_ASPECT="$(ASPECT_$(1))" CHECK_CHANNEL="$(CHANNEL_$(1))" \
+	  CHECK_ORIENTED='fake*' CHECK_ASPECT="$(ASPECT_$(1))" CHECK_CHANNEL="$(CHANNEL_$(1))"$(call check_floorplan_options,$(1),$(4)) \
 	  $(OPENROAD) -exit -no_init $(PROJECT_DIR)/scripts/check_floorplan.tcl
 endef
+
+# The aspect span, the channel minimum and the routed target reach the check only for a level that sets them.
+# $(call check_floorplan_options,level[,routed])
+check_floorplan_options = $(if $(2),$(if $(UTILIZATION_ROUTED_$(1)), CHECK_UTILIZATION_ROUTED=$(UTILIZATION_ROUTED_$(1)) \
+  CHECK_UTILIZATION_ROUTED_SPAN=$(UTILIZATION_ROUTED_SPAN)))$(if $(ASPECT_SPAN_$(1)), CHECK_ASPECT_SPAN=$(ASPECT_SPAN_$(1)))$(if \
+  $(CHANNEL_MIN_$(1)), CHECK_CHANNEL_MIN=$(CHANNEL_MIN_$(1)))
 
 $(foreach level,$(LEVELS),$(eval ORFS_VARIABLES_$(level) = $$(ORFS_VARIABLES))$(eval FLOW_CONFIGS_$(level) = $$(FLOW_DIR)/$(level)/config.mk))
 $(foreach level,$(COMPACT_LEVELS),$(eval ORFS_VARIABLES_$(level) = $$(call orfs_variables,$$(COMPACT_PERIOD_PS)) $$(SDC_VARIABLES_$(level))) \

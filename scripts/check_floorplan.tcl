@@ -72,11 +72,24 @@ if {$::env(CHECK_UTILIZATION) ne ""} {
     [format "%.1f%% placed, allowed %.1f%% to %.1f%%, core sized for %.1f%%" $utilization $lowest $target $sized]
 }
 
+# A routed layout with a routed target is held to it on both sides.
+if {[info exists ::env(CHECK_UTILIZATION_ROUTED)]} {
+  set target $::env(CHECK_UTILIZATION_ROUTED)
+  set span $::env(CHECK_UTILIZATION_ROUTED_SPAN)
+  set sized [expr {100.0 * [dict get $settings CORE_TARGET_UTILIZATION]}]
+  result utilization [expr {abs($utilization - $target) <= $span && abs($sized - $target) < 0.5}] \
+    [format "%.2f%% routed, allowed %.2f%% to %.2f%%, core sized for %.1f%%" $utilization [expr {$target - $span}] [expr {$target + $span}] $sized]
+}
+
 # OUTLINE AND CHANNELS
 # The top is a rectangle near its aspect target, and no plain channel between neighbouring partitions is wider than the limit.
+# With a minimum set, every gap up to the limit, east-west or north-south, is a channel of top logic and must be as
+# wide as the minimum. A wider gap is open spine.
 if {$::env(CHECK_ASPECT) ne ""} {
   set aspect [expr {double([$die dx]) / [$die dy]}]
+  set aspect_span [expr {[info exists ::env(CHECK_ASPECT_SPAN)] ? $::env(CHECK_ASPECT_SPAN) : 0.1}]
   set widest 0.0
+  set narrowest ""
   foreach macro $macros {
     set box [$macro getBBox]
     set gap_east ""
@@ -93,10 +106,25 @@ if {$::env(CHECK_ASPECT) ne ""} {
       }
     }
     if {$gap_east ne ""} { set widest [expr {max($widest, $gap_east)}] }
+    foreach gap [list $gap_east $gap_north] {
+      if {$gap ne "" && $gap <= $::env(CHECK_CHANNEL) && ($narrowest eq "" || $gap < $narrowest)} {
+        set narrowest $gap
+      }
+    }
   }
-  result outline [expr {abs($aspect - $::env(CHECK_ASPECT)) <= 0.1 && $widest <= $::env(CHECK_CHANNEL)}] \
-    [format "%.1f x %.1f um, %.2f:1 (target %.2f:1), widest channel between partitions %.2f um (limit %s)" \
-      [microns [$die dx]] [microns [$die dy]] $aspect $::env(CHECK_ASPECT) $widest $::env(CHECK_CHANNEL)]
+  set aspect_text [format "target %.2f:1" $::env(CHECK_ASPECT)]
+  if {[info exists ::env(CHECK_ASPECT_SPAN)]} {
+    set aspect_text [format "allowed %.2f:1 to %.2f:1" [expr {$::env(CHECK_ASPECT) - $aspect_span}] [expr {$::env(CHECK_ASPECT) + $aspect_span}]]
+  }
+  set passed [expr {abs($aspect - $::env(CHECK_ASPECT)) <= $aspect_span && $widest <= $::env(CHECK_CHANNEL)}]
+  set text [format "%.1f x %.1f um, %.2f:1 (%s), widest channel between partitions %.2f um (limit %s)" \
+    [microns [$die dx]] [microns [$die dy]] $aspect $aspect_text $widest $::env(CHECK_CHANNEL)]
+  if {[info exists ::env(CHECK_CHANNEL_MIN)]} {
+    set passed [expr {$passed && ($narrowest eq "" || $narrowest >= $::env(CHECK_CHANNEL_MIN))}]
+    append text [format ", narrowest %s (minimum %s)" [expr {$narrowest eq "" ? "none" : [format "%.2f um" $narrowest]}] \
+      $::env(CHECK_CHANNEL_MIN)]
+  }
+  result outline $passed $text
 }
 
 # MACRO KEEP-OUTS
