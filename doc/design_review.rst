@@ -196,3 +196,100 @@ run that covers it.
      - A timeout is ignored while a replica of the destination waits for its
        TX store read or a retransmission of it is marked.
      - ``issue_stall``
+
+Compact derivative
+------------------
+
+The plan's compact derivative was reviewed the same way before its layout
+work, against the area, pin and timing budgets and against modes, limits and
+changes of state, with the released design's figures at hand. Every finding
+was accepted and the plan was changed. Runs named in the last column are
+recorded in ``runs/compact-derivative.rst`` and the release record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - A 154 x 87 um slice holds the routed content of release 1.0 at 52.6%,
+       not 52%. With 8 um channels, a die limit of 86,000 um2 then fails at
+       1% to 2% of slice cell growth from the 1025.6 ps netlist.
+     - serious
+     - Each partition is sized by the floorplan script from its own
+       1025.6 ps netlist at 52% and 54%. The top's die is at most 88,000 um2
+       (about 10% of slice growth), the slice's 12,950 to 14,500 um2 and the
+       chunk partition's 5,330 to 6,000 um2.
+     - floorplan check of the routed partitions (utilization within half a
+       point); sign-off goals on die area and aspect ratio
+   * - DR-22
+     - A 4.32 um channel beside the chunk partition is all halo, so it holds
+       no row, repeater or hold buffer.
+     - serious
+     - Side channels of 8 um (13 rows after the halos). The floorplan check
+       holds a minimum width of 6.48 um for every channel between
+       partitions.
+     - floorplan check, refused once on a 4.32 um channel
+       (``check-channel-refuses``); the top's global route
+   * - DR-23
+     - M7 is vertical and M8 and M9 carry power, so nothing crosses the chunk
+       partition east to west. About 200 nets must pass in the side channels,
+       and slice pins spread along the whole long edge add about 158 a
+       channel, 260 against 235 tracks.
+     - serious
+     - No net crosses the chunk partition. Every slice pin stands on the
+       inner 30 um of the slice's long edge, which faces open spine on all
+       four slices, and the plan counts the nets of each side channel.
+     - the top's global route and congestion report; ``make
+       channel-report``
+   * - DR-24
+     - The chunk partition's ``ack_`` and ``cmpl_ready`` paths closed
+       1025.6 ps with 1.0 ps in release 1.0, and the budgets to be derived
+       again left them out, although the top's share of the ack wire leaves
+       about 280 ps unused.
+     - serious
+     - Both budgets are derived again from the new distances, and the
+       partition takes 35% of the period there instead of 20% and 30%.
+     - ``mre_chunk_compact`` setup at sign-off; flat timing of the whole
+       hierarchy
+   * - DR-25
+     - In a chunk partition 56 to 62 um high, the 42 um timer RAM cannot
+       stand over a 21.6 um store (65.8 um with the halo).
+     - minor
+     - The timer RAM and the completion store stand side by side on the east
+       edge, and the TX store stays against the ``txr_`` pins.
+     - sign-off placement and macro checks of ``mre_chunk_compact``;
+       floorplan check
+   * - DR-26
+     - Once the derivative's limits and the testbench are locked, a clean
+       checkout of the 1.0.1 tag fails the lock check.
+     - minor
+     - The released revisions are rebuilt from the same head as the
+       derivative, where their files are unchanged in effect, and the
+       release record says so.
+     - clean-checkout sign-off of every configuration at release 1.1
+   * - DR-27
+     - The flow took the packet period from the environment when make read
+       it, the checks' revision switch assumed the 975 MHz ECO, the top found
+       partition views in the released slice's folder, and the released
+       feed-point table lies partly outside a smaller die. Building the
+       derivative could rebuild the 937.5 MHz levels at 1025.6 ps, where the
+       chunk partition fails by 9.1 ps, or read the wrong views.
+     - serious
+     - The derivative has its own build folders, partition views, feed
+       points and period, each given to every tool by the level's own make
+       variables.
+     - clean-checkout build of release 1.1, whose 937.5 MHz and 975 MHz DEFs
+       equal release 1.0.1's byte for byte
+   * - DR-28
+     - A ``txr_`` minimum input delay derived again for the shorter path from
+       the merge to the TX store would eat the TX store's hold margin at the
+       fast corner (+9.4 ps in release 1.0).
+     - minor
+     - The minimum stays at 10%, and the top pads a shorter path.
+     - hold at FF of ``mre_chunk_compact`` and ``mre_top_compact``; flat
+       hold

@@ -435,6 +435,56 @@ its Liberty power.
      - 1.81%
      - 1.85%
 
+The compact derivative
+----------------------
+
+The derivative (plan, Compact derivative) is a second layout of the same RTL
+for the 975 MHz chip, built at 1025.6 ps from synthesis on. Its ports,
+function, modes, clocks, resets, port budgets and supply are those of the
+block above. What changes for the chip is the outline, the pin positions and
+the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0.1 (975 MHz)
+     - Derivative
+   * - Die
+     - 364.6 x 278.1 um, 101,397 um2, 1.31:1
+     - 325.7 x 253.8 um, 82,670 um2, 1.28:1
+   * - West pins (post, completion, APB, scan, clocks, resets)
+     - 330 pins at y = 119.1 to 144.0 um, M4 (134) and M6 (196)
+     - 330 pins at y = 90.9 to 163.0 um, M4 (328) and M6 (2)
+   * - East pins (issue, ack)
+     - 195 pins at y = 105.5 to 175.1 um, M4 (65) and M6 (130)
+     - 195 pins at y = 102.0 to 148.2 um, M4 (65) and M6 (130)
+   * - Supply pins
+     - M9 straps every 12.5 um for each rail
+     - the same straps, cut to the smaller die
+   * - Views
+     - ``build/handoff/975/LEVEL/``
+     - ``build/handoff/compact/LEVEL/``
+
+The pins stay on the same edges, in the same order within each interface, so a
+NIC floorplan that reaches them from the west and east keeps its routing plan.
+Their coordinates move, and the west pins now spread over 72 um instead of 25
+um, so the derivative's LEF replaces the released one. The two layouts are not
+interchangeable as cells.
+
+The bump plan is the released one, cut to the derivative's die: pads at a
+50 um pitch for each rail over two M9 straps of their rail, nine feed points
+along each strap. It gives 35 VDD pads (630 feed points) and 30 VSS pads
+(540). The IR limits and their split between the top and the partitions are
+unchanged.
+
+Inside, the chunk partition stands in the spine at its east end, under
+slices 1 and 3, which are mirrored east to west so that all four slices'
+pins meet in the middle of the die. Nothing of the block's wiring crosses the
+chunk partition east to west. That is of no concern to the chip, because the
+block's M7 and upper layers are its own.
+
+
 Scan
 ----
 

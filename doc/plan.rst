@@ -353,3 +353,139 @@ for the top and 0.5% for each partition, because their drops add. Each SRAM
 is taken at 1.5 mW on top of its Liberty power, which gates its clock with
 the access, so the kit's per-edge placeholder energy is charged only on
 accesses.
+
+Compact derivative
+------------------
+
+The derivative is the same RTL laid out again for the 975 MHz chip, at
+1025.6 ps from synthesis on. The floorplan of release 1.0.1 leaves 39% of the
+top's die without cells, mostly a column of about 22,900 um2 north and south
+of the chunk partition, because square partitions and a 1.3:1 outline do not
+fit together. The derivative keeps the port sides, the routing layers, the IR
+shares, the utilizations and the channel rule, and reshapes the partitions
+and the outline. Its levels are ``mre_slice_compact``, ``mre_chunk_compact``
+and ``mre_top_compact``, with build folders, partition views, feed points and
+period of their own, so that building it never touches a released database.
+The released revisions keep their files and builds.
+
+The slices stay two by two, wide and low, with their pins on the long edge
+that faces the spine. The chunk partition stands in the spine at its east
+end, under slices 1 and 3, with a side channel above and below it and the
+issue queue's band east of it. The spine is the chunk partition's height and
+the two side channels. The top's own logic fills the spine west of the chunk
+partition.
+
+Partition shapes
+~~~~~~~~~~~~~~~~
+
+Each core is sized by the floorplan script from its own 1025.6 ps netlist:
+the synthesized cell area, grown by the factor measured from synthesis to the
+routed layout, plus the macros, over the routed utilization target. The
+aspect ratio is set so that the top comes out near 1.3:1, and the core's
+height is a whole number of 1.08 um steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Chunk partition
+   * - Synthesized cells at 1025.6 ps
+     - 3,512.8 um2
+     - 1,390.8 um2
+   * - Growth to the routed layout
+     - 1.19
+     - 1.24
+   * - Macros
+     - 2,574.9 um2
+     - 1,073.4 um2
+   * - Target, core aspect (width to height)
+     - 52%, 1.82
+     - 54%, 1.80
+   * - Core
+     - 152.28 x 85.32 um
+     - 96.12 x 54.00 um
+   * - Die (core and 1.08 um margins)
+     - 154.44 x 87.48 um (13,510 um2)
+     - 98.28 x 56.16 um (5,519 um2)
+   * - Routed utilization
+     - 52.3%
+     - 53.9%
+
+The chunk partition's growth factor is 1.24 instead of 1.25, because its
+1025.6 ps netlist grew less. At 1.22 the routed layout measured 54.6%, over
+the half point that the floorplan check allows.
+
+Outline and channels
+~~~~~~~~~~~~~~~~~~~~
+
+The top's core is a 4.32 um west band, two slices, an 8 um channel between
+them and a 2.16 um east edge across, and two 2.16 um edges, two slices and the
+spine up. The spine is the chunk partition's 56.16 um and two 8 um side
+channels, 72.16 um. The chunk partition's east edge stands 25.92 um inside the
+core's, for the issue queue's band, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Derivative
+   * - Top die
+     - 364.6 x 278.1 um, 101,397 um2, 1.31:1
+     - 325.7 x 253.8 um, 82,670 um2, 1.28:1
+   * - Spine
+     - 40 um, chunk partition east of the slices
+     - 72.16 um, chunk partition in it
+   * - Channel between the slices of a row
+     - 12 um
+     - 8 um
+   * - Side channels beside the chunk partition
+     - none
+     - 8 um above and below it
+
+Nothing crosses the chunk partition east to west, because M7 is vertical and
+M8 and M9 carry power. The nets between the east band and the rest of the
+top therefore pass the chunk partition in its side channels, on M2, M4 and
+M6, with their repeaters in the channels' rows: the ack input (66 nets) in the
+north channel, toward the ack pins at the north end of the chunk partition's
+west edge, and the TX store data (64 nets) in the south channel, from the
+pins at the south end. The merge's replica half (64 nets) and the issue
+activity (9 nets) take either. An 8 um channel has about 436 tracks on
+those layers after the 15% reserve. On the routed top 113 nets cross the
+middle of the north channel and 125 that of the south channel, with the
+scan, reset and repeater nets that also pass there.
+
+The rows bind before the tracks. The two 2.16 um halos leave no row in a
+4.32 um channel. About 200 repeaters of some 0.3 um each, two to a net over
+the channel's 98 um, fill two rows at 30%, and hold buffers and the tree's
+buffers need room beside them. The minimum width is therefore the halos and
+eight rows, 6.48 um, and the floorplan check holds every channel between
+partitions to it. The derivative uses 8 um, 13 rows after the halos.
+
+Pins and macros
+~~~~~~~~~~~~~~~
+
+- Slice: every pin on the east 30 um of the south edge, on M5 alone. The top
+  mirrors slices 1 and 3 east to west (``MY`` and ``R180``), so that this
+  stretch is the inner corner of all four slices and faces open spine, west
+  of the chunk partition. The four ``rep_`` buses then arrive beside the
+  merge in the middle of the die.
+- Slice macros: a 42 um window bank cannot stand two to a short edge of an
+  87 um slice, so all seven stand upright along the north edge, from west to
+  east bank 0 and bank 1, the PSN regfile and the group RAM, bank 2 and
+  bank 3, each pair facing a shared pin channel, and the SACK regfile on the
+  east edge facing bank 3's back. The four pin channels are 19.2 um wide.
+- Chunk partition: every pin on the west edge, as in release 1.0: the ack
+  pins at the north end, toward the north channel, the TX store data at the
+  south end, toward the south channel, and the rest in the middle 30 um,
+  which face the spine. The TX store stands 12 um in from the west edge
+  against the ``txr_`` pins. The 42 um timer RAM cannot stand over a 21.6 um
+  store in a 54 um core, so it stands on the east edge with the completion
+  store west of it, across a 10 um channel for its pins.
+- Top: post, completion, APB and test pins on the west edge within the
+  spine's height, issue and ack pins on the east edge beside the chunk
+  partition.
+
+The partitions' port budgets at 1025.6 ps are derived again from these
+distances in the partition timing budgets.

@@ -118,6 +118,59 @@ Post and completion         45%       480 ps       462 ps
 
 The inside shares of the partitions shrink by the same 4%. The timing ECO rounds that close them, and their figures, are in the run records.
 
+Compact derivative
+------------------
+
+The derivative's floorplan (the plan's compact derivative) brings the
+partitions together in the middle of the die, so every distance that the
+budgets above rest on is shorter, apart from the completion-ready wire from
+the west edge and the scan wires. We derive every budget again at 1025.6 ps
+from the placed derivative: slices 0 and 2 at x = 5.5 to 159.9 um, slices 1
+and 3 mirrored at x = 167.9 to 322.3 um, the chunk partition at x = 200.4 to
+298.7 um and y = 98.9 to 155.0 um, and the slices' pins on the 30 um of their
+south (or north) edge next to the die's middle. We keep 0.8 ps per um for a
+buffered wire at the slow corner.
+
+==================================  ===========  =========  ==========  ====================================================
+Interface                           Route        Wire       Release 1.0 Derivative
+==================================  ===========  =========  ==========  ====================================================
+Registered partition ports          110 um       90 ps      70%         70%: the top keeps 40% (410 ps) for 90 ps of wire
+Slice ``rep_`` out                  70 um        56 ps      80%         75%: the slice keeps 25%, the merge still has 50%
+Chunk ``txr_`` address in           40 um        32 ps      75%, 10%    75%, 10%: unchanged, the top pads the short path
+Chunk ``txr_data`` out              130 um       105 ps     65%         65%: round the south side to the east band
+Chunk ``ack_`` in, ``ack_ready``    135 um       108 ps     80%, 5%     65%, 5%: the top's 40% and the wire take 51%
+Chunk ``cmpl_ready``                200 um       160 ps     70%         65%: the top's 45% and the wire take 61%
+Scan ports in ``func``              210 um       170 ps     80%         70%: the top's 50% and the wire take 67%
+All ports in ``shift``              any          any        50%         50%
+==================================  ===========  =========  ==========  ====================================================
+
+The route is the longest of its kind on the placed top. The share is the
+input or output delay, counted from the mean clock arrival as above.
+
+- The ack port loses about 280 ps that the released floorplan left unused in
+  the top. The chunk partition takes 35% (359 ps) instead of 20% for the
+  input register and the wide enable stage behind it, which closed with
+  1.0 ps to spare in release 1.0. ``cmpl_ready`` gets the same 35% instead of
+  30%.
+- The slice's ``rep_`` outputs take 5% more. In the first routed derivative
+  slice the output registers stood on a branch of the tree 34 ps later than
+  the mean, and ``rep_desc[40]`` missed its 20% by 0.8 ps. The merge's route
+  is about 70 um instead of 280 um, so the top's 50% is ample.
+- Scan ports in ``func`` keep 30% inside instead of 20%. In the first routed
+  derivative slice the first flop of three chains missed hold by 3 to 14 ps
+  behind ``scan_in``, because hold repair could not take the setup slack that
+  a 20% budget left on those paths (31 to 51 ps). ``shift`` mode, where hold
+  matters for those paths, keeps its 50%.
+- The ``txr_`` minimum stays at 10% (103 ps), although the merge's path to the
+  TX store is now shorter than it stands for, because a smaller minimum would
+  spend the TX store's hold margin at the fast corner. The top's hold repair
+  pads its short path to the partition's hold arcs instead.
+
+The constraints take these shares as settings (``REPLICA_SHARE``,
+``ACK_SHARE``, ``COMPLETION_READY_SHARE`` and ``TEST_SHARE``, in ``func``
+mode only), which the derivative's flow and sign-off configurations set and
+the released ones leave at the figures above.
+
 What is estimated
 -----------------
 

@@ -31,6 +31,22 @@ mre_chunk_975,setup_slack_ns,0.000994
 mre_chunk_975,synth_cells,9870
 mre_chunk_975,timed_endpoints,10096
 mre_chunk_975,wire_length_um,70883.2
+mre_chunk_compact,bench_issue_utilization_pct,96.31
+mre_chunk_compact,bench_retx_latency_cycles,10
+mre_chunk_compact,bench_single_slice_utilization_pct,84.42
+mre_chunk_compact,cell_area_um2,1696.15
+mre_chunk_compact,core_area_um2,5190.48
+mre_chunk_compact,die_area_um2,5519.4
+mre_chunk_compact,excepted_endpoints,8
+mre_chunk_compact,exceptions,3
+mre_chunk_compact,hold_slack_ns,0.006926
+mre_chunk_compact,max_delays_ns,11.0256
+mre_chunk_compact,period_ns,1.0256
+mre_chunk_compact,power_mw,12.7402
+mre_chunk_compact,setup_slack_ns,0.023601
+mre_chunk_compact,synth_cells,9820
+mre_chunk_compact,timed_endpoints,10096
+mre_chunk_compact,wire_length_um,73269.3
 mre_slice,bench_issue_utilization_pct,96.31
 mre_slice,bench_retx_latency_cycles,10
 mre_slice,bench_single_slice_utilization_pct,84.42
@@ -63,6 +79,22 @@ mre_slice_975,setup_slack_ns,0.007852
 mre_slice_975,synth_cells,25353
 mre_slice_975,timed_endpoints,18802
 mre_slice_975,wire_length_um,228015
+mre_slice_compact,bench_issue_utilization_pct,96.31
+mre_slice_compact,bench_retx_latency_cycles,10
+mre_slice_compact,bench_single_slice_utilization_pct,84.42
+mre_slice_compact,cell_area_um2,4153.04
+mre_slice_compact,core_area_um2,12992.5
+mre_slice_compact,die_area_um2,13510.4
+mre_slice_compact,excepted_endpoints,8
+mre_slice_compact,exceptions,3
+mre_slice_compact,hold_slack_ns,0.010993
+mre_slice_compact,max_delays_ns,11.0256
+mre_slice_compact,period_ns,1.0256
+mre_slice_compact,power_mw,21.2811
+mre_slice_compact,setup_slack_ns,0.021617
+mre_slice_compact,synth_cells,25488
+mre_slice_compact,timed_endpoints,18802
+mre_slice_compact,wire_length_um,258845
 mre_top,bench_issue_utilization_pct,96.31
 mre_top,bench_retx_latency_cycles,10
 mre_top,bench_single_slice_utilization_pct,84.42
@@ -95,3 +127,20 @@ mre_top_975,setup_slack_ns,0.018679
 mre_top_975,synth_cells,8114
 mre_top_975,timed_endpoints,16350
 mre_top_975,wire_length_um,242080
+mre_top_compact,bench_issue_utilization_pct,96.31
+mre_top_compact,bench_retx_latency_cycles,10
+mre_top_compact,bench_single_slice_utilization_pct,84.42
+mre_top_compact,cell_area_um2,2498.55
+mre_top_compact,core_area_um2,81422.7
+mre_top_compact,die_area_um2,82669.8
+mre_top_compact,die_aspect_ratio,1.2834
+mre_top_compact,excepted_endpoints,392
+mre_top_compact,exceptions,11
+mre_top_compact,hold_slack_ns,0.008325
+mre_top_compact,max_delays_ns,27.564
+mre_top_compact,period_ns,1.0256
+mre_top_compact,power_mw,100.433
+mre_top_compact,setup_slack_ns,0.010036
+mre_top_compact,synth_cells,8093
+mre_top_compact,timed_endpoints,16350
+mre_top_compact,wire_length_um,213772
