@@ -167,5 +167,106 @@ cross the middle of each side channel on the final routed top: 113 in the
 north channel (M2 35, M4 50, M6 28) and 125 in the south channel (M2 45,
 M4 48, M6 32), against about 436 tracks in each.
 
-Not done here: the sign-off figures of the derivative are in the release
-record, and the flow's figures above can differ from them by a few ps.
+Against release 1.0.1
+---------------------
+
+Sign-off figures of the derivative, from its runs with ``--record`` on the
+layouts of 3084b8a (every check but mutants, coverage and the top's DRC),
+against release 1.0.1's 975 MHz revision from its release record. The
+clean-checkout runs of release 1.1 rebuilt the same DEFs and are in
+``runs/signoff-clean-checkout.rst``. Power is the workload's at TT, and power
+and IR drop rest on the SRAMs' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, 1.0.1 at 975 MHz
+     - Top, derivative
+     - Slice, 1.0.1
+     - Slice, derivative
+     - Chunk, 1.0.1
+     - Chunk, derivative
+   * - Die area
+     - 101,397 um2
+     - 82,670 um2 (-18.5%)
+     - 13,479 um2
+     - 13,510 um2
+     - 5,553 um2
+     - 5,519 um2
+   * - Core area
+     - 100,014 um2
+     - 81,423 um2
+     - 12,982 um2
+     - 12,993 um2
+     - 5,236 um2
+     - 5,190 um2
+   * - Die shape
+     - 364.6 x 278.1 um
+     - 325.7 x 253.8 um
+     - 116.6 x 115.6 um
+     - 154.4 x 87.5 um
+     - 74.5 x 74.5 um
+     - 98.3 x 56.2 um
+   * - Wire length
+     - 242,080 um
+     - 213,772 um
+     - 228,015 um
+     - 258,845 um
+     - 70,883 um
+     - 73,269 um
+   * - Power
+     - 100.65 mW
+     - 100.43 mW
+     - 21.38 mW
+     - 21.28 mW
+     - 12.73 mW
+     - 12.74 mW
+   * - Setup slack at 1025.6 ps
+     - +18.7 ps
+     - +10.0 ps
+     - +7.9 ps
+     - +21.6 ps
+     - +1.0 ps
+     - +23.6 ps
+   * - Hold slack
+     - +3.6 ps
+     - +8.3 ps
+     - +6.9 ps
+     - +11.0 ps
+     - +9.7 ps
+     - +6.9 ps
+   * - Static IR drop
+     - 1.50%
+     - 1.96%
+     - 0.35%
+     - 0.48%
+     - 0.32%
+     - 0.37%
+   * - SLVT share
+     - 4.3%
+     - 13.7%
+     - 9.2%
+     - 4.2%
+     - 7.3%
+     - 3.7%
+   * - Placed cells
+     - 15,399
+     - 17,009
+     - 28,958
+     - 29,221
+     - 11,633
+     - 11,343
+
+The die shrinks by the column that release 1.0.1 left empty. The slice's
+wire grows by 14%, because its macros spread along a 154 um edge and its pins
+sit at one end, and the top's falls by 12%, because the slices' buses meet in
+the middle of the die. The top's IR drop rises from 1.50% to 1.96% with fewer
+bumps on a smaller die (35 VDD pads against 42) for the same power. The top
+spends SLVT on the issue queue's paths from ``iss_ready``, which 1.0.1 closed
+by ECO from a layout built at 1066.7 ps. The derivative's slice and chunk
+partition, built for 1025.6 ps, need less SLVT than 1.0.1's and have more
+setup slack.
+
+Not done here: the flow's figures in the first table can differ from
+sign-off's by a few ps.

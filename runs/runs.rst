@@ -4,7 +4,8 @@ Runs
 One row per run that decided something. Timing is at the slow corner with
 5% OCV and the specification's uncertainty, hold at the fast corner, both
 from the flow's own report unless the row says sign-off. Area is standard
-cell area (taps, fill and macros left out).
+cell area (taps, fill and macros left out). Rows of the compact
+derivative give the figure at 1025.6 ps only, its only period.
 
 .. list-table::
    :header-rows: 1
@@ -349,10 +350,120 @@ cell area (taps, fill and macros left out).
      - 0
      - 0
      - 4,145.0 / 1,723.1 / 2,368.8; 975: 4,145.0 / 1,722.9 / 2,368.8
+   * - derivative slice, first layout
+     - after 3a30841
+     - slice (compact)
+     - routed
+     - -0.8
+     - -0.8
+     - -13.5 (scan_in to first flops)
+     - 2 gcells, unreported
+     - 0
+     - 4,166.7
+   * - derivative chunk partition, first layout
+     - after 3a30841
+     - chunk (compact)
+     - routed
+     - +15.1
+     - 0
+     - -2.7
+     - 0
+     - 0
+     - 1,690.3 (53.2% routed)
+   * - derivative slice, budgets derived again
+     - after 3a30841
+     - slice (compact)
+     - routed
+     - +20.7
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 4,153.4
+   * - derivative chunk partition, growth 1.22
+     - after 3a30841
+     - chunk (compact)
+     - routed
+     - +9.7
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,700.8 (54.6% routed)
+   * - derivative top, mirrored slices by place_macro
+     - after 3a30841
+     - top (compact)
+     - floorplan, MPL-0005
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - derivative slice, M5 pins over 30 um
+     - dd3be3f
+     - slice (compact)
+     - routed
+     - +21.3
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 4,153.0
+   * - derivative chunk partition, growth 1.24
+     - dd3be3f
+     - chunk (compact)
+     - routed
+     - +24.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 1,696.1 (53.9% routed)
+   * - derivative top, RVT issue queue gates
+     - after dd3be3f
+     - top (compact)
+     - routed
+     - -21.7
+     - -22.1
+     - +5.1
+     - 0
+     - 0
+     - 2,419.7
+   * - derivative top, SLVT gates, no port buffer on iss_ready
+     - dd3be3f
+     - top (compact)
+     - routed; sign-off FAIL electrical (port buffer)
+     - +5.9
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 2,425.6
+   * - derivative top, port buffer kept, two late buffers a gate
+     - 3084b8a
+     - top (compact)
+     - routed
+     - +1.0
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 2,498.5
+   * - derivative sign-off of every check but mutants, coverage and the top's DRC, with --record
+     - 3084b8a
+     - slice, chunk, top (compact)
+     - sign-off PARTIAL, nothing failed
+     - +21.6 / +23.6 / +10.0 (sign-off)
+     - 0
+     - +11.0 / +6.9 / +8.3
+     - 0
+     - 0
+     - 4,153.0 / 1,696.1 / 2,498.5
 
 Records: the first synthesis and slice sizing, the first placement of every
 level, the first testbench runs, the chunk partition's TX store window, the
 slice's global-route overflow, the top's routing, the sign-off runs, the
 utilization targets with the top's APB scan chain, and the make signoff runs
 from a clean checkout, the timing ECO rounds of the 975 MHz revision,
-release 1.0, the time of CI, and release 1.0.1.
+release 1.0, the time of CI, release 1.0.1, and the compact derivative's layout runs.
