@@ -131,18 +131,18 @@ and 3 mirrored at x = 167.9 to 322.3 um, the chunk partition at x = 200.4 to
 south (or north) edge next to the die's middle. We keep 0.8 ps per um for a
 buffered wire at the slow corner.
 
-==================================  ===========  =========  ==========  ====================================================
-Interface                           Route        Wire       Release 1.0 Derivative
-==================================  ===========  =========  ==========  ====================================================
-Registered partition ports          110 um       90 ps      70%         70%: the top keeps 40% (410 ps) for 90 ps of wire
-Slice ``rep_`` out                  70 um        56 ps      80%         75%: the slice keeps 25%, the merge still has 50%
-Chunk ``txr_`` address in           40 um        32 ps      75%, 10%    75%, 10%: unchanged, the top pads the short path
-Chunk ``txr_data`` out              130 um       105 ps     65%         65%: round the south side to the east band
-Chunk ``ack_`` in, ``ack_ready``    135 um       108 ps     80%, 5%     65%, 5%: the top's 40% and the wire take 51%
-Chunk ``cmpl_ready``                200 um       160 ps     70%         65%: the top's 45% and the wire take 61%
-Scan ports in ``func``              210 um       170 ps     80%         70%: the top's 50% and the wire take 67%
-All ports in ``shift``              any          any        50%         50%
-==================================  ===========  =========  ==========  ====================================================
+================================  ======  ======  ===========  =================================================
+Interface                         Route   Wire    Release 1.0  Derivative
+================================  ======  ======  ===========  =================================================
+Registered partition ports        110 um  90 ps   70%          70%: the top keeps 40% (410 ps) for 90 ps of wire
+Slice ``rep_`` out                70 um   56 ps   80%          75%: the slice keeps 25%, the merge still has 50%
+Chunk ``txr_`` address in         40 um   32 ps   75%, 10%     75%, 10%: unchanged, the top pads the short path
+Chunk ``txr_data`` out            130 um  105 ps  65%          65%: round the south side to the east band
+Chunk ``ack_`` in, ``ack_ready``  135 um  108 ps  80%, 5%      65%, 5%: the top's 40% and the wire take 51%
+Chunk ``cmpl_ready``              200 um  160 ps  70%          65%: the top's 45% and the wire take 61%
+Scan ports in ``func``            210 um  170 ps  80%          70%: the top's 50% and the wire take 67%
+All ports in ``shift``            any     any     50%          50%
+================================  ======  ======  ===========  =================================================
 
 The route is the longest of its kind on the placed top. The share is the
 input or output delay, counted from the mean clock arrival as above.
