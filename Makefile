@@ -18,9 +18,10 @@ help:
 	@echo "make ci          checks run on every landing"
 	@echo "make bench       testbench runs on the RTL"
 	@echo "make place       every level through detailed placement"
-	@echo "make signoff     both revisions of every level built to GDS and signed off, then the own checks"
+	@echo "make signoff     both revisions and the compact derivative built to GDS and signed off, with the own checks"
 	@echo "make eco         the 975 MHz revision's ECO rounds on the routed 937.5 MHz databases"
-	@echo "make handoff     hand-off views of both revisions into build/handoff"
+	@echo "make compact     the compact derivative built to GDS at 1025.6 ps"
+	@echo "make handoff     hand-off views of every revision into build/handoff"
 	@echo "make release     the release bars on every configuration, after make signoff"
 	@echo "make model       protocol and pipeline models (outside CI)"
 
