@@ -862,7 +862,8 @@ chunk level in ``u_chunk``. The bars are 90% of lines and of branches, 26 of
 
 The figures below come from the sign-off runs of release 1.0.1 (commit
 2ec224c, in a clean checkout with the release bars), with the present bench,
-on the RTL as it stands. Every check passed at every level. The draws are
+on the RTL as it stands. The runs of release 1.1 (commit 4ea1de2) gave the
+same figures. Every check passed at every level. The draws are
 those of the earlier runs, because the RTL is frozen.
 
 .. list-table::
@@ -888,6 +889,13 @@ those of the earlier runs, because the RTL is frozen.
      - 100% (98 of 98)
      - 30 of 30 (2 equivalent)
      - 19 of 20 (2 equivalent)
+
+The compact derivative's configurations (``mre_slice_compact``,
+``mre_chunk_compact`` and ``mre_top_compact``) run the same bench on the same
+RTL, so they draw the same mutants. In the release 1.1 runs every
+derivative configuration, the top included, drew the same mutants with the
+same verdicts as its 975 MHz twin, and gave the coverage of the table above. The run that caught
+a mutant first can differ, because the runs go side by side.
 
 Against the runs of release 1.0, the first send at a failing timeout kills
 top 5 (all) and top 97 (control), the timeouts beside held replicas kill

@@ -400,3 +400,88 @@ same checkout (02:03 to 02:16, beside the tops' runs), with the handed-off
 setup slack of release 1.0 at every level. Its LEF, Liberty, netlist and SDC
 files are byte for byte those of release 1.0, and its SPEF files differ only
 in their date line.
+
+Commit 4ea1de2, release 1.1
+---------------------------
+
+A clone of 4ea1de2 beside the project, with an empty build folder, ran two
+commands side by side on 2026-12-22 (times UTC):
+
+- ``make signoff-released RELEASE=--release SIGNOFF_JOBS=3
+  SIGNOFF_CORES=4``, 14:18 to 16:17: the build of the 937.5 MHz revision and
+  the ECO rounds of the 975 MHz revision until 14:25, then the six sign-off
+  runs three at a time with the release bars, each top once its partitions'
+  runs had ended (partitions 14:25 to 14:57, tops 14:52 to 16:12 and 14:57
+  to 16:17), and the own checks of both revisions beside the tops.
+- ``make signoff-compact RELEASE=--release SIGNOFF_JOBS=2 SIGNOFF_CORES=3``,
+  14:18 to 16:24: the derivative's build from synthesis until 14:23, its
+  partitions' runs (14:23 to 14:57), its top's run (14:57 to 16:24) and
+  ``make checks-compact`` beside it.
+
+Both ended with exit status 0. The six released DEFs are byte for byte
+those of a build of 2ec224c (release 1.0.1) made on the same day in another
+clone with the same commands. The derivative's three DEFs gave sign-off
+figures equal to its record.
+
+::
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_slice_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mre_top_975: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS mre_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every run compared its figures with ``runs/signoff.csv`` and found each
+within the record's bounds; the released figures are those of release
+1.0.1 above. Nothing was open in any configuration. Figures of the
+derivative, and the mutant and coverage figures of every level (from each
+run's ``report.json``):
+
+::
+
+   mre_slice_compact power_mw=21.281 setup_slack_ns=0.021617 hold_slack_ns=0.010993 ir_drop_pct=0.480 port_skew_ns=0.0091
+   mre_chunk_compact power_mw=12.74  setup_slack_ns=0.023601 hold_slack_ns=0.006926 ir_drop_pct=0.370 port_skew_ns=0.0044
+   mre_top_compact   power_mw=100.43 setup_slack_ns=0.010036 hold_slack_ns=0.008325 ir_drop_pct=1.961 port_skew_ns=0.0369 die_aspect_ratio=1.2834
+   slice, all three revisions: mutants 28 of 30 (2 equivalent), control 16 of 20, lines 99.72%, branches 99.36%
+   chunk, all three revisions: mutants 30 of 30 (2 equivalent), control 19 of 20 (2 equivalent), lines 100%, branches 100%
+   top, all three revisions:   mutants 28 of 30 (3 equivalent, 2 set aside), control 20 of 20 (1 equivalent), lines 99.70%, branches 99.25%
+
+Each derivative configuration drew the same mutants with the same verdicts
+as its 975 MHz twin.
+
+Own checks of the derivative (``make checks-compact``), each refusing case
+failing as it should:
+
+::
+
+   XCHECK PASS
+   vt-share PASS mre_slice_compact SLVT 4.2% of 29221 cells (limit 28%), RVT 24865, LVT 3137, SLVT 1219, other 0
+   vt-share PASS mre_chunk_compact SLVT 3.7% of 11343 cells (limit 28%), RVT 9831, LVT 1092, SLVT 420, other 0
+   vt-share PASS mre_top_compact SLVT 13.7% of 17009 cells (limit 28%), RVT 13165, LVT 1521, SLVT 2323, other 0
+   scan mre_top PASS 24 chains, 581/582/581/582 1119/1119/1119/1119 1119/1119/1119/1119 1119/1119/1119/1119 1119/1119/1119/1119 1122/1122/1123/87 flops (from mre_top final, mre_slice final, mre_chunk final)
+   flat setup SS PASS WNS 0.020 ns TNS 0.000 ns, 0 failing endpoints, worst iss_ready -> u_issue_queue.valid[0]$_SDFF_PP0_/D
+   flat hold FF PASS WNS 0.007 ns TNS 0.000 ns, 0 failing endpoints
+   utilization  PASS 52.26% routed, allowed 51.50% to 52.50%, core sized for 52.0%     (slice)
+   utilization  PASS 53.92% routed, allowed 53.50% to 54.50%, core sized for 54.0%     (chunk partition)
+   outline      PASS 325.7 x 253.8 um, 1.28:1 (allowed 1.25:1 to 1.35:1), widest channel between partitions 7.99 um (limit 12), narrowest 7.99 um (minimum 6.48)
+   outline      FAIL ... narrowest 4.32 um (minimum 6.48)                                  (refusing case: chunk partition moved north)
+   utilization  FAIL 55.05% routed, allowed 51.50% to 52.50%                               (refusing case: slice rows taken off)
+
+The own checks of the released revisions gave the lines of release 1.0.1
+(flat setup +11 ps and hold +5 ps at both periods), and each refusing case
+failed as it should.
+
+``make handoff`` then built and read back the views of all three revisions
+in the same checkout (16:44 to 16:53), with the handed-off setup slack of
+release 1.0.1 at every released level and +22.0, +24.2 and +10.2 ps on the
+derivative's slice, chunk partition and top. Its files were not compared
+byte for byte with those of release 1.0.1.
+
+Sampled every 30 seconds from 15:15, the memory available fell to 10.9 GB of 47 GB at its lowest (15:15).
+The two commands ran from one checkout and one build folder, each in
+folders of its own there (the derivative's levels, runs and checks carry the
+suffix ``_compact``).

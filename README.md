@@ -9,96 +9,119 @@ acknowledged the chunk or failed. It is built in ASAP7 as a top (`mre_top`)
 over one chunk partition (`mre_chunk`) and four slice partitions
 (`mre_slice`), with 31 SRAM macros, in two revisions: 937.5 MHz for the first
 board build, and 975 MHz, made from it by timing ECO rounds on every level's
-routed database.
+routed database. A compact derivative lays the same RTL out again for the
+975 MHz chip, at 1025.6 ps from synthesis on, on a die 18% smaller
+(`mre_slice_compact`, `mre_chunk_compact`, `mre_top_compact`).
 
-**Release 1.0.1** is commit 2ec224c (git tag `release-1.0.1`). It keeps the
-RTL of 8502f9d and the layouts of release 1.0 (e663d8a), which its clean
-checkout rebuilt byte for byte, and adds the settled interface specification,
-the testbench that checks it, directed cases for four survivors and a faster
-CI. Its figures come from one clean-checkout sign-off of both revisions with
-the release bars (see "Release 1.0.1" below).
+**Release 1.1** is commit 4ea1de2 (git tag `release-1.1`). It keeps the RTL
+of 8502f9d, the testbench of release 1.0.1 and the layouts of both released
+revisions, which its clean checkout rebuilt byte for byte, and adds the
+compact derivative. Its figures come from one clean checkout of 4ea1de2,
+signed off in two runs side by side (see "Release 1.1" below).
 
-![Top level layout](runs/mre_top.png)
+| Release 1.0.1 (937.5 and 975 MHz) | Compact derivative (975 MHz) |
+|---|---|
+| <img src="runs/mre_top.png" width="400" alt="Release 1.0.1 floorplan"> | <img src="runs/mre_top_compact.png" width="358" alt="Compact derivative floorplan"> |
+| 364.6 x 278.1 um, 101,397 um2 | 325.7 x 253.8 um, 82,670 um2 |
 
-The picture is the block's floorplan, drawn by `make readme-picture`
-(`flow/block_picture.py`) from the routed DEFs of the 937.5 MHz top and its
-partitions: the top's outline with the four slice instances (`u_slice0` to
+The pictures are the block's floorplans at the same scale, drawn by `make
+readme-picture` (`flow/block_picture.py`) from the routed DEFs of each top
+and its partitions: the top's outline with the four slices (`u_slice0` to
 `u_slice3`) and the chunk partition (`u_chunk`) in place, the 31 SRAM macros
-in grey, and each level's placed logic cells in its own colour, brighter where
-denser. Wires, the power grid and fill, decap and tap cells are not drawn. The
-975 MHz layout differs only in cell thresholds.
+in grey, and each level's placed logic cells in its own colour, brighter
+where denser. Wires, the power grid and fill, decap and tap cells are not
+drawn. The 975 MHz revision differs from the 937.5 MHz one only in cell
+thresholds. In the derivative the slices are wide and low, slices 1 and 3
+are mirrored so that every slice's pins meet in the middle of the die, and
+the chunk partition stands in the spine.
 
 ## Targets and results
 
-Figures come from `make signoff RELEASE=--release SIGNOFF_JOBS=3
-SIGNOFF_CORES=5` in a clean checkout of commit 2ec224c, with an empty build
-folder and the lock check in force, which built every level of the 937.5 MHz
-revision to GDS, applied the ECO rounds of the 975 MHz revision, ran the whole
-sign-off of all six configurations with the release bars and the project's
-own checks on both revisions. Each run compared its figures with
-`runs/signoff.csv` and found them within the record's bounds, so the file is
-unchanged. Mutant and coverage figures are not in that record and come from
-this run. Excerpts are in `runs/signoff-clean-checkout.rst`. Slack is sign-off's, at
-the slow corner (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty, and hold the worst of the slow and fast corners. Each cell gives
-the 937.5 MHz figure, then the 975 MHz one. Figures that rest on the SRAMs'
+Figures come from the release 1.1 runs, in one clean checkout of commit
+4ea1de2 with an empty build folder and the lock check in force: `make
+signoff-released RELEASE=--release SIGNOFF_JOBS=3 SIGNOFF_CORES=4`, which
+built every level of the 937.5 MHz revision to GDS, applied the ECO rounds of
+the 975 MHz revision and signed off all six released configurations with the
+release bars and their own checks, and beside it `make signoff-compact
+RELEASE=--release SIGNOFF_JOBS=2 SIGNOFF_CORES=3`, which built the compact
+derivative from synthesis on and signed off its three configurations and
+own checks. Each run compared its figures with `runs/signoff.csv` and found
+them within the record's bounds. Mutant and coverage figures are not in that
+record and come from these runs. Excerpts are in
+`runs/signoff-clean-checkout.rst`. Slack is sign-off's, at the slow corner
+(0.63 V, 100 C) with 5% OCV and the specification's uncertainty, and hold
+the worst of the slow and fast corners. Each released cell gives the
+937.5 MHz figure, then the 975 MHz one; the derivative's column gives slice,
+chunk partition and top, at 1025.6 ps. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
-| Target (specification) | Slice | Chunk partition | Top | Status |
-|---|---|---|---|---|
-| Sign-off (`signoff run`, whole) | PASS / PASS | PASS / PASS | PASS / PASS | met: SIGNOFF PASS at every level, both revisions |
-| Release bars (`signoff run --release`) | PASS / PASS | PASS / PASS | PASS / PASS | met: nothing open in any configuration |
-| Setup, slack >= 0 (1066.7 / 1025.6 ps) | +20.2 / +7.9 ps | +1.6 / +1.0 ps | +16.4 / +18.7 ps | met; flat over the hierarchy +11 / +11 ps |
-| Hold at SS and FF, slack >= 0 | +6.9 / +6.9 ps | +9.7 / +9.7 ps | +3.6 / +3.6 ps | met; flat +5 / +5 ps |
-| ECO: at most 4% of instances changed | / 0.04% | / 0.38% | / 0.03% | met (12, 44 and 4 instances) |
-| ECO: RTL, floorplan, pins, grid and clock tree frozen | / PASS | / PASS | / PASS | met (sign-off's frozen check, own grid comparison) |
-| Issue utilization >= 95% | | | 96.31% | met (`workload`) |
-| SACK retransmit <= 12 cycles | | | 10 cycles | met (`sack_latency`) |
-| SLVT <= 28% of cells | 9.2 / 9.2% | 7.1 / 7.3% | 4.3 / 4.3% | met |
-| Utilization: slice 52%, chunk 54% | 52.2% | 53.9% | | met |
-| Channels <= 12 um, top near 1.3:1 | | | 12.0 um, 364.6 x 278.1 um (1.31:1) | met |
-| Static IR drop: top 2.5%, partitions 0.5% | 0.33 / 0.35% | 0.31 / 0.32% | 1.48 / 1.50% | met (estimates, SRAMs at 1.5 mW, partitions at their own runs' power) |
-| Power, workload at TT (no limit) | 21.04 / 21.38 mW | 12.46 / 12.73 mW | 98.97 / 100.65 mW | estimates (SRAMs' typical-only views) |
-| Routing layers: partitions M1-M6, top M1-M7 | M6 | M6 | M7 | met |
-| Cells, about 110,000 in all | 28,958 each | 11,633 | 15,399 | 142,864 placed; see the plan |
-| SRAM macros | 7 each | 3 | | 31 |
-| Mutants caught >= 85% (control >= 70%) | 93 / 93% (80 / 80%) | 100 / 100% (95 / 95%) | 93 / 93% (100 / 100%) | met (1.0: slice 90 / 93%, chunk 97%, top 90%) |
-| Coverage >= 90% of lines and branches | 99.7%, 99.4% | 100%, 100% | 99.7%, 99.2% | met |
+| Target (specification) | Slice | Chunk partition | Top | Compact derivative (slice / chunk / top) | Status |
+|---|---|---|---|---|---|
+| Sign-off (`signoff run`, whole) | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS / PASS | met: SIGNOFF PASS in all nine configurations |
+| Release bars (`signoff run --release`) | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS / PASS | met: nothing open in any configuration |
+| Setup, slack >= 0 (1066.7 / 1025.6 ps) | +20.2 / +7.9 ps | +1.6 / +1.0 ps | +16.4 / +18.7 ps | +21.6 / +23.6 / +10.0 ps | met; flat over the hierarchy +11 / +11 ps, derivative +20 ps |
+| Hold at SS and FF, slack >= 0 | +6.9 / +6.9 ps | +9.7 / +9.7 ps | +3.6 / +3.6 ps | +11.0 / +6.9 / +8.3 ps | met; flat +5 / +5 ps, derivative +7 ps |
+| ECO: at most 4% of instances changed | / 0.04% | / 0.38% | / 0.03% | (not an ECO) | met (12, 44 and 4 instances) |
+| ECO: RTL, floorplan, pins, grid and clock tree frozen | / PASS | / PASS | / PASS | (not an ECO) | met (sign-off's frozen check, own grid comparison) |
+| Issue utilization >= 95% | | | 96.31% | 96.31% | met (`workload`) |
+| SACK retransmit <= 12 cycles | | | 10 cycles | 10 cycles | met (`sack_latency`) |
+| SLVT <= 28% of cells | 9.2 / 9.2% | 7.1 / 7.3% | 4.3 / 4.3% | 4.2 / 3.7 / 13.7% | met |
+| Utilization: slice 52%, chunk 54% (routed) | 52.2% | 53.9% | | 52.26 / 53.92% | met |
+| Channels <= 12 um, top near 1.3:1 | | | 12.0 um, 364.6 x 278.1 um (1.31:1) | 7.99 um (minimum 6.48), 325.7 x 253.8 um (1.28:1) | met |
+| Derivative: top die <= 88,000 um2, 1.25 to 1.35:1; slice 12,950 to 14,500 um2; chunk 5,330 to 6,000 um2 | | | | 13,510 / 5,519 / 82,670 um2 | met (18.5% below 101,397 um2) |
+| Static IR drop: top 2.5%, partitions 0.5% | 0.33 / 0.35% | 0.31 / 0.32% | 1.48 / 1.50% | 0.48 / 0.37 / 1.96% | met (estimates, SRAMs at 1.5 mW, partitions at their own runs' power) |
+| Power, workload at TT (no limit) | 21.04 / 21.38 mW | 12.46 / 12.73 mW | 98.97 / 100.65 mW | 21.28 / 12.74 / 100.43 mW | estimates (SRAMs' typical-only views) |
+| Routing layers: partitions M1-M6, top M1-M7 | M6 | M6 | M7 | M6 / M6 / M7 | met |
+| Cells, about 110,000 in all | 28,958 each | 11,633 | 15,399 | 29,221 each / 11,343 / 17,009 | 142,864 placed (derivative 145,236); see the plan |
+| SRAM macros | 7 each | 3 | | 7 each / 3 | 31 |
+| Mutants caught >= 85% (control >= 70%) | 93 / 93% (80 / 80%) | 100 / 100% (95 / 95%) | 93 / 93% (100 / 100%) | 93 / 100 / 93% (80 / 95 / 100%) | met |
+| Coverage >= 90% of lines and branches | 99.7%, 99.4% | 100%, 100% | 99.7%, 99.2% | as the released levels | met |
 
 ## Status
 
-Closed: both revisions are signed off at every level with the release bars
-and released as 1.0.1. The RTL is frozen at commit 8502f9d. In the clean
-checkout, sign-off with `--release` gave SIGNOFF PASS for all six
-configurations (`mre_slice`, `mre_chunk`, `mre_top` and the same three with
-`_975`) with nothing open, and the project's own checks passed on both
-revisions. The pending lists are empty. The points that the interface
-specification had left open are settled there, each with the reason that
-the rule is what the NIC needs, and the testbench checks each rule exactly
-(`doc/verification.rst`, "Settled points"). The RTL meets every settled rule,
-so 1.0.1 carries no known functional defect. CI passes in 15 minutes on a
-quiet machine. Open:
+Closed: both released revisions and the compact derivative are signed off
+at every level with the release bars and released as 1.1. The RTL is frozen
+at commit 8502f9d and the testbench at release 1.0.1. In the clean checkout
+of 4ea1de2, sign-off with `--release` gave SIGNOFF PASS for all nine
+configurations (`mre_slice`, `mre_chunk`, `mre_top`, the same three with
+`_975` and with `_compact`) with nothing open, the six released DEFs came
+out byte for byte those of release 1.0.1, and the project's own checks
+passed on all three revisions. The pending lists are empty. The derivative's
+top is 82,670 um2, 18.5% below the released 101,397 um2, with every
+floorplan target of the specification met on the routed layouts
+(`runs/compact-derivative.rst`). The interface specification's settled
+points and the testbench that checks them are those of release 1.0.1
+(`doc/verification.rst`, "Settled points"); the RTL meets every settled
+rule. Open:
 
-- The chunk partition closes 1025.6 ps with 1.0 ps to spare. Its last paths
-  run from `ack_valid` and `cmpl_ready` through one wide enable stage that is
-  SLVT at its largest size, into registers that the ECO may not touch.
-- Hold is thin in places: +3.6 ps at the top's `ack_data` into the chunk
-  partition and +5 ps flat on a scan link in the merge FIFOs, in both
-  revisions. No ECO round touched a cell on a path from `ack_data`.
-- Survivors remain: top 7 and 14, slice 8, 23, 90, 92, 100 and 104, and
-  chunk 104, each listed in `doc/verification.rst` with its cause. Three are
-  argued equivalent and not proved. For slice 92 the equivalence tool gave no
-  answer in 600 and 738 s. Over the whole top it found top 14 different only
-  at a register file's data pin while the write is off, which the pin-level
-  check cannot carry to the ports, and gave no answer on slice 104 in 1,800 s.
+- The derivative's top closes 1025.6 ps with 10.0 ps to spare, on the path
+  from `iss_ready` into the issue queue's valid flags and clock gates, which
+  take SLVT gates and two late buffers a gate
+  (`runs/compact-derivative.rst`, "Top: issue queue clock gates").
+- The derivative's slice drops 0.48% of VDD against its share of 0.5%, an
+  estimate that rests on the SRAMs' typical-only views (the released slice
+  drops 0.35%). Where the drop sits in the wide core was not analysed.
+- The released chunk partition closes 1025.6 ps with 1.0 ps to spare. Its
+  last paths run from `ack_valid` and `cmpl_ready` through one wide enable
+  stage that is SLVT at its largest size, into registers that the ECO may
+  not touch. The derivative, built from synthesis at 1025.6 ps, has 23.6 ps
+  there.
+- Hold is thin in places: +3.6 ps at the released top's `ack_data` into the
+  chunk partition and +5 ps flat on a scan link in the merge FIFOs, in both
+  released revisions.
+- Survivors remain, the same in every revision: top 7 and 14, slice 8, 23,
+  90, 92, 100 and 104, and chunk 104, each listed in `doc/verification.rst`
+  with its cause. Three are argued equivalent and not proved. For slice 92
+  the equivalence tool gave no answer in 600 and 738 s. Over the whole top
+  it found top 14 different only at a register file's data pin while the
+  write is off, which the pin-level check cannot carry to the ports, and
+  gave no answer on slice 104 in 1,800 s.
 - The testbench does not reach an APB reset whose withdrawn request arrives
   while a configuration write still waits for its free cycle, an answer at
   the second or third edge of an APB reset, or the edge of a normal answer
   to an access pending at a packet reset. The cases that kill top 5, top 97
   and slice 17 are placed from latencies read from the RTL, and their own
-  checks fail if those change. The eleven runs took 35.5 to 41.0 s of CPU
-  together in the sign-off runs of 1.0.1, about the 40 s that sign-off
-  advises.
+  checks fail if those change.
 - With 64 destinations per slice, a size this release does not build, the
   first timeout after a packet reset of the last timer entry comes exactly
   512(T+1)+4 cycles after the release, and one cycle later when the release
@@ -106,12 +129,52 @@ quiet machine. Open:
 - Power and IR drop rest on the SRAMs' typical-only views and are
   estimates.
 
-The project's own checks (`make checks` and `make checks-975`) pass on both
-revisions of that run: no unknown control output after reset, SLVT share,
-scan shift through all 24 chains, flat timing of the whole hierarchy at each
-revision's period, the floorplan check of each level, and for the ECO its
-instance budget, the unchanged supply shapes and the equivalence of every
-round's netlist with the RTL.
+The project's own checks (`make checks`, `make checks-975` and `make
+checks-compact`) pass on all three revisions of the release run: no unknown
+control output after reset, SLVT share, scan shift through all 24 chains,
+flat timing of the whole hierarchy at each revision's period, the floorplan
+check of each level (for the derivative with its routed utilization,
+aspect span and minimum channel), and for the ECO its instance budget, the
+unchanged supply shapes and the equivalence of every round's netlist with
+the RTL.
+
+## Release 1.1
+
+Release 1.1 is commit 4ea1de2: the RTL of 8502f9d, the testbench of release
+1.0.1, the layouts of both released revisions, and the compact derivative
+for the 975 MHz chip. Against release 1.0.1 it:
+
+- adds the compact derivative (`mre_slice_compact`, `mre_chunk_compact`,
+  `mre_top_compact`), built at 1025.6 ps from synthesis on with the released
+  scripts and each level's own sizes and settings: wide, low slices with
+  their pins on the inner part of the long edge, slices 1 and 3 mirrored,
+  the chunk partition in the spine between two side channels, and a top of
+  325.7 x 253.8 um;
+- derives the partition port budgets again for the compact floorplan
+  (`doc/plan_timing.rst`, "Compact derivative") and adds the review's
+  findings on it (`doc/design_review.rst`);
+- checks the derivative's routed floorplan (utilization, outline, channels,
+  pins, layers, macros, chains) and its own checks, and hands off its views
+  (`doc/integration.rst`, "Compact derivative");
+- runs the derivative's design reads and early sign-off in CI.
+
+Its record, in one clean checkout of 4ea1de2 with an empty build folder,
+the two commands side by side (14:18 to 16:17 and 16:24 UTC on 2026-12-22):
+
+1. `make signoff-released RELEASE=--release SIGNOFF_JOBS=3 SIGNOFF_CORES=4`
+   built both released revisions, whose six DEFs are byte for byte those of
+   release 1.0.1 (compared with a build of 2ec224c), gave SIGNOFF PASS with
+   the release bars on all six configurations, and the own checks of both
+   revisions passed. Make reported no error.
+2. `make signoff-compact RELEASE=--release SIGNOFF_JOBS=2 SIGNOFF_CORES=3`
+   built the derivative, gave SIGNOFF PASS with the release bars on its
+   three configurations, and its own checks passed. Make reported no error.
+3. `make handoff` then built and read back the views of all three revisions
+   in the same checkout (see "Hand-off views").
+
+The verdicts and excerpts are in `runs/signoff-clean-checkout.rst`. Release
+1.0.1 (2ec224c, tag `release-1.0.1`) and release 1.0 (e663d8a, tag
+`release-1.0`) stay as recorded there.
 
 ## Release 1.0.1
 
@@ -168,14 +231,17 @@ Other targets:
 |---|---|
 | `make bench` | the testbench runs on the RTL |
 | `make place` | every level through detailed placement |
-| `make -f flow/flow.mk LEVEL-final` | one level of the 937.5 MHz revision through routing, fill, GDS and its timing views |
+| `make -f flow/flow.mk LEVEL-final` | one level through routing, fill, GDS and its timing views (`mre_slice` and so on for the 937.5 MHz revision, `mre_slice_compact` and so on for the derivative) |
 | `make eco` | the ECO rounds of the 975 MHz revision on the routed 937.5 MHz databases, with their GDS and views |
-| `make checks`, `make checks-975` | the project's own checks on each revision |
-| `make signoff` | both revisions built from the checkout, all six configurations signed off whole, and the own checks beside the tops; `RECORD=--record` writes `runs/signoff.csv`, `RELEASE=--release` applies the release bars in the same runs (not with `RECORD`), `SIGNOFF_JOBS` runs side by side |
-| `make readme-picture` | the block's floorplan from the routed DEFs, copied to `runs/mre_top.png` |
+| `make compact` | every level of the compact derivative from synthesis to GDS, in `build/LEVEL_compact` |
+| `make checks`, `make checks-975`, `make checks-compact` | the project's own checks on each revision |
+| `make signoff` | both released revisions and the derivative built from the checkout, all nine configurations signed off whole, and the own checks of each revision; `RECORD=--record` writes `runs/signoff.csv`, `RELEASE=--release` applies the release bars in the same runs (not with `RECORD`), `SIGNOFF_JOBS` runs side by side |
+| `make signoff-released`, `make signoff-compact` | the same, split into the released revisions and the derivative, which can run side by side in one checkout |
+| `make readme-picture` | both tops' floorplans from the routed DEFs, copied to `runs/mre_top.png` and `runs/mre_top_compact.png` |
 | `make release` | after `make signoff`, every configuration with the release bars, and a list of what each leaves open |
-| `make handoff` | the hand-off views of every level of both revisions into `build/handoff/REVISION/LEVEL/`, read back and checked |
-| `make power-sources` | rewrites the top's feed-point tables from the routed top and the bump plan |
+| `make handoff`, `make handoff-compact` | the hand-off views of every level of all three revisions (or the derivative's) into `build/handoff/REVISION/LEVEL/`, read back and checked |
+| `make power-sources`, `make power-sources-compact` | rewrites each top's feed-point tables from its routed top and the bump plan |
+| `make channel-report` | the nets that run in each side channel of the derivative's routed top |
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
 | `make mutant-equiv-top14`, `make mutant-equiv-top-slice104` | the equivalence of two survivors with the RTL over the whole top (outside CI, see `tools/`) |
 
@@ -185,24 +251,25 @@ by side (`SIGNOFF_JOBS=3`) used up to 44 GB of memory.
 
 ## Hand-off views
 
-`make handoff` writes the views that chip integration takes from each
-level's routed database and extraction, into `build/handoff/937p5/LEVEL/`
-(packet clock 1066.7 ps), `build/handoff/975/LEVEL/` (1025.6 ps) and, for
-the compact derivative, `build/handoff/compact/LEVEL/` (1025.6 ps, from
+`make handoff` writes the views that chip integration takes from each level's
+routed database and extraction, into `build/handoff/937p5/LEVEL/` (packet
+clock 1066.7 ps), `build/handoff/975/LEVEL/` (1025.6 ps) and, for the compact
+derivative, `build/handoff/compact/LEVEL/` (1025.6 ps, from
 `build/LEVEL_compact`). `make handoff-compact` writes the derivative's set
 alone. Its top is read back on the derivative's partition views, and the
-functional SDC of its chunk partition holds the ack and completion-ready
-budgets of the compact floorplan. A
-revision whose database is missing stops the target. Every level's set is
-read back: the abstract against each corner's Liberty, both netlists linked,
-and the functional SDC timed on the netlist and SPEF. In the clean checkouts
-of dad85b6, release 1.0 (e663d8a) and release 1.0.1 (2ec224c), after their
-`make signoff`, `make handoff` built and read back both revisions' sets, and
-the handed-off setup slack matched sign-off's at every level (slice +20.2 /
-+7.9 ps, chunk +1.6 / +1.0 ps, top +16.7 / +19.0 ps against sign-off's
-+16.4 / +18.7 ps). The LEF, Liberty, netlist and SDC files of 1.0.1 are byte
-for byte those of 1.0, and the SPEF files differ only in their date line. The
-GDS files differ in 1,520 to 2,312 bytes each, which were not compared further.
+functional SDC of each of its partitions holds the budgets of the compact
+floorplan, resolved. A revision whose database is missing stops the target.
+Every level's set is read back: the abstract against each corner's Liberty,
+both netlists linked, and the functional SDC timed on the netlist and SPEF.
+
+In the clean checkout of release 1.1 (4ea1de2), `make handoff` built and read
+back all three revisions' sets after the sign-off runs, in 9 minutes (16:44
+to 16:53 UTC). The handed-off setup slack was that of release 1.0.1 at every
+released level (slice +20.2 / +7.9 ps, chunk +1.6 / +1.0 ps, top +16.7 /
++19.0 ps, against sign-off's top +16.4 / +18.7 ps), and +22.0, +24.2 and
++10.2 ps on the derivative's slice, chunk partition and top (sign-off: +21.6,
++23.6 and +10.0 ps). The view files of this run were not compared byte for
+byte with those of release 1.0.1.
 
 | Integration step | View |
 |---|---|
@@ -221,7 +288,8 @@ says what the views leave out.
 
 The project needs the sign-off command `signoff`, which judges every level
 (`signoff/NAME.toml` and `signoff/NAME_975.toml`, each including the locked
-limits `signoff/NAME.limits.toml`), OpenROAD and OpenROAD-flow-scripts with
+limits `signoff/NAME.limits.toml`, and `signoff/NAME_compact.toml`, which
+includes `signoff/NAME_compact.limits.toml`), OpenROAD and OpenROAD-flow-scripts with
 the ASAP7 platform (`$FLOW_HOME`), Verilator, KLayout, Python 3, and rumur
 for the models. The synthesis, place-and-route, simulation and equivalence
 tools, their versions and the steps each runs are listed in
