@@ -116,3 +116,73 @@ took 16 minutes 43 seconds (1,003 s of ``make ci``). In that clone
 whose path holds one, so the slice's proof took 59 s. The hints path is now
 resolved before the job is written (tools/), and the quiet run above took
 17 s.
+
+With the compact derivative
+---------------------------
+
+Commit 4ea1de2 adds a lane on one thread for the derivative: its three
+configurations' lock and design reads, its three netlists one after
+another, and the chunk partition's early run; the slice's and the top's
+early runs take the lanes that end first. ``.ci/run`` of 4ea1de2 ran in a
+fresh clone with an empty ``HOME`` and an empty build folder on a quiet
+machine (2026-12-22, 17:07 UTC, after the release runs and hand-off of
+release 1.1 had ended, nothing else running). All 25 steps passed. ``make
+ci`` took 687 s and the whole ``.ci/run``, with its package step, 11
+minutes 30 seconds. From its summary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Seconds
+     - From, to (s)
+   * - ``mre_top`` function
+     - 6
+     - 644
+     - 0, 644
+   * - ``mre_slice`` function
+     - 4
+     - 425
+     - 52, 477
+   * - ``mre_chunk`` function
+     - 5
+     - 260
+     - 188, 448
+   * - ``mre_slice``, ``mre_chunk``, ``mre_top`` synthesis
+     - 4
+     - 27, 8, 4
+     - 0, 27; 0, 8; 8, 12
+   * - ``mre_slice`` floorplan and global placement, its check, equivalence
+     - 8, 1, 4
+     - 17, 25, 11
+     - 35, 88
+   * - 975 MHz lock and design (slice, chunk, top)
+     - 1 each
+     - 13, 12, 12
+     - 52, 65
+   * - ``mre_slice``, ``mre_chunk``, ``mre_top`` early
+     - 4 each
+     - 100, 23, 40
+     - 88, 188; 12, 35; 477, 517
+   * - derivative lock and design (slice, chunk, top)
+     - 1 each
+     - 6, 5, 6
+     - 0, 17
+   * - derivative synthesis (slice, chunk, top)
+     - 1 each
+     - 28, 6, 5
+     - 17, 56
+   * - derivative early (slice, chunk, top)
+     - 4, 1, 4
+     - 45, 64, 43
+     - 448, 493; 56, 120; 644, 687
+   * - whole ``make ci``
+     -
+     - 687 (11:27); 11:30 with the package step
+     -
+
+The top's function checks still decide the time; the derivative's top
+early run follows them in 43 s. This run was faster than that of 49455b0
+in every step, on the same bench, which the machine rather than the
+Makefile explains: its times are those of this day's machine.
