@@ -183,6 +183,6 @@ minutes 30 seconds. From its summary:
      -
 
 The top's function checks still decide the time; the derivative's top
-early run follows them in 43 s. This run was faster than that of 49455b0
-in every step, on the same bench, which the machine rather than the
-Makefile explains: its times are those of this day's machine.
+early run follows them in 43 s. Every step here was shorter than in the run
+of 49455b0 on the same bench; the cause was not examined, so the two runs'
+times are not compared as a gain.
