@@ -155,7 +155,7 @@ for the 975 MHz chip. Against release 1.0.1 it:
   findings on it (`doc/design_review.rst`);
 - checks the derivative's routed floorplan (utilization, outline, channels,
   pins, layers, macros, chains) and its own checks, and hands off its views
-  (`doc/integration.rst`, "Compact derivative");
+  (`doc/integration.rst`, "The compact derivative");
 - runs the derivative's design reads and early sign-off in CI.
 
 Its record, in one clean checkout of 4ea1de2 with an empty build folder,
