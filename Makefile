@@ -239,6 +239,16 @@ $(addprefix signoff-run-,$(CONFIGS)): signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(RECORD) $(RELEASE) --out $(BUILD_DIR)/signoff/$* > $(BUILD_DIR)/signoff/$*.log 2>&1; \
 	  status=$$?; tail -n 1 $(BUILD_DIR)/signoff/$*.log; exit $$status
 
+# WHERE THE DROP SITS
+# make ir-worst-NAME runs sign-off's power and drop checks alone on a built layout, into a folder of its own, and lists
+# the instances with the largest drop on each supply net and the largest drop away from them (scripts/ir_worst.py).
+.PHONY: $(addprefix ir-worst-,$(CONFIGS))
+$(addprefix ir-worst-,$(CONFIGS)): ir-worst-%:
+	mkdir -p $(BUILD_DIR)/ir
+	$(SIGNOFF) run signoff/$*.toml --only power,ir -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/ir/$* > $(BUILD_DIR)/ir/$*.log 2>&1; \
+	  status=$$?; tail -n 1 $(BUILD_DIR)/ir/$*.log; exit $$status
+	python3 $(PROJECT_DIR)/scripts/ir_worst.py $(BUILD_DIR)/ir/$* > $(BUILD_DIR)/ir/$*.worst.txt && cat $(BUILD_DIR)/ir/$*.worst.txt
+
 # RELEASE BARS
 # After make signoff, each configuration runs again with the release bars, where nothing may be open, into a folder of
 # its own; a top reads its partitions' runs of make signoff. The summary lists each verdict and every check that is not

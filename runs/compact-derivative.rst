@@ -270,3 +270,53 @@ setup slack.
 
 Not done here: the flow's figures in the first table can differ from
 sign-off's by a few ps.
+
+Slice: where the drop sits
+--------------------------
+
+The derivative's slice drops 0.48% of VDD, against 0.35% in release 1.0.1's
+slice and a share of 0.5%. To find where, ``make ir-worst-mre_slice_compact``
+and ``make ir-worst-mre_slice`` ran sign-off's power and drop checks alone on
+layouts rebuilt from commit a153eb0 (whose flow, constraints and RTL are
+those of release 1.1; power 21.28 and 21.04 mW and drop 0.48% and 0.33%,
+equal to the release runs' figures), and ``scripts/ir_worst.py`` listed the
+instances with the largest drop on each net from the runs' voltage tables.
+The listing judges nothing; it stops on a missing table or a line that it
+cannot read, and was seen to stop on a voltage table with a line cut to four
+fields and on a run folder without the VSS table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Worst VDD drop
+     - Where
+     - Worst VDD drop more than 5 um away
+   * - release 1.0.1 (``mre_slice``)
+     - 2.32 mV
+     - row ends at x = 45.2 to 47.0 um, y = 98.6 to 109.4 um, east of the
+       PSN context register file's halo: small cells and scan flops
+       (0.14 to 1.34 uW each)
+     - 1.76 mV
+   * - derivative (``mre_slice_compact``)
+     - 3.36 mV
+     - one clock buffer, ``clkbuf_4_9__f_pkt_clk`` (BUFx16f, 24.4 uW), at
+       (128.7, 68.9) um, at the west end of a row segment between the east
+       TX store bank's halo and the selective-ack context register file
+     - 1.73 mV
+
+VSS reads the same places (3.20 mV in the derivative, 2.34 mV in 1.0.1).
+The derivative's figure comes from that one buffer. The core grid's M5
+straps stand 5.4 um apart, and the strap that would fall 2.9 um west of the
+buffer lies over the bank, so the row segment is fed only from the strap
+2.5 um east of it (x = 131.2 um). The buffer draws about 35 uA through those
+2.5 um of M1 and M2 rail. Away from it the derivative's slice drops at most
+1.73 mV (0.25%), no more than 1.0.1's slice (1.76 mV away from its own worst
+spot), so the wider core does not make the drop worse. The drop figure is
+an estimate either way, because the SRAMs' views are typical only.
+
+Not done: the layout was not changed, because release 1.1 is signed off as
+it stands. Keeping clock buffers off the first strap pitch beside a macro's
+halo, or a strap at the halo's edge, would address this spot in a later
+layout. The chunk partition and the top were not put through the same
+listing.

@@ -100,7 +100,12 @@ rule. Open:
   (`runs/compact-derivative.rst`, "Top: issue queue clock gates").
 - The derivative's slice drops 0.48% of VDD against its share of 0.5%, an
   estimate that rests on the SRAMs' typical-only views (the released slice
-  drops 0.35%). Where the drop sits in the wide core was not analysed.
+  drops 0.35%). The figure comes from one clock buffer (BUFx16f, 24.4 uW)
+  at the end of a row segment beside a TX store bank, fed from one strap
+  2.5 um away; elsewhere the core drops at most 0.25%, as the released
+  slice does away from its own worst spot (`make ir-worst-mre_slice_compact` on a rebuild of a153eb0,
+  `runs/compact-derivative.rst`, "Slice: where the drop sits"). The layout
+  was left as released.
 - The released chunk partition closes 1025.6 ps with 1.0 ps to spare. Its
   last paths run from `ack_valid` and `cmpl_ready` through one wide enable
   stage that is SLVT at its largest size, into registers that the ECO may
@@ -242,6 +247,7 @@ Other targets:
 | `make release` | after `make signoff`, every configuration with the release bars, and a list of what each leaves open |
 | `make handoff`, `make handoff-compact` | the hand-off views of every level of all three revisions (or the derivative's) into `build/handoff/REVISION/LEVEL/`, read back and checked |
 | `make power-sources`, `make power-sources-compact` | rewrites each top's feed-point tables from its routed top and the bump plan |
+| `make ir-worst-NAME` | sign-off's power and drop checks alone on a built configuration, and the instances with the largest drop on each supply net |
 | `make channel-report` | the nets that run in each side channel of the derivative's routed top |
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
 | `make mutant-equiv-top14`, `make mutant-equiv-top-slice104` | the equivalence of two survivors with the RTL over the whole top (outside CI, see `tools/`) |
