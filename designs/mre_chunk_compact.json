@@ -47,7 +47,8 @@
       "+test=ack_rules",
       "+test=hazards",
       "+test=issue_stall",
-      "+test=single_slice"
+      "+test=single_slice",
+      "+test=pending_access,sustained_posting"
     ],
     "timescale": "1ns/1ps"
   },

@@ -36,6 +36,8 @@ package mre_ref_model;
   localparam longint TIMEOUT_LATE   = 40;
   localparam longint COMPLETE_LATE  = 400;
   localparam longint PRIORITY_LAG   = 64;
+  // COMPLETION ORDER (interface specification, Replication, completion order)
+  localparam int     OVERTAKE_LIMIT = 144;    // completions accepted from a chunk's last ack to its own
   // SLOT RETURN (interface specification, Replication, slot return)
   // The pick after a post at edge P counts every completion accepted up to P + SLOT_RETURN_LEAD. A
   // slot is free two edges before its completion is accepted, and the pick sees the slots freed up
@@ -67,6 +69,9 @@ package mre_ref_model;
     longint     hold_at_last_ack;
     longint     first_replica_at;
     longint     completed_at;
+    bit         finish_seen;          // every counted member has acknowledged
+    bit         overtake_reported;
+    longint     completions_at_finish;
     int         slot;
     bit         completed;
     bit         discarded;
@@ -78,6 +83,9 @@ package mre_ref_model;
       slot = -1;
       first_replica_at = -1;
       completed_at = -1;
+      finish_seen = 0;
+      overtake_reported = 0;
+      completions_at_finish = 0;
       must = '0;
       may = '0;
       sent = '0;
@@ -200,6 +208,9 @@ package mre_ref_model;
     longint           sweeps_from [$];      // TIMEOUT history, start cycles
     int unsigned      sweeps_value [$];
     int               slot_return_seen [longint];  // decisive checks by distance
+    longint           completions_accepted;        // never cleared
+    longint           most_overtaken;
+    int               overtake_samples;
 
     // PORT COUNTS SINCE THE LAST PACKET RESET
     int unsigned      posts;
@@ -230,6 +241,9 @@ package mre_ref_model;
       earliest_timeout = 1 << 30;
       latest_timeout = -(1 << 30);
       timeout_count = 0;
+      completions_accepted = 0;
+      most_overtaken = 0;
+      overtake_samples = 0;
       clear_counts();
     endfunction
 
@@ -540,6 +554,10 @@ package mre_ref_model;
           c.acked[s.index] = 1;
           c.last_ack = now;
           c.hold_at_last_ack = hold_cycles;
+          if (!c.finish_seen && c.may == 0 && c.must != 0 && (c.must & ~c.acked) == 0) begin
+            c.finish_seen = 1;
+            c.completions_at_finish = completions_accepted;
+          end
         end
         s.acked_at[q] = now;
         s.acked_stall[q] = stall_cycles;
@@ -602,9 +620,12 @@ package mre_ref_model;
       chunk_record c;
       bit          one;
       bit          zero;
+      longint      overtaken;
       cookie = data[51:0];
       group = data[59:52];
       failed = data[63:60];
+      overtaken = completions_accepted;
+      completions_accepted++;
       completions++;
       if (failed != 0) failed_completions++;
       if (!chunk_of_cookie.exists(cookie)) begin
@@ -624,6 +645,17 @@ package mre_ref_model;
       c.completed = 1;
       c.completed_at = now;
       c.failed = failed;
+
+      // Completions accepted after the edge of the last ack. A chunk that finishes by a failure, has
+      // no counted member or may count a member of a changing row has no such edge and is left out.
+      if (c.finish_seen && c.may == 0 && failed == 0) begin
+        overtaken -= c.completions_at_finish;
+        overtake_samples++;
+        if (overtaken > most_overtaken) most_overtaken = overtaken;
+        if (overtaken > OVERTAKE_LIMIT && !c.overtake_reported)
+          error($sformatf("chunk %0d (slot %0d) completed after %0d other completions since its last ack at cycle %0d, at most %0d allowed",
+                          c.id, c.slot, overtaken, c.last_ack, OVERTAKE_LIMIT));
+      end
       if (slot_watch) slot_events.push_back('{c.id, 1'b1, now, after_idle});
       if (traced >= 0 && (c.must[traced] || c.may[traced]))
         $display("trace cycle %0d: completion of chunk %0d, failed %b", now, c.id, failed);
@@ -713,6 +745,11 @@ package mre_ref_model;
       end
       foreach (open[id]) begin
         c = chunk[id];
+        if (c.finish_seen && !c.overtake_reported && c.may == 0 && completions_accepted - c.completions_at_finish > OVERTAKE_LIMIT) begin
+          error($sformatf("chunk %0d (slot %0d) has waited through %0d other completions since its last ack at cycle %0d, at most %0d allowed",
+                          id, c.slot, completions_accepted - c.completions_at_finish, c.last_ack, OVERTAKE_LIMIT));
+          c.overtake_reported = 1;
+        end
         if (c.late_reported || c.may != 0 || c.must == 0 || (c.must & ~c.acked) != 0) continue;
         elapsed = now - c.last_ack - (hold_cycles - c.hold_at_last_ack);
         if (elapsed > COMPLETE_LATE) begin
@@ -877,6 +914,9 @@ package mre_ref_model;
       end
       $display("model: %0d chunks, %0d first sends, %0d retransmissions, %0d errors",
                chunk.size(), first_sends, resends, errors);
+      if (overtake_samples != 0)
+        $display("model: at most %0d completions accepted between a chunk's last ack and its own completion, over %0d chunks",
+                 most_overtaken, overtake_samples);
       if (timeout_count != 0)
         $display("model: %0d timeouts, from %0d cycles after the timer length to %0d cycles after T + 1 sweeps",
                  timeout_count, earliest_timeout, latest_timeout);

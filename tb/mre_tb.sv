@@ -31,6 +31,7 @@ module mre_tb;
   localparam int ENABLE_RISE    = 6;        // packet edge after S + 1 of a CTRL.enable write from which post_ready may rise
   localparam int APB_RESET_LEAVE = 4;       // apb_pclk edge after the APB reset release at which the APB side leaves reset
   localparam int RELEASE_WAITS  = 6;        // wait states of an access that starts in packet reset and is not released in time
+  localparam int PACKET_UP_EDGES = 5;       // apb_pclk edges until the APB side sees a packet reset release
   localparam real APB_PERIOD_NS = 10.0;
   localparam int EMPTY_GROUP    = 255;
   localparam int DENSE_OFFSET = 14;         // start of an ack stream in bursts, ahead of the same write
@@ -39,6 +40,9 @@ module mre_tb;
   localparam int HELD_LEAD = 70;            // stall before a timeout that held replicas meet
   localparam int HELD_TAIL = 20;            // and after it
   localparam int RETIRE_GROUP = 160;        // eight groups of one member for the retire maps
+  localparam int HELD_PICKS = 6;            // completions picked and waiting while cmpl_ready is low
+  localparam int SUSTAINED_CYCLES = 4000;   // posting with every slot taken
+  localparam int SUSTAINED_GROUP = 64;      // eight groups of one member
 
   // CLOCKS
   real  period_ns = 1.0667;
@@ -1142,6 +1146,86 @@ module mre_tb;
     check_counters();
   endtask
 
+  // ACCESS PENDING AT A PACKET RESET
+  // The packet reset asserts from S + 2 on, where the packet side may already have made the access
+  // and raised its acknowledge. The access must end with apb_pslverr, or with its normal answer at
+  // one of the first three APB edges after the assertion.
+  task automatic reset_during_access(input bit write, input logic [11:0] address, input logic [31:0] normal_data,
+                                     input bit normal_error, input real offset, input real length);
+    logic [31:0] data;
+    bit          slave_error;
+    bit          aborted;
+    int          waits;
+    realtime     asserted_at;
+    realtime     released_at;
+    int          edges;
+    string       what;
+    fork
+      apb_transfer(write, address, 32'h0000_0003, data, slave_error, waits, aborted);
+      begin
+        @(posedge apb_penable);
+        #(APB_PERIOD_NS * (offset - 0.5));
+        if (near_packet_edge()) #0.1;
+        pkt_rst_n = 1'b0;
+        asserted_at = $realtime;
+        #(length);
+        pkt_rst_n = 1'b1;
+        released_at = $realtime;
+      end
+    join
+    edges = $rtoi((apb_setup_at + APB_PERIOD_NS * real'(waits + 1) - asserted_at) / APB_PERIOD_NS) + 1;
+    what = $sformatf("APB %s of %03h with a packet reset of %0.0f ns asserting %0.2f cycles after S", write ? "write" : "read",
+                     address, length, (asserted_at - apb_setup_at) / APB_PERIOD_NS);
+    $display("%s: apb_pslverr %b, data %08h, at edge %0d after the assertion", what, slave_error, data, edges);
+    if (aborted) begin
+      model.error($sformatf("%s was not answered", what));
+    end else if (!slave_error) begin
+      if (normal_error)
+        model.error($sformatf("%s: answered without apb_pslverr, though the address is not in the map", what));
+      else if (!write && data !== normal_data)
+        model.error($sformatf("%s: answered without apb_pslverr with %08h, %08h expected", what, data, normal_data));
+      if (edges < 1 || edges > RESET_SETTLE)
+        model.error($sformatf("%s: answered without apb_pslverr at edge %0d after the assertion, at most %0d allowed", what,
+                              edges, RESET_SETTLE));
+    end
+
+    // the next access must find the packet side up
+    if ($realtime < released_at + APB_PERIOD_NS * real'(PACKET_UP_EDGES + 1))
+      #(released_at + APB_PERIOD_NS * real'(PACKET_UP_EDGES + 1) - $realtime);
+  endtask
+
+  // A packet reset that asserts at a packet edge could be seen on different sides of it by the bench
+  // and the engine, so it is moved 0.1 ns later.
+  function automatic bit near_packet_edge();
+    longint period_ps;
+    longint phase;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    phase = ($rtoi($realtime * 1000.0 + 0.5) - period_ps / 2) % period_ps;
+    return phase < 50 || phase > period_ps - 50;
+  endfunction
+
+  // The assertion steps by a quarter cycle from S + 2 to S + 3.75, 0.2 ns late so that it never
+  // meets an APB edge. Pulses of 12 ns end before the APB side has seen the reset.
+  task automatic test_pending_access();
+    real   lengths [3] = '{12.0, 40.0, 96.0};
+    real   offset;
+    string label;
+    watchdog_limit = cycle + 20000;
+    foreach (lengths[n]) begin
+      for (int step = 0; step < 8; step++) begin
+        offset = 2.0 + real'(step) / 4.0 + 0.2 / APB_PERIOD_NS;
+        label = $sformatf("RETRY_LIMIT after packet resets of %0.0f ns at S + %0.2f", lengths[n], offset);
+        reg_write(REG_RETRY_LIMIT, 9);
+        model.retry_limit = 9;
+        reset_during_access(0, REG_RETRY_LIMIT, 32'd9, 0, offset, lengths[n]);
+        reset_during_access(0, REG_ID, ID_VALUE, 0, offset, lengths[n]);
+        reset_during_access(1, 12'h0FC, 32'h0, 1, offset, lengths[n]);
+        reg_expect(REG_RETRY_LIMIT, 32'hFFFF_FFFF, 32'd4, label);
+      end
+    end
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+  endtask
+
   // TIMERS AFTER A PACKET RESET
   // Destinations that stayed idle before the reset hold stale idle counts in their timer entries. The
   // release re-arms every timer (interface specification, Timeouts and failure), so their first
@@ -1777,7 +1861,7 @@ module mre_tb;
         foreach (model.slot_events[e])
           if (model.slot_events[e].done && model.slot_events[e].at >= released_at)
             order.push_back(model.slot_events[e].id);
-        check_completion_order(order);
+        check_completion_order(order, released_at);
       end
 
       // post as many again
@@ -1984,25 +2068,109 @@ module mre_tb;
       model.error($sformatf("retire maps after a packet reset: slots not taken after every reset by a chunk of each slice:%s", missing));
   endtask
 
-  // A chunk whose last ack was taken at least ACK_LAG cycles before another's had finished before
-  // the other could be chosen, so it must complete first when its slot is lower.
-  function automatic void check_completion_order(int order [$]);
-    chunk_record early;
-    chunk_record late;
-    string       text;
+  // The first HELD_PICKS completions were picked while cmpl_ready was low. The rest must follow the
+  // pick from the slot of the last of them, rising above it and then rising from slot 0. A chunk
+  // whose last ack came less than ACK_LAG cycles before the release may still have been finishing,
+  // so it is left out.
+  function automatic void check_completion_order(int order [$], longint released_at);
+    bit    waiting [int];
+    int    seen [$];
+    int    expected [$];
+    int    last;
+    int    slot;
+    string text;
     text = "";
     foreach (order[i]) text = {text, $sformatf(" %0d", model.chunk[order[i]].slot)};
     $display("slot order: completions after the release, by slot:%s", text);
-    for (int i = 0; i < order.size(); i++) begin
-      for (int j = i + 1; j < order.size(); j++) begin
-        early = model.chunk[order[i]];
-        late = model.chunk[order[j]];
-        if (late.slot < early.slot && late.last_ack + ACK_LAG <= early.last_ack)
-          model.error($sformatf("completion of slot %0d left after slot %0d, though it had finished %0d cycles earlier",
-                                late.slot, early.slot, early.last_ack - late.last_ack));
+    if (order.size() <= HELD_PICKS) begin
+      model.error($sformatf("slot order: %0d completions after the release, more than %0d expected", order.size(),
+                            HELD_PICKS));
+      return;
+    end
+
+    // rotating order from the last held pick
+    last = model.chunk[order[HELD_PICKS - 1]].slot;
+    for (int i = HELD_PICKS; i < order.size(); i++) begin
+      if (model.chunk[order[i]].last_ack + ACK_LAG > released_at) continue;
+      seen.push_back(model.chunk[order[i]].slot);
+      waiting[model.chunk[order[i]].slot] = 1;
+    end
+    for (int k = 1; k <= 128; k++) begin
+      slot = (last + k) % 128;
+      if (waiting.exists(slot)) expected.push_back(slot);
+    end
+    foreach (seen[i]) begin
+      if (seen[i] != expected[i]) begin
+        model.error($sformatf("slot order: completion %0d after the held ones is slot %0d, slot %0d expected in the pick order from slot %0d",
+                              i + 1, seen[i], expected[i], last));
+        break;
       end
     end
   endfunction
+
+  // SUSTAINED POSTING
+  // Posts wait at the port in every cycle and a completion is taken on one cycle in ten, so every
+  // slot stays taken and the lowest free slots are posted again as soon as they return. A pick that
+  // always started from the lowest finished slot would leave a chunk in a higher slot behind for
+  // as long as the posts go on, which the model reports against OVERTAKE_LIMIT.
+  task automatic test_sustained_posting();
+    apb_access_t accesses [$];
+    apb_answer_t answers [$];
+    bit [63:0]   part;
+    int          member [8];
+    int          d;
+    watchdog_limit = cycle + 20000;
+
+    // QP, first PSN and GRP_LO keep their reset value of 0, so a destination or a row takes two writes
+    active.delete();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int i = 0; i < 6; i++) begin
+        d = slice * 64 + 32 + 2 * i;
+        accesses.push_back('{1'b1, REG_DST_SEL, 32'(d)});
+        accesses.push_back('{1'b1, REG_DST_CTRL, (16 << 8) | 1});
+        active.push_back(d);
+      end
+    end
+    feed_groups.delete();
+    for (int g = 0; g < 8; g++) begin
+      member[g] = (g % 4) * 64 + 32 + 6 * (g / 4);
+      for (int slice = 0; slice < 4; slice++) begin
+        accesses.push_back('{1'b1, REG_GRP_SEL, (slice << 8) | (SUSTAINED_GROUP + g)});
+        accesses.push_back('{1'b1, REG_GRP_HI, (slice == g % 4) ? 32'd1 << (member[g] % 32) : 32'd0});
+      end
+      feed_groups.push_back(SUSTAINED_GROUP + g);
+    end
+    apb_back_to_back(accesses, answers);
+    foreach (answers[i])
+      if (answers[i].error || answers[i].aborted)
+        model.error($sformatf("sustained posting: configuration write of %08h to %03h ended with an error",
+                              accesses[i].data, accesses[i].address));
+    foreach (active[i]) begin
+      model.configure(active[i], 0, 0, 16, 1, KIND_HEALTHY);
+      rx[active[i]].restart(0);
+    end
+    for (int g = 0; g < 8; g++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        part = (slice == g % 4) ? 64'd1 << (member[g] % 64) : 64'd0;
+        model.row_begin(SUSTAINED_GROUP + g, slice, part);
+        model.row_end(SUSTAINED_GROUP + g, slice, part);
+        row_shadow[SUSTAINED_GROUP + g][slice] = part;
+        row_valid[SUSTAINED_GROUP + g][slice] = 1;
+      end
+      group_rows[SUSTAINED_GROUP + g] = single_member(member[g]);
+    end
+
+    set_receivers(1, 0, 1, 4, 0, 0);
+    set_enable(1);
+    completion_mode = READY_RANDOM;
+    completion_permille = 100;
+    feeding = 1;
+    cycles(SUSTAINED_CYCLES);
+    drain(10000);
+    check_counters();
+    $display("sustained posting: %0d completions, at most %0d accepted between a chunk's last ack and its own",
+             model.completions, model.most_overtaken);
+  endtask
 
   // LOSS AND FAILURE
   task automatic measure_capacity(output int accepted);
@@ -3578,15 +3746,29 @@ module mre_tb;
   endtask
 
   // MAIN
-  // Each test runs in a process of its own, which keeps the compiled processes small.
-  bit bench_ready = 1'b0;
+  // Each test runs in a process of its own, which keeps the compiled processes small. Tests named
+  // together, separated by commas, run one after another in one simulation.
+  bit    bench_ready = 1'b0;
+  event  test_started;
+  string test_run;
+  string test_list [$];
 
   initial begin : main
     int seed;
+    int start;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(64'(seed) * 64'd1_000_003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name.getc(0)));
+    test_run = test_name;
+    start = 0;
+    for (int i = 0; i <= test_run.len(); i++) begin
+      if (i == test_run.len() || test_run[i] == ",") begin
+        test_list.push_back(test_run.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test_name = test_list.pop_front();
     model = new();
     void'($value$plusargs("trace=%d", model.traced));
     network = new();
@@ -3594,29 +3776,56 @@ module mre_tb;
     foreach (group_rows[g]) group_rows[g] = '0;
     foreach (row_valid[g, s]) row_valid[g][s] = 0;
     $display("test %s, seed %0d, packet clock period %0.4f ns, %0d destinations per slice",
-             test_name, seed, period_ns, DESTS_PER_SLICE);
+             test_run, seed, period_ns, DESTS_PER_SLICE);
     reset_both();
+    foreach (test_list[i]) known_test(test_list[i]);
+    known_test(test_name);
     bench_ready = 1'b1;
-    case (test_name)
+  end
+
+  task automatic known_test(input string name);
+    case (name)
       "workload", "sack_latency", "packet_reset", "apb_reset", "backpressure", "loss_recovery", "registers",
-      "ack_rules", "hazards", "issue_stall", "single_slice": begin
+      "ack_rules", "hazards", "issue_stall", "single_slice", "pending_access", "sustained_posting": begin
       end
       default: begin
-        model.error($sformatf("unknown test %s", test_name));
+        model.error($sformatf("unknown test %s", name));
         conclude();
       end
     endcase
-  end
+  endtask
+
+  // The next test starts from a reset of both domains with the traffic settings at their defaults.
+  task automatic next_test();
+    if (test_list.size() == 0) begin
+      conclude();
+    end else begin
+      feeding = 0;
+      feed_groups.delete();
+      feed_depth = 6;
+      post_queue.delete();
+      post_gap_permille = 0;
+      issue_mode = READY_HIGH;
+      completion_mode = READY_HIGH;
+      @(posedge apb_pclk);
+      #(APB_PERIOD_NS / 4.0);
+      if (near_packet_edge()) #0.1;
+      reset_both();
+      test_name = test_list.pop_front();
+      $display("test %s starts at cycle %0d", test_name, cycle);
+      -> test_started;
+    end
+  endtask
 
   task automatic conclude();
     model.report();
     if (apb_accesses != 0)
       $display("APB: %0d accesses, %0d to %0d wait states", apb_accesses, apb_fewest_waits, apb_most_waits);
-    $display("test %s ended at cycle %0d", test_name, cycle);
+    $display("test %s ended at cycle %0d", test_run, cycle);
     if (model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in test %s, the first at %s", model.errors, test_name, model.first_error);
+      $display("BENCH FAIL: %0d errors in test %s, the first at %s", model.errors, test_run, model.first_error);
       $fatal(1, "testbench errors");
     end
     $finish;
@@ -3624,90 +3833,93 @@ module mre_tb;
 
   initial begin
     wait (bench_ready);
-    if (test_name == "workload") begin
-      test_workload();
-      conclude();
-    end
+    while (test_name != "workload") @(test_started);
+    test_workload();
+    next_test();
   end
 
   initial begin
     wait (bench_ready);
-    if (test_name == "sack_latency") begin
-      test_sack_latency();
-      conclude();
-    end
+    while (test_name != "sack_latency") @(test_started);
+    test_sack_latency();
+    next_test();
   end
 
   initial begin
     wait (bench_ready);
-    if (test_name == "packet_reset") begin
-      test_packet_reset();
-      conclude();
-    end
+    while (test_name != "packet_reset") @(test_started);
+    test_packet_reset();
+    next_test();
   end
 
   initial begin
     wait (bench_ready);
-    if (test_name == "apb_reset") begin
-      test_apb_reset();
-      conclude();
-    end
+    while (test_name != "apb_reset") @(test_started);
+    test_apb_reset();
+    next_test();
   end
 
   initial begin
     wait (bench_ready);
-    if (test_name == "backpressure") begin
-      test_backpressure();
-      conclude();
-    end
+    while (test_name != "backpressure") @(test_started);
+    test_backpressure();
+    next_test();
   end
 
   initial begin
     wait (bench_ready);
-    if (test_name == "loss_recovery") begin
-      test_loss_recovery();
-      conclude();
-    end
+    while (test_name != "loss_recovery") @(test_started);
+    test_loss_recovery();
+    next_test();
   end
 
   initial begin
     wait (bench_ready);
-    if (test_name == "registers") begin
-      test_registers();
-      conclude();
-    end
+    while (test_name != "registers") @(test_started);
+    test_registers();
+    next_test();
   end
 
   initial begin
     wait (bench_ready);
-    if (test_name == "ack_rules") begin
-      test_ack_rules();
-      conclude();
-    end
+    while (test_name != "ack_rules") @(test_started);
+    test_ack_rules();
+    next_test();
   end
 
   initial begin
     wait (bench_ready);
-    if (test_name == "hazards") begin
-      test_hazards();
-      conclude();
-    end
+    while (test_name != "hazards") @(test_started);
+    test_hazards();
+    next_test();
   end
 
   initial begin
     wait (bench_ready);
-    if (test_name == "issue_stall") begin
-      test_issue_stall();
-      conclude();
-    end
+    while (test_name != "issue_stall") @(test_started);
+    test_issue_stall();
+    next_test();
   end
 
   initial begin
     wait (bench_ready);
-    if (test_name == "single_slice") begin
-      test_single_slice();
-      conclude();
-    end
+    while (test_name != "single_slice") @(test_started);
+    test_single_slice();
+    next_test();
+  end
+
+  initial begin
+    wait (bench_ready);
+    while (test_name != "pending_access") @(test_started);
+    test_pending_access();
+    next_test();
+  end
+
+  initial begin
+    wait (bench_ready);
+    while (test_name != "sustained_posting") @(test_started);
+    test_sustained_posting();
+    next_test();
   end
 
 endmodule
