@@ -188,10 +188,19 @@ its ring, sent or not.
 The completion of a chunk is posted once every member counted at expansion has
 acknowledged it or has been failed. A chunk whose group has no enabled,
 non-failed member completes at once, with ``failed`` set for every slice that
-skipped a failed member. Completions may leave in any order. Each post takes the slot that was picked when
+skipped a failed member. Each post takes the slot that was picked when
 the previous post was accepted, the lowest one free at that time, so right
-after a drain the first post can take a higher slot than the next ones. Of
-several finished slots the lowest completes first.
+after a drain the first post can take a higher slot than the next ones.
+
+Completion order. Completions leave in the order in which their finished
+slots are picked. A pick takes the lowest finished slot above the slot picked
+last, or the lowest finished slot when none lies above it, so no slot is
+picked twice while another waits finished. Up to six picked completions wait
+in the chunk partition and the top, and they leave ahead of any slot that
+finishes later. A chunk is picked at the twelfth edge after the edge that
+accepts the ack that finishes it, at the earliest. From that ack's edge to
+the edge that accepts its own completion, at most 144 other completions are
+accepted (6 waiting, 11 picked before it is finished, and 127 other slots).
 
 Slot return. A chunk's slot is free again before its completion is accepted.
 The slot is freed at the edge that loads the completion word from the

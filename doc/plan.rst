@@ -65,9 +65,12 @@ is asynchronous to ``pkt_clk``. Each level synchronizes ``pkt_rst_n`` itself,
 and the top synchronizes ``apb_presetn`` and, on the APB side, ``pkt_rst_n``.
 The synchronizer asserts asynchronously, releases after two edges, and is
 followed by two flip-flops without reset, so that both edges of every
-synchronous reset are timed. Every other flip-flop has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one. Reset synchronizer flops
-are not scanned.
+synchronous reset are timed. Every other flip-flop that holds control state
+has a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
+Data registers that are read only behind a valid flag have none, and neither
+has the APB response in the packet domain, which an acknowledge already
+taken by the APB side may still read after a packet reset asserts. Reset
+synchronizer flops are not scanned.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
 and ``scan_en`` is 1. Each partition has four scan chains and the top four of
@@ -220,9 +223,13 @@ Chunk partition
   0. An entry that reaches ``TIMEOUT`` sweeps sends ``tmo_`` and is
   re-armed. The first sweep after reset clears the RAM.
 * Each slot has a 4-bit retire mask and four failure flags in flip-flops.
-  A slot retired by all four slices is read from the completion store into
-  an output register with one skid entry, and returns to the free map at the
-  edge after that read.
+  A slot retired by all four slices is finished. Finished slots are picked in
+  rotating order: the lowest finished slot above the one picked last (a 7-bit
+  register), or the lowest when there is none, through the same two-level
+  pick. A two-entry queue holds the picks ahead of the completion store read.
+  A picked slot is read from the completion store into an output register
+  with one skid entry, and returns to the free map at the edge after that
+  read.
 
 Slice partition
 ---------------

@@ -27,6 +27,10 @@ module mre_chunk_retire
   logic [SLOTS-1:0]  failed [SLICES];
   logic [SLOTS-1:0]  retire_hit [SLICES];
   logic [SLOTS-1:0]  finished;
+  logic [SLOT_W-1:0] last_slot;       // slot of the last pick
+  logic [SLOTS-1:0]  above_last;
+  logic [SLOTS-1:0]  finished_above;
+  logic [SLOTS-1:0]  pick_request;
   logic [SLOTS-1:0]  read_clear;
 
   logic              pick_found;
@@ -73,8 +77,17 @@ module mre_chunk_retire
     end
   end
 
+  // A pick takes the lowest finished slot above the last one picked, or the lowest when there is none. New posts take the lowest free slots, so a lowest-first pick would let the same few slots win every pick.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      above_last[i] = SLOT_W'(i) > last_slot;
+    end
+    finished_above = finished & above_last;
+    pick_request   = (|finished_above) ? finished_above : finished;
+  end
+
   mre_chunk_pick u_pick (
-    .request (finished),
+    .request (pick_request),
     .found   (pick_found),
     .grant   (pick_grant),
     .index   (pick_index)
@@ -96,6 +109,14 @@ module mre_chunk_retire
         retired[s] <= (retired[s] & ~(pick_grant & {SLOTS{fill}})) | retire_hit[s];
         failed[s]  <= (failed[s] & ~read_clear) | (retire_hit[s] & {SLOTS{retire_failed[s]}});
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_slot <= '1;
+    end else if (fill) begin
+      last_slot <= pick_index;
     end
   end
 

@@ -145,8 +145,6 @@ module mre_top_regs
       write_q          <= 1'b0;
       address_q        <= '0;
       data_q           <= '0;
-      response_data_q  <= '0;
-      response_error_q <= 1'b0;
     end else begin
       if ((state == ACCESS || state == CONFIG) && !request_sync) begin
         abandoned <= 1'b1;
@@ -170,8 +168,6 @@ module mre_top_regs
         end
 
         ACCESS: begin
-          response_data_q  <= write_q ? 32'h0 : read_value;
-          response_error_q <= !hit;
           if (write_q && (address_q == ADDR_GRP_HI || address_q == ADDR_DST_CTRL)) begin
             state <= CONFIG;
           end else begin
@@ -198,6 +194,15 @@ module mre_top_regs
           state <= DRAIN;
         end
       endcase
+    end
+  end
+
+  // RESPONSE
+  // The response is kept through a packet reset. An acknowledge that the APB side has already taken into its synchronizer is still answered with it.
+  always_ff @(posedge clk) begin
+    if (state == ACCESS) begin
+      response_data_q  <= write_q ? 32'h0 : read_value;
+      response_error_q <= !hit;
     end
   end
 
