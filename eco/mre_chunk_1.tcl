@@ -5,17 +5,19 @@ source $::env(PROJECT_DIR)/eco/edits.tcl
 
 # TARGETED PATH GROUPS
 # At 1025.6 ps every endpoint that misses, or meets by less than the target, lies on a path from an input port whose
-# budget is a share of the period: the configured timeout into the timer's limit registers, post_valid into the post
+# budget is a share of the period (the configured timeout into the timer's limit registers, post_valid into the post
 # queue, ack_valid into the ack head and skid registers, cmpl_ready into the completion flags and the store's enable,
-# txr_valid into the TX store's clock gate, and scan_in into the first flop of a chain. The stages on these paths are
-# short wires between gates and hold buffers, so the delay is in the cells and a faster threshold shortens it without
-# moving anything.
+# txr_valid into the TX store's clock gate, and scan_in into the first flop of a chain), or on the rotating pick of
+# finished slots, from the retire masks and the last pick into the pick queue. The stages on these paths are short wires
+# between gates and hold buffers, so the delay is in the cells and a faster threshold shortens it without moving
+# anything.
 set groups [list \
   timeout_config [get_pins {u_timer.timeout_limit*/D}] \
   post_port_inward [get_pins {u_post.queue_*/D}] \
   ack_port_inward [get_pins {u_ack.head*/D u_ack.skid*/D}] \
   completion_ready_inward [get_pins {u_complete.flight_failed*/D u_cmpl_store.u_macro/ce_in}] \
   tx_store_address_window [get_pins {u_tx_store.u_clock_gate.u_icg/ENA}] \
+  finished_slot_pick [get_pins {u_retire.read_slot*/D u_retire.queue_slot*/D u_retire.last_slot*/D}] \
   scan_ports [concat [get_pins {u_post.queue_tx*/SI u_retire.retired*/SI}] [get_ports scan_out*]]]
 
 # The top's hold at the ack data pins is 3.6 ps, so no cell on a path from them gets faster.

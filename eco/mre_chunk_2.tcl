@@ -13,6 +13,7 @@ set groups [list \
   ack_port_inward [get_pins {u_ack.head*/D u_ack.skid*/D}] \
   completion_ready_inward [get_pins {u_complete.flight_failed*/D u_cmpl_store.u_macro/ce_in}] \
   tx_store_address_window [get_pins {u_tx_store.u_clock_gate.u_icg/ENA}] \
+  finished_slot_pick [get_pins {u_retire.read_slot*/D u_retire.queue_slot*/D u_retire.last_slot*/D}] \
   scan_ports [get_ports scan_out*]]
 set target_ps 6.0
 

@@ -14,12 +14,16 @@ foreach inst [$block getInsts] {
 
 # CORE OUTLINE
 # Scan, hold buffers on the SRAM inputs, the clock tree and repair grow the synthesized cells, so the core is sized from the grown area to land on the routed utilization.
+# A level whose outline is held by the top's floorplan gives its core size in CORE_SIZE instead.
 set core_area [expr {($::env(CELL_AREA_GROWTH) * $cell_area + $macro_area) / $::env(CORE_TARGET_UTILIZATION)}]
 set row_height 0.270
 set site_width 0.054
 set core_height [expr {sqrt($core_area / $::env(CORE_ASPECT))}]
 set core_height [expr {ceil($core_height / ($row_height * 4)) * $row_height * 4}]
 set core_width [expr {ceil($core_area / $core_height / ($site_width * 20)) * $site_width * 20}]
+if {[info exists ::env(CORE_SIZE)] && $::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin $::env(CORE_EDGE_MARGIN)
 
 set die_width [expr {$core_width + 2 * $margin}]

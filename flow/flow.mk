@@ -104,6 +104,28 @@ ORFS_VARIABLES = $(call orfs_variables,$(PKT_PERIOD_PS))
 .PHONY: FORCE
 FORCE:
 
+# CLOSING ECO
+# A level that names a closing ECO runs it on the flow's routed database, and its result becomes the level's final
+# database, wires and stream. The flow's own result stays beside it as final_flow.*.
+FINAL_ECO_mre_top$(COMPACT_SUFFIX) = $(PROJECT_DIR)/eco/mre_top$(COMPACT_SUFFIX)_1.tcl
+
+# $(call final_eco,level)
+define final_eco
+	cp $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final_flow.odb
+	cp $(BUILD_DIR)/$(1)/final.spef $(BUILD_DIR)/$(1)/final_flow.spef
+	rm -f $(BUILD_DIR)/$(1)/final_eco_report.txt
+	env PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) $(LEVEL_ENV_$(1)) LEVEL_SDC=$(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc \
+	  LIBS_SLOW="$(call level_libs,$(1),SS)" LIBS_FAST="$(call level_libs,$(1),FF)" DONT_USE_CELLS='$(ECO_DONT_USE_CELLS)' \
+	  FILL_CELLS='$(ECO_FILL_CELLS)' MIN_ROUTING_LAYER=$(word 1,$(ECO_ROUTING_LAYERS_$(MODULE_$(1)))) \
+	  MAX_ROUTING_LAYER=$(word 2,$(ECO_ROUTING_LAYERS_$(MODULE_$(1)))) ECO_START_DB=$(BUILD_DIR)/$(1)/final_flow.odb \
+	  ECO_START_SPEF=$(BUILD_DIR)/$(1)/final_flow.spef ECO_OUT_DB=$(BUILD_DIR)/$(1)/final.odb ECO_OUT_DEF=$(BUILD_DIR)/$(1)/final.def \
+	  ECO_OUT_SPEF=$(BUILD_DIR)/$(1)/final.spef ECO_REPORT=$(BUILD_DIR)/$(1)/final_eco_report.txt \
+	  ECO_MOVES=$(BUILD_DIR)/$(1)/final_eco_moves.txt ECO_DRC_REPORT=$(BUILD_DIR)/$(1)/final_eco_drc.rpt \
+	  $(PNR_RUN) $(FINAL_ECO_$(1)) > $(BUILD_DIR)/$(1)/final_eco.log 2>&1
+	cat $(BUILD_DIR)/$(1)/final_eco_report.txt
+	cp $(BUILD_DIR)/$(1)/final.def $($(1)_RESULTS)/6_final.def
+endef
+
 # $(call level_rules,level)
 define level_rules
 $(1)_ORFS = $$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
@@ -234,7 +256,7 @@ $(BUILD_DIR)/$(1)/route.odb $(BUILD_DIR)/$(1)/route.sdc $(BUILD_DIR)/$(1)/route.
 # The final step writes the database and the DEF before it extracts parasitics.
 $(BUILD_DIR)/$(1)/final.key: FORCE $(BUILD_DIR)/$(1)/route.odb
 	$$(call content_key,$$@,$(BUILD_DIR)/$(1)/route.odb $(BUILD_DIR)/$(1)/route.sdc $(FLOW_CONFIGS_$(1)) $(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc \
-	  $(FLOW_DIR)/report_stage.tcl $(FLOW_DIR)/report_routed.tcl $$(BLOCK_LIBS_$(1)),$(PERIOD_PS_$(1)) $(ECO_PERIOD_PS) $(ORFS_VARIABLES_$(1)))
+	  $(FLOW_DIR)/report_stage.tcl $(FLOW_DIR)/report_routed.tcl $$(BLOCK_LIBS_$(1))$(if $(FINAL_ECO_$(1)), $$(ECO_SCRIPTS)),$(PERIOD_PS_$(1)) $(ECO_PERIOD_PS) $(ORFS_VARIABLES_$(1)))
 
 $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.spef &: $(BUILD_DIR)/$(1)/final.key
 	mkdir -p $$($(1)_RESULTS)
@@ -244,6 +266,7 @@ $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.
 	cp $$($(1)_RESULTS)/6_final.odb $(BUILD_DIR)/$(1)/final.odb
 	cp $$($(1)_RESULTS)/6_final.def $(BUILD_DIR)/$(1)/final.def
 	cp $$($(1)_RESULTS)/6_final.spef $(BUILD_DIR)/$(1)/final.spef
+	$(if $(FINAL_ECO_$(1)),$$(call final_eco,$(1)))
 	env $(LEVEL_ENV_$(1)) ROUTED_DB=$(BUILD_DIR)/$(1)/final.odb ROUTED_SPEF=$(BUILD_DIR)/$(1)/final.spef LEVEL_SDC=$(PROJECT_DIR)/constraints/$(MODULE_$(1)).sdc \
 	  LIBS_SLOW="$$(call level_libs,$(1),SS)" LIBS_FAST="$$(call level_libs,$(1),FF)" STAGE_REPORT=$(BUILD_DIR)/$(1)/final_timing.txt \
 	  REPORT_PERIODS="$(PERIOD_PS_$(1)) $(ECO_PERIOD_PS)" FLOW_HOME=$(FLOW_HOME) PROJECT_DIR=$(PROJECT_DIR) \

@@ -21,6 +21,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Scan, the tree and hold repair grew the cells by 25% from synthesis to the routed layout (taps included), so the core is sized from 1.25 times the synthesized area.
 export CELL_AREA_GROWTH = 1.25
 export CORE_TARGET_UTILIZATION = 0.54
+# The top's floorplan holds the outline that this sizing gave for the netlist of release 1.1. The rotating completion
+# pick adds 3% of synthesized cell area inside it.
+export CORE_SIZE = 72.36 72.36
 export CORE_ASPECT = 1.0
 export CORE_EDGE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_size.tcl

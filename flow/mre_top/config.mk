@@ -52,8 +52,8 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/mre_top/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-# The top's cells fill about 5% of its free area, but at the platform's density they packed into the spine by the chunk partition, where global routing ran a track over on M2 and M4. They spread at a lower density.
-export PLACE_DENSITY = 0.45
+# The top's cells fill about 5% of its free area, but at the platform's density they packed into the spine by the chunk partition, where global routing ran a track over on M2 and M4. They spread at a lower density. At 0.45 the merge logic packed at the south slices' pins and ran two tracks over on M4.
+export PLACE_DENSITY = 0.40
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
@@ -76,7 +76,9 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING AND FINISH
 # About 130 nets (the ack input and the TX store data) turn round the chunk partition, and the spine's traffic meets its west pins. Under the platform's reserve of 25% the layers ran one to three tracks over there, and later a track over on M2 in the merge logic, while the top's cells fill about 5% of its free area and no layer is a sixth full. The reserve is meant for the detailed router's pin access in rows of cells, so the top keeps 15% on every layer.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/grt_layers.tcl
-export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+# The spine's M5 straps take M4 tracks with their via stacks, and the gcell beside the strap at x = 223 um ran a track
+# over there with the merge logic packed at the south slices' pins, so M4 keeps 10%.
+export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0.10 M5 0.15 M6 0.15 M7 0.15
 # Fill cells go in after detailed routing, so only plain fillers are used. Decap cells there can break spacing to the wires.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/report_stage.tcl
 export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

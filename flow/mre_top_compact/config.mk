@@ -13,6 +13,15 @@ export ADDITIONAL_GDS = $(foreach block,$(PARTITION_NAMES),$(LEVEL_BUILD_DIR)/..
 export TOP_SIDE_CHANNEL = 8.0
 export TOP_CHANNEL = 8.0
 
+# PLACEMENT AND ROUTING
+export PLACE_DENSITY = 0.45
+export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.15 M4 0.15 M5 0.15 M6 0.15 M7 0.15
+
+# The event flops of the replica and retransmission counters sample iss_ready with the issue queue's valid flags. Placed
+# beside the counters, they took three buffers of wire from the pin and missed by 5.5 ps, so they stand in the east band
+# beside the issue port.
+export TOP_EAST_BAND_CELLS = u_issue_queue.* u_regs.event_q*[12]*
+
 # CLOCK TREE
 # Built for 1025.6 ps, the issue queue's first clock gate missed its enable from iss_ready by 24.8 ps after the tree,
 # and the register behind it missed iss_desc by 2.5 ps, so a later gate clock alone cannot close both. The SLVT gate's
