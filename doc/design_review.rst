@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second review added six cases (R1 to R6)
 later. Every finding below was accepted and the plan or the specification was
-changed. The last column names the testbench run (``+test=NAME``) or the flow
-run that covers it.
+changed. DR-29 and DR-30 are faults of the RTL of releases 1.0 to 1.1, seen
+at the top's ports with legal input, and were mended in the RTL. The last
+column names the testbench run (``+test=NAME``) or the flow run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +295,22 @@ recorded in ``runs/compact-derivative.rst`` and the release record.
      - The minimum stays at 10%, and the top pads a shorter path.
      - hold at FF of ``mre_chunk_compact`` and ``mre_top_compact``; flat
        hold
+   * - DR-29
+     - A read pending when the packet reset asserts, whose acknowledge the
+       APB side has already taken into its synchronizer, is answered OKAY
+       with 0, because the packet side clears the response at the reset and
+       the APB side sees the reset two edges late. A write to an unlisted
+       address is answered OKAY the same way.
+     - serious
+     - The response registers have no reset. They are written only in the
+       access step and read only behind the acknowledge.
+     - ``pending_access``
+   * - DR-30
+     - With every slot full and a slow completion port, each completion frees
+       a low slot, the next post takes it as the lowest free slot, and its
+       chunk wins the next lowest-first pick, so a chunk finished in a higher
+       slot waits until posting stops.
+     - serious
+     - Finished slots are picked in rotating order, the lowest above the one
+       picked last first, and the interface specification bounds the wait.
+     - ``sustained_posting``, ``backpressure``

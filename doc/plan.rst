@@ -52,7 +52,7 @@ top are smaller than first thought. The specification's size limit is a
 ceiling of 40,000 cells for each partition and 20,000 for the top, twice the
 first estimate, because synthesis settings alone can move a count by half.
 
-The RTL is frozen at commit 8502f9d. A later RTL change needs a reason from a
+The RTL is frozen at commit e98e6e6. A later RTL change needs a reason from a
 report, a review or a failing test. The top instantiates the partitions without parameter
 overrides, and each slice learns its index from the static input
 ``slice_id``. A destination's global index is ``{slice_id, local}``.

@@ -112,9 +112,18 @@ transfer at the edge at which the port accepts it.
   post. The first post of the case has no known pick. The slot of a straight
   completion accepted four edges after a straight post must therefore not be
   counted by the next pick, and one accepted three edges after it must.
-  Completions held back by ``cmpl_ready`` must leave lowest slot first among
-  the chunks whose last ack came at least the late retransmission tolerance
-  earlier, because those had finished before the others could be chosen.
+  Completions held back by ``cmpl_ready`` and then released must follow the
+  rotating pick of the interface specification (Replication, completion
+  order). The first six were picked while held. After them come the held
+  slots above the sixth one's slot in ascending order, then the others in
+  ascending order, among the chunks whose last ack came at least the late
+  retransmission tolerance before the release.
+* Completion bound. In every run the model counts, for each chunk, the
+  completions accepted after the edge that accepted the ack that finished
+  it, and fails the run when a count passes 144 (``OVERTAKE_LIMIT``), at the
+  chunk's completion or while it still waits. Chunks that finish by a
+  failure, that have no counted member, or whose group row changes while
+  they are open are left out, because their finishing edge is not an ack.
 
 Timers
 ~~~~~~
@@ -358,6 +367,19 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
      - 24 destinations in one slice, groups of about 20. Issue rate over 8,000
        cycles, and no loss.
      - DR-16
+   * - ``+test=pending_access,sustained_posting``
+     - Two tests in one run, with both domains reset between them. In
+       ``pending_access`` the packet reset asserts 2 to 3.75 APB cycles
+       after the setup edge of a ``RETRY_LIMIT`` read (after a write of 9),
+       an ``ID`` read and a write to 0x0FC, in quarter-cycle steps, with
+       pulses of 12, 40 and 96 ns. Each answer must be ``apb_pslverr`` or the
+       valid normal answer at one of the first three edges after the
+       assertion, and ``RETRY_LIMIT`` reads 4 afterwards. In
+       ``sustained_posting`` 24 destinations in eight one-member groups
+       acknowledge every replica 1 to 4 cycles after it leaves, posts are
+       offered at every edge for 4,000 cycles and ``cmpl_ready`` is high on
+       10% of cycles, so every slot fills and the completion bound decides.
+     - DR-29, DR-30
 
 The missing destinations are checked in ``registers``. With traffic running,
 two local indices at or above the slice size in every slice are configured
@@ -792,6 +814,14 @@ the 40 s that sign-off advises for all runs together.
      - 17,970
      - 1.6
      - ``single_slice_utilization_pct`` 84.42
+   * - pending_access, sustained_posting
+     - pass
+     - 24,455
+     - 2.4
+     - every access in the window got its valid normal answer at the second
+       or third edge after the assertion. At most 131 completions overtook
+       a finished chunk (bound 144), in this run and in ``backpressure``,
+       and at most 15 in the others
 
 The cycles of ``ack_rules`` include the offers above the cap, which add 1,865
 cycles at 1.0667 ns and 1,959 at 1.0256 ns (44,877 cycles there).

@@ -460,10 +460,141 @@ derivative give the figure at 1025.6 ps only, its only period.
      - 0
      - 0
      - 4,153.0 / 1,696.1 / 2,498.5
+   * - chunk partition sized again at 54%, repaired RTL
+     - e98e6e6
+     - chunk
+     - routed
+     - +3.7 / -4.5
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 1,762.0 (core 73.44 um, die 5,715 um2)
+   * - chunk partition, released outline held
+     - 94fa953
+     - chunk
+     - final
+     - +7.8 / -1.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 1,765.8 (54.8% routed)
+   * - chunk partition, 975 MHz rounds with the pick group
+     - 94fa953
+     - chunk (975)
+     - final
+     - / +1.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 
+   * - top, repaired RTL, density 0.45
+     - e98e6e6
+     - top
+     - global route, stopped
+     - +4.0 / -13.1
+     - 0
+     - +6.4
+     - 2 (3 gcells)
+     - 
+     - 
+   * - top, density 0.40
+     - e98e6e6
+     - top
+     - global route, stopped
+     - +17.4 / -0.9
+     - 0
+     - +11.2
+     - 1 (1 gcell)
+     - 
+     - 
+   * - top, density 0.40, M4 reserve 10%
+     - 94fa953
+     - top
+     - final
+     - +26.4 / +12.1
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 2,392.7
+   * - derivative chunk partition, CORE_ASPECT 1.80
+     - e98e6e6
+     - chunk (compact)
+     - final
+     - / +12.4
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 1,755.5 (54.0% routed)
+   * - derivative top on it
+     - e98e6e6
+     - top (compact)
+     - final
+     - / -29.8
+     - -115.1
+     - +5.7
+     - 0
+     - 
+     - 2,583.5
+   * - derivative chunk partition, CORE_ASPECT 1.85
+     - 94fa953
+     - chunk (compact)
+     - final
+     - / +1.9
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 1,781.7 (54.35% routed)
+   * - derivative top on it
+     - e98e6e6
+     - top (compact)
+     - final
+     - / -5.5
+     - -6.3
+     - +5.4
+     - 0
+     - 
+     - 
+   * - derivative top, event flops in the east band
+     - e98e6e6
+     - top (compact)
+     - final
+     - / -18.3
+     - -18.3
+     - +8.7
+     - 0
+     - 
+     - 
+   * - derivative top, setup margin 20 ps
+     - e98e6e6
+     - top (compact)
+     - final
+     - / -27.4
+     - -43.0
+     - +8.0
+     - 0
+     - 
+     - 
+   * - derivative top, closing ECO of three threshold swaps
+     - 94fa953
+     - top (compact)
+     - final
+     - / +19.4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,543.2
 
 Records: the first synthesis and slice sizing, the first placement of every
 level, the first testbench runs, the chunk partition's TX store window, the
 slice's global-route overflow, the top's routing, the sign-off runs, the
 utilization targets with the top's APB scan chain, and the make signoff runs
 from a clean checkout, the timing ECO rounds of the 975 MHz revision,
-release 1.0, the time of CI, release 1.0.1, and the compact derivative's layout runs.
+release 1.0, the time of CI, release 1.0.1, the compact derivative's layout runs, and the layout runs of
+the RTL repair.
