@@ -2,51 +2,51 @@ name,figure,value
 mre_chunk,bench_issue_utilization_pct,96.31
 mre_chunk,bench_retx_latency_cycles,10
 mre_chunk,bench_single_slice_utilization_pct,84.42
-mre_chunk,cell_area_um2,1723.06
+mre_chunk,cell_area_um2,1765.8
 mre_chunk,core_area_um2,5235.97
 mre_chunk,die_area_um2,5553.23
 mre_chunk,excepted_endpoints,8
 mre_chunk,exceptions,3
-mre_chunk,hold_slack_ns,0.009736
+mre_chunk,hold_slack_ns,0.009889
 mre_chunk,max_delays_ns,11.0667
 mre_chunk,period_ns,1.0667
-mre_chunk,power_mw,12.4564
-mre_chunk,setup_slack_ns,0.001644
-mre_chunk,synth_cells,9870
-mre_chunk,timed_endpoints,10096
-mre_chunk,wire_length_um,70880.8
+mre_chunk,power_mw,12.4776
+mre_chunk,setup_slack_ns,0.007973
+mre_chunk,synth_cells,10344
+mre_chunk,timed_endpoints,10124
+mre_chunk,wire_length_um,76714
 mre_chunk_975,bench_issue_utilization_pct,96.31
 mre_chunk_975,bench_retx_latency_cycles,10
 mre_chunk_975,bench_single_slice_utilization_pct,84.42
-mre_chunk_975,cell_area_um2,1722.95
+mre_chunk_975,cell_area_um2,1765.8
 mre_chunk_975,core_area_um2,5235.97
 mre_chunk_975,die_area_um2,5553.23
 mre_chunk_975,excepted_endpoints,8
 mre_chunk_975,exceptions,3
-mre_chunk_975,hold_slack_ns,0.009738
+mre_chunk_975,hold_slack_ns,0.009889
 mre_chunk_975,max_delays_ns,11.0256
 mre_chunk_975,period_ns,1.0256
-mre_chunk_975,power_mw,12.7299
-mre_chunk_975,setup_slack_ns,0.000994
-mre_chunk_975,synth_cells,9870
-mre_chunk_975,timed_endpoints,10096
-mre_chunk_975,wire_length_um,70883.2
+mre_chunk_975,power_mw,12.7521
+mre_chunk_975,setup_slack_ns,0.002008
+mre_chunk_975,synth_cells,10344
+mre_chunk_975,timed_endpoints,10124
+mre_chunk_975,wire_length_um,76714
 mre_chunk_compact,bench_issue_utilization_pct,96.31
 mre_chunk_compact,bench_retx_latency_cycles,10
 mre_chunk_compact,bench_single_slice_utilization_pct,84.42
-mre_chunk_compact,cell_area_um2,1696.15
-mre_chunk_compact,core_area_um2,5190.48
-mre_chunk_compact,die_area_um2,5519.4
+mre_chunk_compact,cell_area_um2,1781.69
+mre_chunk_compact,core_area_um2,5307.12
+mre_chunk_compact,die_area_um2,5640.71
 mre_chunk_compact,excepted_endpoints,8
 mre_chunk_compact,exceptions,3
-mre_chunk_compact,hold_slack_ns,0.006926
+mre_chunk_compact,hold_slack_ns,0.012363
 mre_chunk_compact,max_delays_ns,11.0256
 mre_chunk_compact,period_ns,1.0256
-mre_chunk_compact,power_mw,12.7402
-mre_chunk_compact,setup_slack_ns,0.023601
-mre_chunk_compact,synth_cells,9820
-mre_chunk_compact,timed_endpoints,10096
-mre_chunk_compact,wire_length_um,73269.3
+mre_chunk_compact,power_mw,12.7601
+mre_chunk_compact,setup_slack_ns,0.003649
+mre_chunk_compact,synth_cells,10247
+mre_chunk_compact,timed_endpoints,10124
+mre_chunk_compact,wire_length_um,77324.3
 mre_slice,bench_issue_utilization_pct,96.31
 mre_slice,bench_retx_latency_cycles,10
 mre_slice,bench_single_slice_utilization_pct,84.42
