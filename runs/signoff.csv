@@ -98,49 +98,49 @@ mre_slice_compact,wire_length_um,258845
 mre_top,bench_issue_utilization_pct,96.31
 mre_top,bench_retx_latency_cycles,10
 mre_top,bench_single_slice_utilization_pct,84.42
-mre_top,cell_area_um2,2368.75
+mre_top,cell_area_um2,2392.72
 mre_top,core_area_um2,100014
 mre_top,die_area_um2,101397
 mre_top,excepted_endpoints,392
 mre_top,exceptions,11
-mre_top,hold_slack_ns,0.003602
+mre_top,hold_slack_ns,0.010262
 mre_top,max_delays_ns,27.6668
 mre_top,period_ns,1.0667
 mre_top,power_mw,98.9729
-mre_top,setup_slack_ns,0.016374
-mre_top,synth_cells,8114
+mre_top,setup_slack_ns,0.033369
+mre_top,synth_cells,8153
 mre_top,timed_endpoints,16350
-mre_top,wire_length_um,242080
+mre_top,wire_length_um,255275
 mre_top_975,bench_issue_utilization_pct,96.31
 mre_top_975,bench_retx_latency_cycles,10
 mre_top_975,bench_single_slice_utilization_pct,84.42
-mre_top_975,cell_area_um2,2368.75
+mre_top_975,cell_area_um2,2392.72
 mre_top_975,core_area_um2,100014
 mre_top_975,die_area_um2,101397
 mre_top_975,excepted_endpoints,392
 mre_top_975,exceptions,11
-mre_top_975,hold_slack_ns,0.003572
+mre_top_975,hold_slack_ns,0.010262
 mre_top_975,max_delays_ns,27.564
 mre_top_975,period_ns,1.0256
 mre_top_975,power_mw,100.645
-mre_top_975,setup_slack_ns,0.018679
-mre_top_975,synth_cells,8114
+mre_top_975,setup_slack_ns,0.018985
+mre_top_975,synth_cells,8153
 mre_top_975,timed_endpoints,16350
-mre_top_975,wire_length_um,242080
+mre_top_975,wire_length_um,255275
 mre_top_compact,bench_issue_utilization_pct,96.31
 mre_top_compact,bench_retx_latency_cycles,10
 mre_top_compact,bench_single_slice_utilization_pct,84.42
-mre_top_compact,cell_area_um2,2498.55
+mre_top_compact,cell_area_um2,2543.17
 mre_top_compact,core_area_um2,81422.7
 mre_top_compact,die_area_um2,82669.8
 mre_top_compact,die_aspect_ratio,1.2834
 mre_top_compact,excepted_endpoints,392
 mre_top_compact,exceptions,11
-mre_top_compact,hold_slack_ns,0.008325
+mre_top_compact,hold_slack_ns,0.009152
 mre_top_compact,max_delays_ns,27.564
 mre_top_compact,period_ns,1.0256
 mre_top_compact,power_mw,100.433
-mre_top_compact,setup_slack_ns,0.010036
-mre_top_compact,synth_cells,8093
+mre_top_compact,setup_slack_ns,0.033509
+mre_top_compact,synth_cells,8142
 mre_top_compact,timed_endpoints,16350
-mre_top_compact,wire_length_um,213772
+mre_top_compact,wire_length_um,212138
