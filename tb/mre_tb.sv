@@ -1723,6 +1723,7 @@ module mre_tb;
 
   task automatic test_backpressure();
     int          queued [$];
+    int          chains [$];
     bit [255:0]  filler;
     int unsigned posts_before;
     watchdog_limit = 90000;
@@ -1772,6 +1773,9 @@ module mre_tb;
     end
     foreach (queued[k]) queued_retransmission(queued[k], 40 + k, 44 + k);
     slot_order();
+    for (int g = 0; g < 8; g++) chains.push_back(48 + g);
+    for (int k = 0; k < 4; k++) chains.push_back(40 + k);
+    held_gaps(chains);
     drain(4000);
     check_counters();
     retire_maps_after_reset();
@@ -1861,7 +1865,7 @@ module mre_tb;
         foreach (model.slot_events[e])
           if (model.slot_events[e].done && model.slot_events[e].at >= released_at)
             order.push_back(model.slot_events[e].id);
-        check_completion_order(order, released_at);
+        check_completion_order(order, released_at, "slot order");
       end
 
       // post as many again
@@ -2068,11 +2072,147 @@ module mre_tb;
       model.error($sformatf("retire maps after a packet reset: slots not taken after every reset by a chunk of each slice:%s", missing));
   endtask
 
+  // HELD GAPS
+  // Each round holds cmpl_ready low while six chunks in one block finish and are picked, and then
+  // lets six more finish far apart. After the release these must follow the rotating pick from the
+  // last held slot (interface specification, Replication, completion order), across gaps that pass
+  // slot 64 and the wrap from 127 to 0. Cumulative acks finish a group's chunks by rising slot, so
+  // the fill from idle gives each slot to a group whose lower slots all finish in earlier phases.
+  // Slots in no round finish before the first round or after the last.
+  task automatic held_gaps(input int groups [$]);
+    int          held_first [5] = '{16, 40, 56, 104, 24};
+    int          released [5][6] = '{'{78, 90, 101, 127, 2, 9}, '{70, 85, 110, 0, 3, 30},
+                                     '{64, 79, 126, 7, 33, 55}, '{123, 4, 12, 50, 66, 99},
+                                     '{87, 95, 120, 1, 10, 22}};
+    int          phase [128];
+    int          chain_of [128];
+    int          index [128];
+    int          tail [$];
+    int          size [$];
+    int unsigned start [int];
+    int          last_phase;
+    int          best;
+    int          highest;
+    int          first_chunk;
+    int          open_before;
+    int          finishing;
+    int          waited;
+    int          slot;
+    longint      released_at;
+    int          order [$];
+
+    // phases: 0 before the rounds, 2r + 1 the held block of round r, 2r + 2 the slots released after it
+    last_phase = 2 * $size(held_first) + 1;
+    foreach (phase[s]) phase[s] = -1;
+    foreach (held_first[r]) begin
+      for (int k = 0; k < HELD_PICKS; k++) phase[held_first[r] + k] = 2 * r + 1;
+      foreach (released[r][k]) phase[released[r][k]] = 2 * r + 2;
+    end
+
+    // chains of rising slot and phase
+    wait_idle(3000, "held gaps start");
+    foreach (groups[c]) begin
+      tail.push_back(0);
+      size.push_back(0);
+      for (int d = 0; d < 256; d++) if (group_rows[groups[c]][d]) start[d] = model.destination[d].sent;
+    end
+    for (int s = 0; s < 128; s++) begin
+      if (phase[s] < 0) begin
+        phase[s] = last_phase;
+        foreach (tail[c]) if (tail[c] == 0 && size[c] < 16) phase[s] = 0;
+      end
+      best = -1;
+      foreach (tail[c])
+        if (tail[c] <= phase[s] && size[c] < 16 &&
+            (best < 0 || tail[c] > tail[best] || (tail[c] == tail[best] && size[c] < size[best])))
+          best = c;
+      if (best < 0) begin
+        model.error($sformatf("held gaps: no group can take slot %0d in phase %0d", s, phase[s]));
+        return;
+      end
+      chain_of[s] = best;
+      index[s] = size[best];
+      tail[best] = phase[s];
+      size[best]++;
+    end
+
+    // fill all 128 slots
+    // The pick for the next post was made while the last slots were still taken, so a post of no
+    // member takes that slot first. The next pick from the idle engine is then slot 0.
+    post_to(EMPTY_GROUP, 1);
+    wait_idle(1000, "held gaps, post of no member");
+    model.slot_watch = 1;
+    model.slot_events.delete();
+    first_chunk = model.chunk.size();
+    for (int s = 0; s < 128; s++) post_to(groups[chain_of[s]], 1);
+    foreach (groups[c])
+      for (int d = 0; d < 256; d++) if (group_rows[groups[c]][d]) wait_sent(d, psn_add(start[d], size[c]), 3000);
+    for (int s = 0; s < 128; s++) begin
+      if (model.chunk[first_chunk + s].slot != s) begin
+        model.error($sformatf("held gaps: post %0d of the fill from idle took slot %0d, so the rounds were not reached",
+                              s, model.chunk[first_chunk + s].slot));
+        break;
+      end
+    end
+
+    // rounds
+    for (int p = 0; p <= last_phase; p++) begin
+      open_before = model.open_chunks();
+      finishing = 0;
+      foreach (phase[s]) if (phase[s] == p) finishing++;
+      if (p % 2 == 1 && p < last_phase) completion_mode = READY_LOW;
+      foreach (groups[c]) begin
+        highest = -1;
+        foreach (phase[s]) if (chain_of[s] == c && phase[s] == p) highest = s;
+        if (highest < 0) continue;
+        for (int d = 0; d < 256; d++)
+          if (group_rows[groups[c]][d])
+            manual_ack(2'd0, d, psn_add(start[d], index[highest] + 1), 16'h0, 16, random.range(0, 16));
+      end
+      if (p % 2 == 1 && p < last_phase) begin
+        cycles(100);
+        continue;
+      end
+      if (p != 0 && p < last_phase) begin
+        cycles(150);
+        released_at = cycle;
+        completion_mode = READY_HIGH;
+        finishing += HELD_PICKS;
+      end
+      waited = 0;
+      while (model.open_chunks() > open_before - finishing && waited < 1000) begin
+        cycles(1);
+        waited++;
+      end
+      if (model.open_chunks() != open_before - finishing)
+        model.error($sformatf("held gaps, phase %0d: %0d chunks open, %0d expected", p, model.open_chunks(),
+                              open_before - finishing));
+      if (p == 0 || p == last_phase) continue;
+
+      // six held, then the rotating pick
+      order.delete();
+      foreach (model.slot_events[e])
+        if (model.slot_events[e].done && model.slot_events[e].at >= released_at)
+          order.push_back(model.slot_events[e].id);
+      for (int k = 0; k < HELD_PICKS && k < order.size(); k++) begin
+        slot = model.chunk[order[k]].slot;
+        if (phase[slot] != p - 1)
+          model.error($sformatf("held gaps, round %0d: completion %0d after the release is slot %0d, outside the held slots %0d to %0d, so the case was not reached",
+                                p / 2 - 1, k + 1, slot, held_first[p / 2 - 1], held_first[p / 2 - 1] + HELD_PICKS - 1));
+      end
+      check_completion_order(order, released_at, $sformatf("held gaps, round %0d", p / 2 - 1));
+    end
+
+    wait_idle(3000, "held gaps");
+    model.slot_watch = 0;
+    model.check_slot_order();
+  endtask
+
   // The first HELD_PICKS completions were picked while cmpl_ready was low. The rest must follow the
   // pick from the slot of the last of them, rising above it and then rising from slot 0. A chunk
   // whose last ack came less than ACK_LAG cycles before the release may still have been finishing,
   // so it is left out.
-  function automatic void check_completion_order(int order [$], longint released_at);
+  function automatic void check_completion_order(int order [$], longint released_at, string what);
     bit    waiting [int];
     int    seen [$];
     int    expected [$];
@@ -2081,9 +2221,9 @@ module mre_tb;
     string text;
     text = "";
     foreach (order[i]) text = {text, $sformatf(" %0d", model.chunk[order[i]].slot)};
-    $display("slot order: completions after the release, by slot:%s", text);
+    $display("%s: completions after the release, by slot:%s", what, text);
     if (order.size() <= HELD_PICKS) begin
-      model.error($sformatf("slot order: %0d completions after the release, more than %0d expected", order.size(),
+      model.error($sformatf("%s: %0d completions after the release, more than %0d expected", what, order.size(),
                             HELD_PICKS));
       return;
     end
@@ -2101,8 +2241,8 @@ module mre_tb;
     end
     foreach (seen[i]) begin
       if (seen[i] != expected[i]) begin
-        model.error($sformatf("slot order: completion %0d after the held ones is slot %0d, slot %0d expected in the pick order from slot %0d",
-                              i + 1, seen[i], expected[i], last));
+        model.error($sformatf("%s: completion %0d after the held ones is slot %0d, slot %0d expected in the pick order from slot %0d",
+                              what, i + 1, seen[i], expected[i], last));
         break;
       end
     end
