@@ -399,7 +399,7 @@ height is a whole number of 1.08 um steps.
      - Chunk partition
    * - Synthesized cells at 1025.6 ps
      - 3,512.8 um2
-     - 1,390.8 um2
+     - 1,429.9 um2
    * - Growth to the routed layout
      - 1.19
      - 1.24
@@ -408,20 +408,21 @@ height is a whole number of 1.08 um steps.
      - 1,073.4 um2
    * - Target, core aspect (width to height)
      - 52%, 1.82
-     - 54%, 1.80
+     - 54%, 1.85
    * - Core
      - 152.28 x 85.32 um
-     - 96.12 x 54.00 um
+     - 98.28 x 54.00 um
    * - Die (core and 1.08 um margins)
      - 154.44 x 87.48 um (13,510 um2)
-     - 98.28 x 56.16 um (5,519 um2)
+     - 100.44 x 56.16 um (5,641 um2)
    * - Routed utilization
      - 52.3%
-     - 53.9%
+     - 54.35%
 
 The chunk partition's growth factor is 1.24 instead of 1.25, because its
-1025.6 ps netlist grew less. At 1.22 the routed layout measured 54.6%, over
-the half point that the floorplan check allows.
+1025.6 ps netlist grows less. Its aspect of 1.85 keeps the core at the
+54.00 um that its macros need, and the rotating completion pick's cells take
+width only.
 
 Outline and channels
 ~~~~~~~~~~~~~~~~~~~~
@@ -459,13 +460,13 @@ north channel, toward the ack pins at the north end of the chunk partition's
 west edge, and the TX store data (64 nets) in the south channel, from the
 pins at the south end. The merge's replica half (64 nets) and the issue
 activity (9 nets) take either. An 8 um channel has about 436 tracks on
-those layers after the 15% reserve. On the routed top 113 nets cross the
-middle of the north channel and 125 that of the south channel, with the
+those layers after the 15% reserve. On the routed top 77 nets cross the
+middle of the north channel and 157 that of the south channel, with the
 scan, reset and repeater nets that also pass there.
 
 The rows bind before the tracks. The two 2.16 um halos leave no row in a
 4.32 um channel. About 200 repeaters of some 0.3 um each, two to a net over
-the channel's 98 um, fill two rows at 30%, and hold buffers and the tree's
+the channel's 100 um, fill two rows at 30%, and hold buffers and the tree's
 buffers need room beside them. The minimum width is therefore the halos and
 eight rows, 6.48 um, and the floorplan check holds every channel between
 partitions to it. The derivative uses 8 um, 13 rows after the halos.
