@@ -2703,6 +2703,38 @@ module mre_tb;
   int          chain_fewest_waits = 1000000;
   int          chain_most_waits = 0;
   int          chain_accesses = 0;
+  string       chain_name;
+  bit          chain_running = 0;
+  bit          chain_watching = 0;
+  int unsigned chain_low [int];       // model's count at each counter read's setup edge
+  int unsigned chain_high [int];      // and at its answer
+  event        chain_started;
+
+  // CHAIN WATCH
+  // The watch of a chain runs as a process of its own beside the accesses, because the simulator that
+  // sign-off uses cannot build a fork in a long test once it splits the test's code.
+  initial forever begin
+    bit answered;
+    int current;
+    @(chain_started);
+    answered = 0;
+    current = 0;
+    while (chain_running) begin
+      @(posedge apb_pclk);
+      if (answered && current < chain.size() && !(apb_psel === 1'b1 && apb_penable === 1'b0))
+        model.error($sformatf("%s: the %s did not start at the edge after the previous answer", chain_name,
+                              access_text(chain[current].access)));
+      answered = 0;
+      if (current < chain.size() && chain[current].counter >= 0 && apb_psel === 1'b1 && apb_penable === 1'b0)
+        chain_low[current] = model_count(chain[current].counter);
+      if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+        if (chain[current].counter >= 0) chain_high[current] = model_count(chain[current].counter);
+        current++;
+        answered = 1;
+      end
+    end
+    chain_watching = 0;
+  end
 
   function automatic void chain_write(logic [11:0] address, logic [31:0] data, bit error = 0);
     chain.push_back('{'{1'b1, address, data}, 32'h0, 32'h0, error, -1});
@@ -2734,37 +2766,18 @@ module mre_tb;
   task automatic run_chain(input string name);
     apb_access_t accesses [$];
     apb_answer_t answers [$];
-    int unsigned low [int];
-    int unsigned high [int];
     int unsigned value;
-    bit          running;
-    bit          answered;
-    int          current;
     string       after;
     foreach (chain[i]) accesses.push_back(chain[i].access);
-    running = 1;
-    answered = 0;
-    current = 0;
-    fork
-      begin
-        apb_back_to_back(accesses, answers);
-        running = 0;
-      end
-      while (running) begin
-        @(posedge apb_pclk);
-        if (answered && current < chain.size() && !(apb_psel === 1'b1 && apb_penable === 1'b0))
-          model.error($sformatf("%s: the %s did not start at the edge after the previous answer", name,
-                                access_text(chain[current].access)));
-        answered = 0;
-        if (current < chain.size() && chain[current].counter >= 0 && apb_psel === 1'b1 && apb_penable === 1'b0)
-          low[current] = model_count(chain[current].counter);
-        if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
-          if (chain[current].counter >= 0) high[current] = model_count(chain[current].counter);
-          current++;
-          answered = 1;
-        end
-      end
-    join
+    chain_name = name;
+    chain_low.delete();
+    chain_high.delete();
+    chain_running = 1;
+    chain_watching = 1;
+    -> chain_started;
+    apb_back_to_back(accesses, answers);
+    chain_running = 0;
+    wait (!chain_watching);
     foreach (chain[i]) begin
       after = (i == 0) ? "as the first access" : {"right after the ", access_text(chain[i - 1].access)};
       if (answers[i].aborted) begin
@@ -2784,9 +2797,9 @@ module mre_tb;
       if (chain[i].access.write || chain[i].error) continue;
       if (chain[i].counter >= 0) begin
         value = answers[i].data;
-        if (!low.exists(i) || !high.exists(i) || value - low[i] > high[i] - low[i])
+        if (!chain_low.exists(i) || !chain_high.exists(i) || value - chain_low[i] > chain_high[i] - chain_low[i])
           model.error($sformatf("%s: %s %s returned %0d, outside the counts %0d to %0d from its setup edge to its answer",
-                                name, access_text(chain[i].access), after, value, low[i], high[i]));
+                                name, access_text(chain[i].access), after, value, chain_low[i], chain_high[i]));
       end else if ((answers[i].data & chain[i].mask) !== (chain[i].value & chain[i].mask)) begin
         model.error($sformatf("%s: %s %s returned %08h, expected %08h (mask %08h)", name, access_text(chain[i].access),
                               after, answers[i].data, chain[i].value, chain[i].mask));
