@@ -114,7 +114,8 @@ transfer at the edge at which the port accepts it.
   counted by the next pick, and one accepted three edges after it must.
   Completions held back by ``cmpl_ready`` and then released must follow the
   rotating pick of the interface specification (Replication, completion
-  order). The first six were picked while held. After them come the held
+  order), in the slot-order round and in five held rounds whose finished
+  slots lie far apart. The first six were picked while held. After them come the held
   slots above the sixth one's slot in ascending order, then the others in
   ascending order, among the chunks whose last ack came at least the late
   retransmission tolerance before the release.
@@ -293,7 +294,10 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        from an idle engine to eight groups of two, four rounds that free the
        oldest chunks of some groups (two of them partly) and post as many
        again, one round with the completions held, and a fill of all 128
-       slots. The slot walk then frees them one at a time by rising slot, with
+       slots. Five held rounds then finish six chunks of one block while
+       ``cmpl_ready`` is low, then six more far apart (across slot 64 and the
+       wrap, such as 78, 90, 101 and 127 above a block of 16 to 21, then 2
+       and 9), and release them. The slot walk then frees them one at a time by rising slot, with
        each chunk's two acks 24 cycles apart and one post after each
        completion. Seven slot return trials place a post 2 to 6 edges before
        a completion. Last, four packet resets, each followed by a fill of all
@@ -772,7 +776,7 @@ the 40 s that sign-off advises for all runs together.
      - every cut write left the new value, in all 25 rounds
    * - backpressure
      - pass
-     - 73,696
+     - 75,617
      - 5.7
      - 4 queued retransmissions, one per slice, carry their own chunk. All
        511 posts of the slot case take the expected slots, and the slot
@@ -891,10 +895,15 @@ chunk level in ``u_chunk``. The bars are 90% of lines and of branches, 26 of
 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
 
 The figures below come from the sign-off runs of release 1.0.1 (commit
-2ec224c, in a clean checkout with the release bars), with the present bench,
-on the RTL as it stands. The runs of release 1.1 (commit 4ea1de2) gave the
-same figures. Every check passed at every level. The draws are
-those of the earlier runs, because the RTL is frozen.
+2ec224c, in a clean checkout with the release bars), on the RTL of 8502f9d.
+The runs of release 1.1 (commit 4ea1de2) gave the same figures. With the
+RTL of e98e6e6 and the bench of 8690a0a, the release-bar runs of the six
+partition configurations in a clean checkout of f6d817c gave the slice's
+figures of the table, and for the chunk partition 100% of lines (328 of
+328) and of branches (103 of 103), 30 of 30 mutants (2 equivalent) and 19 of
+20 in control logic (2 equivalent). The top's mutant check alone
+(``--only mutants``, on a working copy of the bench before 8690a0a) gave
+the top's figures of the table. Its coverage with that RTL has not been run.
 
 .. list-table::
    :header-rows: 1
@@ -1047,7 +1056,13 @@ The new cases catch the following.
 Survivors
 ~~~~~~~~~
 
-The RTL is frozen, so the draws are the same as in the runs above. The cases
+The draw comes from each expression's own text. With the RTL of e98e6e6
+two of the chunk partition's mutants are new: 22, in the rotating pick, and
+29, in the pick's bit grant (both below). Mutant 22 survived the bench of
+af39a67 and is killed by the held rounds of ``backpressure``. The other
+mutants that this section names have the same places and changes as
+before. We did not compare the rest of each draw with that of release 1.1
+one by one. The cases
 in "Cases added for the slot bound and the survivors" kill top 3, slice 102
 and chunk 4 in sign-off. They also kill top 5, top 97, slice 17 and chunk 29
 on mutated copies of the RTL, which we built with Verilator outside sign-off,
@@ -1171,13 +1186,18 @@ Chunk level:
   takes slot 98 again although no slot was free ("chunk 1055 took slot 98;
   the pick after the post of cycle 58818 had slot 99 as the lowest free
   one"), and one of the two chunks in slot 98 never completes after its acks.
-* 29, bit 126 of the reset value of slice 2's retire map, which marks slot 126
-  as retired in slice 2 until it is first picked. The first use of slot 126
-  after a packet reset by a chunk whose slice 2 member acknowledges last
-  completes before that ack. Killed in ``backpressure`` by the retire maps
-  after a packet reset. In the round for slice 2 the chunk in slot 126
-  completes 11 cycles after its first send and before its ack: "chunk 1493
-  completed before destination 166 acknowledged it".
+* 22, the comparator of slot 78 in the rotating pick reads the last pick
+  with bit 6 stuck at 1, so while the last pick lies in slots 14 to 63 a
+  finished slot 78 is not seen above it and is passed over. Killed in
+  ``backpressure`` by the held rounds: in round 0 the completions after the
+  held block of slots 16 to 21 leave as 90 101 127 2 9 78, and the bench
+  reports "completion 1 after the held ones is slot 90, slot 78 expected in
+  the pick order from slot 21".
+* 29, bit 55 of the pick's bit grant stuck at 0, so a finished slot 55 is never
+  granted. Caught first in the run of
+  ``pending_access`` and ``sustained_posting``. Until release 1.1 the number
+  29 was bit 126 of the reset value of slice 2's retire map, which the retire
+  maps after a packet reset in ``backpressure`` killed.
 * 104, the chunk's ack input drops ``ack_ready`` as soon as its head waits for
   a slice credit, one ack earlier than the RTL, which still takes one ack into
   its skid entry. The earlier cause, an ack lost under a full backlog, was

@@ -485,3 +485,51 @@ Sampled every 30 seconds from 15:15, the memory available fell to 10.9 GB of 47 
 The two commands ran from one checkout and one build folder, each in
 folders of its own there (the derivative's levels, runs and checks carry the
 suffix ``_compact``).
+
+Commit f6d817c, the repaired RTL
+--------------------------------
+
+A clone of f6d817c beside the project, with an empty build folder, ran
+``make signoff-released RELEASE=--release SIGNOFF_JOBS=3 SIGNOFF_CORES=4``
+and ``make signoff-compact RELEASE=--release SIGNOFF_JOBS=2
+SIGNOFF_CORES=3`` side by side on 2026-12-23, from 05:41 UTC. Both rebuilt
+their layouts, whose nine DEFs are byte for byte those of the working
+layouts from which ``runs/signoff.csv`` was recorded with ``--only`` runs
+(commits fec7960 and bd6b87d), and the slices' three DEFs those of a build
+of 7db628e. The six partition configurations passed with the release bars:
+
+::
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_slice_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The tops' runs failed early, in the gate-level build of the bench:
+
+::
+
+   ERROR gatesim      0 of 2 items passed, 406 s
+           error synth/build: make exited with 2: Vbench_mre_tb__6.cpp:7646:86: error: '__Vfork_9__sync' was not declared in this scope
+   ERROR power        0 of 1 items passed, 468 s
+   ERROR ir           0 of 1 items passed, 468 s
+
+The simulator had split the long coroutine of the ``registers`` test between
+the fork of its chain watch and the join, so the fork's counter was declared
+in one C++ function and used in the next. The partitions' gate-level builds,
+from the same bench, compiled. Both commands were stopped once the error was
+read, before the tops' remaining checks and the own checks had run, and
+nothing else of them is reported here. Commit e87021d moves the chain watch
+into a process of its own. With sign-off's own build command and the bench
+of e87021d the top's gate-level bench compiled, and ``registers`` and
+``pending_access,sustained_posting`` passed on it (random start, seed 1).
+The tops' whole runs with the release bars have not been run on that bench.
+
+Two earlier clean-checkout runs were stopped before their tops had run. The
+first, of 38e0e14 with the record commits pulled in before its sign-off
+started, had no ``../shared`` beside it, so its lock check was not
+applicable. The second, of bd6b87d, showed the chunk partition's mutant 22
+surviving (``mre_chunk``: 29 of 30 caught), which the held rounds of 8690a0a
+kill.

@@ -19,14 +19,22 @@ revisions, which its clean checkout rebuilt byte for byte, and adds the
 compact derivative. Its figures come from one clean checkout of 4ea1de2,
 signed off in two runs side by side (see "Release 1.1" below).
 
-| Release 1.0.1 (937.5 and 975 MHz) | Compact derivative (975 MHz) |
+The main branch has since mended two faults of that RTL (commit e98e6e6): an
+APB access pending when the packet reset asserts was answered OKAY with 0,
+and finished chunks waited without bound for their completion while posting
+went on. It adds a test of each, and lays the chunk partition and the top
+out again in all three revisions. It is not released yet: its six partition
+configurations are signed off with the release bars, and its three tops are
+not (see "After release 1.1" below).
+
+| Main branch (937.5 and 975 MHz) | Compact derivative on the main branch (975 MHz) |
 |---|---|
-| <img src="runs/mre_top.png" width="400" alt="Release 1.0.1 floorplan"> | <img src="runs/mre_top_compact.png" width="358" alt="Compact derivative floorplan"> |
+| <img src="runs/mre_top.png" width="400" alt="Floorplan of the main branch"> | <img src="runs/mre_top_compact.png" width="358" alt="Compact derivative floorplan"> |
 | 364.6 x 278.1 um, 101,397 um2 | 325.7 x 253.8 um, 82,670 um2 |
 
 The pictures are the block's floorplans at the same scale, drawn by `make
 readme-picture` (`flow/block_picture.py`) from the routed DEFs of each top
-and its partitions: the top's outline with the four slices (`u_slice0` to
+and its partitions in a clean checkout of f6d817c: the top's outline with the four slices (`u_slice0` to
 `u_slice3`) and the chunk partition (`u_chunk`) in place, the 31 SRAM macros
 in grey, and each level's placed logic cells in its own colour, brighter
 where denser. Wires, the power grid and fill, decap and tap cells are not
@@ -80,8 +88,9 @@ typical-only views are estimates.
 ## Status
 
 Closed: both released revisions and the compact derivative are signed off
-at every level with the release bars and released as 1.1. The RTL is frozen
-at commit 8502f9d and the testbench at release 1.0.1. In the clean checkout
+at every level with the release bars and released as 1.1, with the RTL of
+8502f9d and the testbench of release 1.0.1. The main branch's RTL is frozen
+at e98e6e6 since, and its state is given in "After release 1.1". In the clean checkout
 of 4ea1de2, sign-off with `--release` gave SIGNOFF PASS for all nine
 configurations (`mre_slice`, `mre_chunk`, `mre_top`, the same three with
 `_975` and with `_compact`) with nothing open, the six released DEFs came
@@ -142,6 +151,86 @@ check of each level (for the derivative with its routed utilization,
 aspect span and minimum channel), and for the ECO its instance budget, the
 unchanged supply shapes and the equivalence of every round's netlist with
 the RTL.
+
+## After release 1.1
+
+Commit e98e6e6 mends two faults of the RTL, each seen at the top's ports
+with legal input (design review rows DR-29 and DR-30):
+
+- The packet side cleared the APB response at the packet reset while an
+  acknowledge that the APB side had already taken was still arriving, so a
+  read of `RETRY_LIMIT` or `ID` pending at the reset was answered OKAY with
+  0, and a write to an unlisted address OKAY. The response registers now
+  keep their value through the reset, so such an access gets its valid
+  normal answer. The crossing entry of the three top configurations states
+  why the response is stable when the APB side samples it.
+- Finished slots were picked lowest first, and new posts take the lowest
+  free slot, so under sustained posting with a slow completion port a few
+  low slots won every pick. A pick now takes the lowest finished slot above
+  the one picked last, or the lowest, and the interface specification
+  (Replication, completion order) states the order and its bound: at most
+  144 other completions between the ack that finishes a chunk and its own.
+
+The testbench adds `pending_access` and `sustained_posting` (one run), a
+bound on the completions that overtake a finished chunk in every run, the
+rotating order in the slot-order round and five held rounds with gaps in
+`backpressure` (`doc/verification.rst`). Both new tests fail on the RTL of
+release 1.1 and pass on e98e6e6. The chunk partition and the top were laid
+out again in all three revisions, and the slices' layouts are those of
+release 1.1 (their three DEFs equal those of a build of 7db628e byte for
+byte). The runs that decided the layouts are in `runs/rtl-repair-layout.rst`.
+
+In one clean checkout of f6d817c beside the project, with an empty build
+folder, `make signoff-released RELEASE=--release` and `make signoff-compact
+RELEASE=--release` rebuilt all nine layouts (byte for byte those of the
+working layouts that `runs/signoff.csv` was recorded from) and signed off
+the six partition configurations with SIGNOFF PASS and the release bars.
+The tops' runs failed: sign-off's gate-level build of the bench with the
+top's netlist stopped in the C++ compile, so gatesim, power and ir gave
+ERROR on `mre_top` and `mre_top_975`. Commit e87021d restructures the one
+fork of the bench that the build broke. We built the top's gate-level bench
+with sign-off's own command by hand and ran `registers` and
+`pending_access,sustained_posting` on it, which passed, but the tops' whole
+runs, the own checks of the three revisions and the hand-off views have not
+been run again. The figures so far, from that checkout's partition runs and
+from the record runs (`signoff run --only`, without mutants, gatesim,
+power, DRC and LVS) of the tops:
+
+| Figure | Slice | Chunk partition | Top | Derivative (slice / chunk / top) |
+|---|---|---|---|---|
+| Setup (1066.7 / 1025.6 ps) | +20.2 / +7.9 ps | +8.0 / +2.0 ps | +33.4 / +19.0 ps (record) | +21.6 / +3.6 / +33.5 ps |
+| Hold | +6.9 / +6.9 ps | +9.9 / +9.9 ps | +10.3 / +10.3 ps (record) | +11.0 / +12.4 / +9.2 ps |
+| Static IR drop | 0.33 / 0.35% | 0.33 / 0.34% | not run | 0.48 / 0.21% / not run |
+| Power at TT | 21.04 / 21.38 mW | 12.48 / 12.75 mW | not run | 21.28 / 12.76 mW / not run |
+| Cells placed | 28,958 each | 12,041 | 15,771 | 29,221 each / 12,202 / 17,753 |
+| Routed utilization | 52.2% | 54.8% | | 52.26 / 54.35% |
+| Mutants caught | 28 of 30, 16 of 20 | 30 of 30, 19 of 20 | 28 of 30, 20 of 20 (`--only mutants`, on a working copy of the bench before 8690a0a) | as the released levels |
+| Coverage, lines and branches | 99.7%, 99.4% | 100%, 100% | not run | as the released levels |
+
+Open on the main branch, besides the items above:
+
+- The tops' whole sign-off with the release bars, the own checks and the
+  hand-off views, on the bench of e87021d, and with them release 1.2.
+- The released chunk partition fills 54.8% of its core when routed, against
+  the 54% for which its outline was sized. The rotating completion pick adds
+  3% of synthesized cell area, and the outline is held, because sized again
+  the die would be 5,715 um2, past the locked die area of 5,495 to
+  5,610 um2 and past the released top's 12 um channels, which are at their
+  limit (`runs/rtl-repair-layout.rst`, "Chunk partition: outline").
+- The chunk partition closes 1025.6 ps with 2.0 ps to spare in the 975 MHz
+  revision and 3.6 ps in the derivative.
+- The derivative's top meets 1025.6 ps only after a closing threshold ECO of
+  three cells on the path from `iss_ready` into the issue queue's first valid
+  flag (`runs/rtl-repair-layout.rst`).
+- In the sweep of `pending_access` every access got its valid normal answer
+  at the second or third edge after the assertion, so that window's
+  `apb_pslverr` outcome is reached only by `packet_reset`, and the normal
+  answer at the first edge is not reached.
+- The integration notes still give the figures of release 1.1.
+
+Every ECO script of the 975 MHz revision still runs in the build. On the new
+databases the chunk partition's second round and the top's round change
+nothing, and no script or patch of an ECO became unneeded.
 
 ## Release 1.1
 
