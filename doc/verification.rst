@@ -901,9 +901,11 @@ RTL of e98e6e6 and the bench of 8690a0a, the release-bar runs of the six
 partition configurations in a clean checkout of f6d817c gave the slice's
 figures of the table, and for the chunk partition 100% of lines (328 of
 328) and of branches (103 of 103), 30 of 30 mutants (2 equivalent) and 19 of
-20 in control logic (2 equivalent). The top's mutant check alone
-(``--only mutants``, on a working copy of the bench before 8690a0a) gave
-the top's figures of the table. Its coverage with that RTL has not been run.
+20 in control logic (2 equivalent). The top's function checks of CI
+(lock, design, bench, mutants and coverage) with the bench of e87021d gave
+28 of 30 mutants (3 equivalent, 2 set aside), 20 of 20 in control logic (1
+equivalent), 99.70% of lines (1,321 of 1,325) and 99.26% of branches (534
+of 538).
 
 .. list-table::
    :header-rows: 1

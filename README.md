@@ -204,8 +204,8 @@ power, DRC and LVS) of the tops:
 | Power at TT | 21.04 / 21.38 mW | 12.48 / 12.75 mW | not run | 21.28 / 12.76 mW / not run |
 | Cells placed | 28,958 each | 12,041 | 15,771 | 29,221 each / 12,202 / 17,753 |
 | Routed utilization | 52.2% | 54.8% | | 52.26 / 54.35% |
-| Mutants caught | 28 of 30, 16 of 20 | 30 of 30, 19 of 20 | 28 of 30, 20 of 20 (`--only mutants`, on a working copy of the bench before 8690a0a) | as the released levels |
-| Coverage, lines and branches | 99.7%, 99.4% | 100%, 100% | not run | as the released levels |
+| Mutants caught | 28 of 30, 16 of 20 | 30 of 30, 19 of 20 | 28 of 30, 20 of 20 (CI's function step, bench of e87021d) | as the released levels |
+| Coverage, lines and branches | 99.7%, 99.4% | 100%, 100% | 99.7%, 99.3% (CI's function step, bench of e87021d) | as the released levels |
 
 Open on the main branch, besides the items above:
 
