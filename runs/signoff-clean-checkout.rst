@@ -529,7 +529,7 @@ The tops' whole runs with the release bars have not been run on that bench.
 
 Two earlier clean-checkout runs were stopped before their tops had run. The
 first, of 38e0e14 with the record commits pulled in before its sign-off
-started, had no ``../shared`` beside it, so its lock check was not
-applicable. The second, of bd6b87d, showed the chunk partition's mutant 22
+started, stood where sign-off found no locked files to compare, so its
+lock check was not applicable. The second, of bd6b87d, showed the chunk partition's mutant 22
 surviving (``mre_chunk``: 29 of 30 caught), which the held rounds of 8690a0a
 kill.
