@@ -54,7 +54,7 @@
       "+test=registers",
       "+test=ack_rules",
       "+test=hazards",
-      "+test=issue_stall",
+      "+test=issue_stall,completion_stall",
       "+test=single_slice",
       "+test=pending_access,sustained_posting"
     ],

@@ -37,7 +37,16 @@ package mre_ref_model;
   localparam longint COMPLETE_LATE  = 400;
   localparam longint PRIORITY_LAG   = 64;
   // COMPLETION ORDER (interface specification, Replication, completion order)
-  localparam int     OVERTAKE_LIMIT = 144;    // completions accepted from a chunk's last ack to its own
+  // The model cannot see the edge at which a chunk is finished, so it keeps an upper bound of it: the
+  // walker work owed in each slice, counted down only in cycles in which the slice's walker cannot be
+  // stopped by what the ports show (iss_ready high, no replica of the slice at the issue port, no
+  // failing destination of the slice unsettled), pushed back when a retransmission that may have held
+  // the walker leaves late, and then FINISH_LAG edges more.
+  localparam int     OVERTAKE_LIMIT = 133;    // completions accepted after a chunk is finished, before its own
+  localparam longint WALK_SWITCH    = 2;      // walker cycles lost per ack run and per held entry
+  localparam longint WALK_ROUND     = 64 * (RING + WALK_SWITCH);  // every destination's ring walked once
+  localparam longint FINISH_LAG     = 32;     // from the count to the finish edge, tolerance
+  localparam longint FAIL_SETTLE    = 64;     // after a failure is seen, its replicas and walk are done
   // SLOT RETURN (interface specification, Replication, slot return)
   // The pick after a post at edge P counts every completion accepted up to P + SLOT_RETURN_LEAD. A
   // slot is free two edges before its completion is accepted, and the pick sees the slots freed up
@@ -67,11 +76,25 @@ package mre_ref_model;
     bit [255:0] acked;
     longint     last_ack;
     longint     hold_at_last_ack;
+    longint     stall_at_last_ack;
     longint     first_replica_at;
     longint     completed_at;
     bit         finish_seen;          // every counted member has acknowledged
     bit         overtake_reported;
-    longint     completions_at_finish;
+    longint     completions_at_finish;  // taken when bounded is set
+    bit [3:0]   counted_in;           // slices with a counted member
+    int         unsent [4];           // members of each slice without a first send
+    longint     slice_ack [4];        // cycle of the last ack of a member in each slice
+    longint     slice_progress [4];   // walker progress of the slice at that ack
+    longint     walk_left [4];        // walker cycles still owed before its entries are counted
+    longint     walk_cap [4];         // one walker round from its last ack
+    bit         counting;             // finish_seen, walker work still owed
+    bit         counted;              // walker work and expansions done
+    longint     counted_at;
+    longint     hold_at_counted;
+    bit         bounded;              // FINISH_LAG edges after counted_at: surely finished
+    longint     completions_at_ack;   // completions accepted before the ack that finished it
+    longint     completions_before;   // completions accepted before its own
     int         slot;
     bit         completed;
     bit         discarded;
@@ -86,6 +109,21 @@ package mre_ref_model;
       finish_seen = 0;
       overtake_reported = 0;
       completions_at_finish = 0;
+      counted_in = '0;
+      counting = 0;
+      counted = 0;
+      counted_at = -1;
+      hold_at_counted = 0;
+      bounded = 0;
+      completions_at_ack = 0;
+      completions_before = 0;
+      for (int s = 0; s < 4; s++) begin
+        unsent[s] = 0;
+        slice_ack[s] = -1;
+        slice_progress[s] = 0;
+        walk_left[s] = 0;
+        walk_cap[s] = 0;
+      end
       must = '0;
       may = '0;
       sent = '0;
@@ -211,6 +249,12 @@ package mre_ref_model;
     longint           completions_accepted;        // never cleared
     longint           most_overtaken;
     int               overtake_samples;
+    longint           most_counted_lag;     // cycles from a chunk's last ack to its count bound
+    longint           walk_progress [4];    // cycles in which the slice's walker surely made progress
+    longint           walk_debt [4];        // walker work owed in the slice, upper bound
+    bit               replica_seen [4];     // a replica of the slice left in this cycle
+    int               failing_dests [4];    // destinations of the slice that are not healthy
+    bit               tracked [int];        // chunks acknowledged by every member and not yet bounded
 
     // PORT COUNTS SINCE THE LAST PACKET RESET
     int unsigned      posts;
@@ -244,7 +288,25 @@ package mre_ref_model;
       completions_accepted = 0;
       most_overtaken = 0;
       overtake_samples = 0;
+      most_counted_lag = 0;
+      clear_walk();
       clear_counts();
+    endfunction
+
+    function void clear_walk();
+      for (int s = 0; s < 4; s++) begin
+        walk_progress[s] = 0;
+        walk_debt[s] = 0;
+        replica_seen[s] = 0;
+      end
+      tracked.delete();
+    endfunction
+
+    function void count_failing(int d);
+      int slice;
+      slice = d / 64;
+      failing_dests[slice] = 0;
+      for (int i = slice * 64; i < slice * 64 + 64; i++) if (destination[i].kind != KIND_HEALTHY) failing_dests[slice]++;
     endfunction
 
     function longint timer_length();
@@ -301,6 +363,7 @@ package mre_ref_model;
       s.configured = 1;
       s.enabled = enable;
       s.kind = kind;
+      count_failing(d);
       s.qp = qp & PSN_MASK;
       s.last_activity = now;
       s.progress_stall = stall_cycles;
@@ -308,6 +371,7 @@ package mre_ref_model;
 
     function void set_kind(int d, receiver_kind_e kind);
       destination[d].kind = kind;
+      count_failing(d);
     endfunction
 
     // A row write is open from the start of its APB access until its end. Posts that are still
@@ -354,6 +418,7 @@ package mre_ref_model;
       foreach (open[id]) if (chunk[id].slot < 0) alone = 0;
       c.last_ack = now;
       c.hold_at_last_ack = hold_cycles;
+      c.stall_at_last_ack = stall_cycles;
       if (chunk_of_tx.exists(c.tx_word) || chunk_of_cookie.exists(c.cookie))
         error("bench posted a tx_word or cookie twice");
       for (int d = 0; d < 256; d++) begin
@@ -362,6 +427,10 @@ package mre_ref_model;
         if (!member || !s.configured || !s.enabled) continue;
         if (row_changing[c.group][d] || s.kind != KIND_HEALTHY) c.may[d] = 1;
         else c.must[d] = 1;
+        if (c.must[d]) c.counted_in[d / 64] = 1;
+        c.unsent[d / 64]++;
+        // a failed destination's entries are walked too
+        if (s.kind != KIND_HEALTHY) walk_debt[d / 64] += 1 + WALK_SWITCH;
         s.waiting[c.id] = 1;
       end
       chunk_of_tx[c.tx_word] = c.id;
@@ -391,6 +460,7 @@ package mre_ref_model;
       s = destination[d];
       replicas++;
       if (again) retransmits++;
+      replica_seen[d / 64] = 1;
       if (d == traced)
         $display("trace cycle %0d: replica destination %0d PSN %06h retx %0d slot %0d", now, d, psn, again, slot);
       if (!s.configured) begin
@@ -439,6 +509,7 @@ package mre_ref_model;
                           d, q, now - stall_cycles - s.marked_ready[q]));
       end
       s.waiting.delete(c.id);
+      if (c.unsent[d / 64] > 0) c.unsent[d / 64]--;
       c.sent[d] = 1;
       s.chunk_at[s.sent] = c.id;
       s.sent = psn_add(s.sent, 1);
@@ -463,6 +534,7 @@ package mre_ref_model;
         error($sformatf("destination %0d retransmission of PSN %06h after chunk %0d completed without its ack",
                         d, psn, c.id));
       if (!s.outstanding(psn)) begin
+        late_replica(c, d / 64);
         lag = now - s.acked_at[psn] - (stall_cycles - s.acked_stall[psn]);
         if (lag > ACK_LAG)
           error($sformatf("destination %0d retransmission of PSN %06h, acknowledged %0d cycles earlier",
@@ -546,7 +618,20 @@ package mre_ref_model;
     function void acknowledge(destination_state s, int unsigned cum);
       int unsigned q;
       int unsigned old;
+      int          slice;
+      longint      work;
       chunk_record c;
+      chunk_record w;
+      slice = s.index / 64;
+      work = longint'(psn_sub(cum, s.head)) + WALK_SWITCH;
+      walk_debt[slice] += work;
+      foreach (tracked[id]) begin
+        w = chunk[id];
+        if (w.counting && w.counted_in[slice]) begin
+          w.walk_left[slice] += work;
+          if (w.walk_left[slice] > w.walk_cap[slice]) w.walk_left[slice] = w.walk_cap[slice];
+        end
+      end
       q = s.head;
       while (q != cum) begin
         if (s.chunk_at.exists(q)) begin
@@ -554,9 +639,19 @@ package mre_ref_model;
           c.acked[s.index] = 1;
           c.last_ack = now;
           c.hold_at_last_ack = hold_cycles;
+          c.stall_at_last_ack = stall_cycles;
+          c.slice_ack[slice] = now;
+          c.slice_progress[slice] = walk_progress[slice];
           if (!c.finish_seen && c.may == 0 && c.must != 0 && (c.must & ~c.acked) == 0) begin
             c.finish_seen = 1;
-            c.completions_at_finish = completions_accepted;
+            c.completions_at_ack = completions_accepted;
+            c.counting = 1;
+            tracked[c.id] = 1;
+            for (int t = 0; t < 4; t++) begin
+              c.walk_left[t] = c.counted_in[t] ? walk_debt[t] + failing_walk(t) : 0;
+              c.walk_cap[t] = WALK_ROUND;
+              if (c.walk_left[t] > c.walk_cap[t]) c.walk_left[t] = c.walk_cap[t];
+            end
           end
         end
         s.acked_at[q] = now;
@@ -643,18 +738,21 @@ package mre_ref_model;
       end
       if (group != c.group) error($sformatf("completion of chunk %0d carries group %0d, posted to %0d", c.id, group, c.group));
       c.completed = 1;
+      tracked.delete(c.id);
       c.completed_at = now;
+      c.completions_before = overtaken;
       c.failed = failed;
 
-      // Completions accepted after the edge of the last ack. A chunk that finishes by a failure, has
-      // no counted member or may count a member of a changing row has no such edge and is left out.
-      if (c.finish_seen && c.may == 0 && failed == 0) begin
+      // Completions accepted after the edge by which the chunk is surely finished. A chunk that
+      // finishes by a failure, has no counted member or may count a member of a changing row has
+      // no ack that finishes it and is left out.
+      if (c.bounded && c.may == 0 && failed == 0) begin
         overtaken -= c.completions_at_finish;
         overtake_samples++;
         if (overtaken > most_overtaken) most_overtaken = overtaken;
         if (overtaken > OVERTAKE_LIMIT && !c.overtake_reported)
-          error($sformatf("chunk %0d (slot %0d) completed after %0d other completions since its last ack at cycle %0d, at most %0d allowed",
-                          c.id, c.slot, overtaken, c.last_ack, OVERTAKE_LIMIT));
+          error($sformatf("chunk %0d (slot %0d) completed after %0d other completions since it was finished by cycle %0d (last ack at cycle %0d), at most %0d allowed",
+                          c.id, c.slot, overtaken, c.counted_at + FINISH_LAG, c.last_ack, OVERTAKE_LIMIT));
       end
       if (slot_watch) slot_events.push_back('{c.id, 1'b1, now, after_idle});
       if (traced >= 0 && (c.must[traced] || c.may[traced]))
@@ -700,6 +798,7 @@ package mre_ref_model;
     function void packet_reset();
       foreach (open[id]) chunk[id].discarded = 1;
       open.delete();
+      clear_walk();
       foreach (destination[d]) begin
         destination[d].clear(0);
         destination[d].configured = 0;
@@ -724,6 +823,113 @@ package mre_ref_model;
       end
     endfunction
 
+    // WALKER BOUND
+    // Walker work of a failing destination that has not settled: its ring, walked once.
+    function longint failing_walk(int slice);
+      longint work;
+      destination_state s;
+      work = 0;
+      for (int d = slice * 64; d < slice * 64 + 64; d++) begin
+        s = destination[d];
+        if (s.configured && s.kind != KIND_HEALTHY && s.head != s.sent) work += RING + WALK_SWITCH;
+      end
+      return work;
+    endfunction
+
+    // A failing destination whose failure is not yet seen, or seen only lately, may hold or slow
+    // the walker at any time.
+    function bit slice_unsettled(int slice);
+      destination_state s;
+      for (int d = slice * 64; d < slice * 64 + 64; d++) begin
+        s = destination[d];
+        if (s.configured && s.kind != KIND_HEALTHY && s.head != s.sent &&
+            (s.failed_seen < 0 || now - s.failed_seen < FAIL_SETTLE)) return 1;
+      end
+      return 0;
+    endfunction
+
+    // A retransmission that leaves after its PSN was acknowledged may have held the last member of
+    // its slot in the walker since that slot's last ack in the slice. The progress credited since
+    // then is taken back from every chunk of the slice counted meanwhile.
+    function void late_replica(chunk_record held, int slice);
+      longint      since;
+      longint      lost;
+      chunk_record w;
+      since = held.slice_ack[slice] < 0 ? 0 : held.slice_ack[slice];
+      lost = walk_progress[slice] - held.slice_progress[slice] + WALK_SWITCH;
+      if (held.slice_ack[slice] < 0) lost = walk_progress[slice] + WALK_SWITCH;
+      walk_debt[slice] += lost;
+      foreach (open[id]) begin
+        w = chunk[id];
+        if (!w.counted_in[slice] || !w.finish_seen) continue;
+        if (w.counted && w.counted_at < since) continue;
+        if (w.counted) begin
+          w.counted = 0;
+          w.bounded = 0;
+          w.counting = 1;
+          tracked[w.id] = 1;
+          for (int t = 0; t < 4; t++) begin
+            w.walk_left[t] = 0;
+            w.walk_cap[t] = 0;
+          end
+        end
+        w.walk_left[slice] += lost;
+        w.walk_cap[slice] += lost;
+      end
+    endfunction
+
+    // Called once a cycle, after the cycle's transfers.
+    function void walk_tick(bit issue_ready);
+      bit          credit [4];
+      int          front [4];          // lowest open chunk with a member not yet sent, per slice
+      bit          done;
+      chunk_record c;
+      bit          front_known;
+      int          finished [$];
+      front_known = 0;
+      for (int s = 0; s < 4; s++) begin
+        credit[s] = issue_ready && !replica_seen[s] && !(failing_dests[s] != 0 && slice_unsettled(s));
+        replica_seen[s] = 0;
+        if (credit[s]) begin
+          walk_progress[s]++;
+          if (walk_debt[s] > 0) walk_debt[s]--;
+        end
+      end
+      foreach (tracked[id]) begin
+        c = chunk[id];
+        if (c.counting) begin
+          done = 1;
+          for (int s = 0; s < 4; s++) begin
+            if (credit[s] && c.walk_cap[s] > 0) begin
+              c.walk_cap[s]--;
+              if (c.walk_left[s] > 0) c.walk_left[s]--;
+              if (c.walk_left[s] > c.walk_cap[s]) c.walk_left[s] = c.walk_cap[s];
+            end
+            if (c.walk_left[s] > 0) done = 0;
+          end
+          if (done && !front_known) begin
+            for (int s = 0; s < 4; s++) front[s] = 1 << 30;
+            foreach (open[j]) for (int s = 0; s < 4; s++) if (chunk[j].unsent[s] > 0 && j < front[s]) front[s] = j;
+            front_known = 1;
+          end
+          if (done) for (int s = 0; s < 4; s++) if (front[s] < id) done = 0;
+          if (done) begin
+            c.counting = 0;
+            c.counted = 1;
+            c.counted_at = now;
+            c.hold_at_counted = hold_cycles;
+            if (now - c.last_ack > most_counted_lag) most_counted_lag = now - c.last_ack;
+          end
+        end
+        if (c.counted && !c.bounded && now - c.counted_at >= FINISH_LAG) begin
+          c.bounded = 1;
+          c.completions_at_finish = completions_accepted;
+          finished.push_back(id);
+        end
+      end
+      foreach (finished[i]) tracked.delete(finished[i]);
+    endfunction
+
     // PERIODIC CHECKS
     function void check_progress();
       destination_state s;
@@ -745,15 +951,19 @@ package mre_ref_model;
       end
       foreach (open[id]) begin
         c = chunk[id];
-        if (c.finish_seen && !c.overtake_reported && c.may == 0 && completions_accepted - c.completions_at_finish > OVERTAKE_LIMIT) begin
-          error($sformatf("chunk %0d (slot %0d) has waited through %0d other completions since its last ack at cycle %0d, at most %0d allowed",
-                          id, c.slot, completions_accepted - c.completions_at_finish, c.last_ack, OVERTAKE_LIMIT));
+        if (c.bounded && !c.overtake_reported && c.may == 0 && completions_accepted - c.completions_at_finish > OVERTAKE_LIMIT) begin
+          error($sformatf("chunk %0d (slot %0d) has waited through %0d other completions since it was finished by cycle %0d (last ack at cycle %0d), at most %0d allowed",
+                          id, c.slot, completions_accepted - c.completions_at_finish, c.counted_at + FINISH_LAG, c.last_ack, OVERTAKE_LIMIT));
           c.overtake_reported = 1;
         end
+        // From the count bound, or, while the model has none, from the last ack less the cycles with
+        // iss_ready low, in which a slice may hold its count.
         if (c.late_reported || c.may != 0 || c.must == 0 || (c.must & ~c.acked) != 0) continue;
-        elapsed = now - c.last_ack - (hold_cycles - c.hold_at_last_ack);
+        if (c.counted) elapsed = now - c.counted_at - (hold_cycles - c.hold_at_counted);
+        else elapsed = now - c.last_ack - (hold_cycles - c.hold_at_last_ack) - (stall_cycles - c.stall_at_last_ack);
         if (elapsed > COMPLETE_LATE) begin
-          error($sformatf("chunk %0d was acknowledged by every member %0d cycles ago and has not completed", id, elapsed));
+          error($sformatf("chunk %0d was acknowledged by every member at cycle %0d%s and has not completed %0d cycles later",
+                          id, c.last_ack, c.counted ? $sformatf(" and counted by cycle %0d", c.counted_at) : "", elapsed));
           c.late_reported = 1;
         end
       end
@@ -915,8 +1125,8 @@ package mre_ref_model;
       $display("model: %0d chunks, %0d first sends, %0d retransmissions, %0d errors",
                chunk.size(), first_sends, resends, errors);
       if (overtake_samples != 0)
-        $display("model: at most %0d completions accepted between a chunk's last ack and its own completion, over %0d chunks",
-                 most_overtaken, overtake_samples);
+        $display("model: at most %0d completions accepted after a chunk was surely finished and before its own completion, over %0d chunks; count bound at most %0d cycles after the last ack",
+                 most_overtaken, overtake_samples, most_counted_lag);
       if (timeout_count != 0)
         $display("model: %0d timeouts, from %0d cycles after the timer length to %0d cycles after T + 1 sweeps",
                  timeout_count, earliest_timeout, latest_timeout);

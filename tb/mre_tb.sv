@@ -43,6 +43,8 @@ module mre_tb;
   localparam int HELD_PICKS = 6;            // completions picked and waiting while cmpl_ready is low
   localparam int SUSTAINED_CYCLES = 4000;   // posting with every slot taken
   localparam int SUSTAINED_GROUP = 64;      // eight groups of one member
+  localparam int STALL_GROUP = 176;         // two groups of one member for the completion stall
+  localparam int STALL_CYCLES = 3000;       // iss_ready low after the finishing ack
 
   // CLOCKS
   real  period_ns = 1.0667;
@@ -235,6 +237,7 @@ module mre_tb;
         if (issue_taken) accept_replica();
         if (completion_taken) accept_completion(completion_after_idle);
         if (ack_taken) model.ack(ack_data);
+        model.walk_tick(iss_ready === 1'b1);
         serve_receivers();
         if (cycle % 32 == 0) model.check_progress();
       end
@@ -2252,7 +2255,8 @@ module mre_tb;
   // Posts wait at the port in every cycle and a completion is taken on one cycle in ten, so every
   // slot stays taken and the lowest free slots are posted again as soon as they return. A pick that
   // always started from the lowest finished slot would leave a chunk in a higher slot behind for
-  // as long as the posts go on, which the model reports against OVERTAKE_LIMIT.
+  // as long as the posts go on, which the model reports against OVERTAKE_LIMIT, counted from the
+  // edge by which the chunk is surely finished.
   task automatic test_sustained_posting();
     apb_access_t accesses [$];
     apb_answer_t answers [$];
@@ -2308,8 +2312,72 @@ module mre_tb;
     cycles(SUSTAINED_CYCLES);
     drain(10000);
     check_counters();
-    $display("sustained posting: %0d completions, at most %0d accepted between a chunk's last ack and its own",
+    $display("sustained posting: %0d completions, at most %0d accepted after a chunk was finished and before its own",
              model.completions, model.most_overtaken);
+  endtask
+
+  // COMPLETION STALL
+  // Two chunks X1 and X2 of one destination of slice 0 leave, and iss_ready goes low behind six
+  // first sends of a destination of slice 1. A SACK makes X1's PSN a hole, so its retransmission
+  // waits behind them, and an ACK then acknowledges both chunks. While the port stays low, posts of
+  // a group without members complete one after another. Slice 0 counts X1's entry only once its
+  // retransmission has passed the TX store read, and X2's entry after it, so X2 is finished only
+  // after iss_ready rises, hundreds of completions after its ack. The bound of the completion order
+  // rule counts from that finish.
+  task automatic test_completion_stall();
+    int          d0;
+    int          d1;
+    int unsigned p;
+    int          x1;
+    chunk_record c;
+    watchdog_limit = cycle + 30000;
+    setup_registers(64, 4);
+    active.delete();
+    d0 = destination_of(0, 0);
+    d1 = destination_of(1, 0);
+    configure_destination(d0, 24'h000100, 16, 1, KIND_HEALTHY);
+    configure_destination(d1, 24'h000300, 16, 1, KIND_HEALTHY);
+    active.push_back(d0);
+    active.push_back(d1);
+    set_receivers(1, 0, 1, 4, 0, 0);
+    set_manual(d0);
+    write_group(STALL_GROUP, single_member(d0));
+    write_group(STALL_GROUP + 1, single_member(d1));
+    write_group(EMPTY_GROUP, '0);
+    set_enable(1);
+    p = model.destination[d0].sent;
+    x1 = model.chunk.size();
+    post_to(STALL_GROUP, 2);
+    wait_sent(d0, psn_add(p, 2), 400);
+    cycles(10);
+    issue_mode = READY_LOW;
+    post_to(STALL_GROUP + 1, 6);
+    cycles(60);
+    manual_ack(2'd1, d0, p, 16'h0001, 16, 0);
+    cycles(60);
+    manual_ack(2'd0, d0, psn_add(p, 2), 16'h0000, 16, 0);
+    cycles(20);
+    feed_groups.delete();
+    feed_groups.push_back(EMPTY_GROUP);
+    feeding = 1;
+    cycles(STALL_CYCLES);
+    issue_mode = READY_HIGH;
+    cycles(400);
+    drain(10000);
+    check_counters();
+    if (model.destination[d0].retransmits != 1)
+      model.error($sformatf("completion stall: destination %0d was retransmitted %0d times, once expected, so the case was not reached",
+                            d0, model.destination[d0].retransmits));
+    for (int i = 0; i < 2; i++) begin
+      c = model.chunk[x1 + i];
+      $display("completion stall: chunk X%0d acknowledged at cycle %0d, counted by cycle %0d, completed at cycle %0d, %0d completions accepted after its ack, %0d after it was surely finished",
+               i + 1, c.last_ack, c.counted_at, c.completed_at, c.completions_before - c.completions_at_ack,
+               c.bounded ? c.completions_before - c.completions_at_finish : 0);
+    end
+    c = model.chunk[x1 + 1];
+    if (!c.completed || c.completions_before - c.completions_at_ack <= 144)
+      model.error($sformatf("completion stall: X2 completed after %0d completions since its ack, more than 144 expected, so the case was not reached",
+                            c.completions_before - c.completions_at_ack));
   endtask
 
   // LOSS AND FAILURE
@@ -3939,7 +4007,8 @@ module mre_tb;
   task automatic known_test(input string name);
     case (name)
       "workload", "sack_latency", "packet_reset", "apb_reset", "backpressure", "loss_recovery", "registers",
-      "ack_rules", "hazards", "issue_stall", "single_slice", "pending_access", "sustained_posting": begin
+      "ack_rules", "hazards", "issue_stall", "single_slice", "pending_access", "sustained_posting",
+      "completion_stall": begin
       end
       default: begin
         model.error($sformatf("unknown test %s", name));
@@ -4072,6 +4141,13 @@ module mre_tb;
     wait (bench_ready);
     while (test_name != "sustained_posting") @(test_started);
     test_sustained_posting();
+    next_test();
+  end
+
+  initial begin
+    wait (bench_ready);
+    while (test_name != "completion_stall") @(test_started);
+    test_completion_stall();
     next_test();
   end
 
