@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. A second review added six cases (R1 to R6)
 later. Every finding below was accepted and the plan or the specification was
 changed. DR-29 and DR-30 are faults of the RTL of releases 1.0 to 1.1, seen
-at the top's ports with legal input, and were mended in the RTL. The last
+at the top's ports with legal input, and were mended in the RTL. DR-31 is a
+fault of the specification's completion bound as first stated with DR-30,
+mended in the specification and the reference model. The last
 column names the testbench run (``+test=NAME``) or the flow run that covers
 it.
 
@@ -314,3 +316,15 @@ recorded in ``runs/compact-derivative.rst`` and the release record.
      - Finished slots are picked in rotating order, the lowest above the one
        picked last first, and the interface specification bounds the wait.
      - ``sustained_posting``, ``backpressure``
+   * - DR-31
+     - The bound on the completions that overtake a chunk, counted from the
+       ack that finishes it, fails when a slice still has many acknowledged
+       entries to count (768 after acks of 48 destinations: over 200
+       completions) or when a retransmission of the same slot waits behind a
+       stalled issue port (hundreds of completions until ``iss_ready``
+       rises).
+     - moderate
+     - The bound counts from the edge at which the chunk is finished, and the
+       specification states what delays that edge. The reference model keeps
+       an upper bound of that edge from what the ports show.
+     - ``completion_stall``; the bound in every run

@@ -197,10 +197,18 @@ slots are picked. A pick takes the lowest finished slot above the slot picked
 last, or the lowest finished slot when none lies above it, so no slot is
 picked twice while another waits finished. Up to six picked completions wait
 in the chunk partition and the top, and they leave ahead of any slot that
-finishes later. A chunk is picked at the twelfth edge after the edge that
-accepts the ack that finishes it, at the earliest. From that ack's edge to
-the edge that accepts its own completion, at most 144 other completions are
-accepted (6 waiting, 11 picked before it is finished, and 127 other slots).
+finishes later. A chunk is finished once every slice's expansion has reached
+it and every slice has counted each of its entries there that was
+acknowledged or failed. A slice counts at most one entry a cycle, a
+destination's entries together in ring order and the destinations in turn.
+It counts none in a cycle in which the issue path reads the same window bank,
+nor while the last member of a slot waits for a replica of that slot to reach
+its TX store read, as during a stall of ``iss_ready``. With nothing else to
+count, a chunk
+is picked at the twelfth edge after the edge that accepts the ack that
+finishes it, at the earliest. From the edge at which a chunk is finished to
+the edge that accepts its own completion, at most 133 other completions are
+accepted (6 waiting and 127 other slots).
 
 Slot return. A chunk's slot is free again before its completion is accepted.
 The slot is freed at the edge that loads the completion word from the

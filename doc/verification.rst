@@ -119,12 +119,35 @@ transfer at the edge at which the port accepts it.
   slots above the sixth one's slot in ascending order, then the others in
   ascending order, among the chunks whose last ack came at least the late
   retransmission tolerance before the release.
-* Completion bound. In every run the model counts, for each chunk, the
-  completions accepted after the edge that accepted the ack that finished
-  it, and fails the run when a count passes 144 (``OVERTAKE_LIMIT``), at the
-  chunk's completion or while it still waits. Chunks that finish by a
+* Completion bound. In every run the model checks the bound of the
+  interface specification (Replication, completion order), counted from
+  the edge at which a chunk is finished (``OVERTAKE_LIMIT``), at the
+  chunk's completion or while it still waits. That edge lies inside the
+  engine, so the model keeps an upper bound of it. Each slice owes walker
+  work: every ack adds the entries it acknowledges plus two cycles, every
+  post to a failing destination one entry plus two, and a cycle counts the
+  work down by one only when ``iss_ready`` is high, no replica of the slice
+  left and no failing destination of the slice is still unsettled (its
+  failure not yet seen in a completion, or seen less than 64 cycles ago).
+  The chunk that an ack finishes owes the work of each slice with a member
+  at that ack, plus the ring of each failing destination there, plus the
+  later acks of the slice, but at most one walk of every ring (64 times 18
+  cycles). A retransmission that leaves after its PSN was acknowledged may
+  have held the walker since the last ack of its slot in the slice, so the
+  work counted down since then is owed again by every chunk of the slice
+  counted meanwhile. A chunk is counted once it owes nothing and every
+  earlier chunk has had a first send at each of its members (so every
+  slice's expansion has passed it), and surely finished 32 cycles later
+  (``FINISH_LAG``), from where its count starts. Chunks that finish by a
   failure, that have no counted member, or whose group row changes while
-  they are open are left out, because their finishing edge is not an ack.
+  they are open are left out, because no ack finishes them. The tolerance
+  of 32 cycles is not derived: a probe of the chunk partition's finished
+  slots, run once outside the project on every test at 1.0667 ns, found
+  every finish at most 13 cycles after the model's count, and at most 131
+  completions accepted after a finish. The late completion check
+  (``COMPLETE_LATE``, 400 cycles, a tolerance of the bench and no rule of
+  the specification) counts from the same count bound, or from the last ack
+  less the cycles with ``iss_ready`` low while the model has no bound.
 
 Timers
 ~~~~~~
@@ -360,13 +383,21 @@ Each run is one ``+test`` plusarg. Sign-off adds ``+period_ns`` last.
        sends at nine failing destinations picked around the lookup of the
        timeout that fails them.
      - DR-3, DR-5, DR-11, DR-12, DR-17
-   * - ``+test=issue_stall``
-     - three stalls of ``iss_ready`` in mid-traffic, each longer than twice
-       ``RETRY_LIMIT`` times ``TIMEOUT + 1`` sweeps and released at a
-       different phase of the timer scan. No destination may fail, and no
-       timeout may come earlier than one timer length after the last replica
-       of its destination left.
-     - R6
+   * - ``+test=issue_stall,completion_stall``
+     - Two tests in one run, with both domains reset between them. In
+       ``issue_stall`` three stalls of ``iss_ready`` in mid-traffic, each
+       longer than twice ``RETRY_LIMIT`` times ``TIMEOUT + 1`` sweeps and
+       released at a different phase of the timer scan. No destination may
+       fail, and no timeout may come earlier than one timer length after the
+       last replica of its destination left. In ``completion_stall`` two
+       chunks X1 and X2 of one destination of slice 0 leave, ``iss_ready``
+       goes low behind six first sends of a destination of slice 1, a SACK
+       makes X1's PSN a hole, so that its retransmission waits behind them,
+       and an ACK acknowledges both chunks. Posts of a group without members
+       then complete for 3,000 cycles before ``iss_ready`` rises. X2 is
+       finished only after the retransmission has left, and over 144
+       completions after its ack must be seen, or the case was not reached.
+     - R6, DR-31
    * - ``+test=single_slice``
      - 24 destinations in one slice, groups of about 20. Issue rate over 8,000
        cycles, and no loss.
@@ -715,8 +746,7 @@ Running
 
 Sign-off builds the bench with Verilator from ``tb/mre_ref_model.sv``,
 ``tb/mre_network.sv`` and ``tb/mre_tb.sv`` (top ``mre_tb``, timescale
-1ns/1ps) and runs the eleven plusargs above. The new cases sit inside these
-runs, so the list of plusargs is unchanged. The clock-gate model is left out
+1ns/1ps) and runs the twelve plusargs above. The clock-gate model is left out
 there, since sign-off supplies the kit's cells. By hand::
 
     verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
@@ -735,14 +765,11 @@ eight replica credits. Every run passes in Verilator and in the four-state
 simulator, at ``+period_ns`` 1.0667 and at 1.0256, with the same cycle counts
 and figures in both simulators. The table gives the cycles at 1.0667 ns.
 
-The seconds are the Verilator CPU times of the top level's sign-off run of
-release 1.0.1, which ran beside two other sign-off runs on 15 cores. The
-eleven runs take 505,934 cycles and 36.2 s of CPU together there, against
-463,563 cycles and 30.9 s in the last run before the cases for top 5, top
-97, slice 17 and chunk 29, the settled points and the APB cases
-(``tbw-mre_top``, under a heavier load). At 1.0256 ns they take 518,901
-cycles. The partitions' runs of the same bench took 36.3 to 41.0 s, near
-the 40 s that sign-off advises for all runs together.
+The cycles and seconds are those of the top level's bench step in a function
+run of e05a964 (sign-off with ``--only lock,design,bench,mutants,coverage``),
+which ran beside the same runs of both partitions on 15 cores. The twelve
+runs take 539,554 cycles and 38.6 s of CPU together there, near the 40 s that
+sign-off advises for all runs together.
 
 .. list-table::
    :header-rows: 1
@@ -755,7 +782,7 @@ the 40 s that sign-off advises for all runs together.
    * - workload
      - pass
      - 57,323
-     - 4.4
+     - 4.2
      - ``issue_utilization_pct`` 96.31, mean group 41.0 members (bound 97.62)
    * - sack_latency
      - pass
@@ -765,19 +792,19 @@ the 40 s that sign-off advises for all runs together.
    * - packet_reset
      - pass
      - 50,491
-     - 3.7
+     - 3.4
      - accesses during the reset end with ``apb_pslverr`` after 6 wait
        states, and after the last reset the destinations without credit fail
        4,720 cycles after the release (timer length 4,608)
    * - apb_reset
      - pass
      - 28,954
-     - 1.9
+     - 2.2
      - every cut write left the new value, in all 25 rounds
    * - backpressure
      - pass
      - 75,617
-     - 5.7
+     - 5.4
      - 4 queued retransmissions, one per slice, carry their own chunk. All
        511 posts of the slot case take the expected slots, and the slot
        return trials decide the pick at 3 edges (twice) and 4 edges (twice).
@@ -785,17 +812,17 @@ the 40 s that sign-off advises for all runs together.
    * - loss_recovery
      - pass
      - 102,853
-     - 7.7
+     - 7.5
      - 643 retransmissions, 213 timeouts, 136 slots before and after
    * - registers
      - pass
      - 39,666
-     - 2.5
+     - 2.9
      - 59 accesses back to back, each answered after 4 or 5 wait states
    * - ack_rules
      - pass
      - 43,677
-     - 2.6
+     - 3.1
      - 15 retransmissions, one per hole. Each destination configured again
        under acks of its previous configuration sends once. The destinations
        that get only offers above the cap fail 589 to 950 cycles after their
@@ -803,29 +830,35 @@ the 40 s that sign-off advises for all runs together.
    * - hazards
      - pass
      - 37,426
-     - 2.8
+     - 2.6
      - 44 timeouts. Beside held replicas, each retransmission leaves 38 or
        39 cycles after the release. At the failing timeouts, the first
        sends picked one edge before and at the lookup's edge leave and the
        destination survives, and the later ones do not leave
-   * - issue_stall
+   * - issue_stall, completion_stall
      - pass
-     - 30,163
-     - 1.7
-     - no retransmission and no failure
+     - 37,407
+     - 2.7
+     - no retransmission and no failure in ``issue_stall``. In
+       ``completion_stall`` X1 and X2 were acknowledged at cycle 33,531 and
+       completed at 36,562 and 36,564, 749 and 750 completions after that
+       ack, two and four cycles after the model's count bound
    * - single_slice
      - pass
      - 17,970
-     - 1.6
+     - 1.4
      - ``single_slice_utilization_pct`` 84.42
    * - pending_access, sustained_posting
      - pass
      - 24,455
-     - 2.4
+     - 1.7
      - every access in the window got its valid normal answer at the second
-       or third edge after the assertion. At most 131 completions overtook
-       a finished chunk (bound 144), in this run and in ``backpressure``,
-       and at most 15 in the others
+       or third edge after the assertion. At most 131 completions were
+       accepted after a chunk was surely finished and before its own (bound
+       133), in this run (561 chunks, each count bound at most 13 cycles
+       after its last ack) and in ``backpressure`` (304 chunks). In the
+       other runs no chunk waited 32 cycles past its count bound, so the
+       bound had nothing to judge there
 
 The cycles of ``ack_rules`` include the offers above the cap, which add 1,865
 cycles at 1.0667 ns and 1,959 at 1.0256 ns (44,877 cycles there).
