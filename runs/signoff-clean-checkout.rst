@@ -533,3 +533,60 @@ started, stood where sign-off found no locked files to compare, so its
 lock check was not applicable. The second, of bd6b87d, showed the chunk partition's mutant 22
 surviving (``mre_chunk``: 29 of 30 caught), which the held rounds of 8690a0a
 kill.
+
+Commit 44f57c8, the release run that did not finish
+---------------------------------------------------
+
+A clone of 44f57c8 beside the project, with an empty build folder, ran
+``make signoff-released RELEASE=--release SIGNOFF_JOBS=3 SIGNOFF_CORES=4``
+and ``make signoff-compact RELEASE=--release SIGNOFF_JOBS=2
+SIGNOFF_CORES=3`` side by side on 2026-12-23, from 09:53 UTC. Eight
+configurations passed with the release bars:
+
+::
+
+   SIGNOFF PASS mre_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mre_slice_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk_975: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_slice_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_chunk_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS mre_top_compact: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The run of ``mre_top_975`` ended at 11:10 after its frozen check with
+``Killed``: the kernel stopped it for lack of memory while three tops' runs
+(about 10 GB each) went side by side, and make reported ``Error 137`` for it
+and exited with 2. The own checks of all three revisions passed (make
+reported no other error):
+
+::
+
+   vt-share PASS mre_chunk SLVT 5.6% of 12041 cells (limit 28%), RVT 10016, LVT 1354, SLVT 671, other 0
+   vt-share PASS mre_top_compact SLVT 14.8% of 17753 cells (limit 28%), RVT 13629, LVT 1494, SLVT 2630, other 0
+   scan mre_top PASS 24 chains, 583/583/583/584 1119/1119/1119/1119 1119/1119/1119/1119 1119/1119/1119/1119 1119/1119/1119/1119 1122/1122/1123/87 flops (from mre_top final, mre_slice final, mre_chunk final)
+   flat setup SS PASS WNS 0.039 ns TNS 0.000 ns, 0 failing endpoints, worst iss_ready -> u_issue_queue.g_gate[0].u_clock_gate.u_icg/ENA
+   flat setup SS PASS WNS 0.019 ns TNS 0.000 ns, 0 failing endpoints, worst u_chunk/u_retire.last_slot[0]$_SDFFE_PP1P_/QN -> u_chunk/u_retire.queue_slot[0]$_SDFFE_PP0P_/D
+   flat setup SS PASS WNS 0.015 ns TNS 0.000 ns, 0 failing endpoints, worst iss_ready -> u_issue_queue.valid[0]$_SDFF_PP0_/D
+   eco-budget mre_chunk PASS 38 of 12044 instances changed, fill, decap and taps aside (0.32%, limit 4%)
+   eco-budget mre_top PASS 0 of 15776 instances changed, fill, decap and taps aside (0.00%, limit 4%)
+   utilization  PASS 54.35% routed, allowed 53.50% to 54.50%, core sized for 54.0%
+
+(the three flat setup lines are the 937.5 MHz, 975 MHz and derivative
+revisions). The same command for ``mre_top_975`` was then run again alone
+in the checkout, from 12:45. It passed 26 checks, among them frozen,
+equiv, rtl, bench, gatesim, coverage, slack, power and IR (drop 10.5 mV on
+VDD), and was stopped at 13:43 in its DRC (37 of 208 windows), before DRC,
+mutants, goals and record had run, because at its pace it could not end
+within the session. No report.json of it exists, and it is not signed off.
+
+During the run, ``make -f flow/flow.mk readme-picture`` was called in the
+checkout at 12:55, after the derivative top's sign-off had exported its
+layout (10:57). Without the top Makefile, the closing ECO's settings from
+``eco/eco.mk`` were empty, the final step of ``mre_top_compact`` ran again
+and stopped on ``DPL-0050`` (no fill cells given), leaving the pre-ECO
+database as ``final``. ``make readme-picture`` from the project's root at
+13:39 ran the closing ECO again (three swaps, +19.4 ps flow, as before); the
+DEF it wrote has the byte size of the copy that sign-off exported at 10:57
+and differs from it only in the order of the east band group's members.
+Both pictures then came out byte for byte those committed from f6d817c.

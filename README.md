@@ -22,10 +22,12 @@ signed off in two runs side by side (see "Release 1.1" below).
 The main branch has since mended two faults of that RTL (commit e98e6e6): an
 APB access pending when the packet reset asserts was answered OKAY with 0,
 and finished chunks waited without bound for their completion while posting
-went on. It adds a test of each, and lays the chunk partition and the top
-out again in all three revisions. It is not released yet: its six partition
-configurations are signed off with the release bars, and its three tops are
-not (see "After release 1.1" below).
+went on. It adds a test of each, corrects the completion bound of the
+interface specification, and lays the chunk partition and the top out again
+in all three revisions. It is not released yet: in one clean checkout of
+44f57c8, eight of its nine configurations are signed off with the release
+bars, and the 975 MHz top's run did not finish (see "After release 1.1"
+below).
 
 | Main branch (937.5 and 975 MHz) | Compact derivative on the main branch (975 MHz) |
 |---|---|
@@ -168,49 +170,55 @@ with legal input (design review rows DR-29 and DR-30):
   free slot, so under sustained posting with a slow completion port a few
   low slots won every pick. A pick now takes the lowest finished slot above
   the one picked last, or the lowest, and the interface specification
-  (Replication, completion order) states the order and its bound: at most
-  144 other completions between the ack that finishes a chunk and its own.
+  (Replication, completion order) states the order, what delays the edge at
+  which a chunk is finished, and the bound on the completions accepted
+  between that edge and the chunk's own (design review DR-31 corrects a
+  first bound counted from the finishing ack).
 
-The testbench adds `pending_access` and `sustained_posting` (one run), a
-bound on the completions that overtake a finished chunk in every run, the
-rotating order in the slot-order round and five held rounds with gaps in
-`backpressure` (`doc/verification.rst`). Both new tests fail on the RTL of
-release 1.1 and pass on e98e6e6. The chunk partition and the top were laid
+The testbench adds `pending_access` and `sustained_posting` (one run),
+`completion_stall` (run with `issue_stall`), the completion bound of the
+interface specification in every run, the rotating order in the slot-order
+round and five held rounds with gaps in `backpressure`
+(`doc/verification.rst`). The first two fail on the RTL of release 1.1 and
+pass on e98e6e6; `completion_stall` fails with the reference model of
+8cff464 and passes with that of e05a964 (`runs/completion-bound.rst`). The chunk partition and the top were laid
 out again in all three revisions, and the slices' layouts are those of
 release 1.1 (their three DEFs equal those of a build of 7db628e byte for
 byte). The runs that decided the layouts are in `runs/rtl-repair-layout.rst`.
 
-In one clean checkout of f6d817c beside the project, with an empty build
-folder, `make signoff-released RELEASE=--release` and `make signoff-compact
-RELEASE=--release` rebuilt all nine layouts (byte for byte those of the
-working layouts that `runs/signoff.csv` was recorded from) and signed off
-the six partition configurations with SIGNOFF PASS and the release bars.
-The tops' runs failed: sign-off's gate-level build of the bench with the
-top's netlist stopped in the C++ compile, so gatesim, power and ir gave
-ERROR on `mre_top` and `mre_top_975`. Commit e87021d restructures the one
-fork of the bench that the build broke. We built the top's gate-level bench
-with sign-off's own command by hand and ran `registers` and
-`pending_access,sustained_posting` on it, which passed, but the tops' whole
-runs, the own checks of the three revisions and the hand-off views have not
-been run again. The figures so far, from that checkout's partition runs and
-from the record runs (`signoff run --only`, without mutants, gatesim,
-power, DRC and LVS) of the tops:
+In one clean checkout of 44f57c8 beside the project, with an empty build
+folder, `make signoff-released RELEASE=--release SIGNOFF_JOBS=3
+SIGNOFF_CORES=4` and `make signoff-compact RELEASE=--release SIGNOFF_JOBS=2
+SIGNOFF_CORES=3` ran side by side from 09:53 UTC on 2026-12-23. Eight
+configurations gave SIGNOFF PASS with the release bars (`mre_slice`,
+`mre_chunk`, `mre_top`, `mre_slice_975`, `mre_chunk_975` and the three
+`_compact` ones), and the own checks of all three revisions passed. The run
+of `mre_top_975` was stopped by the kernel for lack of memory at 11:10,
+while three tops' runs were going; run again alone in the same checkout, it
+passed 26 checks (among them slack, hold, power, IR, bench, gatesim,
+coverage, frozen and equiv) and was stopped at 13:43, in its DRC, before
+DRC, mutants, goals and record had run, because it could not end within the
+session. Release 1.2 therefore waits for one whole run of `mre_top_975`. The
+nine layouts drew the committed pictures again byte for byte. Figures of
+that checkout (sign-off, release bars; the 975 MHz top from the record runs
+of fec7960 and bd6b87d):
 
 | Figure | Slice | Chunk partition | Top | Derivative (slice / chunk / top) |
 |---|---|---|---|---|
 | Setup (1066.7 / 1025.6 ps) | +20.2 / +7.9 ps | +8.0 / +2.0 ps | +33.4 / +19.0 ps (record) | +21.6 / +3.6 / +33.5 ps |
 | Hold | +6.9 / +6.9 ps | +9.9 / +9.9 ps | +10.3 / +10.3 ps (record) | +11.0 / +12.4 / +9.2 ps |
-| Static IR drop | 0.33 / 0.35% | 0.33 / 0.34% | not run | 0.48 / 0.21% / not run |
-| Power at TT | 21.04 / 21.38 mW | 12.48 / 12.75 mW | not run | 21.28 / 12.76 mW / not run |
+| Static IR drop | 0.33 / 0.35% | 0.33 / 0.34% | 1.48% / 1.50% (the 975 MHz figure from the stopped run's drop report, 10.5 mV) | 0.48 / 0.21 / 1.96% |
+| Power at TT | 21.04 / 21.38 mW | 12.48 / 12.75 mW | 99.06 mW / not read | 21.28 / 12.76 / 100.45 mW |
 | Cells placed | 28,958 each | 12,041 | 15,771 | 29,221 each / 12,202 / 17,753 |
-| Routed utilization | 52.2% | 54.8% | | 52.26 / 54.35% |
-| Mutants caught | 28 of 30, 16 of 20 | 30 of 30, 19 of 20 | 28 of 30, 20 of 20 (CI's function step, bench of e87021d) | as the released levels |
-| Coverage, lines and branches | 99.7%, 99.4% | 100%, 100% | 99.7%, 99.3% (CI's function step, bench of e87021d) | as the released levels |
+| Routed utilization | 52.2% | 54.8%, **missed** (target 54%) | | 52.26 / 54.35% |
+| SLVT share | 9.2 / 9.2% | 5.6 / 5.8% | 4.3 / 4.3% | 4.2 / 0.5 / 14.8% |
+| Mutants caught | 28 of 30, 16 of 20 | 30 of 30, 19 of 20 | 28 of 30, 20 of 20 | as the released levels |
+| Coverage, lines and branches | 99.7%, 99.4% | 100%, 100% | 99.7%, 99.3% | as the released levels |
 
 Open on the main branch, besides the items above:
 
-- The tops' whole sign-off with the release bars, the own checks and the
-  hand-off views, on the bench of e87021d, and with them release 1.2.
+- One whole run of `mre_top_975` with the release bars, and with it release
+  1.2 and its hand-off record.
 - The released chunk partition fills 54.8% of its core when routed, against
   the 54% for which its outline was sized. The rotating completion pick adds
   3% of synthesized cell area, and the outline is held, because sized again
@@ -227,6 +235,20 @@ Open on the main branch, besides the items above:
   `apb_pslverr` outcome is reached only by `packet_reset`, and the normal
   answer at the first edge is not reached.
 - The integration notes still give the figures of release 1.1.
+- The completion bound is checked from the model's upper bound of the edge
+  at which a chunk is finished, 32 cycles after its count bound. The 32
+  cycles are a tolerance that a probe of the RTL supports (every finish at
+  most 13 cycles after the count bound) but are not derived; in
+  `single_slice` the model reaches no count bound, so there the bound
+  judges nothing and the late completion tolerance counts from the last ack
+  (`runs/completion-bound.rst`).
+- The bench's twelve runs took 40.6 to 48.4 s of simulation in the sign-off
+  runs of 44f57c8, above the 40 s that sign-off advises for all runs
+  together (38.6 s in the lighter-loaded function run of e05a964).
+- `make -f flow/flow.mk mre_top_compact-final` runs the derivative top's
+  closing ECO without its settings, which only the top Makefile reads in
+  from `eco/eco.mk`, and fails; `make` from the project's root, as the
+  targets below are given, runs it right.
 
 Every ECO script of the 975 MHz revision still runs in the build. On the new
 databases the chunk partition's second round and the top's round change
