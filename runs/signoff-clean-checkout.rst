@@ -590,3 +590,14 @@ database as ``final``. ``make readme-picture`` from the project's root at
 DEF it wrote has the byte size of the copy that sign-off exported at 10:57
 and differs from it only in the order of the east band group's members.
 Both pictures then came out byte for byte those committed from f6d817c.
+
+``make handoff`` then ran in the checkout (13:41 to 14:30 UTC, beside the
+stopped run and CI). It built and read back the views of the 937.5 MHz and
+975 MHz revisions and of the derivative's slice and chunk partition, and
+stopped at the derivative's top: ``final.gds is older than final.odb``,
+because the restored database is newer than the GDS that the final step had
+written from the first one. The derivative top's hand-off set was therefore
+not built in this checkout.
+
+CI: a fresh clone of 9725a15 with an empty ``HOME`` ran ``.ci/run`` beside
+the hand-off run and passed all 25 steps in 864 s.

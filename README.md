@@ -218,7 +218,11 @@ of fec7960 and bd6b87d):
 Open on the main branch, besides the items above:
 
 - One whole run of `mre_top_975` with the release bars, and with it release
-  1.2 and its hand-off record.
+  1.2 and its hand-off record. In the checkout of 44f57c8, `make handoff`
+  built and read back the released revisions' views and stopped at the
+  derivative's top, whose GDS was older than its restored database
+  (`runs/signoff-clean-checkout.rst`). A fresh clone of 9725a15 with an
+  empty `HOME` passed `.ci/run` (25 steps) in 864 s beside that run.
 - The released chunk partition fills 54.8% of its core when routed, against
   the 54% for which its outline was sized. The rotating completion pick adds
   3% of synthesized cell area, and the outline is held, because sized again
