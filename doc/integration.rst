@@ -11,9 +11,10 @@ floorplan, pins, power grid and clock tree: 937.5 MHz (``pkt_clk`` period
 timing ECO on each level's routed database. Behaviour at the ports and
 registers is given in the interface specification.
 
-Most figures below come from the run recorded in Sign-off from a clean
-checkout: ``make signoff RECORD=--record`` on commit 5645382, whose layouts
-are identical to those of commit 29319e0. We call it the clean-checkout run.
+Figures below come from the sign-off runs of release 1.2, in one clean
+checkout of commit 44f57c8 with the release bars (run records, Sign-off from
+a clean checkout, "Commit 44f57c8, release 1.2"), unless a paragraph names
+another run. They are called the release run below.
 
 Instantiation
 -------------
@@ -120,8 +121,8 @@ give each direction a bound of one packet period and no hold check. Each
 clock has its own tree from its pin. The tree places the mean clock arrival
 at the top's registers about 0.4 of a period after the ``pkt_clk`` pin
 (Partition timing budgets, Scan and reset), level with the partitions'
-registers. The clean-checkout run measured a port skew at SS of 37.4 ps at
-the top, 12.7 ps in the slice and 5.6 ps in the chunk partition.
+registers. The release run measured a port skew at SS of 36.7 ps at the
+top, 12.8 ps in the slice and 5.3 ps in the chunk partition.
 
 Resets
 ------
@@ -286,18 +287,18 @@ the sign-off entries (``driver``, ``load_ff``) and in the constraints
 The partitions' Liberty views are written without that driver, which would
 otherwise count the clock pin's driver into every arc.
 
-Two ports have little margin at the 937.5 MHz revision. The top's worst
-hold, +3.6 ps in the clean-checkout run, is at ``ack_data`` into the chunk
-partition (Utilization targets, scan domains and port buffers names the
-endpoint) and is taken at the minimum delay of 0. An ack source clocked
-earlier than the engine's registers spends it at once. ``iss_ready`` reaches
-the issue queue's three clock gates in the same cycle, and the worst setup
-path of flat timing in the clean-checkout run starts there (+11 ps).
+One port has the least setup margin at the 937.5 MHz revision.
+``iss_ready`` reaches the issue queue's three clock gates in the same cycle,
+and the worst setup path of flat timing in the release run starts there
+(+39 ps). Input hold is taken at the minimum delay of 0, so a source clocked
+earlier than the engine's registers spends the hold slack of its inputs at
+once. The top's worst hold in the release run, +10.3 ps, is a scan link
+between two of its own registers.
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The 937.5 MHz revision, from the clean-checkout run. Setup is at the slow
+The 937.5 MHz revision, from the release run. Setup is at the slow
 corner (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, and
 hold is the worse of the slow and fast corners.
 
@@ -310,28 +311,26 @@ hold is the worse of the slow and fast corners.
      - Top
    * - Setup slack at 1066.7 ps
      - +20.2 ps
-     - +1.6 ps
-     - +16.4 ps
+     - +8.0 ps
+     - +33.4 ps
    * - Hold slack
      - +6.9 ps
-     - +9.7 ps
-     - +3.6 ps
+     - +9.9 ps
+     - +10.3 ps
    * - Power, workload at TT
      - 21.04 mW
-     - 12.46 mW
-     - 98.97 mW
+     - 12.48 mW
+     - 99.06 mW
    * - Cells placed
      - 28,958
-     - 11,633
-     - 15,399
+     - 12,041
+     - 15,771
 
 The top's power counts each partition at its own run's figure and stands for
 the whole engine. Before the timing ECO, the flow read setup at
 1025.6 ps as -1.9 ps (slice), -10.3 ps (chunk partition) and -6.0 ps (top),
 in the run "utilization targets, APB scan chain" of the Runs table. The
-975 MHz revision was signed off in the make signoff run from a clean
-checkout of dad85b6 (run records, Sign-off from a clean checkout), with
-these figures:
+975 MHz revision was signed off in the release run, with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -342,22 +341,22 @@ these figures:
      - Top
    * - Setup slack at 1025.6 ps
      - +7.9 ps
-     - +1.0 ps
-     - +18.7 ps
+     - +2.0 ps
+     - +19.0 ps
    * - Hold slack
      - +6.9 ps
-     - +9.7 ps
-     - +3.6 ps
+     - +9.9 ps
+     - +10.3 ps
    * - Power, workload at TT
      - 21.38 mW
-     - 12.73 mW
-     - 100.65 mW
+     - 12.75 mW
+     - 100.73 mW
 
 Outline, pins and supply
 ------------------------
 
 The die is 364.6 x 278.1 um (1.31:1, 101,397 um2), as the floorplan check of
-the clean-checkout run reported. Slices 0 and 1 stand north of a 40 um spine
+the release run reported. Slices 0 and 1 stand north of a 40 um spine
 and slices 2 and 3 south of it, mirrored, with the chunk partition at the
 spine's east end and 12 um channels between partitions. The issue queue sits
 in a 26 um band between the chunk partition and the east edge. The core stands
@@ -367,7 +366,7 @@ The west pins (post, completion, APB, scan, both clocks and both resets) lie
 within the height of the spine, in the middle of the west edge. The issue and
 ack pins lie on the east edge within the height of the chunk partition. Pins
 are on M4 and M6 only, as the port table gives, and each interface's pins are
-grouped in order. The floorplan check of the clean-checkout run passed pin
+grouped in order. The floorplan check of the release run passed pin
 sides and layers at every level. Inside the block, signals route up to M7 and
 power uses M7 to M9. The partitions route on M1 to M6 and take their supply
 on M6.
@@ -416,7 +415,7 @@ its Liberty power.
 
    * - Level
      - Limit
-     - 937.5 MHz (clean-checkout run)
+     - 937.5 MHz (release run)
      - 975 MHz
    * - top
      - 2.5%
@@ -428,8 +427,8 @@ its Liberty power.
      - 0.35%
    * - chunk partition
      - 0.5%
-     - 0.31%
-     - 0.32%
+     - 0.33%
+     - 0.34%
    * - worst sum, top and one partition
      - 3%
      - 1.81%
@@ -505,8 +504,8 @@ clock trees, and its ports are timed against ``apb_pclk``.
    * - 0 to 3
      - ``u_chunk``
      - ``pkt_clk``
-     - 581, 582, 581, 582
-     - 0 and 2
+     - 583, 583, 583, 584
+     - 0, 1 and 2
    * - 4 to 7
      - ``u_slice0``
      - ``pkt_clk``
@@ -540,9 +539,9 @@ clock trees, and its ports are timed against ``apb_pclk``.
 
 The lengths and the inversion (a chain marked inverting returns the
 complement of the bits shifted in) are those of the scan-shift check of
-``make checks`` on the routed levels of commit 29319e0. Its full line is
-``scan mre_top PASS 24 chains, 581/582/581/582 1119/1119/1119/1119 ...
-1122/1122/1123/87 flops``, and the clean-checkout run quotes the top's part.
+``make checks`` on the routed levels of the release run. Its full line is
+``scan mre_top PASS 24 chains, 583/583/583/584 1119/1119/1119/1119 ...
+1122/1122/1123/87 flops``.
 The longest chain takes 1,123 shift cycles. The same lengths can be traced
 again from any layout netlist by the chain tracer that the check runs
 (``scripts/scan_chains.py``).
@@ -603,10 +602,10 @@ What the views leave out
   power tables, and the recorded power figures stand for the block.
 * Flat timing of the whole hierarchy reads hold inside a partition a few ps
   worse than the partition's own run reads the same paths, and every level
-  therefore repairs hold to 10 ps. The worst flat hold of the clean-checkout
-  run was +5 ps, on a scan link in the top's merge FIFOs. In the same flat
-  check on the layouts of commit 29319e0 the worst hold inside the chunk
-  partition was +10 ps and inside each slice +12 ps, at the fast corner.
+  therefore repairs hold to 10 ps. The worst flat hold of the release run
+  was +11 ps, on a scan link from the top's completion stage into its post
+  stage. In the same flat check the worst hold inside the chunk partition
+  was +13 ps and inside each slice +12 ps, at the fast corner.
   Timing the chip on the Liberty views alone cannot show this.
 * The constraints find the reference register for the budgets with a
   procedure of the sign-off command (``at_mean_arrival``). A flow without
@@ -625,36 +624,36 @@ What was run
    * - Whole sign-off of each level, ``func`` and ``shift``, SS, TT and FF,
        extracted wires
      - PASS at every level
-     - clean-checkout runs of 5645382, dad85b6 and release 1.0 (e663d8a)
-     - PASS at every level, with the frozen check (dad85b6 and release 1.0)
+     - release run (44f57c8)
+     - PASS at every level, with the frozen check
    * - Release bars (``signoff run --release``), nothing open
      - PASS at every level
-     - release 1.0, in the clean checkout of its sign-off run
+     - release run
      - PASS at every level
    * - Flat timing of the hierarchy, SS setup and FF hold
-     - PASS, +11 ps and +5 ps
-     - own checks of the clean-checkout runs
-     - PASS, +11 ps and +5 ps at 1025.6 ps
+     - PASS, +39 ps and +11 ps
+     - own checks of the release run
+     - PASS, +19 ps and +11 ps at 1025.6 ps
    * - Scan shift through all 24 chains of the layout netlists
      - PASS
-     - own checks of the clean-checkout runs
+     - own checks of the release run
      - PASS
    * - No unknown control output after reset, four-state simulation
      - PASS
-     - own checks of the clean-checkout runs
+     - own checks of the release run
      - the same RTL, checked once
    * - SLVT share (limit 28%)
-     - 9.2%, 7.1%, 4.3%
-     - own checks of the clean-checkout runs
-     - 9.2%, 7.3%, 4.3%
+     - 9.2%, 5.6%, 4.3%
+     - own checks of the release run
+     - 9.2%, 5.8%, 4.3%
    * - Floorplan of each placed level (utilization, outline, keep-outs, pin
        sides and layers, scan)
      - PASS
-     - own checks of the clean-checkout run of dad85b6
+     - own checks of the release run
      - PASS on the routed layouts, the placed utilization aside
-   * - Testbench, eleven runs on the RTL and at gate level in sign-off
+   * - Testbench, twelve runs on the RTL and at gate level in sign-off
      - PASS
-     - clean-checkout runs (release 1.0 with the testbench of 7f8e4f8)
+     - release run (testbench of e05a964)
      - PASS
 
 Not run, or not judged:

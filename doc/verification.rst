@@ -927,18 +927,12 @@ bench, the slice level in all four ``mre_slice`` instances at once and the
 chunk level in ``u_chunk``. The bars are 90% of lines and of branches, 26 of
 30 mutants drawn over all modules and 14 of 20 drawn in control logic.
 
-The figures below come from the sign-off runs of release 1.0.1 (commit
-2ec224c, in a clean checkout with the release bars), on the RTL of 8502f9d.
-The runs of release 1.1 (commit 4ea1de2) gave the same figures. With the
-RTL of e98e6e6 and the bench of 8690a0a, the release-bar runs of the six
-partition configurations in a clean checkout of f6d817c gave the slice's
-figures of the table, and for the chunk partition 100% of lines (328 of
-328) and of branches (103 of 103), 30 of 30 mutants (2 equivalent) and 19 of
-20 in control logic (2 equivalent). The top's function checks of CI
-(lock, design, bench, mutants and coverage) with the bench of e87021d gave
-28 of 30 mutants (3 equivalent, 2 set aside), 20 of 20 in control logic (1
-equivalent), 99.70% of lines (1,321 of 1,325) and 99.26% of branches (534
-of 538).
+The figures below come from the sign-off runs of release 1.2 (commit
+44f57c8, in a clean checkout with the release bars), on the RTL of e98e6e6
+and the bench of e05a964. The 975 MHz configurations of each level gave the
+same figures as the 937.5 MHz ones. Against release 1.1 (RTL of 8502f9d),
+the top and the chunk partition have more lines and branches, from the
+mended response registers and the rotating completion pick.
 
 .. list-table::
    :header-rows: 1
@@ -949,8 +943,8 @@ of 538).
      - Mutants, all
      - Mutants, control
    * - top
-     - 99.70% (1,311 of 1,315)
-     - 99.25% (527 of 531)
+     - 99.70% (1,321 of 1,325)
+     - 99.26% (534 of 538)
      - 28 of 30 (3 equivalent, 2 set aside)
      - 20 of 20 (1 equivalent)
    * - slice
@@ -959,8 +953,8 @@ of 538).
      - 28 of 30 (2 equivalent)
      - 16 of 20
    * - chunk
-     - 100% (318 of 318)
-     - 100% (98 of 98)
+     - 100% (328 of 328)
+     - 100% (103 of 103)
      - 30 of 30 (2 equivalent)
      - 19 of 20 (2 equivalent)
 
@@ -968,7 +962,8 @@ The compact derivative's configurations (``mre_slice_compact``,
 ``mre_chunk_compact`` and ``mre_top_compact``) run the same bench on the same
 RTL, so they draw the same mutants. In the release 1.1 runs every
 derivative configuration, the top included, drew the same mutants with the
-same verdicts as its 975 MHz twin, and gave the coverage of the table above. The run that caught
+same verdicts as its 975 MHz twin. In the release 1.2 runs each derivative
+configuration gave the figures of the table above. The run that caught
 a mutant first can differ, because the runs go side by side.
 
 Against the runs of release 1.0, the first send at a failing timeout kills

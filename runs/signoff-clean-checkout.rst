@@ -534,8 +534,8 @@ lock check was not applicable. The second, of bd6b87d, showed the chunk partitio
 surviving (``mre_chunk``: 29 of 30 caught), which the held rounds of 8690a0a
 kill.
 
-Commit 44f57c8, the release run that did not finish
----------------------------------------------------
+Commit 44f57c8, release 1.2
+---------------------------
 
 A clone of 44f57c8 beside the project, with an empty build folder, ran
 ``make signoff-released RELEASE=--release SIGNOFF_JOBS=3 SIGNOFF_CORES=4``
@@ -578,7 +578,33 @@ in the checkout, from 12:45. It passed 26 checks, among them frozen,
 equiv, rtl, bench, gatesim, coverage, slack, power and IR (drop 10.5 mV on
 VDD), and was stopped at 13:43 in its DRC (37 of 208 windows), before DRC,
 mutants, goals and record had run, because at its pace it could not end
-within the session. No report.json of it exists, and it is not signed off.
+within the session. No report.json of it exists from that run.
+
+On 2026-12-23 from 15:15 UTC, in the same checkout and on the same
+databases (``build/mre_top_975`` unchanged since 10:04), the command that
+make runs for the configuration ran alone with 12 threads, ``signoff run
+signoff/mre_top_975.toml -j 12 --release --out build/signoff/mre_top_975``,
+and ended at 16:19. It read the runs of ``mre_slice_975`` and
+``mre_chunk_975`` from the first step. Excerpt of its log:
+
+::
+
+   PASS  slack        42 of 42 items passed, 538 s
+   PASS  ir           2 of 2 items passed, 1206 s
+   PASS  mutants      2 of 2 items passed, 1229 s
+   PASS  lvs          7 of 7 items passed, 1677 s
+   PASS  drc          3 of 3 items passed, 3822 s
+           note: the deck ran on 208 of the die's 1036 windows; --seed draws others
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mre_top_975: 31 passed; not applicable: antenna, rebuilt, faults
+
+Its report gives setup +19.0 ps, hold +10.3 ps, static drop 1.50%
+(10.5 mV), power 100.73 mW, port skew 36.7 ps, mutants 28 of 30 and 20 of
+20, coverage 99.7% of lines and 99.3% of branches, and the twelve bench runs
+in 42.7 s. With it, all nine configurations of 44f57c8 have SIGNOFF PASS
+with the release bars, and 44f57c8 is release 1.2.
 
 During the run, ``make -f flow/flow.mk readme-picture`` was called in the
 checkout at 12:55, after the derivative top's sign-off had exported its
@@ -598,6 +624,22 @@ stopped at the derivative's top: ``final.gds is older than final.odb``,
 because the restored database is newer than the GDS that the final step had
 written from the first one. The derivative top's hand-off set was therefore
 not built in this checkout.
+
+A second clone of 44f57c8 beside the project, with an empty build folder,
+ran ``make compact`` (15:25 to 15:37 UTC) and ``make handoff-compact``
+(15:37 to 15:43). The derivative's three DEFs came out byte for byte those of
+the first checkout's databases, the top's as ``make readme-picture`` had
+restored it. Every level's set was read back:
+
+::
+
+   handoff compact mre_slice timing: mre_slice_func.sdc on mre_slice_SS.spef, worst setup slack 22.0 ps, hold 31.6 ps
+   handoff compact mre_chunk timing: mre_chunk_func.sdc on mre_chunk_SS.spef, worst setup slack 3.6 ps, hold 36.9 ps
+   handoff compact mre_top timing: mre_top_func.sdc on mre_top_SS.spef, worst setup slack 32.1 ps, hold 32.2 ps
+
+The released revisions' sets of the first checkout gave setup slack of
++20.2, +7.9 and +33.2 ps (slice, chunk partition, top) at 937.5 MHz and
++7.9, +1.9 and +18.8 ps at 975 MHz.
 
 CI: a fresh clone of 9725a15 with an empty ``HOME`` ran ``.ci/run`` beside
 the hand-off run and passed all 25 steps in 864 s.

@@ -13,51 +13,42 @@ routed database. A compact derivative lays the same RTL out again for the
 975 MHz chip, at 1025.6 ps from synthesis on, on a die 18% smaller
 (`mre_slice_compact`, `mre_chunk_compact`, `mre_top_compact`).
 
-**Release 1.1** is commit 4ea1de2 (git tag `release-1.1`). It keeps the RTL
-of 8502f9d, the testbench of release 1.0.1 and the layouts of both released
-revisions, which its clean checkout rebuilt byte for byte, and adds the
-compact derivative. Its figures come from one clean checkout of 4ea1de2,
-signed off in two runs side by side (see "Release 1.1" below).
-
-The main branch has since mended two faults of that RTL (commit e98e6e6): an
-APB access pending when the packet reset asserts was answered OKAY with 0,
-and finished chunks waited without bound for their completion while posting
-went on. It adds a test of each, corrects the completion bound of the
+**Release 1.2** is commit 44f57c8 (git tag `release-1.2`). It mends two
+faults of the RTL of release 1.1, each seen at the top's ports with legal
+input: an APB access pending when the packet reset asserts was answered
+OKAY with 0, and finished chunks waited without bound for their completion
+while posting went on. The RTL is frozen at e98e6e6. The release adds a
+test of each fault, states the completion order and its bound in the
 interface specification, and lays the chunk partition and the top out again
-in all three revisions. It is not released yet: in one clean checkout of
-44f57c8, eight of its nine configurations are signed off with the release
-bars, and the 975 MHz top's run did not finish (see "After release 1.1"
-below).
+in all three revisions; the slices keep the layouts of release 1.1. Its
+figures come from one clean checkout of 44f57c8 (see "Release 1.2" below).
 
-| Main branch (937.5 and 975 MHz) | Compact derivative on the main branch (975 MHz) |
+| Release 1.2 (937.5 and 975 MHz) | Compact derivative, release 1.2 (975 MHz) |
 |---|---|
-| <img src="runs/mre_top.png" width="400" alt="Floorplan of the main branch"> | <img src="runs/mre_top_compact.png" width="358" alt="Compact derivative floorplan"> |
+| <img src="runs/mre_top.png" width="400" alt="Floorplan of release 1.2"> | <img src="runs/mre_top_compact.png" width="358" alt="Compact derivative floorplan"> |
 | 364.6 x 278.1 um, 101,397 um2 | 325.7 x 253.8 um, 82,670 um2 |
 
 The pictures are the block's floorplans at the same scale, drawn by `make
 readme-picture` (`flow/block_picture.py`) from the routed DEFs of each top
-and its partitions in a clean checkout of f6d817c: the top's outline with the four slices (`u_slice0` to
-`u_slice3`) and the chunk partition (`u_chunk`) in place, the 31 SRAM macros
-in grey, and each level's placed logic cells in its own colour, brighter
-where denser. Wires, the power grid and fill, decap and tap cells are not
-drawn. The 975 MHz revision differs from the 937.5 MHz one only in cell
-thresholds. In the derivative the slices are wide and low, slices 1 and 3
-are mirrored so that every slice's pins meet in the middle of the die, and
-the chunk partition stands in the spine.
+and its partitions. They were committed from a clean checkout of f6d817c,
+and the release checkout of 44f57c8 drew both again byte for byte. They show
+the top's outline with the four slices (`u_slice0` to `u_slice3`) and the
+chunk partition (`u_chunk`) in place, the 31 SRAM macros in grey, and each
+level's placed logic cells in its own colour, brighter where denser. Wires,
+the power grid and fill, decap and tap cells are not drawn. The 975 MHz
+revision differs from the 937.5 MHz one only in cell thresholds. In the
+derivative the slices are wide and low, slices 1 and 3 are mirrored so that
+every slice's pins meet in the middle of the die, and the chunk partition
+stands in the spine.
 
 ## Targets and results
 
-Figures come from the release 1.1 runs, in one clean checkout of commit
-4ea1de2 with an empty build folder and the lock check in force: `make
-signoff-released RELEASE=--release SIGNOFF_JOBS=3 SIGNOFF_CORES=4`, which
-built every level of the 937.5 MHz revision to GDS, applied the ECO rounds of
-the 975 MHz revision and signed off all six released configurations with the
-release bars and their own checks, and beside it `make signoff-compact
-RELEASE=--release SIGNOFF_JOBS=2 SIGNOFF_CORES=3`, which built the compact
-derivative from synthesis on and signed off its three configurations and
-own checks. Each run compared its figures with `runs/signoff.csv` and found
-them within the record's bounds. Mutant and coverage figures are not in that
-record and come from these runs. Excerpts are in
+Figures come from the release 1.2 runs, in one clean checkout of commit
+44f57c8 with an empty build folder and the lock check in force (see
+"Release 1.2" for the commands). Each configuration was signed off whole
+with the release bars, compared its figures with `runs/signoff.csv` and
+found them within the record's bounds. Mutant and coverage figures are not
+in that record and come from these runs. Excerpts are in
 `runs/signoff-clean-checkout.rst`. Slack is sign-off's, at the slow corner
 (0.63 V, 100 C) with 5% OCV and the specification's uncertainty, and hold
 the worst of the slow and fast corners. Each released cell gives the
@@ -69,79 +60,96 @@ typical-only views are estimates.
 |---|---|---|---|---|---|
 | Sign-off (`signoff run`, whole) | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS / PASS | met: SIGNOFF PASS in all nine configurations |
 | Release bars (`signoff run --release`) | PASS / PASS | PASS / PASS | PASS / PASS | PASS / PASS / PASS | met: nothing open in any configuration |
-| Setup, slack >= 0 (1066.7 / 1025.6 ps) | +20.2 / +7.9 ps | +1.6 / +1.0 ps | +16.4 / +18.7 ps | +21.6 / +23.6 / +10.0 ps | met; flat over the hierarchy +11 / +11 ps, derivative +20 ps |
-| Hold at SS and FF, slack >= 0 | +6.9 / +6.9 ps | +9.7 / +9.7 ps | +3.6 / +3.6 ps | +11.0 / +6.9 / +8.3 ps | met; flat +5 / +5 ps, derivative +7 ps |
-| ECO: at most 4% of instances changed | / 0.04% | / 0.38% | / 0.03% | (not an ECO) | met (12, 44 and 4 instances) |
+| Setup, slack >= 0 (1066.7 / 1025.6 ps) | +20.2 / +7.9 ps | +8.0 / +2.0 ps | +33.4 / +19.0 ps | +21.6 / +3.6 / +33.5 ps | met; flat over the hierarchy +39 / +19 ps, derivative +15 ps |
+| Hold at SS and FF, slack >= 0 | +6.9 / +6.9 ps | +9.9 / +9.9 ps | +10.3 / +10.3 ps | +11.0 / +12.4 / +9.2 ps | met; flat +11 / +11 ps, derivative +9 ps |
+| ECO: at most 4% of instances changed | / 0.04% | / 0.32% | / 0.00% | (not an ECO) | met (12, 38 and 0 instances) |
 | ECO: RTL, floorplan, pins, grid and clock tree frozen | / PASS | / PASS | / PASS | (not an ECO) | met (sign-off's frozen check, own grid comparison) |
 | Issue utilization >= 95% | | | 96.31% | 96.31% | met (`workload`) |
 | SACK retransmit <= 12 cycles | | | 10 cycles | 10 cycles | met (`sack_latency`) |
-| SLVT <= 28% of cells | 9.2 / 9.2% | 7.1 / 7.3% | 4.3 / 4.3% | 4.2 / 3.7 / 13.7% | met |
-| Utilization: slice 52%, chunk 54% (routed) | 52.2% | 53.9% | | 52.26 / 53.92% | met |
+| SLVT <= 28% of cells | 9.2 / 9.2% | 5.6 / 5.8% | 4.3 / 4.3% | 4.2 / 0.5 / 14.8% | met |
+| Utilization: slice 52%, chunk 54% (routed) | 52.2% | 54.8% | | 52.26 / 54.35% | chunk partition **missed** (see Status); the rest met |
 | Channels <= 12 um, top near 1.3:1 | | | 12.0 um, 364.6 x 278.1 um (1.31:1) | 7.99 um (minimum 6.48), 325.7 x 253.8 um (1.28:1) | met |
-| Derivative: top die <= 88,000 um2, 1.25 to 1.35:1; slice 12,950 to 14,500 um2; chunk 5,330 to 6,000 um2 | | | | 13,510 / 5,519 / 82,670 um2 | met (18.5% below 101,397 um2) |
-| Static IR drop: top 2.5%, partitions 0.5% | 0.33 / 0.35% | 0.31 / 0.32% | 1.48 / 1.50% | 0.48 / 0.37 / 1.96% | met (estimates, SRAMs at 1.5 mW, partitions at their own runs' power) |
-| Power, workload at TT (no limit) | 21.04 / 21.38 mW | 12.46 / 12.73 mW | 98.97 / 100.65 mW | 21.28 / 12.74 / 100.43 mW | estimates (SRAMs' typical-only views) |
+| Derivative: top die <= 88,000 um2, 1.25 to 1.35:1; slice 12,950 to 14,500 um2; chunk 5,330 to 6,000 um2 | | | | 13,510 / 5,641 / 82,670 um2 | met (18.5% below 101,397 um2) |
+| Static IR drop: top 2.5%, partitions 0.5% | 0.33 / 0.35% | 0.33 / 0.34% | 1.48 / 1.50% | 0.48 / 0.21 / 1.96% | met (estimates, SRAMs at 1.5 mW, partitions at their own runs' power) |
+| Power, workload at TT (no limit) | 21.04 / 21.38 mW | 12.48 / 12.75 mW | 99.06 / 100.73 mW | 21.28 / 12.76 / 100.45 mW | estimates (SRAMs' typical-only views) |
 | Routing layers: partitions M1-M6, top M1-M7 | M6 | M6 | M7 | M6 / M6 / M7 | met |
-| Cells, about 110,000 in all | 28,958 each | 11,633 | 15,399 | 29,221 each / 11,343 / 17,009 | 142,864 placed (derivative 145,236); see the plan |
+| Cells, about 110,000 in all | 28,958 each | 12,041 | 15,771 | 29,221 each / 12,202 / 17,753 | 143,644 placed (derivative 146,839); see the plan |
 | SRAM macros | 7 each | 3 | | 7 each / 3 | 31 |
 | Mutants caught >= 85% (control >= 70%) | 93 / 93% (80 / 80%) | 100 / 100% (95 / 95%) | 93 / 93% (100 / 100%) | 93 / 100 / 93% (80 / 95 / 100%) | met |
-| Coverage >= 90% of lines and branches | 99.7%, 99.4% | 100%, 100% | 99.7%, 99.2% | as the released levels | met |
+| Coverage >= 90% of lines and branches | 99.7%, 99.4% | 100%, 100% | 99.7%, 99.3% | as the released levels | met |
 
 ## Status
 
 Closed: both released revisions and the compact derivative are signed off
-at every level with the release bars and released as 1.1, with the RTL of
-8502f9d and the testbench of release 1.0.1. The main branch's RTL is frozen
-at e98e6e6 since, and its state is given in "After release 1.1". In the clean checkout
-of 4ea1de2, sign-off with `--release` gave SIGNOFF PASS for all nine
-configurations (`mre_slice`, `mre_chunk`, `mre_top`, the same three with
-`_975` and with `_compact`) with nothing open, the six released DEFs came
-out byte for byte those of release 1.0.1, and the project's own checks
-passed on all three revisions. The pending lists are empty. The derivative's
-top is 82,670 um2, 18.5% below the released 101,397 um2, with every
-floorplan target of the specification met on the routed layouts
-(`runs/compact-derivative.rst`). The interface specification's settled
-points and the testbench that checks them are those of release 1.0.1
-(`doc/verification.rst`, "Settled points"); the RTL meets every settled
-rule. Open:
+at every level with the release bars and released as 1.2, with the RTL of
+e98e6e6 and the testbench of e05a964. In the clean checkout of 44f57c8,
+sign-off with `--release` gave SIGNOFF PASS for all nine configurations
+(`mre_slice`, `mre_chunk`, `mre_top`, the same three with `_975` and with
+`_compact`) with nothing open, and the project's own checks passed on all
+three revisions. The pending lists are empty. Both faults of release 1.1
+are mended and each has a test that fails on the RTL of release 1.1 and
+passes on e98e6e6; the interface specification states the completion order
+as built and its bound (Replication, completion order). The derivative's
+top is 82,670 um2, 18.5% below the released 101,397 um2
+(`runs/compact-derivative.rst`). Open:
 
-- The derivative's top closes 1025.6 ps with 10.0 ps to spare, on the path
-  from `iss_ready` into the issue queue's valid flags and clock gates, which
-  take SLVT gates and two late buffers a gate
-  (`runs/compact-derivative.rst`, "Top: issue queue clock gates").
+- The released chunk partition fills 54.8% of its core when routed, against
+  the 54% for which its outline was sized. The rotating completion pick adds
+  3% of synthesized cell area, and the outline is held, because sized again
+  the die would be 5,715 um2, past the locked die area of 5,495 to
+  5,610 um2 and past the released top's 12 um channels, which are at their
+  limit (`runs/rtl-repair-layout.rst`, "Chunk partition: outline"). The
+  derivative's chunk partition, sized for the new RTL, fills 54.35%.
+- The chunk partition closes 1025.6 ps with 2.0 ps to spare in the 975 MHz
+  revision and 3.6 ps in the derivative. The derivative's top meets
+  1025.6 ps only after a closing threshold ECO of three cells on the path
+  from `iss_ready` into the issue queue's first valid flag
+  (`runs/rtl-repair-layout.rst`).
 - The derivative's slice drops 0.48% of VDD against its share of 0.5%, an
   estimate that rests on the SRAMs' typical-only views (the released slice
   drops 0.35%). The figure comes from one clock buffer (BUFx16f, 24.4 uW)
   at the end of a row segment beside a TX store bank, fed from one strap
   2.5 um away; elsewhere the core drops at most 0.25%, as the released
-  slice does away from its own worst spot (`make ir-worst-mre_slice_compact` on a rebuild of a153eb0,
-  `runs/compact-derivative.rst`, "Slice: where the drop sits"). The layout
-  was left as released.
-- The released chunk partition closes 1025.6 ps with 1.0 ps to spare. Its
-  last paths run from `ack_valid` and `cmpl_ready` through one wide enable
-  stage that is SLVT at its largest size, into registers that the ECO may
-  not touch. The derivative, built from synthesis at 1025.6 ps, has 23.6 ps
-  there.
-- Hold is thin in places: +3.6 ps at the released top's `ack_data` into the
-  chunk partition and +5 ps flat on a scan link in the merge FIFOs, in both
-  released revisions.
-- Survivors remain, the same in every revision: top 7 and 14, slice 8, 23,
-  90, 92, 100 and 104, and chunk 104, each listed in `doc/verification.rst`
-  with its cause. Three are argued equivalent and not proved. For slice 92
-  the equivalence tool gave no answer in 600 and 738 s. Over the whole top
-  it found top 14 different only at a register file's data pin while the
-  write is off, which the pin-level check cannot carry to the ports, and
-  gave no answer on slice 104 in 1,800 s.
+  slice does away from its own worst spot (`make ir-worst-mre_slice_compact`
+  on a rebuild of a153eb0, `runs/compact-derivative.rst`, "Slice: where the
+  drop sits"). The layout was left as released.
+- Hold has about 10 ps in the tops: +10.3 ps at the released top, on a scan
+  link from the completion stage into the post stage, and +9 ps in flat
+  timing of the derivative, on a scan link in a merge FIFO.
+- Survivors remain: top 7 and 14, slice 8, 23, 90, 92, 100 and 104, and
+  chunk 104, each listed in `doc/verification.rst` with its cause. Three are
+  argued equivalent and not proved. For slice 92 the equivalence tool gave
+  no answer in 600 and 738 s. Over the whole top it found top 14 different
+  only at a register file's data pin while the write is off, which the
+  pin-level check cannot carry to the ports, and gave no answer on slice 104
+  in 1,800 s.
 - The testbench does not reach an APB reset whose withdrawn request arrives
   while a configuration write still waits for its free cycle, an answer at
   the second or third edge of an APB reset, or the edge of a normal answer
-  to an access pending at a packet reset. The cases that kill top 5, top 97
-  and slice 17 are placed from latencies read from the RTL, and their own
-  checks fail if those change.
+  to an access pending at a packet reset. In the sweep of `pending_access`
+  every access got its valid normal answer at the second or third edge after
+  the assertion, so that window's `apb_pslverr` outcome is reached only by
+  `packet_reset`, and the normal answer at the first edge is not reached.
+  The cases that kill top 5, top 97 and slice 17 are placed from latencies
+  read from the RTL, and their own checks fail if those change.
+- The completion bound is checked from the model's upper bound of the edge
+  at which a chunk is finished, 32 cycles after its count bound. The 32
+  cycles are a tolerance that a probe of the RTL supports (every finish at
+  most 13 cycles after the count bound) but are not derived; in
+  `single_slice` the model reaches no count bound, so there the bound
+  judges nothing and the late completion tolerance counts from the last ack
+  (`runs/completion-bound.rst`).
+- The bench's twelve runs took 40.6 to 48.4 s of simulation in the release
+  runs, above the 40 s that sign-off advises for all runs together (38.6 s
+  in the lighter-loaded function run of e05a964).
 - With 64 destinations per slice, a size this release does not build, the
   first timeout after a packet reset of the last timer entry comes exactly
   512(T+1)+4 cycles after the release, and one cycle later when the release
   is taken one edge late, past the rule of the interface specification.
+- `make -f flow/flow.mk mre_top_compact-final` runs the derivative top's
+  closing ECO without its settings, which only the top Makefile reads in
+  from `eco/eco.mk`, and fails; `make` from the project's root, as the
+  targets below are given, runs it right.
 - Power and IR drop rest on the SRAMs' typical-only views and are
   estimates.
 
@@ -154,109 +162,66 @@ aspect span and minimum channel), and for the ECO its instance budget, the
 unchanged supply shapes and the equivalence of every round's netlist with
 the RTL.
 
-## After release 1.1
+## Release 1.2
 
-Commit e98e6e6 mends two faults of the RTL, each seen at the top's ports
-with legal input (design review rows DR-29 and DR-30):
+Release 1.2 is commit 44f57c8: the RTL of e98e6e6 and the testbench of
+e05a964, with the chunk partition and the top laid out again in all three
+revisions. Against release 1.1 it:
 
-- The packet side cleared the APB response at the packet reset while an
-  acknowledge that the APB side had already taken was still arriving, so a
-  read of `RETRY_LIMIT` or `ID` pending at the reset was answered OKAY with
-  0, and a write to an unlisted address OKAY. The response registers now
-  keep their value through the reset, so such an access gets its valid
-  normal answer. The crossing entry of the three top configurations states
-  why the response is stable when the APB side samples it.
-- Finished slots were picked lowest first, and new posts take the lowest
-  free slot, so under sustained posting with a slow completion port a few
-  low slots won every pick. A pick now takes the lowest finished slot above
-  the one picked last, or the lowest, and the interface specification
-  (Replication, completion order) states the order, what delays the edge at
-  which a chunk is finished, and the bound on the completions accepted
-  between that edge and the chunk's own (design review DR-31 corrects a
-  first bound counted from the finishing ack).
+- keeps the APB response registers out of the packet reset, so that an
+  access pending at the reset, whose acknowledge the APB side has already
+  taken, gets its valid normal answer; the crossing entry of the three top
+  configurations states why the response is stable when the APB side
+  samples it (design review DR-29);
+- picks the finished slot for the next completion from above the one picked
+  last, or the lowest, in place of the lowest, so that a few low slots no
+  longer win every pick under sustained posting (DR-30); the interface
+  specification (Replication, completion order) states the order, what
+  delays the edge at which a chunk is finished, and the bound on the
+  completions accepted between that edge and the chunk's own (DR-31);
+- adds `pending_access` and `sustained_posting` (one run), which fail on
+  the RTL of release 1.1 and pass on e98e6e6, `completion_stall` (run with
+  `issue_stall`), which fails with the reference model of 8cff464 and passes
+  with that of e05a964 (`runs/completion-bound.rst`), the completion bound
+  in every run, the rotating order in the slot-order round and five held
+  rounds with gaps in `backpressure` (`doc/verification.rst`);
+- lays out the chunk partition and the top again in all three revisions;
+  the slices' three DEFs equal those of a build of 7db628e byte for byte
+  (`runs/rtl-repair-layout.rst`). Every ECO script of the 975 MHz revision
+  still runs in the build. On the new databases the chunk partition's second
+  round and the top's round change nothing, and no script or patch of an ECO
+  became unneeded.
 
-The testbench adds `pending_access` and `sustained_posting` (one run),
-`completion_stall` (run with `issue_stall`), the completion bound of the
-interface specification in every run, the rotating order in the slot-order
-round and five held rounds with gaps in `backpressure`
-(`doc/verification.rst`). The first two fail on the RTL of release 1.1 and
-pass on e98e6e6; `completion_stall` fails with the reference model of
-8cff464 and passes with that of e05a964 (`runs/completion-bound.rst`). The chunk partition and the top were laid
-out again in all three revisions, and the slices' layouts are those of
-release 1.1 (their three DEFs equal those of a build of 7db628e byte for
-byte). The runs that decided the layouts are in `runs/rtl-repair-layout.rst`.
+Its record, in one clean checkout of 44f57c8 beside the project with an
+empty build folder, on 2026-12-23 (UTC):
 
-In one clean checkout of 44f57c8 beside the project, with an empty build
-folder, `make signoff-released RELEASE=--release SIGNOFF_JOBS=3
-SIGNOFF_CORES=4` and `make signoff-compact RELEASE=--release SIGNOFF_JOBS=2
-SIGNOFF_CORES=3` ran side by side from 09:53 UTC on 2026-12-23. Eight
-configurations gave SIGNOFF PASS with the release bars (`mre_slice`,
-`mre_chunk`, `mre_top`, `mre_slice_975`, `mre_chunk_975` and the three
-`_compact` ones), and the own checks of all three revisions passed. The run
-of `mre_top_975` was stopped by the kernel for lack of memory at 11:10,
-while three tops' runs were going; run again alone in the same checkout, it
-passed 26 checks (among them slack, hold, power, IR, bench, gatesim,
-coverage, frozen and equiv) and was stopped at 13:43, in its DRC, before
-DRC, mutants, goals and record had run, because it could not end within the
-session. Release 1.2 therefore waits for one whole run of `mre_top_975`. The
-nine layouts drew the committed pictures again byte for byte. Figures of
-that checkout (sign-off, release bars; the 975 MHz top from the record runs
-of fec7960 and bd6b87d):
+1. From 09:53, `make signoff-released RELEASE=--release SIGNOFF_JOBS=3
+   SIGNOFF_CORES=4` and `make signoff-compact RELEASE=--release
+   SIGNOFF_JOBS=2 SIGNOFF_CORES=3` ran side by side. They built every level
+   of all three revisions, applied the ECO rounds of the 975 MHz revision,
+   and gave SIGNOFF PASS with the release bars on eight configurations; the
+   own checks of all three revisions passed. The run of `mre_top_975` was
+   stopped by the kernel for lack of memory at 11:10, while three tops' runs
+   were going (about 10 GB each), and make reported it as its only error.
+2. The same command for `mre_top_975` was run again alone from 12:45 with
+   4 threads and stopped at 13:43 in its DRC, because at its pace it could
+   not end within that session.
+3. `make handoff` (13:41 to 14:30) built and read back the views of the
+   937.5 MHz and 975 MHz revisions and of the derivative's slice and chunk
+   partition, and stopped at the derivative's top, whose GDS was older than
+   its database after a call of the flow outside make had rebuilt that
+   database and make had restored it (`runs/signoff-clean-checkout.rst`).
+4. From 15:15, the command that make runs for `mre_top_975` ran alone in
+   the same checkout with 12 threads (`signoff run signoff/mre_top_975.toml
+   -j 12 --release --out build/signoff/mre_top_975`), on the databases of
+   step 1, and gave SIGNOFF PASS with nothing open at 16:19. Beside it, a
+   second clean clone of 44f57c8 ran `make compact` and `make
+   handoff-compact` (15:25 to 15:43), which built the derivative again, with
+   DEFs byte for byte those of the first checkout, and built and read back
+   its three sets.
 
-| Figure | Slice | Chunk partition | Top | Derivative (slice / chunk / top) |
-|---|---|---|---|---|
-| Setup (1066.7 / 1025.6 ps) | +20.2 / +7.9 ps | +8.0 / +2.0 ps | +33.4 / +19.0 ps (record) | +21.6 / +3.6 / +33.5 ps |
-| Hold | +6.9 / +6.9 ps | +9.9 / +9.9 ps | +10.3 / +10.3 ps (record) | +11.0 / +12.4 / +9.2 ps |
-| Static IR drop | 0.33 / 0.35% | 0.33 / 0.34% | 1.48% / 1.50% (the 975 MHz figure from the stopped run's drop report, 10.5 mV) | 0.48 / 0.21 / 1.96% |
-| Power at TT | 21.04 / 21.38 mW | 12.48 / 12.75 mW | 99.06 mW / not read | 21.28 / 12.76 / 100.45 mW |
-| Cells placed | 28,958 each | 12,041 | 15,771 | 29,221 each / 12,202 / 17,753 |
-| Routed utilization | 52.2% | 54.8%, **missed** (target 54%) | | 52.26 / 54.35% |
-| SLVT share | 9.2 / 9.2% | 5.6 / 5.8% | 4.3 / 4.3% | 4.2 / 0.5 / 14.8% |
-| Mutants caught | 28 of 30, 16 of 20 | 30 of 30, 19 of 20 | 28 of 30, 20 of 20 | as the released levels |
-| Coverage, lines and branches | 99.7%, 99.4% | 100%, 100% | 99.7%, 99.3% | as the released levels |
-
-Open on the main branch, besides the items above:
-
-- One whole run of `mre_top_975` with the release bars, and with it release
-  1.2 and its hand-off record. In the checkout of 44f57c8, `make handoff`
-  built and read back the released revisions' views and stopped at the
-  derivative's top, whose GDS was older than its restored database
-  (`runs/signoff-clean-checkout.rst`). A fresh clone of 9725a15 with an
-  empty `HOME` passed `.ci/run` (25 steps) in 864 s beside that run.
-- The released chunk partition fills 54.8% of its core when routed, against
-  the 54% for which its outline was sized. The rotating completion pick adds
-  3% of synthesized cell area, and the outline is held, because sized again
-  the die would be 5,715 um2, past the locked die area of 5,495 to
-  5,610 um2 and past the released top's 12 um channels, which are at their
-  limit (`runs/rtl-repair-layout.rst`, "Chunk partition: outline").
-- The chunk partition closes 1025.6 ps with 2.0 ps to spare in the 975 MHz
-  revision and 3.6 ps in the derivative.
-- The derivative's top meets 1025.6 ps only after a closing threshold ECO of
-  three cells on the path from `iss_ready` into the issue queue's first valid
-  flag (`runs/rtl-repair-layout.rst`).
-- In the sweep of `pending_access` every access got its valid normal answer
-  at the second or third edge after the assertion, so that window's
-  `apb_pslverr` outcome is reached only by `packet_reset`, and the normal
-  answer at the first edge is not reached.
-- The integration notes still give the figures of release 1.1.
-- The completion bound is checked from the model's upper bound of the edge
-  at which a chunk is finished, 32 cycles after its count bound. The 32
-  cycles are a tolerance that a probe of the RTL supports (every finish at
-  most 13 cycles after the count bound) but are not derived; in
-  `single_slice` the model reaches no count bound, so there the bound
-  judges nothing and the late completion tolerance counts from the last ack
-  (`runs/completion-bound.rst`).
-- The bench's twelve runs took 40.6 to 48.4 s of simulation in the sign-off
-  runs of 44f57c8, above the 40 s that sign-off advises for all runs
-  together (38.6 s in the lighter-loaded function run of e05a964).
-- `make -f flow/flow.mk mre_top_compact-final` runs the derivative top's
-  closing ECO without its settings, which only the top Makefile reads in
-  from `eco/eco.mk`, and fails; `make` from the project's root, as the
-  targets below are given, runs it right.
-
-Every ECO script of the 975 MHz revision still runs in the build. On the new
-databases the chunk partition's second round and the top's round change
-nothing, and no script or patch of an ECO became unneeded.
+The nine layouts drew the committed pictures again byte for byte. The
+verdicts and excerpts are in `runs/signoff-clean-checkout.rst`.
 
 ## Release 1.1
 
@@ -384,14 +349,18 @@ floorplan, resolved. A revision whose database is missing stops the target.
 Every level's set is read back: the abstract against each corner's Liberty,
 both netlists linked, and the functional SDC timed on the netlist and SPEF.
 
-In the clean checkout of release 1.1 (4ea1de2), `make handoff` built and read
-back all three revisions' sets after the sign-off runs, in 9 minutes (16:44
-to 16:53 UTC). The handed-off setup slack was that of release 1.0.1 at every
-released level (slice +20.2 / +7.9 ps, chunk +1.6 / +1.0 ps, top +16.7 /
-+19.0 ps, against sign-off's top +16.4 / +18.7 ps), and +22.0, +24.2 and
-+10.2 ps on the derivative's slice, chunk partition and top (sign-off: +21.6,
-+23.6 and +10.0 ps). The view files of this run were not compared byte for
-byte with those of release 1.0.1.
+In the clean checkout of release 1.2 (44f57c8), `make handoff` built and read
+back the sets of both released revisions and of the derivative's slice and
+chunk partition (13:41 to 14:30 UTC on 2026-12-23), and stopped at the
+derivative's top, whose GDS was older than its database after an earlier
+call outside make; a second clean clone of 44f57c8 built and read back the
+derivative's three sets with `make compact` and `make handoff-compact`
+(15:25 to 15:43). The handed-off setup slack was +20.2 / +7.9 ps at the
+slice, +7.9 / +1.9 ps at the chunk partition and +33.2 / +18.8 ps at the top
+(sign-off: +8.0 / +2.0 and +33.4 / +19.0 ps), and +22.0, +3.6 and +32.1 ps
+on the derivative's slice, chunk partition and top (sign-off: +21.6, +3.6 and
++33.5 ps). The view files were not compared byte for byte with those of
+release 1.1.
 
 | Integration step | View |
 |---|---|
