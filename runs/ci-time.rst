@@ -186,3 +186,13 @@ The top's function checks still decide the time; the derivative's top
 early run follows them in 43 s. Every step here was shorter than in the run
 of 49455b0 on the same bench; the cause was not examined, so the two runs'
 times are not compared as a gain.
+
+Commit ab1b154, release 1.2 records
+-----------------------------------
+
+``.ci/run`` of commit ab1b154 in a fresh clone, with an empty ``HOME`` and an
+empty build folder, on 2026-12-23 from 16:24 UTC, with no other run on the
+machine: all 25 steps passed in 911 s (15:11), of which the top's function
+checks took 850 s, the slice's 661 s and the chunk partition's 459 s. The
+bench has twelve runs since e05a964 against eleven at 4ea1de2. The cause of
+the longer time against the run of 4ea1de2 was not examined.

@@ -308,9 +308,10 @@ configurations, takes the slice through global placement with its
 constraint, supply and floorplan checks, proves that placed netlist equal to
 the RTL, and runs the early sign-off of every level, the derivative's on its
 netlists, side by side within 15 threads. Each step prints its verdict and
-seconds. In a fresh clone of commit 4ea1de2 (release 1.1) with an empty
-`HOME`, on a quiet machine, `.ci/run` passed all 25 steps in 11 minutes 30
-seconds (`runs/ci-time.rst`).
+seconds. In a fresh clone of commit ab1b154 (the release 1.2 records) with
+an empty `HOME`, on an otherwise quiet machine, `.ci/run` passed all 25 steps
+in 15 minutes 11 seconds on 2026-12-23; the top's function checks took 850 s
+of it. Release 1.1's run of 11 minutes 30 seconds is in `runs/ci-time.rst`.
 Other targets:
 
 | Target | What it does |
