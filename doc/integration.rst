@@ -128,7 +128,8 @@ Resets
 ------
 
 Both resets are active low and may be asserted at any time, alone or
-together. Assertion takes effect asynchronously. Each level releases
+together, and each stays low for at least four cycles of ``apb_pclk``
+(40 ns). Assertion takes effect asynchronously. Each level releases
 ``pkt_rst_n`` through its own synchronizer (two flops with asynchronous
 reset, then two plain flops, so that every synchronous reset inside is
 timed), and the top does the same for ``apb_presetn`` and, on the APB side,

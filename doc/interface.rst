@@ -173,8 +173,9 @@ member of the group that is enabled and not failed. Each ring holds 16 entries.
 Each slice expands posts one at a time, in the order they were accepted. A
 member whose ring is full holds its slice's expansion until an entry of that
 ring retires. Later posts wait behind it, first in that slice's queue of four
-announced posts and then in the engine's two-entry post queue, and
-``post_ready`` falls once both are full.
+announced posts and then in the engine's two-entry post queue and the stages
+before them, and ``post_ready`` falls once ten posts wait behind the held
+one.
 A destination's entries are sent in ring order, and each first send carries
 the next PSN of that destination, so the PSNs of one destination are
 consecutive and increase by one per chunk, modulo 2^24. Replicas of different
@@ -187,8 +188,11 @@ its ring, sent or not.
 
 The completion of a chunk is posted once every member counted at expansion has
 acknowledged it or has been failed. A chunk whose group has no enabled,
-non-failed member completes at once, with ``failed`` set for every slice that
-skipped a failed member. Each post takes the slot that was picked when
+non-failed member completes as soon as every slice's expansion has reached
+it, with ``failed`` set for every slice that skipped a failed member. With
+the ports idle and ``cmpl_ready`` high, the completion of a chunk is accepted
+16 cycles after the edge that accepts the ack that finishes it.
+Each post takes the slot that was picked when
 the previous post was accepted, the lowest one free at that time, so right
 after a drain the first post can take a higher slot than the next ones.
 
@@ -252,12 +256,13 @@ PSN arithmetic is modulo 2^24. For an ack of destination d, the advance is
   Each PSN below the highest SACKed one that is neither acknowledged nor
   SACKed is a hole. Only holes that this SACK newly exposes (above the highest
   PSN SACKed before) are marked for retransmission, so one loss is
-  retransmitted once however many SACKs report it.
+  retransmitted once however many SACKs report it. A PSN once SACKed stays
+  SACKed until it is acknowledged.
 * Any other advance (a stale or beyond-window ack), and every credit-only
   message, changes no entry.
 * Every well-formed message offers the limit ``cum_psn + credit``. It is taken
-  only if it lies after the limit held (by the modular rule, within 2^23 of
-  it), so an old ack that arrives late never raises or withdraws credit.
+  only if it lies 1 to 2^23 - 1 after the limit held (modulo 2^24), so an old
+  ack that arrives late never raises or withdraws credit.
 * The limit held is capped when it is taken. It becomes
   ``min(offer, head + 16)``, with ``head`` as this message leaves it, and a
   later offer is compared with that capped value. An offer that lies after
@@ -281,8 +286,10 @@ Timeouts and failure
 
 Each destination has a retransmit timer. The register ``TIMEOUT`` gives its
 length in sweeps of 512 cycles (0 acts as 1). A destination times out between
-512T and 512(T+1)+4 cycles after its last re-arming event, and again every T
-sweeps while it stays idle. The re-arming events are a replica of the
+512T and 512(T+1)+4 cycles after its last re-arming event, and, with
+``iss_ready`` high and no other traffic, its retransmission is accepted at
+most 12 cycles later. It times out again every T sweeps while it stays idle.
+The re-arming events are a replica of the
 destination accepted at the issue port, an ack that advances ``head`` or
 raises the credit limit held (see Acks), and the release of ``pkt_rst_n``,
 which re-arms every destination. Cycles after the release are counted in
@@ -302,7 +309,8 @@ SACKed for retransmission (when any is outstanding) and counts one retry.
 The retry count is cleared when an ack advances ``head`` or raises the credit
 limit held.
 
-When the retry count reaches ``RETRY_LIMIT``, the destination is failed. All
+A timeout that brings the retry count to ``RETRY_LIMIT`` or above fails the
+destination and marks nothing. All
 entries in its ring, sent or not, are retired with the failure flag. Posts
 that were already expanding and had counted the destination still append and
 retire it with the failure flag. Later posts skip it, and their completions
@@ -329,13 +337,15 @@ expansion, and so new posts, until it drains or fails.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. A read of a write-only register
+Registers are 32 bits wide at word addresses. Bits outside the listed fields
+read as 0 and are ignored when written. A read of a write-only register
 returns 0, and a write to a read-only register is ignored without an error.
 An access to an address not listed, or not aligned to a word, ends with
 ``apb_pslverr`` and has no effect. Every access takes wait states while it
 crosses to the packet domain. Counters count transfers at the ports and show
-them two cycles later. Clearing ``CTRL.enable`` stops new posts at the port,
-and up to two posts already inside the top still complete.
+them two cycles later. No post is accepted after the edge at which a write
+of ``CTRL.enable`` = 0 completes, and up to two posts already inside the top
+still complete.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +369,8 @@ and up to two posts already inside the top still complete.
    * - 0x00C
      - ``RETRY_LIMIT``
      - RW
-     - bits 3:0, retries before a destination fails (reset 4); 0 acts as 1
+     - bits 3:0, counted timeouts at which a destination fails (reset 4); 0
+       acts as 1
    * - 0x010
      - ``GRP_SEL``
      - RW
@@ -413,9 +424,10 @@ and up to two posts already inside the top still complete.
 Configuring a destination sets its QP, first PSN, credit limit (first PSN
 plus the initial credit, capped at 16) and enable bit, and clears its failed
 state and retry count. It must be done while the destination's ring is empty,
-which holds after reset and once every chunk that included it has completed. A disabled
-destination is skipped by later posts, and entries already in its ring are
-still sent and acknowledged.
+which holds after reset and once every chunk that included it has completed.
+A disabled destination is skipped by later posts. A ``DST_CTRL`` write for a
+destination without hardware (local index at or above the slice's size)
+changes nothing.
 
 A group row write and an expansion can meet on the group RAM. The expansion
 goes first and the write waits for a free cycle. Every post accepted after the
@@ -441,6 +453,10 @@ Requests that meet
        against the new state.
    * - A post's TX store write and a replica's TX store read
      - The read goes first. The post waits for an idle cycle.
+   * - A timeout and a first-send pick of the same destination in one cycle
+     - The timeout is ignored, or its retransmission follows the first send.
+   * - An ack for a destination whose ``DST_CTRL`` write is under way
+     - The ack is judged against the old or the new configuration.
    * - A configuration write and an announce or traffic
      - Traffic goes first. The write waits for a free cycle.
    * - Completion store write and completion read
@@ -450,7 +466,8 @@ Resets
 ------
 
 ``pkt_rst_n`` and ``apb_presetn`` may be asserted at any time, alone or
-together, and are released synchronously inside the block. Every domain takes
+together, and each stays low for at least four cycles of ``apb_pclk``
+(40 ns). They are released synchronously inside the block. Every domain takes
 a reset through a synchronizer of four flops, of which the assertion clears the
 first two at once. Edges are counted from the first rising edge of the
 domain's clock after the pin changes, and a signal is high at an edge when that
@@ -499,8 +516,10 @@ The host thus gets a bounded answer, and a fixed outcome on both sides of a
 one-cycle band, which is the least that an asynchronous release allows.
 
 An access that is pending when the packet reset asserts, or whose setup edge
-is one of the first two edges after the assertion, ends with ``apb_pslverr``
-and has no effect that outlasts the reset. The exception is an access that the
+is one of the first two edges after the assertion, ends with ``apb_pslverr``,
+with ``apb_pready`` high by the ninth edge of ``apb_pclk`` after the
+assertion, and has no effect that outlasts the reset. The exception is an
+access that the
 packet domain performed before the assertion. Its normal answer may still
 come, with ``apb_pready`` high at one of the first three edges of
 ``apb_pclk`` after the assertion, and it is valid. The reset then clears what
