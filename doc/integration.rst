@@ -400,7 +400,7 @@ at these points:
      - 630
      - x = 37.3 + 50i, y = 36.1 + 50j (i = 0 to 6, j = 0 to 4)
 
-We have not applied the NIC's bump map. A map that feeds these straps less
+The NIC's bump map has not been applied. A map that feeds these straps less
 densely must be run through the static IR check again.
 
 The specification's static drop limit is 3% from the bumps to any cell.

@@ -1,7 +1,7 @@
 Partition timing budgets
 ========================
 
-The top's port budgets are the specification's. The partitions' budgets are ours, and we derive them here from the top floorplan, so that every path that crosses a partition edge adds up to one period of ``pkt_clk``. A budget is the share of the period spent outside the partition, written as its input or output delay and counted from the mean clock arrival at the partition's registers. The inside share is the rest of the period, less the 30 ps setup uncertainty and the 5% derate.
+The top's port budgets are the specification's. The partitions' budgets are the project's, derived here from the top floorplan, so that every path that crosses a partition edge adds up to one period of ``pkt_clk``. A budget is the share of the period spent outside the partition, written as its input or output delay and counted from the mean clock arrival at the partition's registers. The inside share is the rest of the period, less the 30 ps setup uncertainty and the 5% derate.
 
 Floorplan figures
 -----------------
@@ -19,7 +19,7 @@ Channel between partitions             10 um                12 um
 East band, chunk to east edge          17.3 um              25.9 um
 =====================================  ===================  ===================
 
-The longest route between two partitions runs from the south-west corner of slice 0 (or the north-west corner of slice 2) to the chunk partition's west edge, about 280 um along the spine. On the placed top, the unrepaired ``pkt_rst_n`` net covered that distance in 212 ps through eight small repeaters, so we take 0.8 ps per um for a buffered spine wire at the slow corner.
+The longest route between two partitions runs from the south-west corner of slice 0 (or the north-west corner of slice 2) to the chunk partition's west edge, about 280 um along the spine. On the placed top, the unrepaired ``pkt_rst_n`` net covered that distance in 212 ps through eight small repeaters, so 0.8 ps per um is taken for a buffered spine wire at the slow corner.
 
 Registered ports
 ----------------
@@ -78,7 +78,7 @@ Mode                        Input delay, max                  Input delay, min
 
 The minimum stands for the fastest path from a slice's output register through the top's merge, which has clock-to-output, at least three gates and about 100 um of wire. That path is the same in both modes, so the shift-mode minimum keeps its size in picoseconds rather than its share of the period. The top's timing checks the real path against the partition's hold arcs at these pins.
 
-We came to these figures from the first routed chunk partition, which had 20% inside (213 ps) and a minimum of 0. Its window was spent as follows.
+These figures come from the first routed chunk partition, which had 20% inside (213 ps) and a minimum of 0. Its window was spent as follows.
 
 ==========================================  ==============
 Item                                        Time (ps)
@@ -124,12 +124,12 @@ Compact derivative
 The derivative's floorplan (the plan's compact derivative) brings the
 partitions together in the middle of the die, so every distance that the
 budgets above rest on is shorter, apart from the completion-ready wire from
-the west edge and the scan wires. We derive every budget again at 1025.6 ps
+the west edge and the scan wires. Every budget is derived again at 1025.6 ps
 from the placed derivative: slices 0 and 2 at x = 5.5 to 159.9 um, slices 1
 and 3 mirrored at x = 167.9 to 322.3 um, the chunk partition at x = 200.4 to
 298.7 um and y = 98.9 to 155.0 um, and the slices' pins on the 30 um of their
-south (or north) edge next to the die's middle. We keep 0.8 ps per um for a
-buffered wire at the slow corner.
+south (or north) edge next to the die's middle. A buffered wire still takes
+0.8 ps per um at the slow corner.
 
 ================================  ======  ======  ===========  =================================================
 Interface                         Route   Wire    Release 1.0  Derivative

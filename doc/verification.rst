@@ -760,7 +760,7 @@ destination D.
 Results
 -------
 
-We run the bench on the RTL as it stands, with 48 destinations per slice and
+The bench runs on the RTL as it stands, with 48 destinations per slice and
 eight replica credits. Every run passes in Verilator and in the four-state
 simulator, at ``+period_ns`` 1.0667 and at 1.0256, with the same cycle counts
 and figures in both simulators. The table gives the cycles at 1.0667 ns.
@@ -897,8 +897,8 @@ value written right before it, and every counter read lay within the model's
 counts.
 
 Every ``DST_CTRL`` and row write cut by an APB reset left the new value, at
-both periods, and every first access after a release was served normally. We
-also ran ``apb_reset`` in a scratch copy with probes inside the register block,
+both periods, and every first access after a release was served normally.
+``apb_reset`` also ran in a scratch copy with probes inside the register block,
 not kept. The packet side had taken the ``DST_CTRL`` write and was still
 completing it when the withdrawn request reached it in 4 of the 5 rounds at
 1.0667 ns and in 2 of 5 at 1.0256 ns. It then completed the write without an
@@ -1017,7 +1017,7 @@ sign-off runs.
 The 975 MHz configurations run the same bench at ``+period_ns`` 1.0256, and
 their figures are in the README.
 
-We also ran the following checks.
+The following checks also ran.
 
 * A scratch copy of the bench under ``build/tbw/``, not kept, with the slot
   bound moved by one edge. Only the bound of three edges passes
@@ -1091,11 +1091,11 @@ two of the chunk partition's mutants are new: 22, in the rotating pick, and
 29, in the pick's bit grant (both below). Mutant 22 survived the bench of
 af39a67 and is killed by the held rounds of ``backpressure``. The other
 mutants that this section names have the same places and changes as
-before. We did not compare the rest of each draw with that of release 1.1
+before. The rest of each draw was not compared with that of release 1.1
 one by one. The cases
 in "Cases added for the slot bound and the survivors" kill top 3, slice 102
 and chunk 4 in sign-off. They also kill top 5, top 97, slice 17 and chunk 29
-on mutated copies of the RTL, which we built with Verilator outside sign-off,
+on mutated copies of the RTL, built with Verilator outside sign-off,
 one build per mutant, and ran with all eleven runs at 1.0667 ns and the
 failing run again at 1.0256 ns. In each copy exactly one run fails, and
 the other ten pass. The sign-off runs of release 1.0.1 confirm these four
@@ -1140,7 +1140,7 @@ Top level:
   leaves reset one edge before the other partitions. Not equivalent at the
   slice, whose outputs change one edge earlier after a release. In the top
   the chunk partition and the top's own synchronizer release every interface
-  into slice 3 several edges later, so we argue that no port sequence reaches
+  into slice 3 several edges later, so the argument is that no port sequence reaches
   the difference. The equivalence check of the whole top against the mutated
   copy (``make mutant-equiv-top14``, kept in tools/, both resets held for 10
   cycles) found a difference (exit 1) after 223 s. Five ``pkt_clk`` edges
@@ -1177,7 +1177,7 @@ Slice level (every instance carries the mutant):
   equivalent, but the ports carry no order rule between destinations, and the
   rate stays.
 * 92, the credit field of the ack queue's entry under the write pointer is
-  written in every cycle. We argue that it is equivalent. A configuration is
+  written in every cycle. It is argued equivalent. A configuration is
   taken only with the queue empty and no ack arriving, and only the cycle
   after it blocks admission. The queue therefore never holds more than one
   ack, and the entry under the write pointer is never in use. The equivalence
@@ -1199,7 +1199,7 @@ Slice level (every instance carries the mutant):
 * 104, the configuration select register is loaded in every cycle. Not
   equivalent at the slice's own ports, where ``cfg_wr_sel`` is free. In the
   top the register block holds ``cfg_wr_sel`` from the request to
-  ``cfg_wr_done``, so we argue that it is equivalent there. The equivalence
+  ``cfg_wr_done``, so it is argued equivalent there. The equivalence
   check of the whole top against the mutated copy
   (``make mutant-equiv-top-slice104``, kept in tools/) ended with no answer
   (exit 2) when its 1800 s budget ran out. The two ``config_select``
@@ -1354,7 +1354,7 @@ than the model allows fails as well. The rising offers that follow lie above
 the uncapped limit, so under that reading each would re-arm the timer and the
 destinations would not fail in time.
 
-We checked both halves on scratch copies of the bench, which were not kept.
+Both halves were checked on scratch copies of the bench, which were not kept.
 With the expected count taken from the uncapped reading, ``ack_rules`` fails
 at 1.0667 ns with "offers above the cap, ACK of 4 with an offer below the
 limit held: destination 6 made 20 first sends, the capped limit 100134 allows

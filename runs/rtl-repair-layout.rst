@@ -29,7 +29,7 @@ Sized again at 54%, the released partition's core grew from 72.36 to
 to 5,610 um2 and past the 12 um channels of the released top, which are at
 their limit. ``CORE_SIZE`` now holds the released outline, and the routed
 partition fills 54.8% of it against the 54% that the outline was sized for.
-We list that as open in the README.
+The README lists that as open.
 
 The derivative's partition is sized from its own netlist. At its former
 ``CORE_ASPECT`` of 1.80 the core grew 1.08 um in height, the top's spine with

@@ -57,7 +57,7 @@ one-hot update enables) and the 128 retire counters with their decode. The
 second slice row is the same RTL after its fan-out repair, which registered
 one-hot enables and copies of heavily loaded flops.
 
-We set ``DESTS_PER_SLICE`` to 48, which of the accepted range (48 to 64) comes
+``DESTS_PER_SLICE`` is set to 48, which of the accepted range (48 to 64) comes
 nearest the planned 20,000 cells. Even at 48 the slice is about a quarter
 over, and the chunk partition and the top are well under their estimates.
 Nothing was padded or cut. The plan's cell figures were estimates, so the
