@@ -336,6 +336,11 @@ Other targets:
 `build/` holds every result and is not committed; make it a link to a
 folder with room (a routed top needs several GB). Three sign-off runs side
 by side (`SIGNOFF_JOBS=3`) used up to 44 GB of memory.
+A top's run takes about 10 GB. In the release 1.2 checkout, `make
+signoff-released` and `make signoff-compact` side by side ran three tops'
+runs at once, and the kernel stopped one of them for lack of memory on a
+machine with 47 GB; there, run the two targets one after the other. A top's
+run alone with 12 threads took 64 minutes, most of it in DRC.
 
 ## Hand-off views
 
