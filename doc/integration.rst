@@ -183,8 +183,8 @@ again (``DST_SEL``, ``DST_QP``, ``DST_PSN``, then ``DST_CTRL``), writes every
 group row it uses, and sets ``CTRL.enable`` last. No timeout fires in the
 first 512 cycles, while the timer RAM is cleared, and the release counts as
 a re-arming event of every destination, so one that gets no credit times out
-between 512T and 512(T+1)+4 cycles after it (interface specification,
-Timeouts and failure). After an APB reset alone nothing has to be configured
+within the window that the interface specification gives from it (Timeouts
+and failure). After an APB reset alone nothing has to be configured
 again, but software should repeat a write that the reset may have cut,
 because its effect is not reported.
 

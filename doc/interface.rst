@@ -286,9 +286,10 @@ Timeouts and failure
 
 Each destination has a retransmit timer. The register ``TIMEOUT`` gives its
 length in sweeps of 512 cycles (0 acts as 1). A destination times out between
-512T and 512(T+1)+4 cycles after its last re-arming event, and, with
-``iss_ready`` high and no other traffic, its retransmission is accepted at
-most 12 cycles later. It times out again every T sweeps while it stays idle.
+512T and 512(T+1)+4 cycles after its last re-arming event, or later when the
+timeout has to wait (see below), and, with ``iss_ready`` high and no other
+traffic, its retransmission is accepted at most 12 cycles later. It times out
+again every T sweeps while it stays idle.
 The re-arming events are a replica of the
 destination accepted at the issue port, an ack that advances ``head`` or
 raises the credit limit held (see Acks), and the release of ``pkt_rst_n``,
@@ -300,7 +301,27 @@ as one configured with no initial credit, therefore times out between 512T
 and 512(T+1)+4 cycles after the release. Software sees only the release at
 the pin, so this gives every destination at least one full timer length from
 an event that software controls, and the same window as every other
-re-arming event. A timeout is ignored when the destination has nothing
+re-arming event.
+
+A timeout waits while its slice has an ack to take, and in the cycle after a
+configuration write of the slice. Waiting timeouts are taken lowest local
+index first. A destination at local index i whose slice gets acks in most
+cycles can therefore time out up to 5(i+1) cycles after its window, which is
+240 cycles at index 47. This holds for every stream of acks. Each slice has
+four credits for decoded acks, and a credit carries one ack at a time. The
+slice takes the next ack on a credit five cycles after the previous one at the
+earliest, so it takes at most four acks in any five successive cycles and a
+waiting timeout in the fifth. A configuration write is taken only while no
+timeout waits. The timer visits the 48 destinations of a slice in ascending
+local index, one every two cycles, once per sweep. At most i timeouts thus
+wait ahead of a destination's own, and none joins them during the wait,
+because the timer comes back to the slice at least 418 cycles after the
+destination's visit. A waiting timeout is judged against the state that it
+finds when it is taken. Every ack taken during the wait has then taken effect,
+including one that re-armed the timer, and a timeout that still finds entries
+outstanding counts.
+
+A timeout is ignored when the destination has nothing
 outstanding and no unsent entry waiting without credit, and also while any
 replica of it is still queued inside the engine (from its pick to a few cycles
 after the issue port accepts it) or a retransmission of it is already
@@ -448,9 +469,10 @@ Requests that meet
      - Both take effect. A retransmission whose entry the ack has just
        acknowledged is dropped, and an ack that exposes a hole marks it for
        a later pick.
-   * - An ack and a timeout for one destination in one cycle
-     - The ack is processed first. The timeout waits and is then judged
-       against the new state.
+   * - An ack and a timeout in one slice
+     - The ack goes first. The timeout waits for a cycle without an ack to
+       take (see Timeouts and failure) and is then judged against the state
+       that it finds.
    * - A post's TX store write and a replica's TX store read
      - The read goes first. The post waits for an idle cycle.
    * - A timeout and a first-send pick of the same destination in one cycle

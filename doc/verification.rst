@@ -1312,8 +1312,8 @@ band where a release is taken by a synchronizer.
      - every APB reset of every run, and the held first access after each
        release in ``apb_reset``
    * - first timeout with no re-arming event since a packet reset
-     - the release re-arms every destination, which then times out between
-       512T and 512(T+1)+4 cycles after it (Timeouts and failure)
+     - the release re-arms every destination, which then times out within
+       the window of any other re-arming event (Timeouts and failure)
      - software sees only the release, and gets the same window as after any
        other re-arming event
      - the model's failure timing in all runs, and ``timers_after_reset`` in
