@@ -146,6 +146,15 @@ top is 82,670 um2, 18.5% below the released 101,397 um2
   first timeout after a packet reset of the last timer entry comes exactly
   512(T+1)+4 cycles after the release, and one cycle later when the release
   is taken one edge late, past the rule of the interface specification.
+- A timeout can wait behind its slice's acks for up to 5(i+1) cycles past
+  its window, at local index i (interface specification, Timeouts and
+  failure). The bound is derived from the RTL's ack credit loop and timer
+  order. A scratch probe of the RTL, not kept, saw waits of at most 145
+  cycles at index 47 under saturating acks (`runs/timeout-wait.rst`), and no
+  case of the testbench is aimed at this wait. The bench's late-timeout
+  tolerance is 40 cycles, below the 240 that the specification allows at
+  index 47, so a run whose acks held a slice that long could fail the
+  model's liveness check on a legal delay.
 - `make -f flow/flow.mk mre_top_compact-final` runs the derivative top's
   closing ECO without its settings, which only the top Makefile reads in
   from `eco/eco.mk`, and fails; `make` from the project's root, as the
